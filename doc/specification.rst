@@ -1,0 +1,513 @@
+.. ------------------------------------------------------------------
+.. specification.rst  Spurrite-FEC decoder datasheet
+.. ------------------------------------------------------------------
+
+=====================================
+Spurrite-FEC receive decoder
+=====================================
+
+1. Design
+=========
+
+Spurrite-FEC is the receive decoder of the continuously interleaved BCH
+(CI-BCH) code for one OTU4 port. It sits between the lane deskew block and
+the OTN deframer and corrects the long-reach FEC of ITU-T G.709.2. The block
+is built in ASAP7 for a 1.1 GHz core clock. It is a top level,
+``fec_decoder``, that holds four identical hardened iteration partitions,
+``fec_iteration``, in a chain. Each partition runs one decoding iteration
+over every row. The top holds the receive dual-clock FIFO, the row ingress,
+the registered spine between partitions, the configuration handler, the
+per-iteration counters and the output stage.
+
+A row of 32,640 bits arrives as 255 beats of 128 bits. Each row carries 64
+codewords of the three-error-correcting BCH(1020,988) code. Each codeword
+takes 510 bits from its own row and 510 bits from the eight rows before it,
+so a bit is checked by two codewords. Four iterations correct error ratios
+near 4e-3 at the input.
+
+The table below gives the main figures.
+
+============================== ==========================================
+Item                           Value
+============================== ==========================================
+Core clock                     1.1 GHz (``core_clk``, 0.909 ns)
+Receive clock                  900 MHz (``rx_clk``, 1.111 ns), asynchronous
+Row                            255 beats of 128 bits, 16 of them FEC parity
+Codewords per row              64, BCH(1020,988) over GF(2^10)
+Iterations                     4 (one per partition)
+Rated rate, 2 or 3 engines     1 beat per core cycle (140.8 Gb/s)
+Rated rate, 1 engine           1 row per 311 core cycles (115.2 Gb/s)
+Iteration latency              10 row periods plus d = 5 core cycles
+Port-to-port latency           40 row periods plus at most 40 core cycles
+SRAM macros                    82: 80 ``fakeram_256x64``, 2 ``fakeregfile_128x64``
+============================== ==========================================
+
+2. Code and interleave
+======================
+
+2.1 Field and generator
+-----------------------
+
+The code is the one of the CI-BCH thesis ("Continuously-Interleaved
+BCH-based FEC Architecture Design for Optical Communications", section
+2.3.2). The field is GF(2^10) with the primitive polynomial
+p(x) = x^10 + x^3 + 1, and alpha is a root of p(x). The generator is the
+degree-32 polynomial of the thesis's equation (13):
+
+    g(x) = x^32 + x^28 + x^25 + x^19 + x^18 + x^16 + x^14 + x^12 + x^10
+    + x^8 + x^6 + x^4 + x^3 + x^2 + x + 1
+
+g(x) has alpha, alpha^3, alpha^5 and 1 among its roots, so every codeword
+c(x) satisfies c(alpha) = c(alpha^3) = c(alpha^5) = 0 and has even weight.
+Note that the factors printed in the thesis's equation (12) do not
+multiply to equation (13) as printed. The project uses equation (13), whose
+roots were checked by the reference model. The minimal polynomial of
+alpha^5 is x^10 + x^8 + x^3 + x^2 + 1.
+
+A codeword has 1020 bits at degrees 0 to 1019. Degrees 0 to 31 are parity,
+computed systematically as the remainder of the information part divided by
+g(x) (thesis, section 2.3.1, equations (8) to (10)).
+
+2.2 Row format
+--------------
+
+Bit i of a row (0 to 32,639) belongs to lane c = i mod 64 at position
+p = i div 64 (0 to 509). Beat k (0 to 254) carries position p = 2k in bits
+[63:0] and position p = 2k + 1 in bits [127:64]. Bit c of each half is lane
+c. Beats 239 to 254 (positions 478 to 509) hold the FEC parity.
+
+2.3 Codeword membership
+-----------------------
+
+The thesis (section 2.2) builds each codeword from the 510 bits of one
+lane of the current row as its lower half and 510 bits of the eight rows
+before it as its upper half, 64 bits from each of six rows and 63 bits from
+each of the oldest two. The thesis keeps every bit in its own lane in the
+later row as well. Then codeword c of row n and codeword c of row n - 1
+share 64 bits, and four errors among those 64 bits defeat every iteration.
+This design therefore rotates lanes in the upper half.
+
+Bit (row m, position p, lane c) belongs to:
+
+* codeword c of row m, at degree 509 - p (the lower half), and
+* codeword (c + p div 8) mod 64 of row m + 1 + (p mod 8), at degree
+  1019 - p (the upper half).
+
+Conversely, codeword c' of row n holds bit (n, p, c') at degree 509 - p for
+every p, and bit (n - j, p, (c' - p div 8) mod 64) at degree 1019 - p for
+every p, where j = 1 + (p mod 8). Row n - j supplies the positions with
+p mod 8 = j - 1: 64 bits for j = 1 to 6 and 63 bits for j = 7 and 8. Each
+upper-half bit of codeword c' of row n comes from a different lane of its
+row, so any two codewords share at most one bit. The parity of codeword c'
+of row n lies at degrees 0 to 31, which are positions 478 to 509 of lane c'
+of row n, in the parity beats.
+
+A whole 64-bit half-beat word holds one position for all 64 lanes. For the
+upper half, that word is rotated by p div 8 lanes before it reaches the
+codewords of the later row, so the decoder still reads whole words.
+
+2.4 Decoding a codeword
+-----------------------
+
+For each codeword the syndrome bank forms S1 = r(alpha), S3 = r(alpha^3),
+S5 = r(alpha^5) and the parity P, the sum of all 1020 bits, by direct
+evaluation: each received bit at degree D adds alpha^D, alpha^3D and
+alpha^5D. The key-equation solver forms S2 = S1^2 and S4 = S2^2 and runs
+the simplified inversionless Berlekamp-Massey algorithm (SiBM) of the
+thesis (section 2.4.2.1) in three iterations:
+
+* start: delta_i = S(i+1) for i = 0 to 4, delta_9 = 1, all other delta_i
+  and theta_i zero except theta_i = delta_i, kappa = 0, gamma = 1;
+* each iteration r = 0 to 2, for i = 0 to 9:
+  delta_i' = gamma * delta_(i+2) + delta_0 * theta_(i+1), with delta and
+  theta zero beyond index 9;
+* then, if delta_0 is not zero and kappa >= 0: theta_i' = delta_(i+1),
+  gamma' = delta_0, kappa' = -kappa; otherwise theta and gamma hold and
+  kappa' = kappa + 2;
+* result: lambda_i = delta_(3+i) for i = 0 to 3, so that
+  lambda(x) = lambda_0 + lambda_1 x + lambda_2 x^2 + lambda_3 x^3 has
+  the roots alpha^-D of the error degrees D.
+
+The degree L of lambda is its highest non-zero coefficient. A codeword is
+decided as follows.
+
+================================== ==============================================
+Condition                          Outcome
+================================== ==============================================
+S1 = S3 = S5 = 0 and P = 0         no error, nothing flipped
+S1 = S3 = S5 = 0 and P = 1         uncorrectable
+L not equal to P mod 2             uncorrectable
+L distinct roots alpha^-D with     correctable: the L bits at degrees D are
+D in 0 to 1019                     flipped
+fewer such roots                   uncorrectable
+================================== ==============================================
+
+An uncorrectable codeword flips nothing and is counted. The root engines
+find the roots in closed form (section 5.5); the outcome is defined by the
+table above and does not depend on the method.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The design has two clocks. They are asynchronous to each other.
+
+========== ======== ================ ============= ==================================
+Clock      Port     Functional period Shift period  Domain
+========== ======== ================ ============= ==================================
+core_clk   core_clk 0.909 ns          10 ns         everything but the FIFO write side
+rx_clk     rx_clk   1.111 ns          10 ns         input registers, FIFO write side
+========== ======== ================ ============= ==================================
+
+3.2 Modes
+---------
+
+Mode ``func`` runs both clocks at speed with ``scan_en`` and ``scan_mode``
+at 0. Mode ``shift`` shifts the scan chains at 100 MHz with both at 1. In
+``scan_mode`` the reset synchronizers are bypassed, so the reset ports
+drive the synchronous resets directly, and every clock gate is open while
+``scan_en`` is 1. Chains never mix clocks. The top has six chains
+(``scan_in[5:0]``): chains 0 to 3 run through chain 0 to 3 of the four
+partitions in order, chain 4 holds the top's core-clock flops and chain 5
+its receive-clock flops. A partition has four chains (``scan_in[3:0]``).
+
+3.3 Resets
+----------
+
+``core_rst_n`` and ``rx_rst_n`` are active low. Each asserts
+asynchronously and is released through a two-stage synchronizer in its own
+domain. Every other flop has a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. Inside the top, each domain's reset is also
+passed to the other domain through a synchronizer. A partition receives a
+synchronous ``core_rst_n`` from the top.
+
+A core reset alone:
+
+* clears every row-valid flag of every partition, so no decode runs until
+  nine valid rows have arrived again;
+* returns the configuration registers to their reset values and clears all
+  counters;
+* holds the FIFO read side in reset, which starts the FIFO reset handshake
+  (section 4.2), so the FIFO is emptied;
+* drives every output to zero (``out_valid`` and ``alarm_uncorrectable``
+  at 0) until the first valid row departs or a read is answered.
+
+A receive reset alone:
+
+* discards every beat at ``rx_*`` while it lasts and until the FIFO reset
+  handshake completes;
+* empties the FIFO through the handshake;
+* cuts the row in progress in the ingress, if any. The ingress completes
+  that row with filler beats marked not valid (section 4.3) and marks the
+  next accepted row with a break, whether or not a row was in progress;
+* leaves the partitions, the registers and the counters running. Rows
+  already inside the partitions are decoded and delivered.
+
+No port accepts a beat while the logic behind it is in reset. Beats at
+``rx_*`` are accepted from the first receive cycle after the handshake has
+completed, which is at most 16 ``rx_clk`` cycles after the later of the two
+reset releases. Earlier beats are discarded and not counted.
+
+4. Top-level operation
+======================
+
+4.1 Data path
+-------------
+
+Beats at ``rx_*`` are registered at the west edge on ``rx_clk`` and written
+into the receive FIFO. The ingress reads the FIFO on ``core_clk``, sends
+configuration beats (``rx_type`` = 1) to the configuration handler and row
+data (``rx_type`` = 0) to the first partition as whole rows of 255 beats.
+Each partition passes rows to the next through one spine register stage.
+The output stage after the fourth partition removes the 16 parity beats of
+each row, drops rows that are not valid, inserts read responses in free
+cycles and drives ``alarm_uncorrectable``.
+
+4.2 Receive FIFO
+----------------
+
+The FIFO has 128 entries. Row data halves are held in the two
+``fakeregfile_128x64`` macros (bits [63:0] and [127:64]), and the start of
+row and type bits in flops. The pointers are 8-bit Gray counts that cross
+through two-stage synchronizers. The ingress reads the FIFO in every core
+cycle in which it is not empty. Because the core clock is faster than the
+receive clock and the ingress never stalls, the FIFO cannot overflow.
+
+The reset handshake keeps the two sides from seeing each other's pointers
+while either is cleared. It runs whenever either reset asserts:
+
+1. Both sides stop. The write side discards beats and holds its pointer.
+   The read side reports empty.
+2. The read side, once blocked, raises an acknowledge that crosses to the
+   write side.
+3. The write side clears its pointer and, two receive cycles later, raises
+   a cleared flag that crosses to the read side.
+4. The read side clears its own pointer and raises a second acknowledge.
+5. The write side accepts beats again once it has seen the second
+   acknowledge and its own reset is released. The read side reads again
+   once its reset is released and the write side's cleared flag has been
+   seen.
+
+The write pointer therefore never changes while the read side can use it,
+so no stale entry is read after either reset. Each flag returns to zero in
+the same order when the handshake is restarted.
+
+4.3 Ingress and framing
+-----------------------
+
+The ingress always delivers whole rows of 255 beats and never stalls the
+FIFO. A beat with ``rx_sor`` = 1 starts a row. Configuration beats may
+appear between the beats of a row and do not count as row beats.
+
+================================= ================================================
+Event                             Action
+================================= ================================================
+Start of row while idle           The row is delivered as valid, starting with
+                                  this beat.
+255th beat of a row               The row is complete and stays valid.
+Row beat without start of row     Discarded up to the next start of row. One
+while idle, after a complete row  framing error is counted. The next row
+                                  delivered carries a break.
+Start of row inside a row         The row in progress is cut. It is completed
+(early start of row)              with filler beats marked not valid. One
+                                  framing error is counted. The new row is
+                                  discarded whole.
+Receive reset                     The row in progress, if any, is cut and
+                                  counted as above. The next row delivered
+                                  carries a break.
+Any row data during filling       Discarded. A start of row during filling is
+                                  discarded with its whole row. Acceptance
+                                  resumes at the first start of row after the
+                                  filling ends.
+================================= ================================================
+
+Beats discarded while waiting for the first start of row after a reset are
+not counted. Filler beats have zero data and go out at the rated rate: one
+beat per core cycle with two or three root engines, and 9 beats in every 11
+core cycles with one. While filling, the ingress still reads and discards
+the FIFO, so configuration beats are still served.
+
+The valid bit and the break bit travel with every beat of a row
+(``in_row_valid``, ``in_row_break`` at a partition). A row is valid only if
+all of its 255 beats are marked valid. A row carries a break when the
+delivered row before it is not the row that preceded it on the line, which
+happens after discarded row data and after a receive reset.
+
+4.4 Output stage
+----------------
+
+The output stage delivers beats 0 to 238 of every valid row that leaves
+the fourth partition, with ``out_type`` = 0 and ``out_sor`` = 1 on beat 0.
+Rows that are not valid are dropped whole. Parity beats are never
+delivered. Read responses (``out_type`` = 1) go out in cycles that carry no
+row data. The queue of pending responses holds 16 entries; a read request
+that finds it full is discarded and counted (register ``DROPPED_READS``).
+In every cycle with ``out_valid`` = 0, ``out_sor``, ``out_type``,
+``out_data`` and ``alarm_uncorrectable`` are zero.
+
+4.5 Uncorrectable alarm
+-----------------------
+
+``alarm_uncorrectable`` is driven with every delivered row beat and is
+zero with read responses. It is 1 for all beats of row n when either
+
+* the fourth iteration found an uncorrectable codeword in any of rows n to
+  n + 8, which are the codewords that hold bits of row n, or
+* row n was not fully checked: the decode of row n was disabled by the
+  row-valid rule (section 5.6) and so was the decode of at least one of
+  rows n + 1 to n + 8.
+
+The second rule marks the first seven valid rows after a row that is not
+valid, after a break and after a core reset. Their bits were checked by at
+most some of their codewords. The rule uses the decode-enable rule only,
+not the configuration's decode enable.
+
+4.6 Configuration
+-----------------
+
+Configuration packets are single beats with ``rx_type`` = 1 in cycles that
+carry no row data. A write updates a register and gets no response. A read
+gets one response beat at ``out_*``. Formats and registers are in the
+interface document (Spurrite-FEC interface, sections 3 and 4). Requests are
+served in arrival order, and a read returns the register value after all
+earlier writes.
+
+5. Partition operation
+======================
+
+5.1 Units
+---------
+
+Each partition holds the following units. ROOT_ENGINES (1 to 3) sets the
+number of root engines.
+
+==================== =========================================================
+Unit                 Function
+==================== =========================================================
+stream registers     two input stages, beat and row counters, row-valid and
+                     break flags, decode-enable rule
+access table         static plan of the upper-half reads for each beat
+sram_ring            20 ``sram_256x64`` wrappers, per-macro arbitration,
+                     read registers
+codeword assembly    row select, lane rotation, 256 codeword bits per cycle
+syndrome bank        64 accumulators of S1, S3, S5 and P, holding copy,
+                     patch port
+key-equation solver  one dual-processing pipelined SiBM, two codewords per
+                     6 cycles
+root engines         closed-form roots of lambda, degree to bit, one
+                     codeword per 4 cycles each
+write-back           flip queue, read-modify-write, same-word merge, patches,
+                     row report
+output register      departing beat
+==================== =========================================================
+
+5.2 Ring and rebank
+-------------------
+
+A partition keeps ten rows in its ring: the arriving row n, the eight rows
+before it that its codewords reach, and the departing row n - 10. Row r is
+held in ring slot r mod 10. Word k of row r (beat k) is stored at address k
+of macro pair (r + k) mod 10. The low macro of a pair holds bits [63:0]
+(even positions) and the high macro bits [127:64] (odd positions). Address
+255 is unused. The arriving row n overwrites the departing row n - 10 word
+by word at the same addresses, each word being read out before it is
+overwritten.
+
+5.3 Access plan
+---------------
+
+For each accepted beat k of row n the plan makes these accesses. All
+pairs are computed from the real row and word as (row + word) mod 10.
+
+=========================== ======================= ==========================
+Access                      Row, word               Macros
+=========================== ======================= ==========================
+arriving write              n, k                    low and high of
+                                                    (n + k) mod 10
+departing read              n - 10, k + 1; row      low and high of
+                            n - 9, word 0 at k = 254 (n + k + 1) mod 10, or
+                                                    (n + 1) mod 10 at k = 254
+upper-half read, low        row n - j, j odd, from  one low macro
+                            the access table
+upper-half read, high       row n - j, j even, from one high macro
+                            the access table
+flip read and write         rows n - 1 to n - 9     any macro left free
+=========================== ======================= ==========================
+
+Rows n - 1 to n - 8 hold exactly 255 low words and 255 high words that row
+n's codewords need, so each beat makes one low and one high read. The
+access table orders them so that no read meets the arriving or the
+departing pair in the same beat, and so that the 64 low words of row n - 1
+(positions with p mod 8 = 0) are read last, at beats 191 to 254. The table
+is produced by ``scripts/gen_access_table.py`` and checked by
+``scripts/check_access_table.py``.
+
+5.4 Ordering rules and deadline
+-------------------------------
+
+The decode of row n - 1 (solver, roots and write-back) runs while row n
+arrives. It flips bits of rows n - 1 to n - 9 only. Every flip of it must
+have landed before the departing read of row n - 9 word 0, which belongs to
+row n's beat 254. This is the decode deadline.
+
+Because each bit belongs to exactly two codewords, the only bits that row
+n's codewords read and row n - 1's decode may still flip are the lower-half
+bits of row n - 1 with p mod 8 = 0. When such a flip lands after row n has
+read its word, the write-back applies the flip's three powers to row n's
+syndrome as a patch. Every other word that row n reads was last changed by
+decodes that ended before row n began. The syndromes of row n are taken
+into the holding copy after its beat 254 has been accumulated, with every
+patch included.
+
+Flips that have not landed at the deadline are dropped, and the row's late
+flag is reported. At the rated rate no flip is dropped. A flip never
+targets the arriving or the departing row.
+
+A flip read is issued only when the arbitration, knowing the plan two
+cycles ahead from the two input stages, can give the same macro to the
+flip's write. The read-modify-write then takes at most four cycles from its
+read to its write. Flips to one word that are in flight together are merged
+into one write.
+
+5.5 Root engines
+----------------
+
+Each engine takes one codeword every four cycles and solves lambda in
+closed form. A degree-1 lambda gives its root directly. A degree-2 lambda is
+reduced to z^2 + z = c and solved by a linear map. A degree-3 lambda is
+reduced to w^3 + w = c and solved by table, the other two roots following
+from a quadratic. Each root alpha^-D is turned into a degree D by a
+logarithm table. The engines dispatch codewords in turn.
+
+5.6 Row validity and decode enable
+----------------------------------
+
+A partition keeps, for each row, the count of consecutive valid rows ending
+at it. A row that is not valid sets the count to 0, a valid row with a
+break sets it to 1, and any other valid row adds 1, up to 9. After a core
+reset the count is 0. The decode of row n is enabled when its count is 9,
+which means that row n and its eight predecessors are valid and contiguous,
+and ``cfg_decode_enable`` is 1. A decode that is not enabled flips nothing
+and counts nothing. Rows that are not valid still take their slot and
+leave every partition with ``out_row_valid`` = 0, so every ring stays
+aligned with the same rows.
+
+5.7 Row report
+--------------
+
+Each partition reports every row once on its ``cnt_*`` port, in the second
+cycle after beat 254 of the following row is accepted. The report gives
+the corrected bits, the uncorrectable codewords, whether the decode-enable
+rule held (regardless of ``cfg_decode_enable``) and whether flips were
+dropped at the deadline.
+
+5.8 Latency and rated rate
+--------------------------
+
+A partition emits beat k of row r exactly d = 5 core cycles after it
+accepts beat k of row r + 10, at any input rate: if ``in_valid`` is 1 in
+cycle c, ``out_valid`` is 1 in cycle c + 5 with that beat's departing word.
+So each iteration delays a row by exactly ten row periods of accepted beats
+plus 5 cycles. The first ten rows after a core reset leave as rows that are
+not valid.
+
+The solver takes 192 cycles for the 64 codewords of a row. Each engine
+takes 4 cycles per codeword, so one engine needs 256 cycles.
+
+============= =============================== ================================
+ROOT_ENGINES  Rated rate                      Bound
+============= =============================== ================================
+1             1 row per 311 core cycles       root engine, 256 cycles a row
+2             1 beat per core cycle           solver, 192 cycles a row
+3             1 beat per core cycle           solver, 192 cycles a row
+============= =============================== ================================
+
+One row per 311 cycles is the most that the 900 MHz receive clock delivers
+(9 beats in 11 core cycles) and more than OTU4 needs (one row per 321
+cycles).
+
+6. Latency and throughput
+=========================
+
+The path from ``rx_*`` to ``out_*`` is the FIFO, the ingress, four
+partitions, three spine stages and the output stage.
+
+==================================== ==========================
+Stage                                Core cycles
+==================================== ==========================
+FIFO write, synchronizers and read   at most 8
+ingress                              2
+four partitions                      4 x (10 row periods + 5)
+three spine stages                   3
+output stage                         2
+==================================== ==========================
+
+The total is 40 row periods plus at most 35 core cycles, inside the limit
+of 40 row periods plus 64 cycles. A row leaves only as later rows arrive,
+so a stream that stops holds its last 40 rows inside.
+
+At the maximum receive rate (one beat per ``rx_clk`` cycle) the decoder
+takes 115.2 Gb/s of row data, above the 111.8 Gb/s of OTU4, with no lost
+beat.
