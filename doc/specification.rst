@@ -22,8 +22,10 @@ per-iteration counters and the output stage.
 A row of 32,640 bits arrives as 255 beats of 128 bits. Each row carries 64
 codewords of the three-error-correcting BCH(1020,988) code. Each codeword
 takes 510 bits from its own row and 510 bits from the eight rows before it,
-so a bit is checked by two codewords. Four iterations correct error ratios
-near 4e-3 at the input.
+so a bit is checked by two codewords. In the reference model, four
+iterations bring an input bit error ratio of 4e-3 down to about 1e-6, and
+leave no error at 3.5e-3 over 420 rows. The thesis uses six iterations, so
+4e-3 is near the edge of what four can correct.
 
 The table below gives the main figures.
 
@@ -136,7 +138,8 @@ Condition                          Outcome
 ================================== ==============================================
 S1 = S3 = S5 = 0 and P = 0         no error, nothing flipped
 S1 = S3 = S5 = 0 and P = 1         uncorrectable
-L not equal to P mod 2             uncorrectable
+L = 0 with a non-zero syndrome     uncorrectable
+L mod 2 not equal to P             uncorrectable
 L distinct roots alpha^-D with     correctable: the L bits at degrees D are
 D in 0 to 1019                     flipped
 fewer such roots                   uncorrectable
@@ -293,7 +296,8 @@ The valid bit and the break bit travel with every beat of a row
 (``in_row_valid``, ``in_row_break`` at a partition). A row is valid only if
 all of its 255 beats are marked valid. A row carries a break when the
 delivered row before it is not the row that preceded it on the line, which
-happens after discarded row data and after a receive reset.
+happens after discarded row data, after a receive reset and after a core
+reset.
 
 4.4 Output stage
 ----------------
@@ -511,3 +515,94 @@ so a stream that stops holds its last 40 rows inside.
 At the maximum receive rate (one beat per ``rx_clk`` cycle) the decoder
 takes 115.2 Gb/s of row data, above the 111.8 Gb/s of OTU4, with no lost
 beat.
+
+7. Floorplan, power and routing
+===============================
+
+7.1 Partition
+-------------
+
+The partition is a portrait rectangle near 1:2. Its outline is derived
+from the synthesized cell area at a starting utilization of 48% with the
+macros counted. The twenty macros take 20 x 16.72 um x 42.0 um =
+14,045 um2. The first estimate of the outline is 140 um by 275 um.
+
+The macros stand in two column pairs of five rows, at the west and east
+sides. In each row of a column pair the low macro is mirrored so that its
+pins face the high macro's pins across a 10 um channel. The channel holds
+the pair's address and write-data registers and its two 64-bit read
+registers. The band between the column pairs holds the codeword assembly,
+the syndrome bank and the output register. The solver, the root engines,
+the write-back and the report logic sit in a band along the south edge.
+The stream enters on the west edge and leaves on the east edge at the
+height of the central band. Configuration, report, clock, reset and scan
+pins are on the south edge.
+
+Signals route on M1 to M6. One third of the M6 tracks is kept free for
+framer buses that cross the decoder: horizontal bands 8 um tall, one in
+every 24 um, which the partition's LEF leaves unobstructed. The grid has
+M1 and M2 rails, vertical M5 straps that run through the bands, and
+horizontal M6 straps between the bands, with the supply pins on M6.
+Because the M5 straps cross the bands, no row is more than about 10 um of
+M5 from an M6 strap.
+
+7.2 Top
+-------
+
+The top is a rectangle near 670 um by 300 um. The four partitions stand in
+a row from west to east in one orientation, so their M6 bands line up,
+with channels of at most 12 um between them for the spine registers. The
+FIFO macros, the ingress and the configuration handler are at the west
+end, the output stage at the east end, and the counters along the south
+edge. Top signals route on M1 to M7 and cross the partitions only on M7.
+The M6 bands continue at the same heights across the channels and both
+ends of the top as routing blockages for signals and supplies, so a
+framer bus finds the same free tracks over the whole width of the decoder.
+The top grid is M8 and M9, joined to the partitions' M6 pins by stacked
+vias.
+
+7.3 Power and drop
+------------------
+
+The macros alone draw 408 mW (80 x 5 mW and 2 x 4 mW), about 2 W/mm2 over
+the top's core. Static drop is limited to 2% per rail in total, shared as
+0.5% to the partition and 1.5% to the top. The top is analysed with feed
+points on its M9 straps at a bump pitch of 40 um, not over whole straps.
+LVT is the main threshold voltage. SLVT is used only on paths that need
+it, on at most 25% of the cells.
+
+8. Clocking and timing budgets
+==============================
+
+8.1 Clock trees
+---------------
+
+Each partition has one tree on ``core_clk``. The SRAM views are typical
+only, so sign-off derates them by 10%: the read path is 218 ps clock to
+output, 240 ps after derate, into a read register in the channel. Each
+SRAM input needs about 50 ps of hold. Clocking the macros' clock pins about
+60 ps ahead of the registers that drive them gives that hold from the tree
+and costs the read path 60 ps of its setup margin. The macros are
+therefore taken off the tree builder's macro tree and hung on the register
+tree at that offset. Port registers are placed near the mean clock
+arrival. The top's tree is balanced to the partitions' own latencies.
+
+8.2 Cycle budget
+----------------
+
+The core period is 909 ps. Setup uncertainty takes 27.3 ps, and 5% OCV
+takes about 45 ps of a full-period path, which leaves about 835 ps for
+clock to output, logic, wire and setup. The tightest planned cycles are
+the SRAM read (about 300 ps with its 60 ps of early clock, leaving room
+for the wire to the channel register) and the accumulate cycle: read
+register, row select, lane rotation, shared position power, XOR into 31
+bits and patch.
+
+8.3 Partition port budgets
+--------------------------
+
+A partition's output register drives a spine register in the next channel,
+which drives the next partition's input register. Each of the two hops has
+one full period. The partition's SDC therefore gives its inputs and
+outputs half a period each way less the channel wire, as derived in its
+constraints.

@@ -1,0 +1,47 @@
+# ------------------------------------------------------------------
+# fec_decoder.toml  top-level sign-off configuration
+# ------------------------------------------------------------------
+
+include = "signoff/fec_decoder.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/fec_decoder/1_synth.v"
+odb   = "build/fec_decoder/6_final.odb"
+gds   = "build/fec_decoder/6_final.gds"
+
+# ---- Modes --------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fec_decoder.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fec_decoder.shift.sdc"]
+
+# ---- Macros -------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Hardened partition, four instances
+[[macro]]
+name = "fec_iteration"
+lef  = "build/views/fec_iteration.lef"
+gds  = "build/fec_iteration/6_final.gds"
+lib  = { slow = "build/views/fec_iteration_SS.lib", typical = "build/views/fec_iteration_TT.lib", fast = "build/views/fec_iteration_FF.lib" }
+
+# ---- Scan ---------------------------------------------------------
+
+# Scan flops and the top's own chains are added by the flow
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement"

@@ -1,0 +1,8 @@
+# ------------------------------------------------------------------
+# conftest.py  model path for the reference model tests
+# ------------------------------------------------------------------
+
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
