@@ -210,7 +210,7 @@ A receive reset alone:
 
 No port accepts a beat while the logic behind it is in reset. Beats at
 ``rx_*`` are accepted from the first receive cycle after the handshake has
-completed, which is at most 16 ``rx_clk`` cycles after the later of the two
+completed, which is at most 20 ``rx_clk`` cycles after the later of the two
 reset releases. Earlier beats are discarded and not counted.
 
 4. Top-level operation
