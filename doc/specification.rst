@@ -130,7 +130,8 @@ thesis (section 2.4.2.1) in three iterations:
   lambda(x) = lambda_0 + lambda_1 x + lambda_2 x^2 + lambda_3 x^3 has
   the roots alpha^-D of the error degrees D.
 
-The degree L of lambda is its highest non-zero coefficient. A codeword is
+The degree L of lambda is its highest non-zero coefficient, and 0 when
+lambda is zero. A codeword is
 decided as follows.
 
 ================================== ==============================================
@@ -138,7 +139,7 @@ Condition                          Outcome
 ================================== ==============================================
 S1 = S3 = S5 = 0 and P = 0         no error, nothing flipped
 S1 = S3 = S5 = 0 and P = 1         uncorrectable
-L = 0 with a non-zero syndrome     uncorrectable
+some syndrome non-zero and L = 0   uncorrectable
 L mod 2 not equal to P             uncorrectable
 L distinct roots alpha^-D with     correctable: the L bits at degrees D are
 D in 0 to 1019                     flipped
@@ -439,11 +440,17 @@ into one write.
 ----------------
 
 Each engine takes one codeword every four cycles and solves lambda in
-closed form. A degree-1 lambda gives its root directly. A degree-2 lambda is
-reduced to z^2 + z = c and solved by a linear map. A degree-3 lambda is
-reduced to w^3 + w = c and solved by table, the other two roots following
-from a quadratic. Each root alpha^-D is turned into a degree D by a
-logarithm table. The engines dispatch codewords in turn.
+closed form, with its result 11 cycles after its input. A degree-1 lambda
+gives its root directly. Degrees 2 and 3 share one path: the cubic is
+reduced to w^3 + w = c and one root is taken from a 1024-entry table, the
+other two following from a quadratic. A degree-2 lambda enters that path
+as a cubic with an extra root at zero, which is then dropped. When the
+reduced cubic has no linear term (errors at D, D + 341 and D + 682, for
+example), a cube-root path is used instead. Each root alpha^-D is turned
+into a degree D by a logarithm table. Codewords are dealt to the engines
+in turn, so results leave in codeword order. From the load of the holding
+copy to the last result takes at most 209 cycles with two or three engines
+and 274 with one.
 
 5.6 Row validity and decode enable
 ----------------------------------
