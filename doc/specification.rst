@@ -40,7 +40,7 @@ Iterations                     4 (one per partition)
 Rated rate, 2 or 3 engines     1 beat per core cycle (140.8 Gb/s)
 Rated rate, 1 engine           1 row per 311 core cycles (115.2 Gb/s)
 Iteration latency              10 row periods plus d = 5 core cycles
-Port-to-port latency           40 row periods plus at most 40 core cycles
+Port-to-port latency           40 row periods plus at most 35 core cycles
 SRAM macros                    82: 80 ``fakeram_256x64``, 2 ``fakeregfile_128x64``
 ============================== ==========================================
 
@@ -185,7 +185,8 @@ asynchronously and is released through a two-stage synchronizer in its own
 domain. Every other flop has a synchronous reset, because no ASAP7 scan
 flop has an asynchronous one. Inside the top, each domain's reset is also
 passed to the other domain through a synchronizer. A partition receives a
-synchronous ``core_rst_n`` from the top.
+synchronous ``core_rst_n`` from the top and registers it once before use,
+so a partition reset acts one cycle after ``core_rst_n`` is sampled low.
 
 A core reset alone:
 
@@ -282,9 +283,9 @@ Receive reset                     The row in progress, if any, is cut and
                                   counted as above. The next row delivered
                                   carries a break.
 Any row data during filling       Discarded. A start of row during filling is
-                                  discarded with its whole row. Acceptance
-                                  resumes at the first start of row after the
-                                  filling ends.
+                                  discarded with its whole row and is not
+                                  counted again. Acceptance resumes at the
+                                  first start of row after the filling ends.
 ================================= ================================================
 
 Beats discarded while waiting for the first start of row after a reset are
@@ -406,8 +407,16 @@ n's codewords need, so each beat makes one low and one high read. The
 access table orders them so that no read meets the arriving or the
 departing pair in the same beat, and so that the 64 low words of row n - 1
 (positions with p mod 8 = 0) are read last, at beats 191 to 254. The table
-is produced by ``scripts/gen_access_table.py`` and checked by
-``scripts/check_access_table.py``.
+is produced by ``scripts/gen_access_table.py``, which writes its text copy
+(``tests/cases/access_table.csv``) and four generated RTL tables: the reads
+of each beat, the first beat of each group, the powers of the upper-half
+positions and the recent-read lookup of the write-back.
+``scripts/check_access_table.py`` recomputes every pair from the real row
+and word for all ten values of n mod 10, checks that every needed word is
+read exactly once and that row n - 1 is read last, and checks the RTL
+tables against the text copy. It fails on each of the bad tables kept in
+``tests/cases/bad_access_tables``, one of which has a collision at beat
+254.
 
 5.4 Ordering rules and deadline
 -------------------------------
@@ -432,9 +441,14 @@ targets the arriving or the departing row.
 
 A flip read is issued only when the arbitration, knowing the plan two
 cycles ahead from the two input stages, can give the same macro to the
-flip's write. The read-modify-write then takes at most four cycles from its
-read to its write. Flips to one word that are in flight together are merged
-into one write.
+flip's write. The flip's write reaches the macro exactly two cycles after
+its read, inside the four-cycle bound, which an RTL assertion checks. A
+flip to a word that already has an entry in the queue, or whose read is in
+flight up to the cycle in which the flipped word is registered, is merged
+into that word's single write. The last flip read of a row is chosen while
+beat 254 of the next row is still at the port, so its write lands by that
+beat's access cycle. The row's late flag is set when flips were dropped or
+its decode had not finished by then.
 
 5.5 Root engines
 ----------------
@@ -460,7 +474,8 @@ at it. A row that is not valid sets the count to 0, a valid row with a
 break sets it to 1, and any other valid row adds 1, up to 9. After a core
 reset the count is 0. The decode of row n is enabled when its count is 9,
 which means that row n and its eight predecessors are valid and contiguous,
-and ``cfg_decode_enable`` is 1. A decode that is not enabled flips nothing
+and ``cfg_decode_enable`` is 1 when the decode starts, in the cycle after
+the row's syndromes are taken into the holding copy. A decode that is not enabled flips nothing
 and counts nothing. Rows that are not valid still take their slot and
 leave every partition with ``out_row_valid`` = 0, so every ring stays
 aligned with the same rows.
@@ -498,6 +513,44 @@ ROOT_ENGINES  Rated rate                      Bound
 One row per 311 cycles is the most that the 900 MHz receive clock delivers
 (9 beats in 11 core cycles) and more than OTU4 needs (one row per 321
 cycles).
+
+5.9 Pipeline
+------------
+
+The stages of a beat accepted in cycle c are listed below.
+
+============ =====================================================================
+Cycle        Step
+============ =====================================================================
+c            ``in_valid`` at the port
+c + 1        input stage 1 holds the beat and its plan; at beat 254 the count rule
+             is applied and the decode window of row n - 1 closes
+c + 2        input stage 2; the access registers load at the end of the cycle
+c + 3        at the macro pins: write of row n word k, departing read, one low and
+             one high table read
+c + 4        read data at ``rd_out``; the read registers load at the end of the cycle
+c + 5        accumulate into the syndrome bank; ``out_valid`` with word k of row
+             n - 10
+c + 6        ``hold_loaded`` after beat 254, then the decode starts
+============ =====================================================================
+
+The steps of a flip whose decoder result is accepted in cycle a are listed
+below.
+
+============ =====================================================================
+Cycle        Step
+============ =====================================================================
+a + 1        degree turned into a row position
+a + 2        ring slot and macro worked out
+a + 3        flip merged into its word's entry or an in-flight read, or queued
+x >= a + 4   flip read chosen for a macro that the plan leaves free for the read
+             and for the write two cycles later
+x + 1        read at the macro pins
+x + 2        flipped word registered (last cycle for a merge)
+x + 3        write at the macro pins; the patch is decided
+x + 4        ``patch_valid`` at the syndrome bank
+============ =====================================================================
+
 
 6. Latency and throughput
 =========================
