@@ -37,8 +37,8 @@ Receive clock                  900 MHz (``rx_clk``, 1.111 ns), asynchronous
 Row                            255 beats of 128 bits, 16 of them FEC parity
 Codewords per row              64, BCH(1020,988) over GF(2^10)
 Iterations                     4 (one per partition)
-Rated rate, 2 or 3 engines     1 beat per core cycle (140.8 Gb/s)
-Rated rate, 1 engine           1 row per 311 core cycles (115.2 Gb/s)
+Root engines (ROOT_ENGINES)    1, set at the first synthesis
+Rated rate                     1 row per 311 core cycles (115.2 Gb/s)
 Iteration latency              10 row periods plus d = 5 core cycles
 Port-to-port latency           40 row periods plus at most 35 core cycles
 SRAM macros                    82: 80 ``fakeram_256x64``, 2 ``fakeregfile_128x64``
@@ -510,7 +510,9 @@ ROOT_ENGINES  Rated rate                      Bound
 3             1 beat per core cycle           solver, 192 cycles a row
 ============= =============================== ================================
 
-One row per 311 cycles is the most that the 900 MHz receive clock delivers
+ROOT_ENGINES is 1, the value whose partition comes nearest the estimate of
+26,000 cells (section 9). One row per 311 cycles is the most that the
+900 MHz receive clock delivers
 (9 beats in 11 core cycles) and more than OTU4 needs (one row per 321
 cycles).
 

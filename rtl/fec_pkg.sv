@@ -5,7 +5,7 @@
 package fec_pkg;
 
   // Sizing
-  localparam int ROOT_ENGINES = 2;
+  localparam int ROOT_ENGINES = 1;
 
   // Row format
   localparam int ROW_BEATS    = 255;
