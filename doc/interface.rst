@@ -154,15 +154,18 @@ below.
 ============================================= ========================================
 Case                                          Outcome
 ============================================= ========================================
-Two flips on one word in flight together      Merged into one write that carries both.
-                                              No flip is lost.
+Two flips on one word in flight together      Merged into one write that carries both,
+                                              up to the cycle in which the flipped word
+                                              is registered. A flip that arrives in the
+                                              write cycle of an entry for its word opens
+                                              a new entry. No flip is lost.
 A flip and a table read on one macro          The table read takes the macro. The
                                               flip read waits for a free cycle.
 A flip and the arriving write or departing    The stream access takes the macro. The
 read on one macro                             flip read waits.
-A flip to a word that row n has already read  The flip lands and row n's syndrome is
-(row n - 1, p mod 8 = 0)                      patched. The outcome equals a read after
-                                              the flip.
+A flip to a word that row n has read before   The flip lands and row n's syndrome is
+the flip's write cycle (row n - 1,            patched once with the whole merged mask.
+p mod 8 = 0)                                  The outcome equals a read after the flip.
 Configuration write then read of one          One beat per cycle, so they never meet
 register                                      in a cycle. The read returns the written
                                               value.
