@@ -138,12 +138,9 @@ module codeword_decoder
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      if (core_rst_n && advance) begin
-        assert (!(lambda_valid && waiting && busy != '0))
-          else $error("codeword_decoder: locator arrived with the engine and buffer busy");
-      end
-    end
+    // Same start-up gate as the checks at the end
+    assert property (@(posedge core_clk) disable iff (!core_rst_n) !($past(core_rst_n, 2) && advance && lambda_valid && waiting && busy != '0))
+      else $error("codeword_decoder: locator arrived with the engine and buffer busy");
 
     always_ff @(posedge core_clk) begin
       if (advance && lambda_valid && (waiting || busy != '0)) begin
@@ -321,11 +318,12 @@ module codeword_decoder
   // Checks
   // ------------------------------------------------------------------
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
-      assert ((result_valid & (result_valid - 1'b1)) == '0)
-        else $error("codeword_decoder: two engines finished together");
-    end
-  end
+  // In gate-level runs the reset input is unknown for up to two cycles,
+  // because the partition's reset register and the top's synchronizer
+  // start random. Each check therefore also needs the input high two
+  // cycles earlier, which $past gives as low until two cycles have been
+  // sampled.
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !$past(core_rst_n, 2) || (result_valid & (result_valid - 1'b1)) == '0)
+    else $error("codeword_decoder: two engines finished together");
 
 endmodule

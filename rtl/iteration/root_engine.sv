@@ -377,11 +377,12 @@ module root_engine
   // Checks
   // ------------------------------------------------------------------
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst_n && advance && start) begin
-      assert (at[2:0] == '0)
-        else $error("root_engine: codewords less than four cycles apart");
-    end
-  end
+  // In gate-level runs the reset input is unknown for up to two cycles,
+  // because the partition's reset register and the top's synchronizer
+  // start random. Each check therefore also needs the input high two
+  // cycles earlier, which $past gives as low until two cycles have been
+  // sampled.
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !($past(core_rst_n, 2) && advance && start) || at[2:0] == '0)
+    else $error("root_engine: codewords less than four cycles apart");
 
 endmodule

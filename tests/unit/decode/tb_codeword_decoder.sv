@@ -64,10 +64,10 @@ module tb_codeword_decoder #(
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
-    if (fix_valid && fix_ready) begin
+    if (row >= 0 && fix_valid && fix_ready) begin
       $fdisplay(sink, "F %0d %0d %0d %0d %0d %0d %0d", row, fix_codeword, fix_count, fix_degree[0], fix_degree[1], fix_degree[2], fix_uncorrectable);
     end
-    if (decode_done) begin
+    if (row >= 0 && decode_done) begin
       $fdisplay(sink, "D %0d %0d", row, cycle - started);
     end
   end
@@ -134,6 +134,13 @@ module tb_codeword_decoder #(
     end
     rows = all_words.size() / LANES;
 
+    // A reset input that is high for the first two cycles, as the
+    // partition's registered reset can be, over registers that start random
+    if ($test$plusargs("late_reset")) begin
+      core_rst_n = 1'b1;
+      repeat (2) @(negedge core_clk);
+      core_rst_n = 1'b0;
+    end
     repeat (3) @(negedge core_clk);
     core_rst_n = 1'b1;
 

@@ -38,6 +38,39 @@ def fail(message):
 
 
 # ------------------------------------------------------------------
+# Field functions
+# ------------------------------------------------------------------
+
+
+def field_make(path, rng):
+    """One line per case: left right times exponent, every left value first."""
+    lefts = list(range(1 << ref.gf.M)) + [rng.getrandbits(ref.gf.M) for _ in range(4000)]
+    with open(path, "w") as handle:
+        for left in lefts:
+            handle.write(f"{left:03x} {rng.getrandbits(ref.gf.M):03x} {rng.randrange(13)} {rng.randrange(5000)}\n")
+
+
+def field_check(stimulus, results):
+    cases = read_lines(stimulus)
+    outputs = read_lines(results)
+    if len(outputs) != len(cases) + 1:
+        fail(f"field: {len(outputs)} result lines for {len(cases)} cases")
+    for (left, right, times, exponent), observed in zip(cases, outputs):
+        left = int(left, 16)
+        right = int(right, 16)
+        times = int(times)
+        product = ref.mul(left, right)
+        expected = (ref.square(left), ref.square_root(left), ref.frobenius(left, times), product, product,
+                    ref.gf.power(int(exponent)))
+        found = tuple(int(value, 16) for value in observed)
+        if found != expected:
+            fail(f"field: case {left:03x} {right:03x} {times} {exponent} gave {found}, expected {expected}")
+    if outputs[-1] != ["products", "0"]:
+        fail("field: exhaustive products " + " ".join(outputs[-1]))
+    print(f"field: {len(cases)} cases match the model, every product matches the log table")
+
+
+# ------------------------------------------------------------------
 # Syndrome bank
 # ------------------------------------------------------------------
 
@@ -267,7 +300,7 @@ def decoder_check(stimulus, results, engines):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("unit", choices=("bank", "solver", "engine", "decoder"))
+    parser.add_argument("unit", choices=("field", "bank", "solver", "engine", "decoder"))
     parser.add_argument("action", choices=("make", "check"))
     parser.add_argument("stimulus")
     parser.add_argument("results", nargs="?")
@@ -276,11 +309,11 @@ def main():
     arguments = parser.parse_args()
     rng = random.Random(arguments.seed)
     if arguments.action == "make":
-        {"bank": bank_make, "solver": solver_make, "engine": engine_make, "decoder": decoder_make}[arguments.unit](arguments.stimulus, rng)
+        {"field": field_make, "bank": bank_make, "solver": solver_make, "engine": engine_make, "decoder": decoder_make}[arguments.unit](arguments.stimulus, rng)
     elif arguments.unit == "decoder":
         decoder_check(arguments.stimulus, arguments.results, arguments.engines)
     else:
-        {"bank": bank_check, "solver": solver_check, "engine": engine_check}[arguments.unit](arguments.stimulus, arguments.results)
+        {"field": field_check, "bank": bank_check, "solver": solver_check, "engine": engine_check}[arguments.unit](arguments.stimulus, arguments.results)
 
 
 if __name__ == "__main__":
