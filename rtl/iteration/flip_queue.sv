@@ -184,11 +184,8 @@ module flip_queue #(
   end
 
   // Words are unique in the queue
-  always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
-      assert ($onehot0(hit))
-        else $error("flip_queue: a word is held twice");
-    end
-  end
+  // Checked from two cycles after reset, for a random register start
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !$past(core_rst_n, 2) || (hit & (hit - 1'b1)) == '0)
+    else $error("flip_queue: a word is held twice");
 
 endmodule

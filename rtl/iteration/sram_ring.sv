@@ -159,12 +159,9 @@ module sram_ring (
     end
 
     // One access per macro and cycle
-    always_ff @(posedge core_clk) begin
-      if (core_rst_n) begin
-        assert ($onehot0(requests))
-          else $error("macro %0d: requests meet in one cycle", macro);
-      end
-    end
+    // Checked from two cycles after reset, for a random register start
+    assert property (@(posedge core_clk) disable iff (!core_rst_n) !$past(core_rst_n, 2) || (requests & (requests - 1'b1)) == '0)
+      else $error("macro %0d: requests meet in one cycle", macro);
   end
 
   for (genvar pair = 0; pair < 10; pair++) begin : gen_read

@@ -220,12 +220,9 @@ module stream_registers (
   assign port_usage = stage1_valid ? plan_after.usage : plan_next.usage;
 
   // Start of row on beat 0 only
-  always_ff @(posedge core_clk) begin
-    if (core_rst_n && stage1_valid) begin
-      assert (stage1_sor == (plan_next.beat == 8'd0))
-        else $error("in_sor does not match the beat count");
-    end
-  end
+  // Checked from two cycles after reset, for a random register start
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !($past(core_rst_n, 2) && stage1_valid) || stage1_sor == (plan_next.beat == 8'd0))
+    else $error("in_sor does not match the beat count");
 
   // ------------------------------------------------------------------
   // Row flags and decode-enable rule

@@ -251,14 +251,11 @@ module write_back #(
 
   // Flips reach rows m to m-8 only, never the arriving or departing slot,
   // and are stored in the cycle they reach the queue
-  always_ff @(posedge core_clk) begin
-    if (core_rst_n && flip_valid) begin
-      assert (flip_slot != follow_slot)
-        else $error("write_back: flip aimed at the arriving row");
-      assert (flip_done)
-        else $error("write_back: flip found the queue full");
-    end
-  end
+  // Checks wait two cycles after reset, for a random register start
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !($past(core_rst_n, 2) && flip_valid) || flip_slot != follow_slot)
+    else $error("write_back: flip aimed at the arriving row");
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !($past(core_rst_n, 2) && flip_valid) || flip_done)
+    else $error("write_back: flip found the queue full");
 
   // ------------------------------------------------------------------
   // Read-modify-write in flight
@@ -366,16 +363,16 @@ module write_back #(
   // A read and its write two cycles later both find their macro free of
   // the stream, so the read-modify-write never waits and stays inside
   // four cycles
-  always_ff @(posedge core_clk) begin
-    if (core_rst_n && rmw_valid[1]) begin
-      assert ((access_usage & rmw_select[1]) == '0)
-        else $error("write_back: flip read meets the stream in macros %h", access_usage & rmw_select[1]);
-    end
-    if (core_rst_n && rmw_valid[3]) begin
-      assert ((access_usage & rmw_select[3]) == '0)
-        else $error("write_back: flip write meets the stream in macros %h, read-to-write over 4 cycles", access_usage & rmw_select[3]);
-    end
-  end
+  logic [19:0] read_meets;
+  logic [19:0] write_meets;
+
+  assign read_meets = access_usage & rmw_select[1] & {20{rmw_valid[1]}};
+  assign write_meets = access_usage & rmw_select[3] & {20{rmw_valid[3]}};
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !$past(core_rst_n, 2) || read_meets == '0)
+    else $error("write_back: flip read meets the stream in macros %h", read_meets);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !$past(core_rst_n, 2) || write_meets == '0)
+    else $error("write_back: flip write meets the stream in macros %h, read-to-write over 4 cycles", write_meets);
 
   // ------------------------------------------------------------------
   // Patch of the following row

@@ -228,9 +228,7 @@ module row_ingress #(
   end
 
   // The FIFO sends a restart in a cycle without a beat
-  always @(posedge core_clk) begin
-    if (core_reset_n)
-      assert (!(held_restart && held_valid));
-  end
+  // Checked from two cycles after reset, for a random register start
+  assert property (@(posedge core_clk) disable iff (!core_reset_n) !$past(core_reset_n, 2) || !(held_restart && held_valid));
 
 endmodule

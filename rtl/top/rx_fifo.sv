@@ -254,9 +254,7 @@ module rx_fifo (
     return binary;
   endfunction
 
-  always @(posedge core_clk) begin
-    if (core_reset_n && (read_state == READ_RUN) && write_cleared_sync)
-      assert ((gray_to_binary(write_gray_sync) - read_binary) <= 8'd128);
-  end
+  // Checked from two cycles after reset, for a random register start
+  assert property (@(posedge core_clk) disable iff (!core_reset_n) !($past(core_reset_n, 2) && read_state == READ_RUN && write_cleared_sync) || (gray_to_binary(write_gray_sync) - read_binary) <= 8'd128);
 
 endmodule
