@@ -136,6 +136,7 @@ module fec_iteration_tb;
     int fed;
     int reset_cycles;
     bit reset_enable;
+    int period;
   } slot_t;
 
   typedef struct {
@@ -186,6 +187,7 @@ module fec_iteration_tb;
           slot.valid_beats = int'(word[24:16]);
           slot.row_break = word[25];
           slot.fed = int'(word[40:32]);
+          slot.period = int'(word[50:41]);
           slot.reset_cycles = 0;
           slot.reset_enable = 1'b1;
           slots.push_back(slot);
@@ -251,6 +253,7 @@ module fec_iteration_tb;
   int  epoch_first_slot;
   bit  stimulus_done;
   int  cycle;
+  int  last_beat_cycle;
 
   logic [31:0] random_state;
 
@@ -307,6 +310,7 @@ module fec_iteration_tb;
     drive_beat = 0;
     epoch_first_slot = 0;
     stimulus_done = 1'b0;
+    last_beat_cycle = 0;
     random_state = 32'h1F2E3D4C;
     start_enable = 1'b1;
     vector_engines = 0;
@@ -326,8 +330,8 @@ module fec_iteration_tb;
     epoch_slot = 0;
     for (int slot = 0; slot < slots.size(); slot++) begin
 
-      // Long pause at some row starts when gaps are on
-      if (gap_percent != 0 && epoch_slot != 0 && next_random(4) == 0) begin
+      // Long pause at some row starts when gaps are on, never before a slot with a period
+      if (gap_percent != 0 && epoch_slot != 0 && slots[slot].period == 0 && next_random(4) == 0) begin
         pause = 20 + next_random(400);
         repeat (pause) begin
           drive_idle(1'b1);
@@ -336,10 +340,19 @@ module fec_iteration_tb;
       end
 
       for (int beat = 0; beat < slots[slot].fed; beat++) begin
-        // The first beat after a reset goes in the release cycle
-        while (core_rst_n && !may_send()) begin
-          drive_idle(1'b1);
-          next_cycle();
+        // A slot with a period goes at full rate, and its beat 254 exactly
+        // that many cycles after the beat 254 before it
+        if (slots[slot].period != 0) begin
+          while (beat == ROW_BEATS - 1 && cycle + 1 < last_beat_cycle + slots[slot].period) begin
+            drive_idle(1'b1);
+            next_cycle();
+          end
+        end else begin
+          // The first beat after a reset goes in the release cycle
+          while (core_rst_n && !may_send()) begin
+            drive_idle(1'b1);
+            next_cycle();
+          end
         end
         core_rst_n = 1'b1;
         in_valid = 1'b1;
@@ -351,6 +364,8 @@ module fec_iteration_tb;
         drive_epoch_slot = epoch_slot;
         drive_beat = beat;
         next_cycle();
+        if (beat == ROW_BEATS - 1)
+          last_beat_cycle = cycle;
       end
       epoch_slot++;
 

@@ -116,6 +116,7 @@ class Slot:
     fed: int = BEATS
     reset_cycles: int = 0
     reset_enable: bool = True
+    period: int = 0
 
 
 @dataclass
@@ -123,9 +124,10 @@ class IterationCase:
     name: str
     enable: bool = True
     slots: list = field(default_factory=list)
+    late: set = field(default_factory=set)
 
-    def add(self, source, errors=(), valid_beats=BEATS, row_break=False):
-        self.slots.append(Slot(source, set(errors), valid_beats, row_break))
+    def add(self, source, errors=(), valid_beats=BEATS, row_break=False, period=0):
+        self.slots.append(Slot(source, set(errors), valid_beats, row_break, period=period))
         return len(self.slots) - 1
 
     def cut_by_reset(self, source, fed, cycles, enable):
@@ -165,7 +167,8 @@ def write_iteration(case):
     departed, reports = run_iteration(case)
     words = [record(START, int(case.enable) | (ENGINES << 8) | (CLEAN_ROWS << 16))]
     for slot in case.slots:
-        words.append(record(SLOT, slot.source | (slot.valid_beats << 16) | (int(slot.row_break) << 25) | (slot.fed << 32)))
+        words.append(record(SLOT, slot.source | (slot.valid_beats << 16) | (int(slot.row_break) << 25) | (slot.fed << 32)
+                            | (slot.period << 41)))
         if slot.fed < BEATS:
             words.append(record(RESET, slot.reset_cycles | (int(slot.reset_enable) << 16)))
     for number, slot in enumerate(case.slots):
@@ -179,8 +182,9 @@ def write_iteration(case):
         for beat, bit in differences(model.row_to_beats(row.data), CLEAN_BEATS[source]):
             words.append(record(FLIP_OUT, number | (beat << 16) | (bit << 24)))
     for number, report in sorted(reports.items()):
+        late = report.late or number in case.late
         words.append(record(REPORT, number | (report.corrected << 16) | (report.uncorrectable << 24)
-                            | (int(report.enabled) << 31) | (int(report.late) << 32)))
+                            | (int(report.enabled) << 31) | (int(late) << 32)))
     words.append(record(END, 0))
     write_words(f"iteration_{case.name}.hex", words)
     return departed, reports
@@ -262,12 +266,23 @@ def patch_case():
                 positions = generator.choice([p for p in range(POSITIONS) if p % 8], 2, replace=False)
                 errors |= {(int(position), lane) for position in positions}
         case.add(number, errors)
+    squeezed = add_deadline_rows(case, generator)
+
+    # Seven errors with zero syndromes and odd parity in one codeword
+    odd = squeezed[0] + 6
+    lane = int(generator.integers(0, LANES))
+    case.slots[odd].errors = {(position, lane) for position in clean_syndrome_errors(generator)}
 
     departed, reports = run_iteration(case)
     for number in pairs:
         assert reports[number].corrected == 192 and reports[number + 1].corrected == 128
         for row in (number, number + 1):
             assert not (departed[row].data ^ CLEAN[row]).any()
+    for number in squeezed:
+        assert reports[number].corrected == 32 and reports[number].uncorrectable == 0, number
+        assert not (departed[number].data ^ CLEAN[number]).any(), number
+    assert reports[odd].uncorrectable == 1 and reports[odd].corrected == 0
+    assert sum(reports[number].corrected for number in range(odd + 1, odd + 9)) == 7
     return case
 
 
@@ -366,6 +381,29 @@ def reset_case():
         case.add(source, random_errors(generator, 1e-3))
         source += 1
     return case
+
+
+def add_deadline_rows(case, generator):
+    """Two decode windows closed early, appended to a case that ends in clean rows.
+
+    The holding copy of a row is loaded 5 cycles after its beat 254 and the
+    last result follows at most 274 cycles later, so a window closed by the
+    next beat 254 exactly 279 cycles on must find the decode finished.  One
+    engine needs 256 cycles for the roots of a row, so a window closed after
+    255 cycles must report the row late.  Only codewords 0 to 15 of those
+    rows have errors, so that every flip has landed long before either
+    window closes and the last result is the end of the decode.
+    """
+    first = len(case.slots)
+    periods = {1: 279, 3: 255}
+    for offset in range(16):
+        errors = set()
+        if offset in (0, 2):
+            for lane in range(16):
+                errors |= {(int(position), lane) for position in generator.choice(POSITIONS, 2, replace=False)}
+        case.add(first + offset, errors, period=periods.get(offset, 0))
+    case.late = {first + 2}
+    return first, first + 2
 
 
 # ==================================================================
@@ -706,8 +744,7 @@ class Lines:
 
 
 def counter_reads(case, mode=EXACT):
-    for address in COUNTERS + [FRAMING_ERRORS, DROPPED_READS]:
-        case.read(address, mode)
+    return {address: case.read(address, mode) for address in COUNTERS + [FRAMING_ERRORS, DROPPED_READS]}
 
 
 def workload_case():
@@ -788,7 +825,7 @@ def review_case():
     case.idle(400)
     counter_reads(case)
 
-    def verify(rows):
+    def verify(rows, responses):
         fixed = [row for row in rows if row[0] == shared_line]
         assert fixed and fixed[0][1] == tuple(CLEAN_BEATS[case.lines[shared_line]][:DATA_BEATS]), "shared bits left wrong"
     case.verify = verify
@@ -909,9 +946,93 @@ def registers_case():
     case.idle(60)
     lines.rows(PUSH_ROWS)
     case.idle(400)
-    counter_reads(case)
+    before = counter_reads(case)
     case.read(CONTROL)
+    clean_syndrome_line, after = single_iterations(case, lines)
+    counter_clears(case)
+
+    # The clean-syndrome codeword alarms the rows before it that leave, and
+    # the counters that the clears tell apart are not zero
+    def verify(rows, responses):
+        value = {tag: seen for tag, seen, _, _ in responses}
+
+        def exact(tag):
+            assert len(value[tag]) == 1, f"read {tag} depends on timing"
+            return model.response_fields(value[tag][0])["value"]
+
+        alarms = {row[0]: row[2] for row in rows}
+        alarmed = [alarms[line] for line in range(clean_syndrome_line - 8, clean_syndrome_line + 1) if line in alarms]
+        assert alarmed and all(alarmed), "rows before the clean-syndrome codeword are not alarmed"
+        assert exact(after[CORRECTED_BITS + 2]) >= exact(before[CORRECTED_BITS + 2]) + len(LANDING_GROUPS)
+        for address in (CORRECTED_BITS + 2, CORRECTED_BITS + 3, UNCORRECTABLE + 3):
+            assert exact(after[address]) > 0, f"counter {address:02x} is zero before the clears"
+    case.verify = verify
     return case
+
+
+def clean_syndrome_errors(generator):
+    """Seven lower-half positions whose errors give one codeword S1 = S3 = S5 = 0 and odd parity.
+
+    Four positions are drawn, and the other three are where a three-error
+    decode of the four places them.
+    """
+    while True:
+        four = [int(position) for position in generator.choice(POSITIONS, 4, replace=False)]
+        bits = np.zeros((1, 2 * POSITIONS), dtype=np.uint8)
+        bits[0, [POSITIONS - 1 - position for position in four]] = 1
+        s1, s3, s5, _ = model.syndromes(bits)
+        result = model.decode_syndromes(s1, s3, s5, [1])[0]
+        three = [POSITIONS - 1 - degree for degree in result.degrees if degree < POSITIONS]
+        if len(result.degrees) == 3 and len(three) == 3 and not set(three) & set(four):
+            positions = sorted(four + three)
+            bits[0, [POSITIONS - 1 - position for position in three]] = 1
+            s1, s3, s5, parity = model.syndromes(bits)
+            assert s1[0] == s3[0] == s5[0] == 0 and parity[0] == 1
+            return positions
+
+
+# Group q (word 4q of the row before) that each late codeword of the earlier
+# row flips.  Each pair puts the write of the flip, at the beat measured on
+# the RTL, inside the four beats between the later row's read of that word
+# and the read four beats away, so that an error of four beats in the
+# recent-read lookup decides the patch wrongly.  The outcome checked comes
+# from the model and does not depend on these beats.
+LANDING_GROUPS = {52: 3, 53: 5, 54: 62, 55: 51, 57: 48, 58: 46, 59: 47, 60: 44, 61: 39, 62: 33, 63: 21}
+
+
+def single_iterations(case, lines):
+    """One iteration decoding at a time, each on a pattern that only it sees.
+
+    With only iteration 3 enabled, one codeword of row N gets seven errors
+    with zero syndromes and odd parity, which is uncorrectable.  With only
+    iteration 2 enabled, each late codeword of row M has one error in a word
+    of p mod 8 = 0, placed so that its flip lands within a few beats of row
+    M + 1's read of that word, where the patch decision depends on the exact
+    beat of the read.  Both show in the counters, read once the rows stop,
+    and the first also in the alarm of the rows before row N.
+    """
+    generator = np.random.default_rng(29)
+    case.write(CONTROL, 0x8)
+    case.idle(40)
+    lines.rows(8, ratio=0)
+    lane = int(generator.integers(0, LANES))
+    clean_syndrome_line = lines.row(errors={(position, lane) for position in clean_syndrome_errors(generator)})
+    lines.rows(11, ratio=0)
+    lines.row(errors={(8 * group, codeword) for codeword, group in LANDING_GROUPS.items()})
+    lines.rows(18, ratio=0)
+    lines.row(ratio=0, inserts=at(128, insert_write(CONTROL, 0x4)))
+    lines.rows(6, ratio=0)
+    case.idle(400)
+    return clean_syndrome_line, counter_reads(case)
+
+
+def counter_clears(case):
+    """Each counter cleared alone, highest index first, with its group read after each clear."""
+    for group in (CORRECTED_BITS, UNCORRECTABLE, DEADLINE_MISSES):
+        for index in (3, 2, 1, 0):
+            case.write(group + index, 0)
+            for address in range(group, group + 4):
+                case.read(address)
 
 
 # ==================================================================
@@ -931,7 +1052,7 @@ def main():
     for case in top_cases:
         rows, responses = write_top(case)
         if case.verify:
-            case.verify(rows)
+            case.verify(rows, responses)
         alarms = sum(row[2] for row in rows)
         print(f"decoder_{case.name}: {len(case.lines)} lines, {len(rows)} rows out, {alarms} alarmed, "
               f"{len(responses)} reads")
