@@ -1,0 +1,88 @@
+# ------------------------------------------------------------------
+# settings.tcl  fec_decoder implementation settings
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+
+# Zones around the row of partitions: the FIFO, ingress and
+# configuration to the west, the output stage to the east and the
+# counters along the south edge
+set core_margin        2.16
+set west_width         40.0
+set east_width         30.0
+set south_height       21.6
+set north_height       5.4
+set partition_channel  12.0
+
+# ==================================================================
+# Macros
+# ==================================================================
+
+set partition_master   fec_iteration
+set partition_pattern  {u_iteration(\d)}
+set regfile_master     fakeregfile_128x64
+set regfile_pattern    {u_regfile_(low|high)}
+set macro_halo         1.0
+
+# ==================================================================
+# Pins
+# ==================================================================
+
+set side_pin_master    $partition_master
+set west_pins          {core_clk rx_clk core_rst_n rx_rst_n rx_valid rx_sor rx_type rx_data*}
+set east_pins          {out_valid out_sor out_type out_data* alarm_*}
+set south_pins         {scan_*}
+set side_layer         M4
+set south_layer        M5
+set pin_length         0.5
+
+# ==================================================================
+# Grid
+# ==================================================================
+
+set rail_width         0.018
+set rail_pitch         0.54
+set m5_width           0.12
+set m5_spacing         0.072
+set m5_pitch           5.4
+set m5_offset          0.3
+set m6_width           0.288
+set m6_spacing         0.096
+set m6_pitch           5.4
+set m6_offset          0.513
+set m8_width           1.6
+set m8_spacing         0.8
+set m8_pitch           24.0
+set m9_width           1.6
+set m9_spacing         0.8
+set m9_pitch           10.0
+
+# ==================================================================
+# Taps
+# ==================================================================
+
+set tap_master         TAPCELL_ASAP7_75t_L
+set tap_distance       25
+
+# ==================================================================
+# Scan
+# ==================================================================
+
+# Chains 0 to 3 run through the partitions in the RTL. The top's own
+# flops form chain 4 on core_clk and chain 5 on rx_clk, and no chain
+# may end on a synchronizer's first stage.
+set scan_chains        {core_clk 1 rx_clk 1}
+set scan_first_chain   4
+set scan_column        10.0
+set scan_not_last      {first_stage}
+
+# ==================================================================
+# Placement
+# ==================================================================
+
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set place_density      0.60
+set setup_margin       0

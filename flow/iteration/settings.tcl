@@ -1,0 +1,79 @@
+# ------------------------------------------------------------------
+# settings.tcl  fec_iteration implementation settings
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+
+set utilization        0.48
+set aspect_ratio       2.0
+set core_margin        1.08
+
+# Framer bands: M6 is kept free in one band of this height in every
+# pitch, counted from the core's south edge.
+set band_pitch         24.0
+set band_height        8.0
+set band_offset        0.0
+
+# ==================================================================
+# Macros
+# ==================================================================
+
+set macro_master       fakeram_256x64
+# Ring macro k holds pair k / 2, the low half when k is even
+set macro_pattern      {gen_macro\\?\[(\d+)\\?\]}
+set pairs_per_column   5
+set channel_width      10.0
+set macro_halo         1.0
+
+# ==================================================================
+# Pins
+# ==================================================================
+
+set side_pin_master    $macro_master
+set west_pins          {in_valid in_sor in_row_valid in_row_break in_data*}
+set east_pins          {out_valid out_sor out_row_valid out_row_break out_data*}
+set south_pins         {cfg_* cnt_* core_clk core_rst_n scan_*}
+set side_layer         M6
+set south_layer        M5
+set pin_length         0.5
+
+# ==================================================================
+# Grid
+# ==================================================================
+
+set rail_width         0.018
+set rail_pitch         0.54
+set m5_width           0.12
+set m5_spacing         0.072
+set m5_pitch           5.4
+set m5_offset          0.3
+set m6_width           0.288
+set m6_spacing         0.096
+set m6_pitch           5.4
+
+# ==================================================================
+# Taps
+# ==================================================================
+
+set tap_master         TAPCELL_ASAP7_75t_L
+set tap_distance       25
+
+# ==================================================================
+# Scan
+# ==================================================================
+
+# Chains per clock, numbered on from the first
+set scan_chains        {core_clk 4}
+set scan_first_chain   0
+set scan_column        10.0
+
+# ==================================================================
+# Placement
+# ==================================================================
+
+set signal_layers      M2-M6
+set clock_layers       M4-M6
+set place_density      0.60
+set setup_margin       0

@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# render.py  layout picture of a placed DEF
+# ------------------------------------------------------------------
+"""Usage: render.py DEF PNG LEF...
+
+Draws cell outlines, macros, pins and the supply straps, without the
+cells' own metal, so that the floorplan can be read at page size.
+"""
+
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# Macros show as their M4 obstruction, cells as hollow outlines
+SHOWN = ("M4", "M5", "M6", "OUTLINE")
+
+
+def main():
+    def_path, png_path, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = lefs
+    config.macro_resolution_mode = 1
+    config.produce_cell_outlines = True
+    config.cell_outline_layer = "OUTLINE (200/0)"
+
+    view = lay.LayoutView()
+    view.load_layout(def_path, options, True)
+    view.max_hier()
+
+    layers = view.begin_layers()
+    while not layers.at_end():
+        properties = layers.current()
+        name = properties.source_name or properties.name or properties.source
+        layer = name.upper().split()[0] if name else ""
+        properties.visible = any(layer.startswith(word) for word in SHOWN)
+        if layer.startswith("OUTLINE"):
+            properties.frame_color = 0x203050
+            properties.dither_pattern = 1
+        view.set_layer_properties(layers, properties)
+        layers.next()
+
+    view.set_config("background-color", "#ffffff")
+    view.zoom_fit()
+    view.save_image(png_path, 700, 1300)
+
+
+if __name__ == "__main__":
+    main()
