@@ -17,27 +17,27 @@ The ports of ``fec_decoder`` are listed below. Every input is registered
 at the edge of the block before it is used, and every output leaves a
 register.
 
-================== ====== ======= ========== =====================================
-Port               Dir    Width   Clock      Function
-================== ====== ======= ========== =====================================
-core_clk           in     1                  core clock, 1.1 GHz
-rx_clk             in     1                  receive clock, 900 MHz
-core_rst_n         in     1       async      core reset, active low
-rx_rst_n           in     1       async      receive reset, active low
-rx_valid           in     1       rx_clk     beat present
-rx_sor             in     1       rx_clk     start of row (row data beats)
-rx_type            in     1       rx_clk     0 row data, 1 configuration
-rx_data            in     128     rx_clk     beat
-out_valid          out    1       core_clk   beat present
-out_sor            out    1       core_clk   first beat of a delivered row
-out_type           out    1       core_clk   0 row data, 1 read response
-out_data           out    128     core_clk   beat
-alarm_uncorrectable out   1       core_clk   row beat may hold residual errors
-scan_en            in     1                  scan shift enable
-scan_mode          in     1                  scan test mode
-scan_in            in     6                  chain inputs (0 to 4 core, 5 rx)
-scan_out           out    6                  chain outputs
-================== ====== ======= ========== =====================================
+=================== ====== ======= ========== =====================================
+Port                Dir    Width   Clock      Function
+=================== ====== ======= ========== =====================================
+core_clk            in     1                  core clock, 1.1 GHz
+rx_clk              in     1                  receive clock, 900 MHz
+core_rst_n          in     1       async      core reset, active low
+rx_rst_n            in     1       async      receive reset, active low
+rx_valid            in     1       rx_clk     beat present
+rx_sor              in     1       rx_clk     start of row (row data beats)
+rx_type             in     1       rx_clk     0 row data, 1 configuration
+rx_data             in     128     rx_clk     beat
+out_valid           out    1       core_clk   beat present
+out_sor             out    1       core_clk   first beat of a delivered row
+out_type            out    1       core_clk   0 row data, 1 read response
+out_data            out    128     core_clk   beat
+alarm_uncorrectable out    1       core_clk   row beat may hold residual errors
+scan_en             in     1                  scan shift enable
+scan_mode           in     1                  scan test mode
+scan_in             in     6                  chain inputs (0 to 4 core, 5 rx)
+scan_out            out    6                  chain outputs
+=================== ====== ======= ========== =====================================
 
 The input stream is at the west edge, the output stream and the alarm at
 the east edge, and the test ports at the south edge.

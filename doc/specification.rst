@@ -158,12 +158,12 @@ table above and does not depend on the method.
 
 The design has two clocks. They are asynchronous to each other.
 
-========== ======== ================ ============= ==================================
-Clock      Port     Functional period Shift period  Domain
-========== ======== ================ ============= ==================================
-core_clk   core_clk 0.909 ns          10 ns         everything but the FIFO write side
-rx_clk     rx_clk   1.111 ns          10 ns         input registers, FIFO write side
-========== ======== ================ ============= ==================================
+========== ======== ================= ============ ==================================
+Clock      Port     Functional period Shift period Domain
+========== ======== ================= ============ ==================================
+core_clk   core_clk 0.909 ns          10 ns        everything but the FIFO write side
+rx_clk     rx_clk   1.111 ns          10 ns        input registers, FIFO write side
+========== ======== ================= ============ ==================================
 
 3.2 Modes
 ---------
@@ -393,8 +393,8 @@ Access                      Row, word               Macros
 arriving write              n, k                    low and high of
                                                     (n + k) mod 10
 departing read              n - 10, k + 1; row      low and high of
-                            n - 9, word 0 at k = 254 (n + k + 1) mod 10, or
-                                                    (n + 1) mod 10 at k = 254
+                            n - 9, word 0 at        (n + k + 1) mod 10, or
+                            k = 254                 (n + 1) mod 10 at k = 254
 upper-half read, low        row n - j, j odd, from  one low macro
                             the access table
 upper-half read, high       row n - j, j even, from one high macro
