@@ -668,3 +668,28 @@ which drives the next partition's input register. Each of the two hops has
 one full period. The partition's SDC therefore gives its inputs and
 outputs half a period each way less the channel wire, as derived in its
 constraints.
+
+9. Size
+=======
+
+The customer's estimates are 26,000 cells per partition and 14,000 for
+the top's own logic, 118,000 placed in all. ROOT_ENGINES moves the
+partition's size most, and one engine is its smallest setting. The counts
+below come from the synthesis of the partition with one engine (run 3 of
+the run table) and of the top (run 1), with clock gates but without scan,
+taps or repair buffers.
+
+================================ ============ =============
+Level                            Estimate     Synthesis
+================================ ============ =============
+fec_iteration                    26,000       64,304
+fec_decoder, own logic           14,000       11,894
+placed total                     118,000      about 269,000
+================================ ============ =============
+
+The partition exceeds its estimate. Its syndrome bank alone takes 30,723
+cells, against 12,000 in the plan: each of the 64 accumulators holds 31
+bits and adds four positions and a patch in every cycle. The count stays
+within the 78,000 cells that the size check allows, 1.5 times the 52,000
+of the locked limits. No logic was added to reach a size, and none was
+cut to avoid one.
