@@ -10,8 +10,8 @@ PYTHON   := python3
 OPENROAD := openroad
 
 .DELETE_ON_ERROR:
-.PHONY: all FORCE iteration decoder ci-flow check-flow check-floorplan check-faults signoff-early image \
-        clean-iteration clean-decoder
+.PHONY: all FORCE iteration decoder ci-flow check-flow check-floorplan check-faults signoff-early \
+        signoff-early-iteration signoff-early-decoder image clean-iteration clean-decoder
 
 all: iteration decoder image
 
@@ -95,7 +95,8 @@ define stage
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/$(3) $(4) flow/open.tcl constraints/$(1).func.sdc \
 	  $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) \
-	  $(foreach section,$(5),$(SETTINGS_$(1)):$(section)) "THREADS=$(THREADS_$(1))" "DONT_USE=$(PLACE_DONT_USE)"
+	  $(foreach section,Constraints $(5),$(SETTINGS_$(1)):$(section)) "THREADS=$(THREADS_$(1))" \
+	  "DONT_USE=$(PLACE_DONT_USE)"
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
@@ -127,7 +128,8 @@ $(eval $(call stage,fec_decoder,3_place,3_1_global.odb,flow/place.tcl,Placement)
 
 # Partition views for the top's placement
 $(ITERATION)/3_place.abstract.sha: $(ITERATION)/3_place.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/iteration/abstract.tcl flow/open.tcl constraints/fec_iteration.func.sdc
+	@$(PYTHON) flow/stamp.py $@ $< flow/iteration/abstract.tcl flow/open.tcl constraints/fec_iteration.func.sdc \
+	  $(SETTINGS_fec_iteration):Constraints
 
 $(ITERATION)/3_place.lef $(ITERATION)/3_place.lib &: $(ITERATION)/3_place.abstract.sha
 	FLOW_DIR=flow SETTINGS=$(SETTINGS_fec_iteration) SDC=constraints/fec_iteration.func.sdc \
@@ -179,11 +181,17 @@ check-faults: $(PLACED)
 	  echo "== check_floorplan, fault $$fault"; grep -E "^(Planted|FAIL|check_floorplan)" $(ITERATION)/reports/fault_$$fault.log | head -4; \
 	done
 
-# Sign-off's constraint and tap rules before routing
-signoff-early: $(PLACED) $(DECODER)/1_synth.v
+# Sign-off's constraint and tap rules before routing, on the placed
+# partition and on the top's netlist
+signoff-early: signoff-early-iteration signoff-early-decoder
+
+signoff-early-iteration: $(PLACED)
 	signoff run signoff/fec_iteration.toml --early $(PLACED)
+
+signoff-early-decoder: $(DECODER)/1_synth.v
 	signoff run signoff/fec_decoder.toml --early $(DECODER)/1_synth.v
 
+# The top's branch is short, so make -j2 runs it beside the partition
 ci-flow: check-flow check-floorplan signoff-early
 
 # ==================================================================

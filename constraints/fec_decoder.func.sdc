@@ -48,10 +48,11 @@ source /opt/signoff/sdc.tcl
 # Input stream on rx_clk
 # ==================================================================
 
-set rx_side [at_mean_arrival rx_clk]
+set rx_side   [at_mean_arrival rx_clk]
+set rx_stream [get_ports {rx_valid rx_sor rx_type rx_data*}]
 
-set_input_delay {*}$rx_side -max 500.0 [get_ports rx_*]
-set_input_delay {*}$rx_side -min 0.0   [get_ports rx_*]
+set_input_delay {*}$rx_side -max 500.0 $rx_stream
+set_input_delay {*}$rx_side -min 0.0   $rx_stream
 
 # ==================================================================
 # Output stream and alarm on core_clk

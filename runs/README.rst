@@ -23,8 +23,9 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 1    17b59f8  fec_iteration  synthesis n/m      n/m        n/m       n/m      n/m   25,249     first_synthesis.rst
 1    17b59f8  fec_decoder    synthesis n/m      n/m        n/m       n/m      n/m   1,654      first_synthesis.rst
-2    f11cc15  fec_iteration  global    n/m      n/m        n/m       n/m      n/m   23,150     global_placement_time.rst
+2    f11cc15  fec_iteration  global    n/m      n/m        n/m       n/m      n/m   24,056     global_placement_time.rst
 3    a44463f  fec_iteration  placement -24.8    -5,109     -6.7      n/m      n/m   24,015     first_placement.rst
+4    9d85147  fec_iteration  placement +1.1     0          -4.4      n/m      n/m   23,809     first_placement.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take

@@ -20,6 +20,32 @@ sdc  = ["constraints/fec_iteration.func.sdc"]
 name = "shift"
 sdc  = ["constraints/fec_iteration.shift.sdc"]
 
+# ---- Ports ---------------------------------------------------------
+
+# Spine budget: 460 ps of each port cycle lies outside the partition
+[[timing.port]]
+name     = ["core_rst_n", "in_*", "cfg_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.46]
+driver   = "BUFx4_ASAP7_75t_L"
+load_ff  = 5.0
+
+[[timing.port]]
+name      = ["out_*", "cnt_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.46]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+# Test ports, and every port in scan shift: half the period each way
+[[timing.port]]
+name       = ["*"]
+modes      = ["func", "shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
+
 # ---- Macros -------------------------------------------------------
 
 [[macro]]

@@ -3,6 +3,13 @@
 # ------------------------------------------------------------------
 
 # ==================================================================
+# Constraints
+# ==================================================================
+
+# Reset ports that assert asynchronously into their synchronizers
+set async_resets       {core_rst_n rx_rst_n}
+
+# ==================================================================
 # Floorplan
 # ==================================================================
 
@@ -52,12 +59,10 @@ set m6_width           0.288
 set m6_spacing         0.096
 set m6_pitch           5.4
 set m6_offset          0.513
-set m8_width           1.6
-set m8_spacing         0.8
-set m8_pitch           24.0
-set m9_width           1.6
-set m9_spacing         0.8
-set m9_pitch           10.0
+set m7_width           0.544
+set m7_spacing         0.192
+set m7_pitch           10.8
+set m7_offset          2.7
 
 # ==================================================================
 # Taps
