@@ -14,7 +14,8 @@ datasheet is `doc/specification.rst`, the ports and registers are in
 
 ![Placed partition](runs/fec_iteration_placed.png)
 
-The placed partition above (run 3 of `runs/README.rst`, commit a44463f):
+The placed partition above (run 4 of `runs/README.rst`, RTL of commit
+9d85147):
 twenty macros in two column pairs, low macros mirrored to face their high
 macros across the channels, and the hatched M6 bands kept free for
 framer buses.
@@ -23,8 +24,12 @@ framer buses.
 
 The design is not signed off. The RTL of both levels is complete and
 passes both benches and the mutant bars under `signoff`. The partition
-has been taken through detailed placement at full size; clock tree,
-routing, GDS, the top's layout and a full sign-off run are open.
+has been taken through detailed placement at full size with its 20
+macros and meets setup there with ideal clocks; the early sign-off check
+passes on it and on the top's netlist. Clock trees, routing, GDS, the
+top's layout and a full sign-off run are open. The test command passed
+from a clean clone up to the early check, whose missing partition port
+budgets were then added (`runs/ci_rehearsal.rst`).
 
 The table below gives the targets against the measured results. Each
 figure names the run that made it; runs are listed in `runs/README.rst`.
@@ -36,16 +41,17 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Latency beyond 40 row periods | at most 64 cycles | 33 cycles | top bench, workload, commit 9d85147 |
 | Iteration latency | 10 row periods + d | d = 5 cycles, every beat | partition bench, latency and gaps runs |
 | Deadline misses at the rated rate | 0 | 0 | partition bench, density run |
-| Partition setup slack at SS, placed, ideal clocks | within 5% (45 ps) | -24.8 ps (TNS -5.1 ns) | run 3, commit a44463f |
-| Partition cells | about 26,000 | 64,304 at synthesis | run 3, commit a44463f |
+| Partition setup slack at SS, placed, ideal clocks | within 5% (45 ps) | +1.1 ps (TNS 0) | run 4, commit 9d85147 |
+| Partition hold slack, placed, ideal clocks | 0 | -4.4 ps (no hold repair before the clock tree) | run 4 |
+| Partition cells | about 26,000 | 64,597 at synthesis | run 4, commit 9d85147 |
 | Top's own cells | about 14,000 | 11,894 at synthesis | run 1, commit 17b59f8 |
-| SLVT share | at most 25% | about 1% (placement swaps) | run 3 |
+| SLVT share | at most 25% | 10 cells (0.0%) | run 4 |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | Clock, routing, IR drop, DRC, LVS | sign-off | not run | open |
 
 The partition is well over its estimate of 26,000 cells with
 ROOT_ENGINES = 1, the smallest setting. The syndrome bank alone takes
-30,723 cells (64 accumulators of 31 bits with direct evaluation of four
+about 30,700 cells (64 accumulators of 31 bits with direct evaluation of four
 positions and a patch each cycle), against the plan's 12,000. The count
 is within the 78,000 that the size check allows (1.5 times the locked
 52,000). Nothing was padded or cut.
@@ -63,9 +69,12 @@ The test command, which CI runs, is:
 
 It runs the model tests, the access-table checker on its good and bad
 tables, `signoff run --only lock,design,bench` and the mutant check at
-both levels, the partition's flow through placement with the
+both levels, the partition's flow through global placement with the
 constraint, macro, supply, floorplan and scan checks, and
-`signoff run --early` on both levels.
+`signoff run --early` on both levels. From a clean clone it takes about
+35 minutes on 15 cores, over the 20 minutes aimed at, mostly in the
+mutant checks (about 12 minutes) and the partition's synthesis and
+placement.
 
 Other targets: `make iteration` (partition to detailed placement),
 `make decoder` (top synthesis), `make model` (the Murphi model of the
