@@ -35,10 +35,14 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/3_place_h
 
 # Worst path of each of the worst start points, by unit and depth, for
 # the RTL owners
-set handle [open $reports/3_place_worst_paths.txt w]
-puts $handle [format "%-8s %-6s %-12s %-12s %s" slack levels start_unit end_unit "start -> end"]
+set rows   {}
 set starts {}
+set ends   {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1] {
+  lappend ends [list [get_property $path_end slack] $path_end]
+}
+foreach entry [lsort -real -index 0 $ends] {
+  set path_end [lindex $entry 1]
   set start [get_full_name [get_property $path_end startpoint]]
   if {[dict exists $starts $start] || [dict size $starts] >= 25} {
     continue
@@ -47,15 +51,18 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endp
   set end   [get_full_name [get_property $path_end endpoint]]
   set cells {}
   foreach point [get_property $path_end points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {[llength $cell]} {
-      lappend cells [get_full_name $cell]
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port]} {
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
     }
   }
   set levels [expr {max([llength [lsort -unique $cells]] - 2, 0)}]
-  puts $handle [format "%-8.1f %-6d %-12s %-12s %s -> %s" [get_property $path_end slack] $levels \
+  lappend rows [format "%-8.1f %-6d %-12s %-12s %s -> %s" [get_property $path_end slack] $levels \
     [lindex [split $start /] 0] [lindex [split $end /] 0] $start $end]
 }
+set handle [open $reports/3_place_worst_paths.txt w]
+puts $handle [format "%-8s %-6s %-12s %-12s %s" slack levels start_unit end_unit "start -> end"]
+puts $handle [join $rows "\n"]
 close $handle
 
 # Where each unit's cells stand: the median and the middle 80% of

@@ -26,10 +26,13 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 2    f11cc15  fec_iteration  global    n/m      n/m        n/m       n/m      n/m   24,056     global_placement_time.rst
 3    a44463f  fec_iteration  placement -24.8    -5,109     -6.7      n/m      n/m   24,015     first_placement.rst
 4    9d85147  fec_iteration  placement +1.1     0          -4.4      n/m      n/m   23,809     first_placement.rst
+4    9d85147  fec_decoder    placement -588.1   -8,414     -7.2      n/m      n/m   195,518    first_top_placement.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
-14,045 um2 of it.
+14,045 um2 of it, and the top's area counts its four partitions whole.
+Run 4 was repeated three times on one netlist with three threads, and
+gave the same figures each time.
 
 2. Checks
 =========

@@ -6,8 +6,8 @@
 # Constraints
 # ==================================================================
 
-# Reset ports that assert asynchronously (none: the top synchronizes
-# the partition's reset)
+# Reset ports that assert asynchronously. The partition has none, since
+# the top synchronizes its reset.
 set async_resets       {}
 
 # ==================================================================
@@ -18,8 +18,8 @@ set utilization        0.48
 set aspect_ratio       2.0
 set core_margin        1.08
 
-# Framer bands: M6 is kept free in one band of this height in every
-# pitch, counted from the core's south edge.
+# M6 is kept free for the framer buses in one band of this height in
+# every pitch, counted from the core's south edge
 set band_pitch         24.0
 set band_height        8.0
 set band_offset        0.0
@@ -29,11 +29,12 @@ set band_offset        0.0
 # ==================================================================
 
 set macro_master       fakeram_256x64
-# Ring macro k holds pair k / 2, the low half when k is even
-set macro_pattern      {gen_macro\\?\[(\d+)\\?\]}
 set pairs_per_column   5
 set channel_width      10.0
 set macro_halo         1.0
+
+# Ring macro k holds pair k / 2, the low half when k is even
+set macro_pattern      {gen_macro\\?\[(\d+)\\?\]}
 
 # ==================================================================
 # Pins
