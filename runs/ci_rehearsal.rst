@@ -42,3 +42,11 @@ period at the test ports and in shift, with the SDC's driver and load.
 Afterwards the early check passed on the placed partition (``sdc`` 20 of
 20, ``constrained`` 19 of 19, ``exceptions`` 3 of 3, ``placement`` 2 of 2)
 and on the top's netlist (``sdc`` 23 of 23).
+
+4. Second run
+=============
+
+``bash .ci/run`` was run again, the same way, on commit 2609f45. Every
+step passed, and it exited 0 after 33 minutes (93 minutes of CPU). The
+mutant checks took 224 s (partition) and 571 s (top), and the early
+checks passed on the placed partition and on the top's netlist.

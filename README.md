@@ -26,10 +26,12 @@ The design is not signed off. The RTL of both levels is complete and
 passes both benches and the mutant bars under `signoff`. The partition
 has been taken through detailed placement at full size with its 20
 macros and meets setup there with ideal clocks; the early sign-off check
-passes on it and on the top's netlist. Clock trees, routing, GDS, the
-top's layout and a full sign-off run are open. The test command passed
-from a clean clone up to the early check, whose missing partition port
-budgets were then added (`runs/ci_rehearsal.rst`).
+passes on it and on the top's netlist. The top has been placed once
+with views of the placed partition, and its long paths are recorded.
+Clock trees, routing, GDS and a full sign-off run are open. The test command passed
+from a clean clone in 33 minutes on commit 2609f45, after a first
+rehearsal had found the partition's port budgets missing from its
+sign-off configuration (`runs/ci_rehearsal.rst`).
 
 The table below gives the targets against the measured results. Each
 figure names the run that made it; runs are listed in `runs/README.rst`.
@@ -45,6 +47,7 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Partition hold slack, placed, ideal clocks | 0 | -4.4 ps (no hold repair before the clock tree) | run 4 |
 | Partition cells | about 26,000 | 64,597 at synthesis | run 4, commit 9d85147 |
 | Top's own cells | about 14,000 | 11,894 at synthesis | run 1, commit 17b59f8 |
+| Top setup slack, placed with partition views, ideal clocks | 0 | -588 ps (scan chain ends far from their pins), -121 ps (core reset across the die) | `runs/first_top_placement.rst`, RTL of 9d85147 |
 | SLVT share | at most 25% | 10 cells (0.0%) | run 4 |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | Clock, routing, IR drop, DRC, LVS | sign-off | not run | open |
