@@ -665,9 +665,24 @@ bits and patch.
 
 A partition's output register drives a spine register in the next channel,
 which drives the next partition's input register. Each of the two hops has
-one full period. The partition's SDC therefore gives its inputs and
-outputs half a period each way less the channel wire, as derived in its
-constraints.
+one full period. The budget of one hop is derived below.
+
+=========================================== ==========
+Item                                        ps
+=========================================== ==========
+period                                      909.0
+setup uncertainty                           -27.3
+channel wire, about                         -40.0
+left for the two sides of the pin           841.7
+port delay outside the partition            460.0
+partition's own side (909 - 27.3 - 460)     421.7
+=========================================== ==========
+
+The partition's SDC therefore gives its stream, configuration and report
+ports an input and output delay of 460 ps, and its test ports half the
+period. Synthesis maps to LVT alone, because given SLVT it took SLVT for
+40% of the partition's cells against the limit of 25%; placement repair
+swaps to SLVT only on paths that need it.
 
 9. Size
 =======

@@ -10,7 +10,8 @@ Implementation runs
 =======
 
 Each row is one run of the flow that ``make iteration`` and
-``make decoder`` drive, from a clean build of the named commit's RTL.
+``make decoder`` drive. The commit is the last one at the time of the
+run, whose RTL the run read.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with the SDC's derates,
 clock gates and scan flops in place, and ideal clocks. Figures that rest
 on the typical-only SRAM views are estimates. Routing has not been run,
@@ -22,7 +23,7 @@ The table below lists the runs.
 Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DRC   Area um2   Record
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 1    17b59f8  fec_iteration  synthesis n/m      n/m        n/m       n/m      n/m   25,249     first_synthesis.rst
-1    17b59f8  fec_decoder    synthesis n/m      n/m        n/m       n/m      n/m   1,654      first_synthesis.rst
+1    17b59f8  fec_decoder    synthesis n/m      n/m        n/m       n/m      n/m   2,216      first_synthesis.rst
 2    f11cc15  fec_iteration  global    n/m      n/m        n/m       n/m      n/m   24,056     global_placement_time.rst
 3    a44463f  fec_iteration  placement -24.8    -5,109     -6.7      n/m      n/m   24,015     first_placement.rst
 4    9d85147  fec_iteration  placement +1.1     0          -4.4      n/m      n/m   23,809     first_placement.rst
@@ -30,17 +31,32 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
-14,045 um2 of it, and the top's area counts its four partitions whole.
+14,045 um2 of it. The top's synthesized area leaves out its black-box
+partitions, and its placed area counts them whole.
 Run 4 was repeated three times on one netlist with three threads, and
 gave the same figures each time.
 
 2. Checks
 =========
 
-``make ci-flow`` holds the placed partition to its constraints and its
-floorplan and scan targets, and runs sign-off's early checks on both
-levels. Each of the project's own checks was seen to fail on a planted
-fault, as ``check_faults.rst`` records.
+``make ci-flow`` synthesizes and places the partition through global
+placement, holds it to its constraints and to its floorplan and scan
+targets, and runs sign-off's early checks on the placed partition and
+on the top's netlist. From a copy of the tree without a build folder it
+passed in 19 minutes with three threads:
+
+.. code-block:: text
+
+   check_flow: 3_1_global.odb with fec_iteration.func.sdc passes
+   check_flow: 3_1_global.odb with fec_iteration.shift.sdc passes
+   check_floorplan: 3_1_global.odb meets the floorplan and scan targets
+   SIGNOFF PARTIAL fec_iteration (not signed off): 5 passed
+   SIGNOFF PARTIAL fec_decoder (not signed off): 4 passed
+
+About 6 minutes of it are synthesis and 9 global placement. With
+``make -j2 ci-flow`` the top's synthesis and early run go beside the
+partition's flow. Each of the project's own checks was seen to fail on
+a planted fault, as ``check_faults.rst`` records.
 
 3. Layout
 =========
