@@ -26,6 +26,7 @@ module fec_decoder_tb;
   localparam logic [3:0] ROW             = 4'h1;
   localparam logic [3:0] IDLE            = 4'h2;
   localparam logic [3:0] CONFIG          = 4'h3;
+  localparam logic [3:0] SCAN_MODE       = 4'h4;
   localparam logic [3:0] RX_RESET        = 4'h5;
   localparam logic [3:0] CORE_RESET      = 4'h6;
   localparam logic [3:0] FLIP_IN         = 4'h7;
@@ -60,6 +61,7 @@ module fec_decoder_tb;
   logic         out_type;
   logic [127:0] out_data;
   logic         alarm_uncorrectable;
+  logic         scan_mode;
   logic [5:0]   scan_out;
 
   fec_decoder dut (
@@ -77,7 +79,7 @@ module fec_decoder_tb;
     .out_data            (out_data),
     .alarm_uncorrectable (alarm_uncorrectable),
     .scan_en             (1'b0),
-    .scan_mode           (1'b0),
+    .scan_mode           (scan_mode),
     .scan_in             (6'b0),
     .scan_out            (scan_out)
   );
@@ -206,7 +208,7 @@ module fec_decoder_tb;
           vector_engines = int'(word[11:8]);
           vector_rows = int'(word[31:16]);
         end
-        ROW, IDLE, CONFIG, RX_RESET, CORE_RESET: begin
+        ROW, IDLE, CONFIG, SCAN_MODE, RX_RESET, CORE_RESET: begin
           action.kind = tag;
           action.fields = word[59:0];
           actions.push_back(action);
@@ -337,6 +339,7 @@ module fec_decoder_tb;
     rx_data = '0;
     rx_rst_n = 1'b0;
     core_rst_n = 1'b0;
+    scan_mode = 1'b0;
     drive_line = -1;
     drive_beat = 0;
     stimulus_done = 1'b0;
@@ -408,6 +411,9 @@ module fec_decoder_tb;
           rx_data = packet;
           drive_line = -1;
           next_rx();
+        end
+        SCAN_MODE: begin
+          scan_mode = fields[0];
         end
         RX_RESET: begin
           if (fields[16]) begin

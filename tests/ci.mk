@@ -8,11 +8,11 @@
 test-model:
 	python3 -m pytest -q tests/model tests/unit/memory/test_access_table.py
 
-# Benches, design rules and mutants at both levels
+# Benches, design rules, coverage and mutants at both levels
 test-function:
 	signoff lock
-	signoff run signoff/fec_iteration.toml --only lock,design,bench,mutants --out $(BUILD)/ci/fec_iteration
-	signoff run signoff/fec_decoder.toml --only lock,design,bench,mutants --out $(BUILD)/ci/fec_decoder
+	signoff run signoff/fec_iteration.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/fec_iteration
+	signoff run signoff/fec_decoder.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/fec_decoder
 
 ci: test-model test-function ci-flow
 

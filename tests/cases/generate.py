@@ -410,7 +410,7 @@ def add_deadline_rows(case, generator):
 # Top-level cases
 # ==================================================================
 
-T_ROW, T_IDLE, T_CONFIG, T_RX_RESET, T_CORE_RESET, T_FLIP_IN = 1, 2, 3, 5, 6, 7
+T_ROW, T_IDLE, T_CONFIG, T_SCAN_MODE, T_RX_RESET, T_CORE_RESET, T_FLIP_IN = 1, 2, 3, 4, 5, 6, 7
 T_EXPECT_ROW, T_EXPECT_FLIP, T_EXPECT_RESPONSE, T_EXPECT_DATA, T_EPOCH, T_START = 8, 9, 10, 11, 12, 14
 
 EXACT, EITHER, SUFFIX, DROPPABLE, DROPPED_COUNT = 0, 1, 2, 3, 4
@@ -479,6 +479,10 @@ class TopCase:
     def core_reset(self, cycles, traffic=False, line=None, beat=None):
         self.actions.append(("core_reset", cycles, traffic))
         self.probes.append((len(self.actions) - 1, line, beat))
+
+    # Test mode, changed only between resets
+    def scan_mode(self, value):
+        self.actions.append(("scan_mode", int(value)))
 
 
 def at(beat, *inserts):
@@ -677,6 +681,8 @@ def write_top(case):
             words.append(record(T_RX_RESET, action[1] | (int(action[2]) << 16)))
         elif kind == "core_reset":
             words.append(record(T_CORE_RESET, action[1] | (int(action[2]) << 16)))
+        elif kind == "scan_mode":
+            words.append(record(T_SCAN_MODE, action[1]))
     for line in range(len(case.lines)):
         for position, lane in sorted(case.errors[line]):
             beat, bit = beat_bit(position, lane)
@@ -859,7 +865,12 @@ def core_reset_case():
 
 
 def reset_config_case():
-    """Reads in every cycle from the first cycle after each reset, with no rows (R8)."""
+    """Reads in every cycle from the first cycle after each reset, with no rows (R8).
+
+    Later parts restart the FIFO handshake with a second reset before the
+    first one's has finished, and repeat short resets with scan_mode = 1,
+    where the ports drive the resets past their synchronizers.
+    """
     case = TopCase("reset_config")
     case.idle(40)
     group = 0
@@ -888,6 +899,33 @@ def reset_config_case():
     case.write(CONTROL, 0xC)
     case.read(CONTROL)
     case.idle(50)
+
+    # A second reset while the handshake of the first is still running
+    for first, gap, second in (("core", 3, "core"), ("core", 6, "core"), ("core", 9, "core"),
+                               ("rx", 5, "core"), ("core", 6, "rx")):
+        case.write(CONTROL, 0x6)
+        case.read(CONTROL)
+        case.idle(30)
+        group += 1
+        getattr(case, f"{first}_reset")(1)
+        case.idle(gap)
+        getattr(case, f"{second}_reset")(1)
+        case.reads(CONTROL, 40, SUFFIX, group)
+        case.idle(30)
+
+    # Capture condition of scan test: scan_mode = 1 with scan_en = 0
+    case.scan_mode(1)
+    case.idle(20)
+    for reset, cycles, value in (("core", 1, 0x3), ("core", 2, 0x5), ("rx", 1, 0xA), ("rx", 2, 0xA)):
+        case.write(CONTROL, value)
+        case.read(CONTROL)
+        case.idle(30)
+        group += 1
+        getattr(case, f"{reset}_reset")(cycles)
+        case.reads(CONTROL, 40, SUFFIX, group)
+        case.idle(30)
+    case.scan_mode(0)
+    case.idle(20)
     for address in REGISTERS:
         case.read(address)
     return case
