@@ -2,7 +2,8 @@
 # fec_decoder.toml  top-level sign-off configuration
 # ------------------------------------------------------------------
 
-include = "signoff/fec_decoder.limits.toml"
+# The limits, and the feed points that make decoder-bumps writes
+include = ["signoff/fec_decoder.limits.toml", "signoff/fec_decoder.bumps.toml"]
 design  = "design.json"
 
 [files]

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# grid.tcl  top power grid to M7, joined to the partitions' M6 pins
+# grid.tcl  top power grid to M9, joined to the partitions' M6 pins
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/open.tcl
@@ -14,10 +14,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ==================================================================
 
-# Rails, an M5 and M6 ring, M5 and M6 straps that end on the ring, and
-# M7 straps across the whole die, over the partitions too, with the
-# top's supply pins on M7
-define_pdn_grid -name core -voltage_domains CORE -pins M7
+# Rails, an M5 and M6 ring, M5 and M6 straps that end on the ring and
+# stop at the framer bands, and M7, M8 and M9 straps across the whole
+# die, over the partitions too, with the top's supply pins on M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -29,20 +29,27 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
 
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
   -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
+  -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
+  -pitch $m9_pitch -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# pdngen's own V6 arrays stand closer than the spacing rule allows, so
-# their cut pitch is given
+# pdngen's own via arrays above M6 stand closer than the spacing rules
+# allow, so their cut pitch is given
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ==================================================================
 # Partition and register file grids
 # ==================================================================
 
-# Each partition's M6 supply pins meet the M7 straps that cross it
+# Each partition's M6 supply pins meet the M7 straps that cross it,
+# which the M8 straps meet in turn, so the stack runs M6 to M8
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}

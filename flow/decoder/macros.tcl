@@ -79,6 +79,33 @@ foreach inst [$block getInsts] {
 puts "Macros: $regfiles $regfile_master placed"
 
 # ==================================================================
+# Framer bands
+# ==================================================================
+
+# The M6 bands of the partitions run on across the channels and both
+# ends of the top, blocked for its signals and supplies, so that a
+# framer bus finds the same free tracks over the whole width. Their
+# heights come from the partition's own settings, read apart from ours.
+set reader [interp create]
+$reader eval [list source $partition_settings]
+lassign [$reader eval {list $core_margin $band_offset $band_height $band_pitch}] \
+  inner_margin band_offset band_height band_pitch
+interp delete $reader
+
+set layer  [$tech findLayer $band_layer]
+set die    [$block getDieArea]
+set master [[ord::get_db] findMaster $partition_master]
+set base   [expr {$row_y + round(($inner_margin + $band_offset) * $dbu)}]
+set limit  [expr {$row_y + [$master getHeight] - round($inner_margin * $dbu)}]
+set bands  0
+for {set bottom $base} {$bottom < $limit} {incr bottom [expr {round($band_pitch * $dbu)}]} {
+  set top [expr {min($bottom + round($band_height * $dbu), $row_y + [$master getHeight])}]
+  odb::dbObstruction_create $block $layer [$die xMin] $bottom [$die xMax] $top
+  incr bands
+}
+puts "Macros: $bands $band_layer bands blocked across the die"
+
+# ==================================================================
 # Rows
 # ==================================================================
 

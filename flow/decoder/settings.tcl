@@ -23,6 +23,10 @@ set south_height       21.6
 set north_height       5.4
 set partition_channel  12.0
 
+# The partition's framer bands continue across the top as blockages
+set band_layer         M6
+set partition_settings flow/iteration/settings.tcl
+
 # ==================================================================
 # Macros
 # ==================================================================
@@ -45,6 +49,16 @@ set side_layer         M4
 set south_layer        M5
 set pin_length         0.5
 
+# South pins of the top's own chains, in um east of the core's west
+# edge (negative: west of the east edge). Chains 0 to 3 take the pins
+# of the first and last partition instead.
+set chain_pins {
+  scan_in[4]   1.0
+  scan_in[5]   3.0
+  scan_out[5]  38.0
+  scan_out[4]  -1.0
+}
+
 # ==================================================================
 # Grid
 # ==================================================================
@@ -63,6 +77,18 @@ set m7_width           0.544
 set m7_spacing         0.192
 set m7_pitch           10.8
 set m7_offset          2.7
+set m8_width           1.6
+set m8_spacing         2.0
+set m8_pitch           10.8
+set m8_offset          1.0
+set m9_width           1.6
+set m9_spacing         2.0
+set m9_pitch           10.0
+set m9_offset          1.0
+
+# Feed points of the drop analysis: one bump of each rail every 40 um
+# in both directions, on the M9 strap of its net under the bump
+set bump_pitch         40.0
 
 # ==================================================================
 # Taps
@@ -87,7 +113,23 @@ set scan_not_last      {first_stage}
 # Placement
 # ==================================================================
 
+# Units held by fences to the zones of the floorplan. The partitions'
+# reset copies and the spine are left to the placer.
+set unit_zones {
+  u_rx_fifo          west
+  u_rx_reset         west
+  u_core_reset       west
+  u_ingress          west
+  u_config           west
+  u_counters         south
+  u_output           east
+  u_core_reset_east  east
+}
+
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 set place_density      0.60
-set setup_margin       0
+
+# The configuration responses cross the die to the output queue in one
+# cycle. Repair to zero left them 29 ps short, so it aims 40 ps past.
+set setup_margin       40

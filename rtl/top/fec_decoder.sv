@@ -31,6 +31,11 @@ module fec_decoder (
   // Resets and receive FIFO
   logic              core_reset_n;
   logic              rx_reset_n;
+  logic              reset_south_n;
+  logic              reset_east_n;
+  logic              reset_output_n;
+  logic              output_stage_reset_n;
+  logic [3:0]        reset_iteration_n;
   logic              fifo_valid;
   logic              fifo_sor;
   logic              fifo_type;
@@ -98,6 +103,56 @@ module fec_decoder (
     .reset_out_n (rx_reset_n)
   );
 
+  // The output stage has a synchronizer of its own at the east end, so
+  // that every output is still cleared at the first core edge of a reset
+  reset_sync u_core_reset_east (
+    .clock       (core_clk),
+    .reset_in_n  (core_rst_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (reset_east_n)
+  );
+
+  // Core reset distribution
+  // The counters, the configuration handler, the partitions and the
+  // spine take the west synchronizer's reset through one register stage,
+  // so that no reset path crosses the die in one cycle. The copies are
+  // kept apart, because synthesis merges registers with one input.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_south_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_iteration_n[0] <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_iteration_n[1] <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_iteration_n[2] <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_iteration_n[3] <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_output_n <= core_reset_n;
+  end
+
+  // The last partition clears its outputs two cycles after the west
+  // synchronizer asserts, so the output stage also waits for the
+  // registered copy. Otherwise a reset pulse shorter than a cycle lets a
+  // stray row beat reach out_data.
+  assign output_stage_reset_n = reset_east_n && reset_output_n;
+
   // ================================================================
   // Receive FIFO and ingress
   // ================================================================
@@ -147,7 +202,7 @@ module fec_decoder (
 
   fec_iteration u_iteration0 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (reset_iteration_n[0]),
     .in_valid          (in_valid[0]),
     .in_sor            (in_sor[0]),
     .in_row_valid      (in_row_valid[0]),
@@ -172,7 +227,7 @@ module fec_decoder (
 
   spine_stage u_spine0 (
     .core_clk      (core_clk),
-    .core_reset_n  (core_reset_n),
+    .core_reset_n  (reset_iteration_n[1]),
     .in_valid      (part_valid[0]),
     .in_sor        (part_sor[0]),
     .in_row_valid  (part_row_valid[0]),
@@ -187,7 +242,7 @@ module fec_decoder (
 
   fec_iteration u_iteration1 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (reset_iteration_n[1]),
     .in_valid          (in_valid[1]),
     .in_sor            (in_sor[1]),
     .in_row_valid      (in_row_valid[1]),
@@ -212,7 +267,7 @@ module fec_decoder (
 
   spine_stage u_spine1 (
     .core_clk      (core_clk),
-    .core_reset_n  (core_reset_n),
+    .core_reset_n  (reset_iteration_n[2]),
     .in_valid      (part_valid[1]),
     .in_sor        (part_sor[1]),
     .in_row_valid  (part_row_valid[1]),
@@ -227,7 +282,7 @@ module fec_decoder (
 
   fec_iteration u_iteration2 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (reset_iteration_n[2]),
     .in_valid          (in_valid[2]),
     .in_sor            (in_sor[2]),
     .in_row_valid      (in_row_valid[2]),
@@ -252,7 +307,7 @@ module fec_decoder (
 
   spine_stage u_spine2 (
     .core_clk      (core_clk),
-    .core_reset_n  (core_reset_n),
+    .core_reset_n  (reset_iteration_n[3]),
     .in_valid      (part_valid[2]),
     .in_sor        (part_sor[2]),
     .in_row_valid  (part_row_valid[2]),
@@ -267,7 +322,7 @@ module fec_decoder (
 
   fec_iteration u_iteration3 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (reset_iteration_n[3]),
     .in_valid          (in_valid[3]),
     .in_sor            (in_sor[3]),
     .in_row_valid      (in_row_valid[3]),
@@ -299,7 +354,7 @@ module fec_decoder (
 
   config_handler u_config (
     .core_clk            (core_clk),
-    .core_reset_n        (core_reset_n),
+    .core_reset_n        (reset_south_n),
     .request_valid       (request_valid),
     .request_address     (request_address),
     .request_write       (request_write),
@@ -323,7 +378,7 @@ module fec_decoder (
 
   iteration_counters u_counters (
     .core_clk             (core_clk),
-    .core_reset_n         (core_reset_n),
+    .core_reset_n         (reset_south_n),
     .report_valid         (cnt_valid),
     .report_corrected     (cnt_corrected),
     .report_uncorrectable (cnt_uncorrectable),
@@ -342,7 +397,7 @@ module fec_decoder (
 
   output_stage u_output (
     .core_clk             (core_clk),
-    .core_reset_n         (core_reset_n),
+    .core_reset_n         (output_stage_reset_n),
     .stream_valid         (part_valid[3]),
     .stream_sor           (part_sor[3]),
     .stream_row_valid     (part_row_valid[3]),
