@@ -84,6 +84,12 @@ module fec_decoder (
   logic              response_unmapped;
   logic [15:0]       response_tag;
   logic [31:0]       response_value;
+  logic              staged_valid;
+  logic [7:0]        staged_address;
+  logic              staged_unmapped;
+  logic [15:0]       staged_tag;
+  logic [31:0]       staged_value;
+  logic              output_dropped_read;
 
   // ================================================================
   // Resets
@@ -392,6 +398,31 @@ module fec_decoder (
   );
 
   // ================================================================
+  // Response stage
+  // ================================================================
+
+  // Read responses cross the die from the configuration handler to the
+  // output stage, about 660 um, so they take one register stage on the
+  // way, and the drop indication takes one on its way back. Responses
+  // have no fixed latency.
+  always_ff @(posedge core_clk) begin
+    if (!reset_south_n) begin
+      staged_valid <= 1'b0;
+      dropped_read <= 1'b0;
+    end else begin
+      staged_valid <= response_valid;
+      dropped_read <= output_dropped_read;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    staged_address  <= response_address;
+    staged_unmapped <= response_unmapped;
+    staged_tag      <= response_tag;
+    staged_value    <= response_value;
+  end
+
+  // ================================================================
   // Output stage
   // ================================================================
 
@@ -405,12 +436,12 @@ module fec_decoder (
     .report_valid         (cnt_valid[3]),
     .report_uncorrectable (cnt_uncorrectable[3]),
     .report_enabled       (cnt_enabled[3]),
-    .response_valid       (response_valid),
-    .response_address     (response_address),
-    .response_unmapped    (response_unmapped),
-    .response_tag         (response_tag),
-    .response_value       (response_value),
-    .dropped_read         (dropped_read),
+    .response_valid       (staged_valid),
+    .response_address     (staged_address),
+    .response_unmapped    (staged_unmapped),
+    .response_tag         (staged_tag),
+    .response_value       (staged_value),
+    .dropped_read         (output_dropped_read),
     .out_valid            (out_valid),
     .out_sor              (out_sor),
     .out_type             (out_type),
