@@ -10,7 +10,8 @@ PYTHON   := python3
 OPENROAD := openroad
 
 .DELETE_ON_ERROR:
-.PHONY: all FORCE iteration decoder ci-flow check-flow check-floorplan check-faults signoff-early \
+.PHONY: all FORCE iteration decoder views signoff signoff-iteration signoff-decoder handoff \
+        ci-flow check-flow check-floorplan check-faults signoff-early \
         signoff-early-iteration signoff-early-decoder image clean-iteration clean-decoder
 
 all: iteration decoder image
@@ -37,9 +38,12 @@ THREADS_fec_decoder   := 3
 SETTINGS_fec_iteration := flow/iteration/settings.tcl
 SETTINGS_fec_decoder   := flow/decoder/settings.tcl
 
-# The top places the partition by the views of its placed database
-BLOCK_LEFS_fec_decoder := $(ITERATION)/3_place.lef
-BLOCK_LIBS_fec_decoder := $(ITERATION)/3_place.lib
+# The top places the partition by its views after the clock tree, one
+# Liberty file for each corner
+VIEWS := $(BUILD)/views
+BLOCK_LEFS_fec_decoder      := $(ITERATION)/4_cts.lef
+BLOCK_LIBS_fec_decoder      := $(ITERATION)/4_cts_SS.lib
+BLOCK_LIBS_FAST_fec_decoder := $(ITERATION)/4_cts_FF.lib
 
 # ==================================================================
 # Synthesis (ORFS)
@@ -114,17 +118,128 @@ $(eval $(call stage,fec_iteration,2_3_pins,2_2_macros.odb,flow/pins.tcl,Floorpla
 $(eval $(call stage,fec_iteration,2_4_grid,2_3_pins.odb,flow/iteration/grid.tcl,Floorplan Macros Grid))
 $(eval $(call stage,fec_iteration,2_5_taps,2_4_grid.odb,flow/taps.tcl,Taps))
 $(eval $(call stage,fec_iteration,2_6_scan,2_5_taps.odb,flow/scan.tcl,Scan))
-$(eval $(call stage,fec_iteration,3_1_global,2_6_scan.odb,flow/global_place.tcl,Scan Placement))
+$(eval $(call stage,fec_iteration,3_1_global,2_6_scan.odb,flow/global_place.tcl,Scan Routing Placement))
 $(eval $(call stage,fec_iteration,3_place,3_1_global.odb,flow/place.tcl,Placement))
 
 $(eval $(call stage,fec_decoder,2_1_floorplan,1_synth.v,flow/decoder/floorplan.tcl,Floorplan))
 $(eval $(call stage,fec_decoder,2_2_macros,2_1_floorplan.odb,flow/decoder/macros.tcl,Floorplan Macros))
-$(eval $(call stage,fec_decoder,2_3_pins,2_2_macros.odb,flow/pins.tcl,Floorplan Macros Pins))
+$(eval $(call stage,fec_decoder,2_3_pins,2_2_macros.odb,flow/decoder/pins.tcl,Floorplan Macros Pins))
 $(eval $(call stage,fec_decoder,2_4_grid,2_3_pins.odb,flow/decoder/grid.tcl,Macros Grid))
 $(eval $(call stage,fec_decoder,2_5_taps,2_4_grid.odb,flow/taps.tcl,Taps))
 $(eval $(call stage,fec_decoder,2_6_scan,2_5_taps.odb,flow/scan.tcl,Scan))
-$(eval $(call stage,fec_decoder,3_1_global,2_6_scan.odb,flow/global_place.tcl,Scan Placement))
+$(eval $(call stage,fec_decoder,3_1_global,2_6_scan.odb,flow/decoder/global_place.tcl,Scan Placement))
 $(eval $(call stage,fec_decoder,3_place,3_1_global.odb,flow/place.tcl,Placement))
+
+# Feed points of the top's drop analysis on its M9 straps, committed in
+# the sign-off configuration
+.PHONY: decoder-bumps
+decoder-bumps: $(DECODER)/2_4_grid.odb
+	SETTINGS=$(SETTINGS_fec_decoder) INPUT=$< OUTPUT=signoff/fec_decoder.bumps.toml \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS_fec_decoder) flow/decoder/bumps.tcl
+
+# Picture of the placed top. KLayout finds LEFs from the DEF's folder,
+# so the partition's view is given by its full path.
+runs/fec_decoder_placed.png: $(DECODER)/3_place.odb flow/render.py
+	echo "read_db $<; write_def $(DECODER)/3_place.def" | $(OPENROAD) -no_init -no_splash -exit > /dev/null
+	source <(sed -n 's/^export \(ADDITIONAL_LEFS=.*\|SC_LEF=.*\|TECH_LEF=.*\)/\1/p' \
+	  $(call orfs_dir,fec_decoder,objects)/vars.sh) && \
+	  $(PYTHON) flow/render.py $(DECODER)/3_place.def $@ $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
+	  $(abspath $(BLOCK_LEFS_fec_decoder))
+
+# ==================================================================
+# Clock tree and routing (OpenROAD, slow and fast corners)
+# ==================================================================
+
+# Routing stages take more threads, pinned like the others
+ROUTE_THREADS_fec_iteration := 8
+ROUTE_THREADS_fec_decoder   := 6
+
+# $(1) design, $(2) stage, $(3) input, $(4) script, $(5) settings sections
+define backend
+$(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(BLOCK_LIBS_FAST_$(1)) FORCE
+	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/$(3) $(4) flow/corners.tcl constraints/$(1).func.sdc \
+	  $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(BLOCK_LIBS_FAST_$(1)) \
+	  $(foreach section,Constraints $(5),$(SETTINGS_$(1)):$(section)) "THREADS=$(ROUTE_THREADS_$(1))" \
+	  "DONT_USE=$(PLACE_DONT_USE)"
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	FLOW_DIR=flow SETTINGS=$(SETTINGS_$(1)) SDC=constraints/$(1).func.sdc THREADS=$(ROUTE_THREADS_$(1)) \
+	  DONT_USE="$(PLACE_DONT_USE)" VARS_TCL=$(call orfs_dir,$(1),objects)/vars.tcl REPORTS=$(BUILD)/$(1)/reports \
+	  BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" BLOCK_LIBS_FAST="$(BLOCK_LIBS_FAST_$(1))" \
+	  $(if $(filter 4_cts,$(2)),,CLOCK_TREE_BUILT=1) INPUT=$(BUILD)/$(1)/$(3) OUTPUT=$$@ \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS_$(1)) $(4) \
+	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@grep -h -E "^(Clock|Route|Final|Timing):" $(BUILD)/$(1)/logs/$(2).log || true
+endef
+
+$(eval $(call backend,fec_iteration,4_cts,3_place.odb,flow/cts.tcl,Placement Clock))
+$(eval $(call backend,fec_iteration,5_1_route,4_cts.odb,flow/global_route.tcl,Placement Clock Routing))
+$(eval $(call backend,fec_iteration,5_2_route,5_1_route.odb,flow/detail_route.tcl,Placement Clock Routing))
+
+$(eval $(call backend,fec_iteration,6_final,5_2_route.odb,flow/final.tcl,Placement Clock Routing))
+
+$(eval $(call backend,fec_decoder,4_cts,3_place.odb,flow/cts.tcl,Placement Clock))
+$(eval $(call backend,fec_decoder,5_1_route,4_cts.odb,flow/global_route.tcl,Placement Clock Routing))
+$(eval $(call backend,fec_decoder,5_2_route,5_1_route.odb,flow/detail_route.tcl,Placement Clock Routing))
+$(eval $(call backend,fec_decoder,6_final,5_2_route.odb,flow/final.tcl,Placement Clock Routing))
+
+# ==================================================================
+# GDS (KLayout)
+# ==================================================================
+
+# The SRAMs and register files have no layout in the kit, so their
+# cells stay empty in the stream
+GDS_ALLOW_EMPTY := fake.*
+BLOCK_GDS_fec_decoder := $(ITERATION)/6_final.gds
+
+# $(1) design
+define gds
+$(BUILD)/$(1)/6_final.gds.sha: $(BUILD)/$(1)/6_final.odb $(BLOCK_GDS_$(1)) FORCE
+	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/6_final.def $(BLOCK_GDS_$(1)) $(BLOCK_LEFS_$(1)) flow/gds.sh
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.gds.sha
+	VARS_SH=$(call orfs_dir,$(1),objects)/vars.sh GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	  BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_GDS="$(BLOCK_GDS_$(1))" \
+	  flow/gds.sh $(1) $(BUILD)/$(1) > $(BUILD)/$(1)/logs/6_gds.log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/logs/6_gds.log; exit 1; }
+endef
+
+$(eval $(call gds,fec_iteration))
+$(eval $(call gds,fec_decoder))
+
+# ==================================================================
+# Partition views
+# ==================================================================
+
+VIEW_CORNERS := SS TT FF
+
+# $(1) source stage, $(2) folder, $(3) name of the views
+define views
+$(2)/$(3)_views.sha: $(ITERATION)/$(1).odb FORCE
+	@mkdir -p $(2)
+	@$(PYTHON) flow/stamp.py $$@ $$< $(wildcard $(ITERATION)/$(1).spef) flow/views.tcl constraints/fec_iteration.func.sdc
+
+# Each corner in a session of its own
+$(2)/$(3).lef $(foreach corner,$(VIEW_CORNERS),$(2)/$(3)_$(corner).lib) &: $(2)/$(3)_views.sha
+	@mkdir -p $(ITERATION)/logs
+	for corner in $(VIEW_CORNERS); do \
+	  env FLOW_DIR=flow SETTINGS=$(SETTINGS_fec_iteration) SDC=constraints/fec_iteration.func.sdc \
+	    THREADS=$(THREADS_fec_iteration) VARS_TCL=$(call orfs_dir,fec_iteration,objects)/vars.tcl \
+	    INPUT=$(ITERATION)/$(1).odb VIEW_CORNER=$$$$corner OUTPUT_LIB=$(2)/$(3)_$$$$corner.lib \
+	    $$$$( [ $$$$corner = SS ] && echo OUTPUT_LEF=$(2)/$(3).lef ) \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS_fec_iteration) flow/views.tcl \
+	    > $(ITERATION)/logs/$(1)_views_$$$$corner.log 2>&1 || { tail -40 $(ITERATION)/logs/$(1)_views_$$$$corner.log; exit 1; }; \
+	done
+endef
+
+# The top is placed and routed by the views after the partition's clock
+# tree, so that both levels route side by side. Sign-off times the top
+# by the routed partition's views.
+$(eval $(call views,4_cts,$(ITERATION),4_cts))
+$(eval $(call views,6_final,$(VIEWS),fec_iteration))
+
+views: $(VIEWS)/fec_iteration.lef
 
 # Partition views for the top's placement
 $(ITERATION)/3_place.abstract.sha: $(ITERATION)/3_place.odb FORCE
@@ -214,6 +329,32 @@ iteration: $(ITERATION)/3_place.odb
 
 decoder: $(DECODER)/3_place.odb
 
+# ==================================================================
+# Sign-off and hand-off
+# ==================================================================
+
+# The partition's run comes first, since the top's run requires that
+# the partition passed a whole run of its own on this GDS
+signoff: signoff-iteration signoff-decoder own-checks scan-shift handoff
+
+signoff-iteration: $(ITERATION)/6_final.gds $(VIEWS)/fec_iteration.lef
+	signoff run signoff/fec_iteration.toml
+
+signoff-decoder: $(DECODER)/6_final.gds $(VIEWS)/fec_iteration.lef signoff-iteration
+	signoff run signoff/fec_decoder.toml
+
+HANDOFF := $(BUILD)/handoff
+
+# GDS, abstract, Liberty, netlists, parasitics and constraints of both levels
+handoff: $(ITERATION)/6_final.gds $(DECODER)/6_final.gds $(VIEWS)/fec_iteration.lef
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/fec_iteration $(HANDOFF)/fec_decoder
+	cp $(VIEWS)/fec_iteration.lef $(VIEWS)/fec_iteration_*.lib $(HANDOFF)/fec_iteration/
+	for level in fec_iteration fec_decoder; do \
+	  for kind in gds v spef def; do cp $(BUILD)/$$level/6_final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
+	  cp $(BUILD)/$$level/1_synth.v $(HANDOFF)/$$level/$$level.synth.v; \
+	  cp constraints/$$level.*.sdc $(HANDOFF)/$$level/; \
+	done
+
 clean-iteration:
 	rm -rf $(ITERATION)
 
@@ -222,3 +363,9 @@ clean-decoder:
 
 # Test command and the protocol model
 include tests/ci.mk
+
+# Scan shift simulation, outside CI
+include tests/scan.mk
+
+# Own checks beside sign-off, and their planted faults
+include tests/own.mk

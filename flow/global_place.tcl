@@ -10,7 +10,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # buffers the nets by their placed length
 remove_buffers
 
-global_placement -timing_driven -density $place_density
+# The syndrome bank's central band overflowed M3 and M5 at the first
+# global route, so the placer spreads cells where its own route
+# estimate, with the router's layer adjustments, finds congestion
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -timing_driven -routability_driven -density $place_density
 
 # ==================================================================
 # Chains
@@ -63,8 +70,10 @@ foreach {clock count} $scan_chains {
     set height [expr {$column % 2 ? -$y : $y}]
     lappend keyed [list $column $height $x [$inst getName] $inst]
   }
+  # Stable sorts, the last one by column, so that each column is walked
+  # from one end to the other and x only breaks ties
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 \
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 \
                   [lsort -index 3 $keyed]]]] {
     lappend ordered [lindex $entry 4]
   }

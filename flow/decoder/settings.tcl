@@ -110,6 +110,46 @@ set scan_column        10.0
 set scan_not_last      {first_stage}
 
 # ==================================================================
+# Clock
+# ==================================================================
+
+# LVT tree on M5 wires. The register files are clocked ahead of the
+# registers that drive them, like the partition's SRAMs, and the tree
+# builder balances the partitions by their views' insertion delay.
+set clock_rc_layer          M5
+set clock_root_buffer       BUFx12_ASAP7_75t_L
+set clock_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size      20
+set clock_cluster_diameter  40
+set early_masters           {fakeregfile_128x64}
+set early_clock_pins        {wclk rclk}
+set macro_clock_lead        60.0
+set macro_clock_wire_cost   0.5
+set macro_clock_buffer      BUFx4_ASAP7_75t_L
+set macro_buffer_delay      25.0
+set macro_per_tap           2
+set hold_margin             10.0
+
+# The top's tree spans the die, and neighbours on the spine's chains
+# sit on branches up to 260 ps apart at the fast corner. Hold repair
+# stopped at its default limit, 20% of the instances (5,430 buffers).
+set hold_buffer_percent     100
+
+# ==================================================================
+# Routing
+# ==================================================================
+
+# Global routing keeps some of each layer free, more on M2 where the
+# pins are dense. With a quarter free (0.45 on M2) the first global
+# route still overflowed after five extra passes of three minutes.
+set route_adjustment        0.15
+set route_layer_adjustments {M2 0.30}
+set route_congestion_iterations 30
+set route_iterations        64
+set route_hold_repair       1
+set fill_cells              {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ==================================================================
 # Placement
 # ==================================================================
 

@@ -79,10 +79,50 @@ set scan_first_chain   0
 set scan_column        10.0
 
 # ==================================================================
+# Clock
+# ==================================================================
+
+# LVT tree on M5 wires, the SRAMs clocked ahead of their drivers
+set clock_rc_layer          M5
+set clock_root_buffer       BUFx12_ASAP7_75t_L
+set clock_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size      20
+set clock_cluster_diameter  40
+set early_masters           {fakeram_256x64}
+set early_clock_pins        clk
+set macro_clock_lead        60.0
+set macro_clock_wire_cost   0.5
+set macro_clock_buffer      BUFx4_ASAP7_75t_L
+set macro_buffer_delay      25.0
+set macro_per_tap           2
+set hold_margin             10.0
+set hold_buffer_percent     20
+
+# ==================================================================
+# Routing
+# ==================================================================
+
+# Global routing keeps some of each layer free, more on M2 where the
+# pins are dense. With a quarter free (0.45 on M2) the first global
+# route still overflowed after five extra passes of three minutes.
+set route_adjustment        0.15
+set route_layer_adjustments {M2 0.30}
+set route_congestion_iterations 30
+set route_iterations        64
+
+# Hold is repaired after the tree with its margin. There the partition's
+# repair of 5,400 endpoints took over 50 minutes, so global routing
+# leaves hold alone.
+set route_hold_repair       0
+set fill_cells              {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ==================================================================
 # Placement
 # ==================================================================
 
 set signal_layers      M2-M6
 set clock_layers       M4-M6
 set place_density      0.60
-set setup_margin       0
+
+# Placement repair aims past zero, since the tree's skew took 90 ps
+set setup_margin       30

@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------
+# corners.tcl  stage input at the slow and fast corners
+# ------------------------------------------------------------------
+
+source $::env(VARS_TCL)
+source $::env(SETTINGS)
+set_thread_count $::env(THREADS)
+
+# ==================================================================
+# Kit
+# ==================================================================
+
+# The SRAM and partition views serve both corners. The SRAMs have a
+# typical view only, which the SDC derates.
+source $::env(PLATFORM_TCL)
+define_corners slow fast
+foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS) $::env(BLOCK_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS) $::env(BLOCK_LIBS_FAST)] {
+  read_liberty -corner fast $lib
+}
+
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ==================================================================
+# Constraints
+# ==================================================================
+
+# After the tree, the SDC's port budgets count from the mean arrival
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+
+# Shift paths are timed with the functional ones, so that hold repair
+# covers them. Sign-off holds the scan ports by mode instead.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+
+# Both ports are static in every mode that sign-off times, so their own
+# fanout is repaired for slew only, not timed at the core clock
+set_false_path -from [get_ports {scan_en scan_mode}]
+
+# In shift the asynchronous resets drive the data pins through the scan
+# bypass, at the shift period
+if {[llength $async_resets]} {
+  set_false_path -from [get_ports $async_resets] -to [all_registers -data_pins]
+}
+
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE)

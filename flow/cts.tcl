@@ -1,0 +1,208 @@
+# ------------------------------------------------------------------
+# cts.tcl  clock trees, early macro clocks and timing repair
+# ------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/corners.tcl
+
+set reports $::env(REPORTS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_rc_layer
+set_propagated_clock [all_clocks]
+
+# ==================================================================
+# Macros off the register tree
+# ==================================================================
+
+# The tree builder would balance the SRAMs with the registers on a tree
+# of their own. They are taken off and hung on the register tree later,
+# at a point that clocks them ahead of the registers that drive them.
+set early_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $early_masters} {
+    continue
+  }
+  foreach pin $early_clock_pins {
+    set iterm [$inst findITerm $pin]
+    lappend early_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# ==================================================================
+# Register tree
+# ==================================================================
+
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+estimate_parasitics -placement
+
+# Arrivals exist only once timing has been updated
+sta::worst_slack_cmd max
+
+# Rising-edge arrival of every tree buffer's output, and the mean at
+# the registers, at the slow corner
+proc late_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
+set sum   0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [late_arrival $pin]
+  if {$arrival ne ""} {
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+}
+if {$count == 0} {
+  error "no register clock pin has an arrival"
+}
+set register_mean [expr {$sum / $count}]
+puts [format "Clock: %d register clock pins, mean arrival %.1f ps" $count $register_mean]
+
+# ==================================================================
+# Macros on the tree
+# ==================================================================
+
+# A tree buffer serves an SRAM when it descends from the SRAM's own
+# clock net through buffers alone, so gating is kept
+proc tree_source {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set arrival [late_arrival [get_pins [$inst getName]/Y]]
+  if {$arrival eq ""} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set source [tree_source $inst]
+  lappend taps [list [$output getNet] $arrival $x $y $source]
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from a
+# tree net that arrives one buffer delay before the target. Hung on the
+# tree directly, eight SRAMs and their wires slowed one branch of
+# registers by 190 ps.
+set target [expr {$register_mean - $macro_clock_lead - $macro_buffer_delay}]
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set loads [dict create]
+set index 0
+set handle [open $reports/4_cts_macro_clocks.txt w]
+puts $handle [format "%-40s %-36s %9s %9s" macro "tree net" "ps" "um"]
+foreach entry $early_pins {
+  lassign $entry iterm original
+  set pin [$iterm getBBox]
+  set mx [$pin xMin]
+  set my [$pin yMin]
+  set best ""
+  foreach tap $taps {
+    lassign $tap net arrival x y source
+    if {[$source getName] ne [$original getName]} {
+      continue
+    }
+    if {[dict exists $loads [$net getName]] && [dict get $loads [$net getName]] >= $macro_per_tap} {
+      continue
+    }
+    set distance [expr {(abs($x - $mx) + abs($y - $my)) / double($dbu)}]
+    set cost [expr {abs($arrival - $target) + $macro_clock_wire_cost * $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $arrival $distance]
+    }
+  }
+  if {$best eq ""} {
+    $iterm connect $original
+    puts $handle [format "%-40s %-36s" [[$iterm getInst] getName] "root net, no tree buffer"]
+    continue
+  }
+  lassign $best cost net arrival distance
+  dict incr loads [$net getName]
+
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+  set leaf [odb::dbNet_create $block clknet_macro_$index]
+  $leaf setSigType CLOCK
+  $buffer setLocation [expr {$mx - [$buffer_master getWidth]}] $my
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  incr index
+  puts $handle [format "%-40s %-36s %9.1f %9.1f" [[$iterm getInst] getName] [$net getName] $arrival $distance]
+}
+close $handle
+detailed_placement
+estimate_parasitics -placement
+
+# ==================================================================
+# Timing repair
+# ==================================================================
+
+# Port budgets now count from the mean arrival at the registers
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set before [llength [$block getInsts]]
+# Repair of every endpoint took over 20 minutes at 3,000 endpoints and
+# was stopped. Repair of the worst path alone took WNS from -209 to -78 ps
+# and TNS from -103 to -19 ns in 7 minutes after the tree.
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -repair_tns 0 \
+  -skip_last_gasp -skip_gate_cloning
+set after_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+set after_hold [llength [$block getInsts]]
+puts [format "Clock: %d cells added by setup repair, %d hold buffers" \
+  [expr {$after_setup - $before}] [expr {$after_hold - $after_setup}]]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ==================================================================
+# Reports
+# ==================================================================
+
+report_clock_skew > $reports/4_cts_skew.rpt
+report_clock_latency -include_internal_latency > $reports/4_cts_latency.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 -corner slow > $reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > $reports/4_cts_hold.rpt
+
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+puts [format "Clock: %d cells, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+puts [format "Timing: setup WNS %.1f ps, TNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,60 @@
+# ------------------------------------------------------------------
+# views.tcl  abstract and timing views of the partition
+# ------------------------------------------------------------------
+
+source $::env(VARS_TCL)
+source $::env(SETTINGS)
+set_thread_count $::env(THREADS)
+source $::env(PLATFORM_TCL)
+
+# One corner a session. With several loaded, the fast view took the
+# slow corner's clock-to-output and hid hold misses at the top.
+set corner $::env(VIEW_CORNER)
+set libraries [dict create SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES]
+foreach lib [concat $::env([dict get $libraries $corner]) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+
+# The model would count the SDC's input driver into every arc, clock
+# port included, and the top adds its own driver again. The view is
+# timed from a copy of the SDC without it.
+set handle [open $::env(SDC)]
+set lines [split [read $handle] "\n"]
+close $handle
+set sdc [file rootname $::env(OUTPUT_LIB)].sdc
+set handle [open $sdc w]
+puts $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
+close $handle
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# The routed partition has its extracted parasitics. The views of the
+# partition after its clock tree, which let the top start early, take
+# placement estimates.
+set spef [file rootname $::env(INPUT)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name fec_iteration_$corner $::env(OUTPUT_LIB)
+
+# An unrouted partition is kept whole from the top's routing on M1 to
+# M6. The routed one leaves the framer bands on M6 open, so no bloat,
+# and the band blockages that kept its own wires out are taken off
+# first, or the abstract would carry them as obstructions.
+if {[info exists ::env(OUTPUT_LEF)] && [file exists $spef]} {
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  write_abstract_lef $::env(OUTPUT_LEF)
+} elseif {[info exists ::env(OUTPUT_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_LEF)
+}
