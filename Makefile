@@ -174,13 +174,13 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 endef
 
 $(eval $(call backend,fec_iteration,4_cts,3_place.odb,flow/cts.tcl,Placement Clock))
-$(eval $(call backend,fec_iteration,5_1_route,4_cts.odb,flow/global_route.tcl,Placement Clock Routing))
+$(eval $(call backend,fec_iteration,5_1_route,4_cts.odb,flow/global_route.tcl,Placement Clock Routing Repair))
 $(eval $(call backend,fec_iteration,5_2_route,5_1_route.odb,flow/detail_route.tcl,Placement Clock Routing))
 
 $(eval $(call backend,fec_iteration,6_final,5_2_route.odb,flow/final.tcl,Placement Clock Routing))
 
 $(eval $(call backend,fec_decoder,4_cts,3_place.odb,flow/cts.tcl,Placement Clock))
-$(eval $(call backend,fec_decoder,5_1_route,4_cts.odb,flow/global_route.tcl,Placement Clock Routing))
+$(eval $(call backend,fec_decoder,5_1_route,4_cts.odb,flow/global_route.tcl,Placement Clock Routing Repair))
 $(eval $(call backend,fec_decoder,5_2_route,5_1_route.odb,flow/detail_route.tcl,Placement Clock Routing))
 $(eval $(call backend,fec_decoder,6_final,5_2_route.odb,flow/final.tcl,Placement Clock Routing))
 

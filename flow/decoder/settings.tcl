@@ -146,8 +146,13 @@ set route_adjustment        0.15
 set route_layer_adjustments {M2 0.30}
 set route_congestion_iterations 30
 set route_iterations        64
-set route_hold_repair       1
 set fill_cells              {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ==================================================================
+# Repair
+# ==================================================================
+
+set route_hold_repair       1
 
 # ==================================================================
 # Placement

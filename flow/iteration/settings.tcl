@@ -109,12 +109,16 @@ set route_adjustment        0.15
 set route_layer_adjustments {M2 0.30}
 set route_congestion_iterations 30
 set route_iterations        64
+set fill_cells              {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ==================================================================
+# Repair
+# ==================================================================
 
 # Hold is repaired after the tree with its margin. There the partition's
 # repair of 5,400 endpoints took over 50 minutes, so global routing
 # leaves hold alone.
 set route_hold_repair       0
-set fill_cells              {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ==================================================================
 # Placement
