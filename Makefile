@@ -150,25 +150,29 @@ runs/fec_decoder_placed.png: $(DECODER)/3_place.odb flow/render.py
 # Clock tree and routing (OpenROAD, slow and fast corners)
 # ==================================================================
 
-# Routing stages take more threads, pinned like the others
+# Routing stages take more threads, pinned like the others. The
+# partition's tree and repairs run mostly on one thread.
 ROUTE_THREADS_fec_iteration := 8
 ROUTE_THREADS_fec_decoder   := 6
+STAGE_THREADS_fec_iteration_4_cts := 4
+
+stage_threads = $(or $(STAGE_THREADS_$(1)_$(2)),$(ROUTE_THREADS_$(1)))
 
 # $(1) design, $(2) stage, $(3) input, $(4) script, $(5) settings sections
 define backend
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(BLOCK_LIBS_FAST_$(1)) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/$(3) $(4) flow/corners.tcl constraints/$(1).func.sdc \
 	  $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(BLOCK_LIBS_FAST_$(1)) \
-	  $(foreach section,Constraints $(5),$(SETTINGS_$(1)):$(section)) "THREADS=$(ROUTE_THREADS_$(1))" \
+	  $(foreach section,Constraints $(5),$(SETTINGS_$(1)):$(section)) "THREADS=$(call stage_threads,$(1),$(2))" \
 	  "DONT_USE=$(PLACE_DONT_USE)"
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	FLOW_DIR=flow SETTINGS=$(SETTINGS_$(1)) SDC=constraints/$(1).func.sdc THREADS=$(ROUTE_THREADS_$(1)) \
+	FLOW_DIR=flow SETTINGS=$(SETTINGS_$(1)) SDC=constraints/$(1).func.sdc THREADS=$(call stage_threads,$(1),$(2)) \
 	  DONT_USE="$(PLACE_DONT_USE)" VARS_TCL=$(call orfs_dir,$(1),objects)/vars.tcl REPORTS=$(BUILD)/$(1)/reports \
 	  BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" BLOCK_LIBS_FAST="$(BLOCK_LIBS_FAST_$(1))" \
 	  $(if $(filter 4_cts,$(2)),,CLOCK_TREE_BUILT=1) INPUT=$(BUILD)/$(1)/$(3) OUTPUT=$$@ \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS_$(1)) $(4) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(call stage_threads,$(1),$(2)) $(4) \
 	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 	@grep -h -E "^(Clock|Route|Final|Timing):" $(BUILD)/$(1)/logs/$(2).log || true
 endef

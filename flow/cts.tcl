@@ -170,7 +170,9 @@ set before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -repair_tns 0 \
   -skip_last_gasp -skip_gate_cloning
 set after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+if {$clock_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+}
 set after_hold [llength [$block getInsts]]
 puts [format "Clock: %d cells added by setup repair, %d hold buffers" \
   [expr {$after_setup - $before}] [expr {$after_hold - $after_setup}]]

@@ -129,6 +129,7 @@ set macro_clock_buffer      BUFx4_ASAP7_75t_L
 set macro_buffer_delay      25.0
 set macro_per_tap           2
 set hold_margin             10.0
+set clock_hold_repair       1
 
 # The top's tree spans the die, and neighbours on the spine's chains
 # sit on branches up to 260 ps apart at the fast corner. Hold repair

@@ -96,6 +96,11 @@ set macro_clock_buffer      BUFx4_ASAP7_75t_L
 set macro_buffer_delay      25.0
 set macro_per_tap           2
 set hold_margin             10.0
+
+# Hold repair after the tree is left out for now. With the chains walked
+# column by column, 5,412 endpoints failed hold, mostly scan inputs, and
+# the repair had not ended after 78 minutes.
+set clock_hold_repair       0
 set hold_buffer_percent     20
 
 # ==================================================================
