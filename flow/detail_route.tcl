@@ -12,10 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Detailed routing
 # ==================================================================
 
-# The router's layers follow the global routes read with the database
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $reports/5_2_antennas.rpt
 
 # ==================================================================

@@ -12,10 +12,13 @@ Implementation runs
 Each row is one run of the flow that ``make iteration`` and
 ``make decoder`` drive. The commit is the last one at the time of the
 run, whose RTL the run read.
-Timing is at the slow corner (SS, 0.63 V, 100 C) with the SDC's derates,
-clock gates and scan flops in place, and ideal clocks. Figures that rest
-on the typical-only SRAM views are estimates. Routing has not been run,
-so overflow and DRC counts are not yet measured (n/m).
+Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
+one (FF), with the SDC's derates and clock gates and scan flops in
+place. Placement rows have ideal clocks; the tree and global-route rows
+have propagated clocks on placement and global-route parasitics, read
+in the flow's own sessions. Figures that rest on the typical-only SRAM
+views are estimates, and n/m marks a figure that the stage does not
+measure.
 
 The table below lists the runs.
 
@@ -28,6 +31,11 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 3    a44463f  fec_iteration  placement -24.8    -5,109     -6.7      n/m      n/m   24,015     first_placement.rst
 4    9d85147  fec_iteration  placement +1.1     0          -4.4      n/m      n/m   23,809     first_placement.rst
 4    9d85147  fec_decoder    placement -588.1   -8,414     -7.2      n/m      n/m   195,518    first_top_placement.rst
+5    0014725  fec_iteration  placement +16.7    0          -6.5      n/m      n/m   23,432     partition_clock_tree.rst
+5    0014725  fec_iteration  tree      -70.9    -1,195     -95.7     n/m      n/m   n/m        partition_clock_tree.rst
+5    0014725  fec_iteration  groute    -31.3    -87        -123.6    0        n/m   n/m        first_routing.rst
+6    0014725  fec_decoder    placement +1.1     0          -6.9      n/m      n/m   195,478    first_routing.rst
+6    0014725  fec_decoder    tree      -204.9   -35,578    +10.0     n/m      n/m   n/m        first_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take

@@ -104,7 +104,33 @@ Run 5 also aims the placement repair 30 ps past zero, for the tree's
 skew. It placed 63,351 cells with setup WNS +16.7 ps and hold WNS
 -6.5 ps (ideal clocks), 526 SLVT (0.8%).
 
-5. Not checked here
+The trial global route of run 5's tree, with no extra passes, left
+8,347 overflows (481,438 before), in the west column pair near the
+top of the macro rows. The stage's own global route removed them all
+in 14 minutes.
+
+5. Run 5 after the tree
+=======================
+
+With the chains walked column by column, 5,412 endpoints failed hold
+after the tree, mostly scan inputs whose hops are now a few um long.
+Hold repair had not ended after 78 minutes and was stopped, and the
+tree stage now leaves hold alone at the partition (setting
+``clock_hold_repair``). The database of record was made by that
+setting, on four threads, in a session of its own.
+
+.. code-block:: text
+
+   Clock: 8752 register clock pins, mean arrival 433.9 ps
+   Clock: 34 cells added by setup repair, 0 hold buffers
+   Clock: 64759 cells, 1356 SLVT (2.1%)
+   Timing: setup WNS -70.9 ps, TNS -1195.2 ps (slow), hold WNS -95.7 ps (fast)
+
+Setup after the tree's repair is 21.5 ps better than run 4's (-70.9
+against -92.4 ps), and TNS fell from -16.2 to -1.2 ns. Hold stays open
+for an ECO on the routed database.
+
+6. Not checked here
 ===================
 
 The clock slew, the port registers' distance from the mean arrival and

@@ -23,34 +23,42 @@ framer buses.
 ## Status
 
 The design is not signed off. The RTL of both levels is complete and
-passes both benches and the mutant bars under `signoff`. The partition
-has been taken through detailed placement at full size with its 20
-macros and meets setup there with ideal clocks; the early sign-off check
-passes on it and on the top's netlist. The top has been placed once
-with views of the placed partition, and its long paths are recorded.
-Clock trees, routing, GDS and a full sign-off run are open. The test command passed
-from a clean clone in 33 minutes on commit 2609f45, after a first
-rehearsal had found the partition's port budgets missing from its
-sign-off configuration (`runs/ci_rehearsal.rst`).
+passes both benches, the coverage bar and the mutant bars under
+`signoff`. The flow now reaches detailed routing at both levels: clock
+trees with the SRAMs clocked ahead of their drivers, global routing
+with resistance-aware layers, detailed routing and fill, extraction at
+both corners, GDS through KLayout, and the partition's views one corner
+a session. This session's first full pass is recorded in
+`runs/partition_clock_tree.rst` and `runs/first_routing.rst`. Timing is
+not closed at either level, hold repair of the partition is left out
+of its tree stage for now, and the full sign-off runs of both levels
+are open (section "Open items" below).
+
+The RTL is frozen at commit 7f44ad2. A later RTL change needs a reason
+from a report, a review or a failing test. The first such candidates
+are named under "Open items".
 
 The table below gives the targets against the measured results. Each
 figure names the run that made it; runs are listed in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained line rate at maximum receive rate | at least 111.8 Gb/s | 115.21 Gb/s | top bench, workload, commit 9d85147 |
-| Lost beats | 0 | 0 | top bench, workload, commit 9d85147 |
-| Latency beyond 40 row periods | at most 64 cycles | 33 cycles | top bench, workload, commit 9d85147 |
+| Sustained line rate at maximum receive rate | at least 111.8 Gb/s | 115.21 Gb/s | top bench, workload, commit 7f44ad2 |
+| Lost beats | 0 | 0 | top bench, workload, commit 7f44ad2 |
+| Latency beyond 40 row periods | at most 64 cycles | 33 cycles | top bench, workload, commit 7f44ad2 |
 | Iteration latency | 10 row periods + d | d = 5 cycles, every beat | partition bench, latency and gaps runs |
 | Deadline misses at the rated rate | 0 | 0 | partition bench, density run |
-| Partition setup slack at SS, placed, ideal clocks | within 5% (45 ps) | +1.1 ps (TNS 0) | run 4, commit 9d85147 |
-| Partition hold slack, placed, ideal clocks | 0 | -4.4 ps (no hold repair before the clock tree) | run 4 |
-| Partition cells | about 26,000 | 64,597 at synthesis | run 4, commit 9d85147 |
-| Top's own cells | about 14,000 | 11,894 at synthesis | run 1, commit 17b59f8 |
-| Top setup slack, placed with partition views, ideal clocks | 0 | -588 ps (scan chain ends far from their pins), -121 ps (core reset across the die) | `runs/first_top_placement.rst`, RTL of 9d85147 |
-| SLVT share | at most 25% | 10 cells (0.0%) | run 4 |
+| Line and branch coverage | at least 90% | partition 99.9% and 99.9%, top 99.8% and 99.8% | `signoff --only coverage`, commit 9059b80 (`tb/README.rst`) |
+| Partition setup slack at SS, placed, ideal clocks | within 5% (45 ps) | +16.7 ps (TNS 0) | run 5, commit 0014725 |
+| Partition setup slack at SS, global route, propagated clocks | 0 | -31.3 ps (TNS -87 ps) | run 5, `5_1_route` |
+| Partition hold slack at FF, global route | 0 | -123.6 ps (not repaired) | run 5, `5_1_route` |
+| Partition cells | about 26,000 | 64,597 at synthesis, 64,759 after the tree | run 5 |
+| Top's own cells | about 14,000 | 12,453 placed, 21,944 after the tree (8,814 hold buffers) | run 6, commit 0014725 |
+| Top setup slack, placed with partition views, ideal clocks | 0 | +1.1 ps (TNS 0) | run 6 |
+| Top setup slack after the tree, placement parasitics | 0 | -204.9 ps (TNS -35.6 ns) | run 6, `4_cts` |
+| SLVT share | at most 25% | partition 2.1%, top 1.0% | run 5 and run 6, `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
-| Clock, routing, IR drop, DRC, LVS | sign-off | not run | open |
+| DRC, LVS, IR drop, power, sign-off timing | sign-off | not run | open |
 
 The partition is well over its estimate of 26,000 cells with
 ROOT_ENGINES = 1, the smallest setting. The syndrome bank alone takes
@@ -58,6 +66,32 @@ about 30,700 cells (64 accumulators of 31 bits with direct evaluation of four
 positions and a patch each cycle), against the plan's 12,000. The count
 is within the 78,000 that the size check allows (1.5 times the locked
 52,000). Nothing was padded or cut.
+
+## Open items
+
+Sign-off has not yet run in full at either level, so no check of the
+final layout is on record. Known misses and weaknesses, each with its
+figure:
+
+* Partition setup after the tree: the clock-gate enables in the
+  write-back unit and the ring have 13 to 20 logic levels from the
+  stream registers, and a gate's clock arrives 40 to 180 ps before the
+  registers that launch its enable. Worst -209.9 ps before repair
+  (`runs/partition_clock_tree.rst`). A register stage on those enables
+  is the RTL candidate.
+* Partition hold: not repaired after the tree (-95.7 ps at FF, mostly
+  scan inputs), since the repair of 5,412 endpoints had not ended after
+  78 minutes. An ECO stage on the routed database is the next step.
+* Top clock tree: the register tree is balanced to the partitions'
+  insertion delay, with a mean register arrival of 1,080 ps and arrivals
+  spread over about 300 ps across the die, which takes 8,814 hold
+  buffers and leaves setup at -204.9 ps.
+* The top is placed and routed by the partition's views after its
+  clock tree (`4_cts`), so that both levels route side by side. Those
+  views come from placement parasitics; sign-off times the top by the
+  routed partition's views.
+* The scan shift simulation of the top takes about two hours on one
+  thread, so it runs outside CI (`runs/scan_shift.rst`).
 
 ## Using it
 
@@ -71,17 +105,26 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model tests, the access-table checker on its good and bad
-tables, `signoff run --only lock,design,bench` and the mutant check at
+tables, `signoff run --only lock,design,bench,coverage,mutants` at
 both levels, the partition's flow through global placement with the
 constraint, macro, supply, floorplan and scan checks, and
-`signoff run --early` on both levels. From a clean clone it takes about
-35 minutes on 15 cores, over the 20 minutes aimed at, mostly in the
-mutant checks (about 12 minutes) and the partition's synthesis and
+`signoff run --early` on both levels. From a clean clone it took about
+35 minutes on 15 cores before coverage was added (about one minute
+more), mostly in the mutant checks and the partition's synthesis and
 placement.
 
-Other targets: `make iteration` (partition to detailed placement),
-`make decoder` (top synthesis), `make model` (the Murphi model of the
-ring protocol, outside CI), `make image` (the layout picture).
+Other targets: `make iteration` and `make decoder` (each level to
+detailed placement), `make build/fec_iteration/6_final.gds` and
+`make build/fec_decoder/6_final.gds` (clock tree, routing, extraction
+and GDS), `make views` (the partition's LEF and Liberty, one corner a
+session), `make signoff` (both levels to GDS, `signoff run` at both
+levels, the own checks, the scan shift simulation and the hand-off
+files), `make handoff` (GDS, LEF, Liberty, netlists, SPEF and SDC in
+`build/handoff/`), `make own-checks` and `make own-faults` (the
+project's own checks and their planted faults, `runs/own_checks.rst`),
+`make scan-shift` and `make scan-shift-fault`, `make model` (the Murphi
+model of the ring protocol, outside CI) and `make image` (the layout
+picture).
 
 ## Layout of the repository
 
