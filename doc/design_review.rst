@@ -110,8 +110,8 @@ S5   serious  After a receive reset the read   The write pointer is held until  
               pointer before the reset flag    reads are blocked, and the       a write); FIFO unit bench with
               and replay an old configuration  cleared flag follows the clear   late-resolving synchronizers
               write.                           by two receive cycles.
-S6   moderate The M6 bands end at each         The bands continue across the    not built yet: the top's floorplan
-              partition's edge, so the top can channels and both ends of the    and a check of the free tracks over
-              fill them and framer buses       top as routing blockages         the routed top's full width
-              cannot cross the decoder.        (specification 7.2).             (planned)
+S6   moderate The M6 bands end at each         The bands continue across the    top floorplan: 13 bands blocked
+              partition's edge, so the top can channels and both ends of the    across the die (runs/top_placement);
+              fill them and framer buses       top as routing blockages         a check of the free tracks over the
+              cannot cross the decoder.        (specification 7.2).             routed top is planned
 ==== ======== ================================ ================================ ===================================

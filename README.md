@@ -73,12 +73,14 @@ Sign-off has not yet run in full at either level, so no check of the
 final layout is on record. Known misses and weaknesses, each with its
 figure:
 
-* Partition setup after the tree: the clock-gate enables in the
-  write-back unit and the ring have 13 to 20 logic levels from the
-  stream registers, and a gate's clock arrives 40 to 180 ps before the
+* Partition setup after the tree: the clock-gate enables of the
+  write-back unit's read-modify-write registers (`rmw_mask`,
+  `rmw_select`, `rmw_word`), of the flip queue entries and of the ring's
+  SRAM address registers have 13 to 20 logic levels from the stream
+  registers, and a gate's clock arrives 40 to 180 ps before the
   registers that launch its enable. Worst -209.9 ps before repair
-  (`runs/partition_clock_tree.rst`). A register stage on those enables
-  is the RTL candidate.
+  (`runs/partition_clock_tree.rst`). Computing those enables a cycle
+  earlier is the RTL candidate.
 * Partition hold: not repaired after the tree (-95.7 ps at FF, mostly
   scan inputs), since the repair of 5,412 endpoints had not ended after
   78 minutes. An ECO stage on the routed database is the next step.
