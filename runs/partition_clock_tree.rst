@@ -130,6 +130,24 @@ Setup after the tree's repair is 21.5 ps better than run 4's (-70.9
 against -92.4 ps), and TNS fell from -16.2 to -1.2 ns. Hold stays open
 for an ECO on the routed database.
 
+A trial outside the flow (a session of its own on run 5's tree
+database, placement parasitics) put buffers in front of the scan inputs
+in one pass instead: one BUFx2 for each 15 ps of each SI pin's hold
+miss plus 10 ps, with no timing update between insertions. It found
+3,248 SI pins with hold misses and added 8,154 buffers in 5 seconds:
+
+.. code-block:: text
+
+   before: hold WNS -120.5 TNS -97196.8
+   after:  hold WNS -120.5 TNS -39608.4 setup WNS -56.5
+
+The trial read hold WNS -120.5 ps on the database where the stage's
+own report had read -95.7 ps; the difference was not traced. The worst
+hold misses left are the SRAM write data inputs
+(``ring/gen_macro[1]`` ``wd_in``, -81.4 ps), whose clock lead over
+their drivers was not read out. Such a pass ahead of the tool's hold
+repair is the next step for the partition.
+
 6. Not checked here
 ===================
 
