@@ -35,6 +35,22 @@ setup from -65.7 to -31.3 ps. Hold was not repaired.
    Route: before repair, setup WNS -65.7 ps, TNS -2079.0 ps (slow), hold WNS -123.6 ps (fast)
    Timing: setup WNS -31.3 ps, TNS -87.3 ps (slow), hold WNS -123.6 ps (fast)
 
+Detailed routing on eight threads took 51 minutes and 27 GB for its
+first pass, which left 28,957 violations, most of them on M2 and M3
+(end-of-line keep-out 7,830 on M2, shorts 2,031 on M2 and 1,028 on
+M3). Its later passes were still running at the time of this record.
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    385      0    633      0    190      0
+   EOL                  0   1491      0    545      0    235      0     39      0      5
+   Metal Spacing      143    655      0   2364      0    478      0    339      0    123
+   Recheck             10   2678      0   1913      0    789      0    349      0     70
+   Short                0   2031    100   1028     20    501     88    654     34    205
+   eolKeepOut           0   7830      0   1714      0   1088      0    212      0     18
+   Total wire length = 813556 um.
+
 3. Top
 ======
 

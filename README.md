@@ -24,15 +24,20 @@ framer buses.
 
 The design is not signed off. The RTL of both levels is complete and
 passes both benches, the coverage bar and the mutant bars under
-`signoff`. The flow now reaches detailed routing at both levels: clock
-trees with the SRAMs clocked ahead of their drivers, global routing
-with resistance-aware layers, detailed routing and fill, extraction at
-both corners, GDS through KLayout, and the partition's views one corner
-a session. This session's first full pass is recorded in
-`runs/partition_clock_tree.rst` and `runs/first_routing.rst`. Timing is
-not closed at either level, hold repair of the partition is left out
-of its tree stage for now, and the full sign-off runs of both levels
-are open (section "Open items" below).
+`signoff`. The flow has stages from placement to GDS at both levels:
+clock trees with the SRAMs clocked ahead of their drivers, global
+routing with resistance-aware layers, detailed routing and fill,
+extraction at both corners, GDS through KLayout, and the partition's
+views one corner a session. In this session's first pass the partition
+was routed globally with no overflow and was still in detailed routing
+at the time of this commit (its first pass took 51 minutes and left
+28,957 violations for the later passes), and the top was in the repairs
+of its global route.
+Neither level has a routed GDS or a full sign-off run on record yet.
+The pass is recorded in `runs/partition_clock_tree.rst` and
+`runs/first_routing.rst`. Timing is not closed at either level, and
+hold repair of the partition is left out of its tree stage for now
+(section "Open items" below).
 
 The RTL is frozen at commit 7f44ad2. A later RTL change needs a reason
 from a report, a review or a failing test. The first such candidates
