@@ -170,6 +170,36 @@ set before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -repair_tns 0 \
   -skip_last_gasp -skip_gate_cloning
 set after_setup [llength [$block getInsts]]
+
+# Scan inputs first, in one pass: a buffer for each step of hold delay
+# that an SI pin misses by, with no timing update between insertions.
+# The tool's repair, one endpoint at a time, had not ended after 78
+# minutes on 5,412 endpoints, most of them scan inputs.
+if {$scan_hold_pass} {
+  set misses {}
+  foreach pin [get_pins -hierarchical */SI] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $hold_margin} {
+      lappend misses [list [get_full_name $pin] $slack]
+    }
+  }
+  set index 0
+  foreach miss $misses {
+    lassign $miss name slack
+    set steps [expr {int(ceil(($hold_margin - $slack) / $scan_hold_step))}]
+    lassign [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation] x y
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_buffer -buffer_cell $scan_hold_buffer -load_pins [get_pins $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name scan_hold_$index -net_name scan_hold_net_$index
+      incr index
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "Clock: %d scan hold buffers on %d scan inputs" $index [llength $misses]]
+}
+
 if {$clock_hold_repair} {
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent
 }

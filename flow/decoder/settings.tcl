@@ -129,6 +129,9 @@ set macro_clock_buffer      BUFx4_ASAP7_75t_L
 set macro_buffer_delay      25.0
 set macro_per_tap           2
 set hold_margin             10.0
+set scan_hold_pass          1
+set scan_hold_buffer        BUFx2_ASAP7_75t_L
+set scan_hold_step          15.0
 set clock_hold_repair       1
 
 # The top's tree spans the die, and neighbours on the spine's chains
@@ -140,11 +143,10 @@ set hold_buffer_percent     100
 # Routing
 # ==================================================================
 
-# Global routing keeps some of each layer free, more on M2 where the
-# pins are dense. With a quarter free (0.45 on M2) the first global
-# route still overflowed after five extra passes of three minutes.
-set route_adjustment        0.15
-set route_layer_adjustments {M2 0.30}
+# Global routing keeps a quarter of each layer free, as the platform
+# does, and 0.45 of M2 where the pins are dense, like the partition
+set route_adjustment        0.25
+set route_layer_adjustments {M2 0.45}
 set route_congestion_iterations 30
 set route_iterations        64
 set fill_cells              {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -97,21 +97,25 @@ set macro_buffer_delay      25.0
 set macro_per_tap           2
 set hold_margin             10.0
 
-# Hold repair after the tree is left out for now. With the chains walked
-# column by column, 5,412 endpoints failed hold, mostly scan inputs, and
-# the repair had not ended after 78 minutes.
-set clock_hold_repair       0
+# Scan inputs get their hold buffers in one pass before the tool's hold
+# repair (15 ps a BUFx2 at the fast corner, about)
+set scan_hold_pass          1
+set scan_hold_buffer        BUFx2_ASAP7_75t_L
+set scan_hold_step          15.0
+set clock_hold_repair       1
 set hold_buffer_percent     20
 
 # ==================================================================
 # Routing
 # ==================================================================
 
-# Global routing keeps some of each layer free, more on M2 where the
-# pins are dense. With a quarter free (0.45 on M2) the first global
-# route still overflowed after five extra passes of three minutes.
-set route_adjustment        0.15
-set route_layer_adjustments {M2 0.30}
+# Global routing keeps a quarter of each layer free, as the platform
+# does, and 0.45 of M2 where the pins are dense. At 0.15 (0.30 on M2) the
+# first detailed pass left 28,957 violations, most of them end-of-line
+# and shorts on M2 and M3. The overflow that had called for those
+# values came from the scan chains' detours.
+set route_adjustment        0.25
+set route_layer_adjustments {M2 0.45}
 set route_congestion_iterations 30
 set route_iterations        64
 set fill_cells              {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
