@@ -38,7 +38,10 @@ setup from -65.7 to -31.3 ps. Hold was not repaired.
 Detailed routing on eight threads took 51 minutes and 27 GB for its
 first pass, which left 28,957 violations, most of them on M2 and M3
 (end-of-line keep-out 7,830 on M2, shorts 2,031 on M2 and 1,028 on
-M3). Its later passes were still running at the time of this record.
+M3). The run was stopped in its second pass, which had covered 10% of
+the die in 11 minutes. The routing adjustments were then raised back to
+the platform's 0.25 (0.45 on M2) for the next run, since the overflow
+that had called for 0.15 came from the scan chains' detours.
 
 .. code-block:: text
 
@@ -81,6 +84,9 @@ After global routing, hold at the fast corner read -615.5 ps against
 +10.0 ps after the tree. Its paths were not read out. The clock nets'
 global-route parasitics, which replace the tree stage's M5 estimate,
 are the first suspect.
+
+The top's global-route repair was stopped after an hour in hold
+repair, when the tree stage changed.
 
 4. Not run
 ==========

@@ -28,16 +28,16 @@ passes both benches, the coverage bar and the mutant bars under
 clock trees with the SRAMs clocked ahead of their drivers, global
 routing with resistance-aware layers, detailed routing and fill,
 extraction at both corners, GDS through KLayout, and the partition's
-views one corner a session. In this session's first pass the partition
-was routed globally with no overflow and was still in detailed routing
-at the time of this commit (its first pass took 51 minutes and left
-28,957 violations for the later passes), and the top was in the repairs
-of its global route.
-Neither level has a routed GDS or a full sign-off run on record yet.
-The pass is recorded in `runs/partition_clock_tree.rst` and
-`runs/first_routing.rst`. Timing is not closed at either level, and
-hold repair of the partition is left out of its tree stage for now
-(section "Open items" below).
+views one corner a session. In the first pass (runs 5 and 6) the partition was routed globally
+with no overflow, and its detailed routing was stopped after the first
+pass (51 minutes, 28,957 violations, most on M2 and M3); the top was
+stopped in the repairs of its global route. The flow was then changed:
+the routing adjustments are back at the platform's quarter (0.45 on
+M2), and scan inputs get their hold buffers in one pass after the tree
+before the tool's hold repair. Neither level has a routed GDS or a full
+sign-off run on record yet. The pass is recorded in
+`runs/partition_clock_tree.rst` and `runs/first_routing.rst`. Timing
+is not closed at either level (section "Open items" below).
 
 The RTL is frozen at commit 7f44ad2. A later RTL change needs a reason
 from a report, a review or a failing test. The first such candidates
@@ -86,9 +86,12 @@ figure:
   registers that launch its enable. Worst -209.9 ps before repair
   (`runs/partition_clock_tree.rst`). Computing those enables a cycle
   earlier is the RTL candidate.
-* Partition hold: not repaired after the tree (-95.7 ps at FF, mostly
-  scan inputs), since the repair of 5,412 endpoints had not ended after
-  78 minutes. An ECO stage on the routed database is the next step.
+* Partition hold: not repaired in run 5's tree stage (-95.7 ps at FF,
+  mostly scan inputs), since the tool's repair of 5,412 endpoints had
+  not ended after 78 minutes. The tree stage now buffers scan inputs in
+  one pass first; a trial of that pass took hold TNS from -97.2 to
+  -39.6 ns, and the SRAM write data inputs (-81.4 ps) are the worst
+  misses left.
 * Top clock tree: the register tree is balanced to the partitions'
   insertion delay, with a mean register arrival of 1,080 ps and arrivals
   spread over about 300 ps across the die, which takes 8,814 hold
