@@ -36,6 +36,8 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 5    0014725  fec_iteration  groute    -31.3    -87        -123.6    0        n/m   n/m        first_routing.rst
 6    0014725  fec_decoder    placement +1.1     0          -6.9      n/m      n/m   195,478    first_routing.rst
 6    0014725  fec_decoder    tree      -204.9   -35,578    +10.0     n/m      n/m   n/m        first_routing.rst
+7    c94744b  fec_iteration  placement +9.0     0          -7.7      n/m      n/m   23,464     partition_clock_tree.rst
+7    c94744b  fec_iteration  tree      -128.5   -32,615    +9.3      n/m      n/m   n/m        partition_clock_tree.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take

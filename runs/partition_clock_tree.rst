@@ -148,7 +148,33 @@ hold misses left are the SRAM write data inputs
 their drivers was not read out. Such a pass ahead of the tool's hold
 repair is the next step for the partition.
 
-6. Not checked here
+6. Run 7: scan hold pass in the flow
+====================================
+
+Run 7 re-placed the partition with the routing adjustments back at 0.25
+(0.45 on M2), read by the routability-driven placer too, and ran the
+tree stage with the one-pass scan hold buffers ahead of the tool's hold
+repair. The whole stage took 30 minutes on four threads, against over
+78 minutes of hold repair alone in run 5.
+
+.. code-block:: text
+
+   Placement: 63675 cells, 619 SLVT (1.0%)
+   Timing: setup WNS 9.0 ps, TNS 0.0 ps, hold WNS -7.7 ps (ideal clocks)
+   Clock: 8752 register clock pins, mean arrival 423.7 ps
+   Clock: 10053 scan hold buffers on 3350 scan inputs
+   Clock: 5 cells added by setup repair, 12346 hold buffers
+   Clock: 77406 cells, 1518 SLVT (2.0%)
+   Timing: setup WNS -128.5 ps, TNS -32615.0 ps (slow), hold WNS 9.3 ps (fast)
+
+The tool's hold repair had 1,522 endpoints left after the pass and added
+2,293 buffers. Setup after the tree is 57.6 ps worse than run 5's (TNS
+-32.6 ns against -1.2 ns), at the same clock-gate enables
+(``write/queue/_4220_/ENA`` worst); the cause was not traced. The
+hold buffers bring the partition to 77,406 cells, against a plan of
+about 26,000 (the size check counts the synthesized netlist, 64,597).
+
+7. Not checked here
 ===================
 
 The clock slew, the port registers' distance from the mean arrival and

@@ -34,8 +34,10 @@ pass (51 minutes, 28,957 violations, most on M2 and M3); the top was
 stopped in the repairs of its global route. The flow was then changed:
 the routing adjustments are back at the platform's quarter (0.45 on
 M2), and scan inputs get their hold buffers in one pass after the tree
-before the tool's hold repair. Neither level has a routed GDS or a full
-sign-off run on record yet. The pass is recorded in
+before the tool's hold repair. Run 7 re-placed the partition with
+those changes and met hold after its tree (+9.3 ps at FF, 12,346 hold
+buffers, 30 minutes for the stage), with setup at -128.5 ps. Neither
+level has a routed GDS or a full sign-off run on record yet. The pass is recorded in
 `runs/partition_clock_tree.rst` and `runs/first_routing.rst`. Timing
 is not closed at either level (section "Open items" below).
 
@@ -57,11 +59,12 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Partition setup slack at SS, placed, ideal clocks | within 5% (45 ps) | +16.7 ps (TNS 0) | run 5, commit 0014725 |
 | Partition setup slack at SS, global route, propagated clocks | 0 | -31.3 ps (TNS -87 ps) | run 5, `5_1_route` |
 | Partition hold slack at FF, global route | 0 | -123.6 ps (not repaired) | run 5, `5_1_route` |
-| Partition cells | about 26,000 | 64,597 at synthesis, 64,759 after the tree | run 5 |
+| Partition cells | about 26,000 | 64,597 at synthesis, 77,406 after the tree with 12,346 hold buffers | run 7, commit c94744b |
+| Partition after the tree, propagated clocks | 0 | setup -128.5 ps (TNS -32.6 ns), hold +9.3 ps | run 7, `4_cts` |
 | Top's own cells | about 14,000 | 12,453 placed, 21,944 after the tree (8,814 hold buffers) | run 6, commit 0014725 |
 | Top setup slack, placed with partition views, ideal clocks | 0 | +1.1 ps (TNS 0) | run 6 |
 | Top setup slack after the tree, placement parasitics | 0 | -204.9 ps (TNS -35.6 ns) | run 6, `4_cts` |
-| SLVT share | at most 25% | partition 2.1%, top 1.0% | run 5 and run 6, `4_cts` |
+| SLVT share | at most 25% | partition 2.0%, top 1.0% | run 7 and run 6, `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | DRC, LVS, IR drop, power, sign-off timing | sign-off | not run | open |
 
@@ -86,12 +89,12 @@ figure:
   registers that launch its enable. Worst -209.9 ps before repair
   (`runs/partition_clock_tree.rst`). Computing those enables a cycle
   earlier is the RTL candidate.
-* Partition hold: not repaired in run 5's tree stage (-95.7 ps at FF,
-  mostly scan inputs), since the tool's repair of 5,412 endpoints had
-  not ended after 78 minutes. The tree stage now buffers scan inputs in
-  one pass first; a trial of that pass took hold TNS from -97.2 to
-  -39.6 ns, and the SRAM write data inputs (-81.4 ps) are the worst
-  misses left.
+* Partition hold: met after the tree in run 7 (+9.3 ps at FF, placement
+  parasitics) with 12,346 hold buffers, 10,053 of them on scan inputs
+  in one pass. The buffers take the partition to 77,406 cells.
+* Partition setup in run 7 is 57.6 ps worse after the tree than in
+  run 5 (-128.5 against -70.9 ps), at the same gate enables; the cause
+  was not traced.
 * Top clock tree: the register tree is balanced to the partitions'
   insertion delay, with a mean register arrival of 1,080 ps and arrivals
   spread over about 300 ps across the die, which takes 8,814 hold
