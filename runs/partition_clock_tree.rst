@@ -174,6 +174,11 @@ The tool's hold repair had 1,522 endpoints left after the pass and added
 hold buffers bring the partition to 77,406 cells, against a plan of
 about 26,000 (the size check counts the synthesized netlist, 64,597).
 
+Run 7's global route at 0.25 (0.45 on M2) needed extra passes to
+remove overflow: 21 of its 30 had started 26 minutes in, at three to
+four minutes each, against 14 minutes for the whole global route of
+run 5 at 0.15. It was still running when this record was written.
+
 7. Not checked here
 ===================
 
