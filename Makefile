@@ -156,12 +156,15 @@ ROUTE_THREADS_fec_iteration := 8
 ROUTE_THREADS_fec_decoder   := 6
 STAGE_THREADS_fec_iteration_4_cts := 4
 
+# Scripts that a stage sources beside its own
+EXTRA_fec_decoder_4_cts := flow/clock_balance.tcl
+
 stage_threads = $(or $(STAGE_THREADS_$(1)_$(2)),$(ROUTE_THREADS_$(1)))
 
 # $(1) design, $(2) stage, $(3) input, $(4) script, $(5) settings sections
 define backend
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(BLOCK_LIBS_FAST_$(1)) FORCE
-	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/$(3) $(4) flow/corners.tcl constraints/$(1).func.sdc \
+	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/$(3) $(4) $(EXTRA_$(1)_$(2)) flow/corners.tcl constraints/$(1).func.sdc \
 	  $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(BLOCK_LIBS_FAST_$(1)) \
 	  $(foreach section,Constraints $(5),$(SETTINGS_$(1)):$(section)) "THREADS=$(call stage_threads,$(1),$(2))" \
 	  "DONT_USE=$(PLACE_DONT_USE)"
@@ -178,13 +181,13 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 endef
 
 $(eval $(call backend,fec_iteration,4_cts,3_place.odb,flow/cts.tcl,Placement Clock))
-$(eval $(call backend,fec_iteration,5_1_route,4_cts.odb,flow/global_route.tcl,Placement Clock Routing Repair))
+$(eval $(call backend,fec_iteration,5_1_route,4_cts.odb,flow/global_route.tcl,Placement Clock Routing Congestion Repair))
 $(eval $(call backend,fec_iteration,5_2_route,5_1_route.odb,flow/detail_route.tcl,Placement Clock Routing))
 
 $(eval $(call backend,fec_iteration,6_final,5_2_route.odb,flow/final.tcl,Placement Clock Routing))
 
 $(eval $(call backend,fec_decoder,4_cts,3_place.odb,flow/cts.tcl,Placement Clock))
-$(eval $(call backend,fec_decoder,5_1_route,4_cts.odb,flow/global_route.tcl,Placement Clock Routing Repair))
+$(eval $(call backend,fec_decoder,5_1_route,4_cts.odb,flow/global_route.tcl,Placement Clock Routing Congestion Repair))
 $(eval $(call backend,fec_decoder,5_2_route,5_1_route.odb,flow/detail_route.tcl,Placement Clock Routing))
 $(eval $(call backend,fec_decoder,6_final,5_2_route.odb,flow/final.tcl,Placement Clock Routing))
 

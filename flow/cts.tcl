@@ -51,6 +51,11 @@ proc late_arrival {pin} {
   return $arrival
 }
 
+# Leaf padding, where the settings name a script for it (the top)
+if {[info exists clock_balance_script]} {
+  source $::env(FLOW_DIR)/$clock_balance_script
+}
+
 set sum   0.0
 set count 0
 foreach pin [all_registers -edge_triggered -clock_pins] {

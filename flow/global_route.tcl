@@ -7,8 +7,8 @@ source $::env(FLOW_DIR)/corners.tcl
 set reports $::env(REPORTS)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
-foreach {layer adjustment} $route_layer_adjustments {
+set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
+foreach {layer adjustment} $global_route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -21,7 +21,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 # Resistance-aware layer assignment, for long nets. Without it the
 # top's configuration response, 660 um across the die, lost 1.2 ns in
 # its wires at the first global route.
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+global_route -congestion_iterations $global_route_iterations -allow_congestion \
   -congestion_report_file $reports/5_1_congestion.rpt -resistance_aware -verbose
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -digits 1 -corner slow > $reports/5_1_before_repair.rpt
@@ -33,8 +33,15 @@ puts [format "Route: before repair, setup WNS %.1f ps, TNS %.1f ps (slow), hold 
 # Repair
 # ==================================================================
 
-# The router follows the repairs, and reroutes the nets they touch
-global_route -start_incremental
+# The router follows the repairs, and reroutes the nets they touch. At
+# the top, buffers that repair_design put over the partitions, not yet
+# legalized, stopped that routing (GRT-0183, heap underflow): there the
+# repairs run on the first route's parasitics and the design is routed
+# again after legalization.
+set incremental [expr {![info exists global_route_incremental] || $global_route_incremental}]
+if {$incremental} {
+  global_route -start_incremental
+}
 repair_design
 # Worst path only, as after the tree
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -repair_tns 0 \
@@ -46,7 +53,12 @@ if {$route_hold_repair} {
 }
 
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+} else {
+  global_route -congestion_iterations $global_route_iterations -allow_congestion \
+    -congestion_report_file $reports/5_1_congestion_repaired.rpt -resistance_aware
+}
 check_placement -verbose
 estimate_parasitics -global_routing
 

@@ -128,6 +128,17 @@ set macro_clock_wire_cost   0.5
 set macro_clock_buffer      BUFx4_ASAP7_75t_L
 set macro_buffer_delay      25.0
 set macro_per_tap           2
+
+# Leaf padding after the tree (clock_balance.tcl): early leaves get
+# buffers up to the 95th percentile of the leaves' means. The
+# partition's port registers are clocked 425 ps after its clock pin at
+# the slow corner (run 7's tree, placement parasitics).
+set clock_balance_script    clock_balance.tcl
+set clock_balance_percentile 95
+set clock_balance_buffer    BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 10.0
+set clock_balance_rounds    30
+set block_port_latency      425.0
 set hold_margin             10.0
 set scan_hold_pass          1
 set scan_hold_buffer        BUFx2_ASAP7_75t_L
@@ -152,9 +163,24 @@ set route_iterations        64
 set fill_cells              {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ==================================================================
+# Congestion
+# ==================================================================
+
+# Global routing's adjustments, as those that placement reads
+set global_route_adjustment        0.25
+set global_route_layer_adjustments {M2 0.45}
+set global_route_iterations        30
+# Repairs on the first route's parasitics, then a second route (see
+# global_route.tcl)
+set global_route_incremental       0
+
+# ==================================================================
 # Repair
 # ==================================================================
 
+# Hold is repaired again at global route. Run 6 stopped in that repair
+# with a tree whose leaves spread over 650 ps; the leaf padding after the
+# tree (Clock) brings them within 90 ps.
 set route_hold_repair       1
 
 # ==================================================================

@@ -121,6 +121,22 @@ set route_iterations        64
 set fill_cells              {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ==================================================================
+# Congestion
+# ==================================================================
+
+# Global routing (this section, not the one above, which global
+# placement reads for its routability estimate) keeps a fifth of each
+# layer free, 0.45 of M2 where the pins are dense and 0.10 of M6, the
+# only horizontal layer over the SRAM columns. On run 7's tree, before
+# any extra pass, the overflow read 11,966 at 0.25 (0.45 on M2), 7,263
+# at 0.15 (0.30) and 6,280 with these values. It lies where the
+# channels' nets cross the inner SRAM of each pair, on M4 and M3, and
+# the extra passes are capped since they cannot clear it.
+set global_route_adjustment        0.20
+set global_route_layer_adjustments {M2 0.45 M6 0.10}
+set global_route_iterations        20
+
+# ==================================================================
 # Repair
 # ==================================================================
 

@@ -1,0 +1,155 @@
+# ------------------------------------------------------------------
+# clock_balance.tcl  leaf padding of a clock tree, sourced by cts.tcl
+# ------------------------------------------------------------------
+#
+# The tree builder spreads the top's leaves over a wide die: after its
+# tree, the leaf nets' mean arrivals ran from 926 to 1,260 ps at the
+# slow corner on global-route parasitics. Each register leaf net that
+# arrives early gets buffers between its driver and its sinks, one a
+# round, until its mean is within a tolerance of the target: a high
+# percentile of the leaves' means. A hardened block's clock pin is
+# padded to the target less the latency of the block's port registers
+# ($block_port_latency), so that the block's ports meet the top's
+# registers at the same time. Nothing is done to a leaf that is late.
+
+# The clock net at the root of a tree net: through buffers, inverters
+# and clock gates up to a net that a port drives
+proc balance_root {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+  error "clock_balance: no root for net [$net getName]"
+}
+
+proc balance_mean {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [late_arrival $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+# Groups: the register clock pins on one net, and each block's clock
+# pin. They hold STA pin objects, which keep across insertions.
+set groups [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  # A block's view has timing checks on its clock pin, so the block is
+  # among the registers: it is padded to its own target below
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set key [list register [$net getName] [balance_root $net]]
+  dict lappend groups $key $pin
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [lsearch -exact $early_masters [[$inst getMaster] getName]] >= 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+      continue
+    }
+    dict lappend groups [list block [$inst getName] [balance_root $net]] \
+      [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+}
+
+# Target of each root clock: the chosen percentile of its register
+# leaves' means
+proc balance_targets {groups} {
+  set means [dict create]
+  dict for {key pins} $groups {
+    lassign $key kind name root
+    if {$kind ne "register"} {
+      continue
+    }
+    set mean [balance_mean $pins]
+    if {$mean ne ""} {
+      dict lappend means $root $mean
+    }
+  }
+  set targets [dict create]
+  dict for {root list} $means {
+    set sorted [lsort -real $list]
+    set index [expr {int(floor($::clock_balance_percentile / 100.0 * ([llength $sorted] - 1)))}]
+    dict set targets $root [lindex $sorted $index]
+    puts [format "Clock: %s leaves %d, means %.1f to %.1f ps, target %.1f ps" $root \
+      [llength $sorted] [lindex $sorted 0] [lindex $sorted end] [lindex $sorted $index]]
+  }
+  return $targets
+}
+
+set targets [balance_targets $groups]
+set pads 0
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+  set inserted 0
+  dict for {key pins} $groups {
+    lassign $key kind name root
+    if {![dict exists $targets $root]} {
+      continue
+    }
+    set target [dict get $targets $root]
+    if {$kind eq "block"} {
+      set target [expr {$target - $block_port_latency}]
+    }
+    set mean [balance_mean $pins]
+    if {$mean eq "" || $mean >= $target - $clock_balance_tolerance} {
+      continue
+    }
+    # Beside the sinks' centre
+    set sx 0.0
+    set sy 0.0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell $clock_balance_buffer -load_pins $pins \
+      -location [list [expr {$sx / $count / $dbu}] [expr {$sy / $count / $dbu}]] \
+      -buffer_name clkpad_$pads -net_name clkpadnet_$pads
+    # The tool may append a number to the names given: the new net is the
+    # sinks' net
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $clock_balance_buffer} {
+      error "clock_balance: no pad buffer drives [$net getName] after insert_buffer"
+    }
+    $net setSigType CLOCK
+    incr pads
+    incr inserted
+  }
+  if {$inserted == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "Clock: %d leaf pads in %d rounds" $pads $round]
+set targets [balance_targets $groups]
