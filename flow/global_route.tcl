@@ -35,12 +35,15 @@ puts [format "Route: before repair, setup WNS %.1f ps, TNS %.1f ps (slow), hold 
 
 # The router follows the repairs, and reroutes the nets they touch. At
 # the top, buffers that repair_design put over the partitions, not yet
-# legalized, stopped that routing (GRT-0183, heap underflow): there the
-# repairs run on the first route's parasitics and the design is routed
-# again after legalization.
+# legalized, stopped that routing (GRT-0183, heap underflow), and the
+# resizer routes new nets on its own whenever it reads global-route
+# parasitics. There the repairs run on placement parasitics and the
+# design is routed again after legalization.
 set incremental [expr {![info exists global_route_incremental] || $global_route_incremental}]
 if {$incremental} {
   global_route -start_incremental
+} else {
+  estimate_parasitics -placement
 }
 repair_design
 # Worst path only, as after the tree

@@ -56,5 +56,69 @@ if {[info exists ::env(OUTPUT_LEF)] && [file exists $spef]} {
   }
   write_abstract_lef $::env(OUTPUT_LEF)
 } elseif {[info exists ::env(OUTPUT_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_LEF)
+  # Bloated, every layer is closed, and the top's wires and clock, which
+  # cross the row of partitions on the M6 bands, went round them: after
+  # the top's first global route its clock trunk segments to the west
+  # were 2.5 times their length at placement (71 fF against 28 fF, 200
+  # ps a segment). The M6 obstruction is therefore cut back to the parts
+  # between the bands, which the partition's M6 straps and wires use.
+  set die [$block getDieArea]
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      lappend bands [list [$box yMin] [$box yMax]]
+    }
+  }
+  if {[llength $bands] == 0} {
+    error "views: no M6 band obstruction in $::env(INPUT)"
+  }
+  set um [expr {double([$block getDbUnitsPerMicron])}]
+  set rects {}
+  set from [$die yMin]
+  foreach band [lsort -integer -index 0 $bands] {
+    lassign $band low high
+    if {$low > $from} {
+      lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" 0.0 [expr {($from - [$die yMin]) / $um}] \
+        [expr {([$die xMax] - [$die xMin]) / $um}] [expr {($low - [$die yMin]) / $um}]]
+    }
+    set from [expr {max($from, $high)}]
+  }
+  if {$from < [$die yMax]} {
+    lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" 0.0 [expr {($from - [$die yMin]) / $um}] \
+      [expr {([$die xMax] - [$die xMin]) / $um}] [expr {([$die yMax] - [$die yMin]) / $um}]]
+  }
+
+  set bloated [file rootname $::env(OUTPUT_LEF)].bloated.lef
+  write_abstract_lef -bloat_occupied_layers $bloated
+  set handle [open $bloated]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set output {}
+  set inside_obs 0
+  set replaced 0
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside_obs 1
+    } elseif {$inside_obs && [regexp {^\s*END\s*$} $line]} {
+      set inside_obs 0
+    }
+    lappend output $line
+    if {$inside_obs && [regexp {^\s*LAYER M6 ;} $line]} {
+      # Skip the bloated rectangle, and put the parts between the bands
+      while {[regexp {^\s*RECT} [lindex $lines [expr {$index + 1}]]]} {
+        incr index
+      }
+      lappend output {*}$rects
+      incr replaced
+    }
+  }
+  if {$replaced != 1} {
+    error "views: found $replaced M6 obstructions in the bloated abstract, not one"
+  }
+  set handle [open $::env(OUTPUT_LEF) w]
+  puts -nonewline $handle [join $output "\n"]
+  close $handle
+  file delete $bloated
 }

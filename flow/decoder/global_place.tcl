@@ -21,7 +21,10 @@ set east [expr {[$core xMax] - round($east_width * $dbu)}]
 set zones [dict create \
   west  [list [$core xMin] [$core yMin] $west [$core yMax]] \
   east  [list $east [$core yMin] [$core xMax] [$core yMax]] \
-  south [list $west [$core yMin] $east [expr {[$core yMin] + round($south_height * $dbu)}]]]
+  south [list $west [$core yMin] $east [expr {[$core yMin] + round($south_height * $dbu)}]] \
+  middle [list [expr {([$core xMin] + [$core xMax]) / 2 - round($middle_width / 2 * $dbu)}] [$core yMin] \
+               [expr {([$core xMin] + [$core xMax]) / 2 + round($middle_width / 2 * $dbu)}] \
+               [expr {[$core yMin] + round($south_height * $dbu)}]]]
 
 set groups {}
 dict for {zone box} $zones {
@@ -33,9 +36,18 @@ dict for {zone box} $zones {
 set fenced {}
 foreach inst [$block getInsts] {
   set unit [lindex [split [$inst getName] /] 0]
+  set zone ""
   if {[dict exists $unit_zones $unit]} {
-    [dict get $groups [dict get $unit_zones $unit]] addInst $inst
-    dict incr fenced [dict get $unit_zones $unit]
+    set zone [dict get $unit_zones $unit]
+  }
+  foreach {pattern pattern_zone} $pattern_zones {
+    if {[string match $pattern [$inst getName]]} {
+      set zone $pattern_zone
+    }
+  }
+  if {$zone ne ""} {
+    [dict get $groups $zone] addInst $inst
+    dict incr fenced $zone
   }
 }
 puts "Placement: fenced cells by zone, $fenced"

@@ -200,6 +200,17 @@ set unit_zones {
   u_core_reset_east  east
 }
 
+# The top's own register stage on the read responses and on the drop
+# indication stands at the middle of the south edge, so that each half
+# of the 660 um crossing takes one cycle. Left to the placer, in run 9,
+# it sat beside the output stage, and the crossing from the
+# configuration handler read -599 ps at the first global route.
+set middle_width       60.0
+set pattern_zones {
+  staged_*           middle
+  dropped_read*      middle
+}
+
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 set place_density      0.60
