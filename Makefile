@@ -157,7 +157,7 @@ ROUTE_THREADS_fec_decoder   := 6
 STAGE_THREADS_fec_iteration_4_cts := 4
 
 # Scripts that a stage sources beside its own
-EXTRA_fec_decoder_4_cts := flow/clock_balance.tcl
+EXTRA_fec_decoder_4_cts := flow/clock_trunk.tcl flow/clock_balance.tcl
 
 stage_threads = $(or $(STAGE_THREADS_$(1)_$(2)),$(ROUTE_THREADS_$(1)))
 

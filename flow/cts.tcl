@@ -32,10 +32,18 @@ foreach inst [$block getInsts] {
 # Register tree
 # ==================================================================
 
+# An own trunk, where the settings name a script for it (the top),
+# leaves the tree builder the nets that it lists
+set tree_nets {}
+if {[info exists clock_trunk_script]} {
+  source $::env(FLOW_DIR)/$clock_trunk_script
+  set tree_nets [list -clk_nets $clock_tree_nets]
+}
+
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets {*}$tree_nets
 estimate_parasitics -placement
 
 # Arrivals exist only once timing has been updated

@@ -129,6 +129,18 @@ set macro_clock_buffer      BUFx4_ASAP7_75t_L
 set macro_buffer_delay      25.0
 set macro_per_tap           2
 
+# Own trunk along the south edge (clock_trunk.tcl): from the port to
+# the middle of the south edge, then a branch to the partitions' clock
+# pins and a branch through a delay chain to nine taps, each with a
+# tree of its own
+set clock_trunk_script      clock_trunk.tcl
+set clock_trunk_port        core_clk
+set clock_trunk_other_ports {rx_clk}
+set clock_trunk_buffer      BUFx12_ASAP7_75t_L
+set clock_trunk_y           10.8
+set clock_trunk_step        90.0
+set clock_trunk_delay       10
+
 # Leaf padding after the tree (clock_balance.tcl): early leaves get
 # buffers up to the 95th percentile of the leaves' means. The
 # partition's port registers are clocked 425 ps after its clock pin at
