@@ -132,6 +132,16 @@ foreach iterm $register_pins {
   $iterm connect [lindex $tap_nets $best]
 }
 
+# Legal, then held where they are: left PLACED, the tree builder moved
+# the tap buffers to their sinks' centre, up to 176 um into the zones
+# and channels, and the trunk's nets then crossed the partitions
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clktrunk_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Nets for the tree builder: the taps, the nets behind each clock gate
 # of this clock, and every other clock's port net
 set clock_tree_nets {}
