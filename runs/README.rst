@@ -38,6 +38,10 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 6    0014725  fec_decoder    tree      -204.9   -35,578    +10.0     n/m      n/m   n/m        first_routing.rst
 7    c94744b  fec_iteration  placement +9.0     0          -7.7      n/m      n/m   23,464     partition_clock_tree.rst
 7    c94744b  fec_iteration  tree      -128.5   -32,615    +9.3      n/m      n/m   n/m        partition_clock_tree.rst
+8    f68e303  fec_iteration  groute    -76.3    -9,674     -8.6      0        n/m   n/m        second_routing.rst
+9    e332589  fec_decoder    placement +119.3   0          -7.0      n/m      n/m   195,440    second_routing.rst
+9    9e7bc1d  fec_decoder    tree      +47.1    0          +9.9      n/m      n/m   n/m        second_routing.rst
+9    9e7bc1d  fec_decoder    groute    -68.9    -1,316     -12.3     273      n/m   n/m        second_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
