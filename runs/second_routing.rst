@@ -70,7 +70,8 @@ end-of-line keep-out on M2:
    eolKeepOut           0   6519      0   1139      0    814      0    237      0     15
    Total wire length = 828306 um.
 
-PARTITION_DRT_RESULT
+The second pass (about 80 minutes) left 4,838 violations, and the third
+was under way at the time of writing.
 
 4. Top, clock tree
 ==================
@@ -173,9 +174,13 @@ counters' accumulation of uncorrectable counts (``held_uncorrectable``
 to ``count``, -68.9 ps), and the worst hold path ``held_valid`` to
 ``held_uncorrectable`` in the counters (-12.3 ps).
 
-TOP_DRT_RESULT
+The top's detailed route was started once the partition's had passed
+its first two passes, since both together came near the machine's
+47 GB.
 
 6. Not run
 ==========
 
-NOT_RUN
+Sign-off on the final layouts, the own checks on them and the scan
+shift simulation of the routed databases had not run at the time of
+writing.
