@@ -28,17 +28,20 @@ passes both benches, the coverage bar and the mutant bars under
 clock trees with the SRAMs clocked ahead of their drivers, global
 routing with resistance-aware layers, detailed routing and fill,
 extraction at both corners, GDS through KLayout, and the partition's
-views one corner a session. In the first pass (runs 5 and 6) the partition was routed globally
-with no overflow, and its detailed routing was stopped after the first
-pass (51 minutes, 28,957 violations, most on M2 and M3); the top was
-stopped in the repairs of its global route. The flow was then changed:
-the routing adjustments are back at the platform's quarter (0.45 on
-M2), and scan inputs get their hold buffers in one pass after the tree
-before the tool's hold repair. Run 7 re-placed the partition with
-those changes and met hold after its tree (+9.3 ps at FF, 12,346 hold
-buffers, 30 minutes for the stage), with setup at -128.5 ps. Neither
-level has a routed GDS or a full sign-off run on record yet. The pass is recorded in
-`runs/partition_clock_tree.rst` and `runs/first_routing.rst`. Timing
+views one corner a session.
+
+In the second routing pass (runs 8 and 9, `runs/second_routing.rst`)
+the partition was routed globally with no overflow at new adjustments
+(0.20, 0.45 on M2, 0.10 on M6) and its detailed route went from 23,799
+violations after the first pass to 4,838 after the second. The top got
+its own clock trunk along its south edge, since no horizontal wire of
+the top may cross a partition (the M6 bands are kept for the framer
+buses) and the tree builder's H-tree ran round them: after global
+route the top reads setup -68.9 ps and hold -12.3 ps, against -599 ps
+and -496 ps with the H-tree.
+
+Neither level has a routed GDS or a full sign-off run on record yet:
+both detailed routes were still running when this was written. Timing
 is not closed at either level (section "Open items" below).
 
 The RTL is frozen at commit 7f44ad2. A later RTL change needs a reason
@@ -57,14 +60,15 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Deadline misses at the rated rate | 0 | 0 | partition bench, density run |
 | Line and branch coverage | at least 90% | partition 99.9% and 99.9%, top 99.8% and 99.8% | `signoff --only coverage`, commit 9059b80 (`tb/README.rst`) |
 | Partition setup slack at SS, placed, ideal clocks | within 5% (45 ps) | +16.7 ps (TNS 0) | run 5, commit 0014725 |
-| Partition setup slack at SS, global route, propagated clocks | 0 | -31.3 ps (TNS -87 ps) | run 5, `5_1_route` |
-| Partition hold slack at FF, global route | 0 | -123.6 ps (not repaired) | run 5, `5_1_route` |
+| Partition setup slack at SS, global route, propagated clocks | 0 | -76.3 ps (TNS -9.7 ns) | run 8, `5_1_route` |
+| Partition hold slack at FF, global route | 0 | -8.6 ps (repaired after the tree only) | run 8, `5_1_route` |
 | Partition cells | about 26,000 | 64,597 at synthesis, 77,406 after the tree with 12,346 hold buffers | run 7, commit c94744b |
 | Partition after the tree, propagated clocks | 0 | setup -128.5 ps (TNS -32.6 ns), hold +9.3 ps | run 7, `4_cts` |
-| Top's own cells | about 14,000 | 12,453 placed, 21,944 after the tree (8,814 hold buffers) | run 6, commit 0014725 |
-| Top setup slack, placed with partition views, ideal clocks | 0 | +1.1 ps (TNS 0) | run 6 |
-| Top setup slack after the tree, placement parasitics | 0 | -204.9 ps (TNS -35.6 ns) | run 6, `4_cts` |
-| SLVT share | at most 25% | partition 2.0%, top 1.0% | run 7 and run 6, `4_cts` |
+| Top's own cells | about 14,000 | 12,176 placed, 16,483 after the tree (3,120 hold buffers) | run 9, commit 9e7bc1d |
+| Top setup slack, placed with partition views, ideal clocks | 0 | +119.3 ps (TNS 0) | run 9, commit e332589 |
+| Top setup and hold after the tree, placement parasitics | 0 | setup +47.1 ps, hold +9.9 ps | run 9, `4_cts` |
+| Top setup and hold at global route | 0 | setup -68.9 ps (TNS -1.3 ns), hold -12.3 ps | run 9, `5_1_route` |
+| SLVT share | at most 25% | partition 2.0%, top 0.4% | run 7 and run 9, `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | DRC, LVS, IR drop, power, sign-off timing | sign-off | not run | open |
 
@@ -81,28 +85,37 @@ Sign-off has not yet run in full at either level, so no check of the
 final layout is on record. Known misses and weaknesses, each with its
 figure:
 
-* Partition setup after the tree: the clock-gate enables of the
-  write-back unit's read-modify-write registers (`rmw_mask`,
-  `rmw_select`, `rmw_word`), of the flip queue entries and of the ring's
-  SRAM address registers have 13 to 20 logic levels from the stream
-  registers, and a gate's clock arrives 40 to 180 ps before the
-  registers that launch its enable. Worst -209.9 ps before repair
-  (`runs/partition_clock_tree.rst`). Computing those enables a cycle
-  earlier is the RTL candidate.
-* Partition hold: met after the tree in run 7 (+9.3 ps at FF, placement
-  parasitics) with 12,346 hold buffers, 10,053 of them on scan inputs
-  in one pass. The buffers take the partition to 77,406 cells.
-* Partition setup in run 7 is 57.6 ps worse after the tree than in
-  run 5 (-128.5 against -70.9 ps), at the same gate enables; the cause
-  was not traced.
-* Top clock tree: the register tree is balanced to the partitions'
-  insertion delay, with a mean register arrival of 1,080 ps and arrivals
-  spread over about 300 ps across the die, which takes 8,814 hold
-  buffers and leaves setup at -204.9 ps.
+* Partition detailed routing is slow: its first three passes took
+  about 50, 80 and 55 minutes on eight threads (28 to 33 GB), and
+  left 23,799, 4,838 and 4,020 violations, most of them end-of-line
+  keep-out on M2 and spacing on M3 (run 8, `runs/second_routing.rst`).
+  A run that a session's end stops loses all of it, since the router
+  writes nothing before it ends.
+* Partition setup at global route: -76.3 ps (TNS -9.7 ns) after repair
+  of the worst path (run 8). The worst paths are the clock-gate enables
+  of the write-back unit's read-modify-write registers (`rmw_mask`,
+  `rmw_select`, `rmw_word`), of the flip queue entries and of the
+  ring's SRAM address registers, with 13 to 20 logic levels from the
+  stream registers (`runs/partition_clock_tree.rst`). Computing those
+  enables a cycle earlier is the RTL candidate.
+* Partition hold: met after the tree (+9.3 ps at FF on placement
+  parasitics, run 7) with 12,346 hold buffers, 10,053 of them on scan
+  inputs in one pass; -8.6 ps at global route, where the partition does
+  not repair hold. The buffers take the partition to 77,406 cells.
+* Top: no horizontal wire of the top crosses a partition (the M6 bands
+  are kept for the framer buses), so the top's east-west nets and its
+  clock trunk share the south zone, 21.6 um high. After global route
+  the top reads setup -68.9 ps (TNS -1.3 ns, the counters'
+  accumulation) and hold -12.3 ps (run 9); its repairs at that stage
+  run on placement parasitics, which do not see the routes round the
+  partitions, and left both worse than before them. One reset net
+  (`reset_iteration_n[2]`) crosses partition 2 with 273 overflow.
 * The top is placed and routed by the partition's views after its
   clock tree (`4_cts`), so that both levels route side by side. Those
   views come from placement parasitics; sign-off times the top by the
   routed partition's views.
+* Neither level has antenna repair in its flow yet (`check_antennas`
+  reports only).
 * The scan shift simulation of the top takes about two hours on one
   thread, so it runs outside CI (`runs/scan_shift.rst`).
 
