@@ -49,7 +49,7 @@ shift mode of sign-off.
 2. Results
 ==========
 
-Four databases were run. The table below lists them.
+Five databases were run. The table below lists them.
 
 ==== ============== ========== ==================================================================
 Run  Level          Database   Contents
@@ -60,6 +60,9 @@ C    fec_iteration  3_place    the same RTL placed again, routability-driven, wi
                                ordered along each column
 D    fec_decoder    3_place    top of commit f4632f2 before its last edit, placed with the views
                                of run A's partition and simulated with its netlist
+E    fec_iteration  5_1_route  partition of run 8 after global routing and its repairs; detailed
+                               routing and the final stage change no connection, so its chains
+                               are those of the final netlist
 ==== ============== ========== ==================================================================
 
 The last edit before commit f4632f2 renamed one net of the top
@@ -89,6 +92,10 @@ D    2      core_clk   8,732 (4 x 2,183)  3        8,732    pass
 D    3      core_clk   8,732 (4 x 2,183)  6        8,732    pass
 D    4      core_clk   2,555              19       2,555    pass
 D    5      rx_clk     409                3        409      pass
+E    0      core_clk   2,183              1,963    2,183    pass
+E    1      core_clk   2,183              2,796    2,183    pass
+E    2      core_clk   2,183              3,197    2,183    pass
+E    3      core_clk   2,183              2,818    2,183    pass
 ==== ====== ========== ================== ======== ======== ========
 
 In every run all scan flops are on a chain, 8,732 in the partition and
@@ -117,6 +124,7 @@ A    2,439     15           394          426
 B    2,439     18           541          567
 C    2,439     16           494          526
 D    8,988     70           6,949        7,046
+E    2,439     19           537          566
 ==== ========= ============ ============ ==========
 
 While the flops are still unknown, the SRAM models report unknown
@@ -158,7 +166,9 @@ edge, and with the delayed wrappers the partition alone took more than
 15 minutes to compile, so the check uses Icarus, which also shows
 unknown values. At two hours for the top, the check runs outside CI.
 
-Routed databases have not been run yet, and
-``make scan-shift SCAN_STAGE=6_final`` runs the check on them. The top
-has been run on its placed database only, and the planted faults on the
-partition only.
+Run E is the partition after global routing. Its chains pass 10,774
+buffers, most of them the hold buffers that the tree stage puts on scan
+inputs in one pass (10,053 in run 7). ``make scan-shift
+SCAN_STAGE=6_final`` runs the check on the final databases, which had
+not been written at the time of run E. The planted faults were run on
+the partition only.
