@@ -70,8 +70,23 @@ end-of-line keep-out on M2:
    eolKeepOut           0   6519      0   1139      0    814      0    237      0     15
    Total wire length = 828306 um.
 
-The second pass (about 80 minutes) left 4,838 violations, and the third
-was under way at the time of writing.
+The later passes went as below (eight threads, one run; the pass
+times include the other runs on the machine):
+
+.. code-block:: text
+
+   Pass   Minutes   Violations
+   0      50        23,799
+   1      80         4,838
+   2      54         4,020
+   3      28           115
+   4       5            32
+   5+      2.5 to 4     16 (unchanged from pass 5 to pass 25)
+
+The router skips some of the later passes. It was in pass 26 of at most
+64 at 12:00, four hours and 52 minutes after it started, with the same
+16 violations; it writes no database and no violation report before it
+ends, so their places are not known yet.
 
 4. Top, clock tree
 ==================
@@ -175,8 +190,19 @@ to ``count``, -68.9 ps), and the worst hold path ``held_valid`` to
 ``held_uncorrectable`` in the counters (-12.3 ps).
 
 The top's detailed route was started once the partition's had passed
-its first two passes, since both together came near the machine's
-47 GB.
+its first two passes (a first attempt beside it was stopped, since both
+together came near the machine's 47 GB), on six threads, and peaked at
+10.7 GB:
+
+.. code-block:: text
+
+   Pass   Minutes   Violations
+   0      38        6,183
+   1      45        1,417
+   2      21        1,048
+   3      15          196
+
+It was in its fifth pass with 137 violations at 12:00.
 
 6. Not run
 ==========
