@@ -85,12 +85,14 @@ Sign-off has not yet run in full at either level, so no check of the
 final layout is on record. Known misses and weaknesses, each with its
 figure:
 
-* Partition detailed routing is slow: its first three passes took
-  about 50, 80 and 55 minutes on eight threads (28 to 33 GB), and
-  left 23,799, 4,838 and 4,020 violations, most of them end-of-line
-  keep-out on M2 and spacing on M3 (run 8, `runs/second_routing.rst`).
-  A run that a session's end stops loses all of it, since the router
-  writes nothing before it ends.
+* Partition detailed routing is slow: its first four passes took
+  about 50, 80, 54 and 28 minutes on eight threads (28 to 33 GB), and
+  left 23,799, 4,838, 4,020 and 115 violations, most of them end-of-line
+  keep-out on M2 and spacing on M3 at first; 16 then stayed from pass 5
+  to pass 25 at least (run 8, `runs/second_routing.rst`). A run that a
+  session's end stops loses all of it, since the router writes nothing
+  before it ends: detailed routing is to be split into stages that each
+  write a database.
 * Partition setup at global route: -76.3 ps (TNS -9.7 ns) after repair
   of the worst path (run 8). The worst paths are the clock-gate enables
   of the write-back unit's read-modify-write registers (`rmw_mask`,
