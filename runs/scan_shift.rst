@@ -49,7 +49,7 @@ shift mode of sign-off.
 2. Results
 ==========
 
-Five databases were run. The table below lists them.
+Six databases were run. The table below lists them.
 
 ==== ============== ========== ==================================================================
 Run  Level          Database   Contents
@@ -63,6 +63,8 @@ D    fec_decoder    3_place    top of commit f4632f2 before its last edit, place
 E    fec_iteration  5_1_route  partition of run 8 after global routing and its repairs; detailed
                                routing and the final stage change no connection, so its chains
                                are those of the final netlist
+F    fec_decoder    5_1_route  top of run 9 after global routing and its repairs, simulated with
+                               the netlist of run E
 ==== ============== ========== ==================================================================
 
 The last edit before commit f4632f2 renamed one net of the top
@@ -96,10 +98,16 @@ E    0      core_clk   2,183              1,963    2,183    pass
 E    1      core_clk   2,183              2,796    2,183    pass
 E    2      core_clk   2,183              3,197    2,183    pass
 E    3      core_clk   2,183              2,818    2,183    pass
+F    0      core_clk   8,732 (4 x 2,183)  0        8,732    pass
+F    1      core_clk   8,732 (4 x 2,183)  0        8,732    pass
+F    2      core_clk   8,732 (4 x 2,183)  1        8,732    pass
+F    3      core_clk   8,732 (4 x 2,183)  2        8,732    pass
+F    4      core_clk   2,614              2,015    2,614    pass
+F    5      rx_clk     409                116      409      pass
 ==== ====== ========== ================== ======== ======== ========
 
 In every run all scan flops are on a chain, 8,732 in the partition and
-2,964 of the top's own. The top's chains 0 to 3 hold no flop of the top
+2,964 of the top's own in run D (3,023 in run F). The top's chains 0 to 3 hold no flop of the top
 and cross the four partitions in order from ``u_iteration0`` to
 ``u_iteration3``, each through the partition chain of the same index.
 No chain ends on a synchronizer stage. In run D chain 4 ends on
@@ -125,6 +133,7 @@ B    2,439     18           541          567
 C    2,439     16           494          526
 D    8,988     70           6,949        7,046
 E    2,439     19           537          566
+F    8,988     73           8,639        8,730
 ==== ========= ============ ============ ==========
 
 While the flops are still unknown, the SRAM models report unknown
@@ -166,9 +175,13 @@ edge, and with the delayed wrappers the partition alone took more than
 15 minutes to compile, so the check uses Icarus, which also shows
 unknown values. At two hours for the top, the check runs outside CI.
 
-Run E is the partition after global routing. Its chains pass 10,774
+In run F the top's own chain 4 has 2,614 flops (the scan stage of run
+9 replaced 3,023 flops, 409 of them on rx_clk) and ends on
+``u_output/out_valid``; chain 5 ends on ``u_rx_fifo/flag_store[38][0]``.
+Its chains pass 2,134 buffers, most of them hold buffers from the tree
+and global-route stages. Run E is the partition after global routing. Its chains pass 10,774
 buffers, most of them the hold buffers that the tree stage puts on scan
 inputs in one pass (10,053 in run 7). ``make scan-shift
 SCAN_STAGE=6_final`` runs the check on the final databases, which had
-not been written at the time of run E. The planted faults were run on
-the partition only.
+not been written at the time of runs E and F. The planted faults were
+run on the partition only.
