@@ -40,8 +40,12 @@ buses) and the tree builder's H-tree ran round them: after global
 route the top reads setup -68.9 ps and hold -12.3 ps, against -599 ps
 and -496 ps with the H-tree.
 
-Neither level has a routed GDS or a full sign-off run on record yet:
-both detailed routes were still running when this was written. Timing
+The scan shift simulation passes on every chain of both levels after
+global routing, whose connections the later stages keep (runs E and F
+of `runs/scan_shift.rst`). Neither level has a routed GDS or a full
+sign-off run on record yet: both detailed routes were still running
+when this was written (the partition's in pass 32 with 16 violations,
+the top's in its fifth with 33). Timing
 is not closed at either level (section "Open items" below).
 
 The RTL is frozen at commit 7f44ad2. A later RTL change needs a reason
@@ -118,8 +122,8 @@ figure:
   routed partition's views.
 * Neither level has antenna repair in its flow yet (`check_antennas`
   reports only).
-* The scan shift simulation of the top takes about two hours on one
-  thread, so it runs outside CI (`runs/scan_shift.rst`).
+* The scan shift simulation of the top takes two to two and a half
+  hours on one thread, so it runs outside CI (`runs/scan_shift.rst`).
 
 ## Using it
 
