@@ -84,9 +84,9 @@ times include the other runs on the machine):
    5+      2.5 to 4     16 (unchanged from pass 5 to pass 25)
 
 The router skips some of the later passes. It was in pass 26 of at most
-64 at 12:00, four hours and 52 minutes after it started, with the same
-16 violations; it writes no database and no violation report before it
-ends, so their places are not known yet.
+64 at 12:00, four hours and 52 minutes after it started, and in pass 50
+at 13:30, with the same 16 violations; it writes no database and no
+violation report before it ends, so their places are not known yet.
 
 4. Top, clock tree
 ==================
@@ -202,7 +202,8 @@ together came near the machine's 47 GB), on six threads, and peaked at
    2      21        1,048
    3      15          196
 
-It was in its fifth pass with 137 violations at 12:00.
+It was in its fifth pass with 137 violations at 12:00, and from 11
+violations on, in pass 9, each pass took 10 to 12 minutes.
 
 6. Not run
 ==========
