@@ -158,6 +158,8 @@ STAGE_THREADS_fec_iteration_4_cts := 4
 
 # Scripts that a stage sources beside its own
 EXTRA_fec_decoder_4_cts := flow/clock_trunk.tcl flow/clock_balance.tcl
+EXTRA_fec_iteration_5_2_route := flow/route_util.tcl
+EXTRA_fec_decoder_5_2_route := flow/route_util.tcl
 
 stage_threads = $(or $(STAGE_THREADS_$(1)_$(2)),$(ROUTE_THREADS_$(1)))
 
@@ -182,14 +184,16 @@ endef
 
 $(eval $(call backend,fec_iteration,4_cts,3_place.odb,flow/cts.tcl,Placement Clock))
 $(eval $(call backend,fec_iteration,5_1_route,4_cts.odb,flow/global_route.tcl,Placement Clock Routing Congestion Repair))
-$(eval $(call backend,fec_iteration,5_2_route,5_1_route.odb,flow/detail_route.tcl,Placement Clock Routing))
+$(eval $(call backend,fec_iteration,5_2_route,5_1_route.odb,flow/detail_route.tcl,Placement Clock Routing Detailed))
+$(eval $(call backend,fec_iteration,5_3_fill,5_2_route.odb,flow/fill.tcl,Placement Clock Routing))
 
-$(eval $(call backend,fec_iteration,6_final,5_2_route.odb,flow/final.tcl,Placement Clock Routing))
+$(eval $(call backend,fec_iteration,6_final,5_3_fill.odb,flow/final.tcl,Placement Clock Routing))
 
 $(eval $(call backend,fec_decoder,4_cts,3_place.odb,flow/cts.tcl,Placement Clock))
 $(eval $(call backend,fec_decoder,5_1_route,4_cts.odb,flow/global_route.tcl,Placement Clock Routing Congestion Repair))
-$(eval $(call backend,fec_decoder,5_2_route,5_1_route.odb,flow/detail_route.tcl,Placement Clock Routing))
-$(eval $(call backend,fec_decoder,6_final,5_2_route.odb,flow/final.tcl,Placement Clock Routing))
+$(eval $(call backend,fec_decoder,5_2_route,5_1_route.odb,flow/detail_route.tcl,Placement Clock Routing Detailed))
+$(eval $(call backend,fec_decoder,5_3_fill,5_2_route.odb,flow/fill.tcl,Placement Clock Routing))
+$(eval $(call backend,fec_decoder,6_final,5_3_fill.odb,flow/final.tcl,Placement Clock Routing))
 
 # ==================================================================
 # GDS (KLayout)

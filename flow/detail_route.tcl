@@ -1,8 +1,13 @@
 # ------------------------------------------------------------------
-# detail_route.tcl  detailed routing, fill and the routed reports
+# detail_route.tcl  detailed routing, first passes
 # ------------------------------------------------------------------
+# The first passes reroute every net and take hours at the partition,
+# so they stop after a set number and write their database. The kit's
+# technology LEF has no antenna rules and its library no diode, so the
+# antenna check has nothing to find and there is no antenna repair.
 
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/route_util.tcl
 
 set reports $::env(REPORTS)
 set_propagated_clock [all_clocks]
@@ -12,27 +17,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Detailed routing
 # ==================================================================
 
-detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter $detail_route_passes -verbose 1
 check_antennas -report_file $reports/5_2_antennas.rpt
-
-# ==================================================================
-# Fill
-# ==================================================================
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# ==================================================================
-# Reports
-# ==================================================================
-
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 -corner slow \
-  > $reports/5_2_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > $reports/5_2_hold.rpt
-puts [format "Timing: setup WNS %.1f ps, TNS %.1f ps (slow), hold WNS %.1f ps (fast), global route parasitics" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts "Route: [count_violations $reports/5_2_route_drc.rpt] violations after $detail_route_passes passes"
 
 write_db $::env(OUTPUT)

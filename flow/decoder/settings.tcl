@@ -187,6 +187,17 @@ set global_route_iterations        30
 set global_route_incremental       0
 
 # ==================================================================
+# Detailed
+# ==================================================================
+
+# The first detailed-routing stage stops after this many passes and
+# writes its database. At six threads run 9's passes read 6,183, 1,417,
+# 1,048 and 196 violations (38, 45, 21 and 15 minutes), then 137, 33
+# and 15, and 11 from the tenth pass on, at 10 to 12 minutes a pass.
+# Its last violations are for an ECO on the routed database.
+set detail_route_passes     10
+
+# ==================================================================
 # Repair
 # ==================================================================
 

@@ -137,6 +137,17 @@ set global_route_layer_adjustments {M2 0.45 M6 0.10}
 set global_route_iterations        20
 
 # ==================================================================
+# Detailed
+# ==================================================================
+
+# The first detailed-routing stage stops after this many passes and
+# writes its database. At eight threads run 8's passes read 23,799,
+# 4,838, 4,020, 115 and 32 violations (50, 80, 54, 28 and 5 minutes),
+# then 16 from the sixth pass to the fiftieth. Its last violations
+# are for an ECO on the routed database.
+set detail_route_passes     8
+
+# ==================================================================
 # Repair
 # ==================================================================
 
