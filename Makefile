@@ -160,6 +160,10 @@ STAGE_THREADS_fec_iteration_4_cts := 4
 EXTRA_fec_decoder_4_cts := flow/clock_trunk.tcl flow/clock_balance.tcl
 EXTRA_fec_iteration_5_2_route := flow/route_util.tcl
 EXTRA_fec_decoder_5_2_route := flow/route_util.tcl
+EXTRA_fec_iteration_5_4_eco := flow/extract.tcl flow/route_util.tcl
+EXTRA_fec_decoder_5_4_eco := flow/extract.tcl flow/route_util.tcl
+EXTRA_fec_iteration_6_final := flow/extract.tcl
+EXTRA_fec_decoder_6_final := flow/extract.tcl
 
 stage_threads = $(or $(STAGE_THREADS_$(1)_$(2)),$(ROUTE_THREADS_$(1)))
 
@@ -179,21 +183,23 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	  $(if $(filter 4_cts,$(2)),,CLOCK_TREE_BUILT=1) INPUT=$(BUILD)/$(1)/$(3) OUTPUT=$$@ \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(call stage_threads,$(1),$(2)) $(4) \
 	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-	@grep -h -E "^(Clock|Route|Final|Timing):" $(BUILD)/$(1)/logs/$(2).log || true
+	@grep -h -E "^(Clock|Route|ECO|Final|Timing):" $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 $(eval $(call backend,fec_iteration,4_cts,3_place.odb,flow/cts.tcl,Placement Clock))
 $(eval $(call backend,fec_iteration,5_1_route,4_cts.odb,flow/global_route.tcl,Placement Clock Routing Congestion Repair))
 $(eval $(call backend,fec_iteration,5_2_route,5_1_route.odb,flow/detail_route.tcl,Placement Clock Routing Detailed))
 $(eval $(call backend,fec_iteration,5_3_fill,5_2_route.odb,flow/fill.tcl,Placement Clock Routing))
+$(eval $(call backend,fec_iteration,5_4_eco,5_3_fill.odb,flow/eco.tcl,Placement Clock Routing Congestion ECO))
 
-$(eval $(call backend,fec_iteration,6_final,5_3_fill.odb,flow/final.tcl,Placement Clock Routing))
+$(eval $(call backend,fec_iteration,6_final,5_4_eco.odb,flow/final.tcl,Placement Clock Routing))
 
 $(eval $(call backend,fec_decoder,4_cts,3_place.odb,flow/cts.tcl,Placement Clock))
 $(eval $(call backend,fec_decoder,5_1_route,4_cts.odb,flow/global_route.tcl,Placement Clock Routing Congestion Repair))
 $(eval $(call backend,fec_decoder,5_2_route,5_1_route.odb,flow/detail_route.tcl,Placement Clock Routing Detailed))
 $(eval $(call backend,fec_decoder,5_3_fill,5_2_route.odb,flow/fill.tcl,Placement Clock Routing))
-$(eval $(call backend,fec_decoder,6_final,5_3_fill.odb,flow/final.tcl,Placement Clock Routing))
+$(eval $(call backend,fec_decoder,5_4_eco,5_3_fill.odb,flow/eco.tcl,Placement Clock Routing Congestion ECO))
+$(eval $(call backend,fec_decoder,6_final,5_4_eco.odb,flow/final.tcl,Placement Clock Routing))
 
 # ==================================================================
 # GDS (KLayout)

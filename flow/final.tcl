@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/extract.tcl
 
 set reports $::env(REPORTS)
 set stem    [file rootname $::env(OUTPUT)]
@@ -12,18 +13,7 @@ set_propagated_clock [all_clocks]
 # Extraction
 # ==================================================================
 
-# The kit gives M8 and M9 no resistance, so the top's grid layers take
-# the extraction rules' figures
-foreach {layer resistance} {M8 8.4e-3 M9 8.9e-3} {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance 0.0
-}
-
-# The kit has one rule set, read for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stem.spef
-read_spef -corner slow $stem.spef
-read_spef -corner fast $stem.spef
+extract_routed $stem.spef
 
 # ==================================================================
 # Reports
@@ -37,9 +27,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_clock_skew > $reports/6_final_skew.rpt
 report_design_area > $reports/6_final_area.rpt
 
-puts [format "Final: setup WNS %.1f ps, TNS %.1f ps (slow), hold WNS %.1f ps, TNS %.1f ps (fast)" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+timing_line Final
 report_design_area
 
 # ==================================================================

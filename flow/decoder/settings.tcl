@@ -198,6 +198,18 @@ set global_route_incremental       0
 set detail_route_passes     10
 
 # ==================================================================
+# ECO
+# ==================================================================
+
+# Timing repair on the routed and filled database (eco.tcl): rounds,
+# margins in ps, and the detailed router's passes in each round. With
+# no rounds the stage passes the database on.
+set eco_rounds              0
+set eco_setup_margin        10
+set eco_hold_margin         10
+set eco_route_passes        8
+
+# ==================================================================
 # Repair
 # ==================================================================
 

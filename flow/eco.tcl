@@ -1,0 +1,87 @@
+# ------------------------------------------------------------------
+# eco.tcl  timing repair on the routed database, as an ECO
+# ------------------------------------------------------------------
+# A round extracts the routed database, repairs setup and hold on those
+# parasitics, legalizes, removes the wiring of each net whose cells were
+# added, resized or moved, routes those nets globally and then in
+# detail, and fills again. With eco_rounds 0 the stage passes the
+# database on unchanged.
+
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/extract.tcl
+source $::env(FLOW_DIR)/route_util.tcl
+
+set reports $::env(REPORTS)
+set stem    [file rootname $::env(OUTPUT)]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
+foreach {layer adjustment} $global_route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Cell name, master and place of every instance
+proc instance_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Signal nets of the instances that are new or whose master or place
+# changed since BEFORE
+proc touched_nets {block before} {
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now  [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  extract_routed $stem.round$round.spef
+  timing_line "ECO: round $round, before"
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+    break
+  }
+
+  remove_fillers
+  set before [instance_places $block]
+  set count  [llength [$block getInsts]]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
+    -max_buffer_percent $hold_buffer_percent -skip_pin_swap
+  detailed_placement
+
+  set nets  [touched_nets $block $before]
+  set wires 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wires
+    }
+  }
+  puts [format "ECO: round %d, %d cells added, %d nets rerouted (%d had wiring)" $round \
+    [expr {[llength [$block getInsts]] - $count}] [dict size $nets] $wires]
+  global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+  detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+  puts "ECO: round $round, [count_violations $reports/5_4_eco_drc.rpt] routing violations"
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+}
+
+write_db $::env(OUTPUT)
