@@ -10,6 +10,24 @@ set stem    [file rootname $::env(OUTPUT)]
 set_propagated_clock [all_clocks]
 
 # ==================================================================
+# Hand-off files
+# ==================================================================
+
+# Written ahead of extraction, which drops the detailed router's
+# patches from the wiring. The netlist leaves out fill and taps, which
+# carry no logic.
+set physical {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master] || [string match TAPCELL* $master]} {
+    lappend physical $master
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical] $stem.v
+write_def $stem.def
+write_db $::env(OUTPUT)
+
+# ==================================================================
 # Extraction
 # ==================================================================
 
@@ -29,19 +47,3 @@ report_design_area > $reports/6_final_area.rpt
 
 timing_line Final
 report_design_area
-
-# ==================================================================
-# Hand-off files
-# ==================================================================
-
-# The netlist leaves out fill and taps, which carry no logic
-set physical {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match FILLER* $master] || [string match TAPCELL* $master]} {
-    lappend physical $master
-  }
-}
-write_verilog -remove_cells [lsort -unique $physical] $stem.v
-write_def $stem.def
-write_db $::env(OUTPUT)
