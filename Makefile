@@ -12,7 +12,7 @@ OPENROAD := openroad
 .DELETE_ON_ERROR:
 .PHONY: all FORCE iteration decoder views signoff signoff-iteration signoff-decoder handoff \
         ci-flow check-flow check-floorplan check-faults signoff-early \
-        signoff-early-iteration signoff-early-decoder image clean-iteration clean-decoder
+        signoff-early-iteration signoff-early-decoder image routed-images clean-iteration clean-decoder
 
 all: iteration decoder image
 
@@ -331,6 +331,20 @@ ci-flow: check-flow check-floorplan signoff-early
 # ==================================================================
 
 image: runs/fec_iteration_placed.png
+
+# Pictures of the routed levels, wiring on M2 to M7
+routed-images: runs/fec_iteration_routed.png runs/fec_decoder_routed.png
+
+runs/fec_iteration_routed.png: $(ITERATION)/6_final.odb flow/render.py
+	source <(sed -n 's/^export \(ADDITIONAL_LEFS=.*\|SC_LEF=.*\|TECH_LEF=.*\)/\1/p' \
+	  $(call orfs_dir,fec_iteration,objects)/vars.sh) && \
+	  $(PYTHON) flow/render.py --routed $(ITERATION)/6_final.def $@ $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
+
+runs/fec_decoder_routed.png: $(DECODER)/6_final.odb flow/render.py
+	source <(sed -n 's/^export \(ADDITIONAL_LEFS=.*\|SC_LEF=.*\|TECH_LEF=.*\)/\1/p' \
+	  $(call orfs_dir,fec_decoder,objects)/vars.sh) && \
+	  $(PYTHON) flow/render.py --routed $(DECODER)/6_final.def $@ $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
+	  $(abspath $(BLOCK_LEFS_fec_decoder))
 
 runs/fec_iteration_placed.png: $(ITERATION)/3_place.odb flow/render.py
 	echo "read_db $<; write_def $(ITERATION)/3_place.def" | $(OPENROAD) -no_init -no_splash -exit > /dev/null

@@ -2,10 +2,12 @@
 # ------------------------------------------------------------------
 # render.py  layout picture of a placed DEF
 # ------------------------------------------------------------------
-"""Usage: render.py DEF PNG LEF...
+"""Usage: render.py [--routed] DEF PNG LEF...
 
 Draws cell outlines, macros, pins and the supply straps, without the
-cells' own metal, so that the floorplan can be read at page size.
+cells' own metal, so that the floorplan can be read at page size. With
+--routed it draws the routing layers M2 to M7 and the macros instead,
+without the cells, so that the wiring's density can be read.
 """
 
 import sys
@@ -15,10 +17,16 @@ import klayout.lay as lay
 
 # Macros show as their M4 obstruction, cells as hollow outlines
 SHOWN = ("M4", "M5", "M6", "OUTLINE")
+SHOWN_ROUTED = ("M2", "M3", "M4", "M5", "M6", "M7")
 
 
 def main():
-    def_path, png_path, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+    arguments = sys.argv[1:]
+    routed = arguments[:1] == ["--routed"]
+    if routed:
+        arguments = arguments[1:]
+    def_path, png_path, lefs = arguments[0], arguments[1], arguments[2:]
+    shown = SHOWN_ROUTED if routed else SHOWN
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.lef_files = lefs
@@ -35,7 +43,9 @@ def main():
         properties = layers.current()
         name = properties.source_name or properties.name or properties.source
         layer = name.upper().split()[0] if name else ""
-        properties.visible = any(layer.startswith(word) for word in SHOWN)
+        properties.visible = any(layer == word or layer.startswith(word + ".")
+                                 or layer.startswith(word + "/") for word in shown) \
+            or (not routed and layer.startswith("OUTLINE"))
         if layer.startswith("OUTLINE"):
             properties.frame_color = 0x203050
             properties.dither_pattern = 1
