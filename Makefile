@@ -155,6 +155,9 @@ runs/fec_decoder_placed.png: $(DECODER)/3_place.odb flow/render.py
 ROUTE_THREADS_fec_iteration := 8
 ROUTE_THREADS_fec_decoder   := 6
 STAGE_THREADS_fec_iteration_4_cts := 4
+# The top's detailed route runs on ten threads once the partition's has
+# ended
+STAGE_THREADS_fec_decoder_5_2_route := 10
 
 # Scripts that a stage sources beside its own
 EXTRA_fec_decoder_4_cts := flow/clock_trunk.tcl flow/clock_balance.tcl
@@ -175,13 +178,16 @@ $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1))
 	  $(foreach section,Constraints $(5),$(SETTINGS_$(1)):$(section)) "THREADS=$(call stage_threads,$(1),$(2))" \
 	  "DONT_USE=$(PLACE_DONT_USE)"
 
+# OpenROAD reads its script as it runs, so a stage runs a copy of it: an
+# edit to the flow cannot reach a stage under way
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@cp $(4) $(BUILD)/$(1)/logs/$(2).tcl
 	FLOW_DIR=flow SETTINGS=$(SETTINGS_$(1)) SDC=constraints/$(1).func.sdc THREADS=$(call stage_threads,$(1),$(2)) \
 	  DONT_USE="$(PLACE_DONT_USE)" VARS_TCL=$(call orfs_dir,$(1),objects)/vars.tcl REPORTS=$(BUILD)/$(1)/reports \
 	  BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" BLOCK_LIBS_FAST="$(BLOCK_LIBS_FAST_$(1))" \
 	  $(if $(filter 4_cts,$(2)),,CLOCK_TREE_BUILT=1) INPUT=$(BUILD)/$(1)/$(3) OUTPUT=$$@ \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(call stage_threads,$(1),$(2)) $(4) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(call stage_threads,$(1),$(2)) $(BUILD)/$(1)/logs/$(2).tcl \
 	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 	@grep -h -E "^(Clock|Route|ECO|Final|Timing):" $(BUILD)/$(1)/logs/$(2).log || true
 endef

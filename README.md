@@ -120,8 +120,10 @@ figure:
   clock tree (`4_cts`), so that both levels route side by side. Those
   views come from placement parasitics; sign-off times the top by the
   routed partition's views.
-* Neither level has antenna repair in its flow yet (`check_antennas`
-  reports only).
+* No antenna repair: the kit's technology LEF has no antenna rules and
+  its library no diode cell, so `check_antennas` (run after detailed
+  routing at both levels) has nothing to find, and sign-off's antenna
+  check states the same of ASAP7.
 * The scan shift simulation of the top takes two to two and a half
   hours on one thread, so it runs outside CI (`runs/scan_shift.rst`).
 
