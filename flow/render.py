@@ -30,6 +30,8 @@ def main():
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.lef_files = lefs
+    # Only the LEFs given: the DEF's folder also holds abstracts
+    config.read_lef_with_def = False
     config.macro_resolution_mode = 1
     config.produce_cell_outlines = True
     config.cell_outline_layer = "OUTLINE (200/0)"
