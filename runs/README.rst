@@ -15,8 +15,8 @@ run, whose RTL the run read.
 Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
 one (FF), with the SDC's derates and clock gates and scan flops in
 place. Placement rows have ideal clocks; the tree and global-route rows
-have propagated clocks on placement and global-route parasitics, read
-in the flow's own sessions. Figures that rest on the typical-only SRAM
+have propagated clocks on placement and global-route parasitics, and
+final rows on extracted parasitics, read in the flow's own sessions. Figures that rest on the typical-only SRAM
 views are estimates, and n/m marks a figure that the stage does not
 measure.
 
@@ -42,13 +42,19 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 9    e332589  fec_decoder    placement +119.3   0          -7.0      n/m      n/m   195,440    second_routing.rst
 9    9e7bc1d  fec_decoder    tree      +47.1    0          +9.9      n/m      n/m   n/m        second_routing.rst
 9    9e7bc1d  fec_decoder    groute    -68.9    -1,316     -12.3     273      n/m   n/m        second_routing.rst
+10   c5c73d2  fec_iteration  droute    n/m      n/m        n/m       n/m      16    n/m        third_routing.rst
+10   9967edb  fec_iteration  final     -105.4   -39,380    -15.3     n/m      16    24,639     third_routing.rst
+11   c5c73d2  fec_decoder    droute    n/m      n/m        n/m       n/m      3     n/m        third_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
 14,045 um2 of it. The top's synthesized area leaves out its black-box
 partitions, and its placed area counts them whole.
 Run 4 was repeated three times on one netlist with three threads, and
-gave the same figures each time.
+gave the same figures each time. Run 10 continued run 8's global route
+and gave the same detailed-route counts as run 8 at the same thread
+count. Run 11 continued run 9's; its routed database was lost (the
+record tells how), and run 12 repeats it on ten threads.
 
 2. Checks
 =========

@@ -60,3 +60,14 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ---- Allowed structure ---------------------------------------------
+
+# The partition counts the beats of each row itself; in_sor, start of
+# row, is only checked against that count by an assertion in the RTL.
+# scan_mode is declared on the partition as at the top, for the top's
+# reset bypass, and has no use inside the partition.
+[[allow]]
+what   = "unread_input"
+names  = ["in_sor", "scan_mode"]
+reason = "in_sor is checked against the partition's own beat count by an RTL assertion only; scan_mode is a scan port with no use inside the partition"

@@ -42,11 +42,19 @@ and -496 ps with the H-tree.
 
 The scan shift simulation passes on every chain of both levels after
 global routing, whose connections the later stages keep (runs E and F
-of `runs/scan_shift.rst`). Neither level has a routed GDS or a full
-sign-off run on record yet: both detailed routes were still running
-when this was written (the partition's in pass 32 with 16 violations,
-the top's in its fifth with 33). Timing
-is not closed at either level (section "Open items" below).
+of `runs/scan_shift.rst`).
+
+The partition is routed to GDS (run 10, `runs/third_routing.rst`):
+detailed routing in eight passes left 16 spacing markers on M4 at the
+SRAMs, and the extracted layout reads setup -105.4 ps and hold
+-15.3 ps. Its first full sign-off run ended in `SIGNOFF FAIL`, with 19
+checks passed and 8 failed (timing, IR drop, clock and signal slew,
+port buffers, the 16 markers, a register-naming mismatch between the
+netlist and the RTL, and a mutant bench that did not start). Every
+failed item is listed in `signoff/pending` with its figure. The top's
+detailed route is running again (run 12), after run 11's routed
+database, with 3 markers left, was lost to an edit of the router's
+script during the run. The top has no GDS and no sign-off run yet.
 
 The RTL is frozen at commit 7f44ad2. A later RTL change needs a reason
 from a report, a review or a failing test. The first such candidates
@@ -66,6 +74,11 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Partition setup slack at SS, placed, ideal clocks | within 5% (45 ps) | +16.7 ps (TNS 0) | run 5, commit 0014725 |
 | Partition setup slack at SS, global route, propagated clocks | 0 | -76.3 ps (TNS -9.7 ns) | run 8, `5_1_route` |
 | Partition hold slack at FF, global route | 0 | -8.6 ps (repaired after the tree only) | run 8, `5_1_route` |
+| Partition setup and hold, routed and extracted | 0 | setup -105.4 ps (TNS -39.4 ns), hold -15.3 ps | run 10, `6_final`; sign-off run 1 agrees |
+| Partition detailed-route markers | 0 | 16 (M4 spacing at 16 SRAMs) | run 10, `5_2_route`; sign-off `routing` |
+| Partition IR drop | at most 0.5% | 1.26% VDD, 1.21% VSS | partition sign-off run 1 |
+| Partition power | report | 202.5 mW | partition sign-off run 1 |
+| Partition free M6 tracks | at least a third | 34.2% (1,654 of 4,834) in 13 bands | run 10 views, `make own-m6-free` |
 | Partition cells | about 26,000 | 64,597 at synthesis, 77,406 after the tree with 12,346 hold buffers | run 7, commit c94744b |
 | Partition after the tree, propagated clocks | 0 | setup -128.5 ps (TNS -32.6 ns), hold +9.3 ps | run 7, `4_cts` |
 | Top's own cells | about 14,000 | 12,176 placed, 16,483 after the tree (3,120 hold buffers) | run 9, commit 9e7bc1d |
@@ -74,7 +87,8 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Top setup and hold at global route | 0 | setup -68.9 ps (TNS -1.3 ns), hold -12.3 ps | run 9, `5_1_route` |
 | SLVT share | at most 25% | partition 2.0%, top 0.4% | run 7 and run 9, `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
-| DRC, LVS, IR drop, power, sign-off timing | sign-off | not run | open |
+| Partition DRC and LVS | sign-off | both pass (DRC on 100 of 496 windows; LVS traces metal only, the kit has no deck) | partition sign-off run 1 |
+| Top DRC, LVS, IR drop, power, sign-off timing | sign-off | not run | open |
 
 The partition is well over its estimate of 26,000 cells with
 ROOT_ENGINES = 1, the smallest setting. The syndrome bank alone takes
@@ -85,20 +99,37 @@ is within the 78,000 that the size check allows (1.5 times the locked
 
 ## Open items
 
-Sign-off has not yet run in full at either level, so no check of the
-final layout is on record. Known misses and weaknesses, each with its
-figure:
+The partition's first sign-off run (run 1 of `runs/third_routing.rst`)
+failed on the items in `signoff/pending`; the top has not run. Known
+misses and weaknesses, each with its figure:
 
-* Partition detailed routing is slow: its first four passes took
-  about 50, 80, 54 and 28 minutes on eight threads (28 to 33 GB), and
-  left 23,799, 4,838, 4,020 and 115 violations, most of them end-of-line
-  keep-out on M2 and spacing on M3 at first; 16 then stayed from pass 5
-  to pass 25 at least (run 8, `runs/second_routing.rst`). A run that a
-  session's end stops loses all of it, since the router writes nothing
-  before it ends: detailed routing is to be split into stages that each
-  write a database.
-* Partition setup at global route: -76.3 ps (TNS -9.7 ns) after repair
-  of the worst path (run 8). The worst paths are the clock-gate enables
+* The partition's synthesis widens its written register arrays
+  (`bank.hold`, `ring.read_data`) and names their flops by the wide
+  word, so sign-off's `rtl` check pairs 2,647 of 6,989 registers with
+  the wrong RTL bits. The netlist's wiring matches the RTL bit for bit
+  and the check passed once only the names were changed. The fix, which
+  maps those arrays to flops as the RTL is read, is on the branch
+  `synth-array-names`; its synthesis passed the `rtl` check at 64,591
+  cells, and it waits for the next full run from synthesis.
+* The flow repairs no tie fanout and buffers no port: one tie cell
+  drives 128 AND inputs across the syndrome bank (slew 1.595 ns against
+  0.32 ns, 195 pins), and 78 ports meet logic directly.
+* Partition IR drop 1.26% against its 0.5% share: the grid is fed only
+  over its M6 pins.
+* Partition clocks: port-register skew 55.7 ps against 45.5 ps (6 of
+  289), and 171.9 ps slew at 21 gated clock pins.
+* Partition routing: 16 M4 spacing markers, one at each of 16 SRAMs,
+  between the macro and one read-data net; the router stopped changing
+  them after its sixth pass.
+* The routed-database ECO (`flow/eco.tcl`) is in the flow but off: on
+  the top's global-route database its repair worked (setup +10.2 ps,
+  hold +10.0 ps) but the incremental route ended in GRT-0183
+  (`runs/third_routing.rst`, section 4).
+* The top's detailed route takes about three and a half hours; its
+  first result (3 markers) was lost, and run 12 repeats it.
+* Partition setup: -76.3 ps (TNS -9.7 ns) at global route after
+  repair of the worst path (run 8), -105.4 ps (TNS -39.4 ns) routed and
+  extracted (run 10). The worst paths are the clock-gate enables
   of the write-back unit's read-modify-write registers (`rmw_mask`,
   `rmw_select`, `rmw_word`), of the flip queue entries and of the
   ring's SRAM address registers, with 13 to 20 logic levels from the
@@ -107,7 +138,8 @@ figure:
 * Partition hold: met after the tree (+9.3 ps at FF on placement
   parasitics, run 7) with 12,346 hold buffers, 10,053 of them on scan
   inputs in one pass; -8.6 ps at global route, where the partition does
-  not repair hold. The buffers take the partition to 77,406 cells.
+  not repair hold, and -15.3 ps routed (34 endpoints at the SRAMs'
+  address and write-data pins, run 10). The buffers take the partition to 77,406 cells.
 * Top: no horizontal wire of the top crosses a partition (the M6 bands
   are kept for the framer buses), so the top's east-west nets and its
   clock trunk share the south zone, 21.6 um high. After global route
@@ -149,8 +181,9 @@ placement.
 
 Other targets: `make iteration` and `make decoder` (each level to
 detailed placement), `make build/fec_iteration/6_final.gds` and
-`make build/fec_decoder/6_final.gds` (clock tree, routing, extraction
-and GDS), `make views` (the partition's LEF and Liberty, one corner a
+`make build/fec_decoder/6_final.gds` (clock tree, global routing,
+detailed routing in a set number of passes, fill, the routed-database
+ECO when it is switched on, extraction and GDS), `make views` (the partition's LEF and Liberty, one corner a
 session), `make signoff` (both levels to GDS, `signoff run` at both
 levels, the own checks, the scan shift simulation and the hand-off
 files), `make handoff` (GDS, LEF, Liberty, netlists, SPEF and SDC in
@@ -158,7 +191,8 @@ files), `make handoff` (GDS, LEF, Liberty, netlists, SPEF and SDC in
 project's own checks and their planted faults, `runs/own_checks.rst`),
 `make scan-shift` and `make scan-shift-fault`, `make model` (the Murphi
 model of the ring protocol, outside CI) and `make image` (the layout
-picture).
+picture of the placed partition) and `make routed-images` (pictures of
+the routed levels).
 
 ## Layout of the repository
 
@@ -171,6 +205,6 @@ picture).
 | `constraints/` | SDC for each level and mode |
 | `flow/` | synthesis settings and the Tcl stages; `Makefile` at the root |
 | `scripts/` | generators of the tables and the project's own checks |
-| `signoff/` | sign-off configurations and the locked limits |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
 | `doc/` | specification, interface and design review |
