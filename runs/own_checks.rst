@@ -183,11 +183,29 @@ fault shows only in the setup slack, which falls from +176.6 ps to
 -429.4 ps. Missing final files, truncated netlists and DEFs, and an
 empty LEF were also seen to fail their checks.
 
-5. Open
+5. Routed partition
+===================
+
+On the routed partition (run 10 of ``third_routing.rst``) the checks
+that read one level were run on their own, since the top has no final
+files yet, so ``make own-checks`` still fails on the top's:
+
+.. code-block:: text
+
+   build/fec_iteration/6_final.v: 77468 cells, LVT 74948, SLVT 2520, RVT 0, SLVT share 3.3%
+   slvt_share: PASS, every level at most 25% SLVT
+   build/fec_iteration/6_final.odb: core 47138 um2, cells 10594 um2, macros 14045 um2, utilization 52.3%, cells over the core left by macros 32.0%
+   utilization: PASS, cells at most 70% of the core left by macros at every level
+   no_256x128: PASS, no fakeram_256x128 in 3 files
+   m6_free: PASS, 1654 of 4834 M6 tracks free (34.2%) in 13 bands of 7.5 um or more
+
+``no_256x128`` read the partition's ``1_synth.v``, ``6_final.v`` and
+``6_final.def``; ``m6_free`` read ``build/views/fec_iteration.lef``.
+
+6. Open
 =======
 
-No check has yet run on a final database, netlist, DEF, SPEF or
-partition view, since routing is in progress. ``x_after_reset`` runs on
-the RTL only. A run on the netlists was left out, because the kit ships
-cell models for RVT names alone and Icarus needs minutes for the RTL
-already.
+``flat_timing`` and ``make own-checks`` as a whole wait for the top's
+final files. ``x_after_reset`` runs on the RTL only. A run on the
+netlists was left out, because the kit ships cell models for RVT names
+alone and Icarus needs minutes for the RTL already.

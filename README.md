@@ -79,13 +79,13 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Partition IR drop | at most 0.5% | 1.26% VDD, 1.21% VSS | partition sign-off run 1 |
 | Partition power | report | 202.5 mW | partition sign-off run 1 |
 | Partition free M6 tracks | at least a third | 34.2% (1,654 of 4,834) in 13 bands | run 10 views, `make own-m6-free` |
-| Partition cells | about 26,000 | 64,597 at synthesis, 77,406 after the tree with 12,346 hold buffers | run 7, commit c94744b |
+| Partition cells | about 26,000 | 64,597 at synthesis, 77,406 after the tree with 12,346 hold buffers, 77,468 routed | run 7, commit c94744b; run 10 |
 | Partition after the tree, propagated clocks | 0 | setup -128.5 ps (TNS -32.6 ns), hold +9.3 ps | run 7, `4_cts` |
 | Top's own cells | about 14,000 | 12,176 placed, 16,483 after the tree (3,120 hold buffers) | run 9, commit 9e7bc1d |
 | Top setup slack, placed with partition views, ideal clocks | 0 | +119.3 ps (TNS 0) | run 9, commit e332589 |
 | Top setup and hold after the tree, placement parasitics | 0 | setup +47.1 ps, hold +9.9 ps | run 9, `4_cts` |
 | Top setup and hold at global route | 0 | setup -68.9 ps (TNS -1.3 ns), hold -12.3 ps | run 9, `5_1_route` |
-| SLVT share | at most 25% | partition 2.0%, top 0.4% | run 7 and run 9, `4_cts` |
+| SLVT share | at most 25% | partition 2.0% after the tree, 3.3% routed; top 0.4% | run 7 and run 9, `4_cts`; run 10 `6_final.v` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | Partition DRC and LVS | sign-off | both pass (DRC on 100 of 496 windows; LVS traces metal only, the kit has no deck) | partition sign-off run 1 |
 | Top DRC, LVS, IR drop, power, sign-off timing | sign-off | not run | open |
