@@ -192,5 +192,13 @@ accumulators, since synthesis keeps the hierarchy and so the constant
 is not propagated into the instances. The flow repairs no tie fanout
 and buffers no port yet.
 
-Every failed item stands in ``signoff/pending`` with its figure. The
-run wrote its main figures to ``runs/signoff.csv``.
+Every failed item was then put in ``signoff/pending`` with its figure,
+and the two unread inputs were listed under ``[[allow]]`` with their
+reason. The same command ran again on the same layout (started 19:05,
+68 minutes beside the top's detailed route) and ended in
+``SIGNOFF OPEN``: 21 checks passed, and ``rtl``, ``routing``, ``ir``,
+``slack``, ``clocks`` and ``electrical`` failed only on their pending
+items. ``mutants`` passed with the seven survivors that
+``tb/README.rst`` already explains, so its row was taken off the list;
+the first run's failure to start a bench stays noted here. Both runs
+wrote the same main figures to ``runs/signoff.csv``.

@@ -47,11 +47,13 @@ of `runs/scan_shift.rst`).
 The partition is routed to GDS (run 10, `runs/third_routing.rst`):
 detailed routing in eight passes left 16 spacing markers on M4 at the
 SRAMs, and the extracted layout reads setup -105.4 ps and hold
--15.3 ps. Its first full sign-off run ended in `SIGNOFF FAIL`, with 19
-checks passed and 8 failed (timing, IR drop, clock and signal slew,
-port buffers, the 16 markers, a register-naming mismatch between the
-netlist and the RTL, and a mutant bench that did not start). Every
-failed item is listed in `signoff/pending` with its figure. The top's
+-15.3 ps. Its second full sign-off run ended in `SIGNOFF OPEN`: 21
+checks passed, and six failed only on the items that `signoff/pending`
+lists with their figures (timing, IR drop, clock and signal slew, port
+buffers, the 16 markers, and a register-naming mismatch between the
+netlist and the RTL). The first run had also failed `structure` (two
+unread inputs, now listed with their reason) and `mutants` (a bench
+that did not start; it passed in the second run). The top's
 detailed route is running again (run 12), after run 11's routed
 database, with 3 markers left, was lost to an edit of the router's
 script during the run. The top has no GDS and no sign-off run yet.
@@ -74,10 +76,10 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Partition setup slack at SS, placed, ideal clocks | within 5% (45 ps) | +16.7 ps (TNS 0) | run 5, commit 0014725 |
 | Partition setup slack at SS, global route, propagated clocks | 0 | -76.3 ps (TNS -9.7 ns) | run 8, `5_1_route` |
 | Partition hold slack at FF, global route | 0 | -8.6 ps (repaired after the tree only) | run 8, `5_1_route` |
-| Partition setup and hold, routed and extracted | 0 | setup -105.4 ps (TNS -39.4 ns), hold -15.3 ps | run 10, `6_final`; sign-off run 1 agrees |
+| Partition setup and hold, routed and extracted | 0 | setup -105.4 ps (TNS -39.4 ns), hold -15.3 ps | run 10, `6_final`; partition sign-off runs agree |
 | Partition detailed-route markers | 0 | 16 (M4 spacing at 16 SRAMs) | run 10, `5_2_route`; sign-off `routing` |
-| Partition IR drop | at most 0.5% | 1.26% VDD, 1.21% VSS | partition sign-off run 1 |
-| Partition power | report | 202.5 mW | partition sign-off run 1 |
+| Partition IR drop | at most 0.5% | 1.26% VDD, 1.21% VSS | partition sign-off, `SIGNOFF OPEN` |
+| Partition power | report | 202.5 mW | partition sign-off, `SIGNOFF OPEN` |
 | Partition free M6 tracks | at least a third | 34.2% (1,654 of 4,834) in 13 bands | run 10 views, `make own-m6-free` |
 | Partition cells | about 26,000 | 64,597 at synthesis, 77,406 after the tree with 12,346 hold buffers, 77,468 routed | run 7, commit c94744b; run 10 |
 | Partition after the tree, propagated clocks | 0 | setup -128.5 ps (TNS -32.6 ns), hold +9.3 ps | run 7, `4_cts` |
@@ -87,7 +89,7 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Top setup and hold at global route | 0 | setup -68.9 ps (TNS -1.3 ns), hold -12.3 ps | run 9, `5_1_route` |
 | SLVT share | at most 25% | partition 2.0% after the tree, 3.3% routed; top 0.4% | run 7 and run 9, `4_cts`; run 10 `6_final.v` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
-| Partition DRC and LVS | sign-off | both pass (DRC on 100 of 496 windows; LVS traces metal only, the kit has no deck) | partition sign-off run 1 |
+| Partition DRC and LVS | sign-off | both pass (DRC on 100 of 496 windows; LVS traces metal only, the kit has no deck) | partition sign-off, `SIGNOFF OPEN` |
 | Top DRC, LVS, IR drop, power, sign-off timing | sign-off | not run | open |
 
 The partition is well over its estimate of 26,000 cells with
@@ -99,8 +101,8 @@ is within the 78,000 that the size check allows (1.5 times the locked
 
 ## Open items
 
-The partition's first sign-off run (run 1 of `runs/third_routing.rst`)
-failed on the items in `signoff/pending`; the top has not run. Known
+The partition's sign-off run (`runs/third_routing.rst`, section 5)
+is open on the items in `signoff/pending`; the top has not run. Known
 misses and weaknesses, each with its figure:
 
 * The partition's synthesis widens its written register arrays
