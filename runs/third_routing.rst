@@ -186,6 +186,13 @@ The fix maps the written arrays to flops as the RTL is read; it is on
 the branch ``synth-array-names``, whose synthesis passed the ``rtl``
 check at 64,591 cells. It has not been run through layout.
 
+The IR drop is worst in the channels of the west column of SRAMs
+(x 0 to 40 um, y 140 to 260 um in 20 um tiles, 5.7 to 8.9 mV against
+3.5 mV), where the SRAMs' clock buffers sit on short rows between
+macros, away from the M5 straps that feed the rails. East of x = 60 um
+the worst is 5.2 mV, still over the 3.5 mV that 0.5% allows, so the
+grid as a whole needs more metal, not only the channels.
+
 The slew failure comes from one tie-low cell (``bank/_4487_``) that
 drives the B inputs of 128 AND gates across the 64 syndrome
 accumulators, since synthesis keeps the hierarchy and so the constant
