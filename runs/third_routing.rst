@@ -104,8 +104,30 @@ and logic below the columns.
 Run 11 took run 9's global route through detailed routing on six
 threads: 6,183, 1,417, 1,048, 196, 144, 93, 15, 11 and 11 violations,
 then 3 after the tenth pass, which alone took 33 minutes. Its database
-was lost as section 1 tells. Run 12 repeats it on ten threads, which
-the Makefile pins for this stage alone.
+was lost as section 1 tells. Run 12 repeated it on ten threads, which
+the Makefile pins for this stage alone, and gave the same counts pass
+for pass in 2 hours 39 minutes (peak 14.1 GB):
+
+.. code-block:: text
+
+   Pass   Minutes   Violations
+   0      22        6,183
+   1      31        1,417
+   2      15        1,048
+   3      11          196
+   4       7          144
+   5       9           93
+   6      16           15
+   7      10           11
+   8      10           11
+   9      25            4
+   end     5            3
+
+The three left are shorts on M6 between clock nets and an obstruction:
+two on the output stage's clock (``clknet_0_u_output/_3393_`` and
+``clknet_3_6_0_u_output/_3402_``, at x = 708 um, y = 125 um) and one
+on a padding net of the leaf balancing (``clkpadnet_2092600``, at
+x = 3 um, y = 101 um).
 
 4. ECO on a routed database
 ===========================
