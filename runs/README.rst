@@ -45,6 +45,7 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 10   c5c73d2  fec_iteration  droute    n/m      n/m        n/m       n/m      16    n/m        third_routing.rst
 10   9967edb  fec_iteration  final     -105.4   -39,380    -15.3     n/m      16    24,639     third_routing.rst
 11   c5c73d2  fec_decoder    droute    n/m      n/m        n/m       n/m      3     n/m        third_routing.rst
+12   bec2ee1  fec_decoder    droute    n/m      n/m        n/m       n/m      3     n/m        third_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
@@ -54,7 +55,7 @@ Run 4 was repeated three times on one netlist with three threads, and
 gave the same figures each time. Run 10 continued run 8's global route
 and gave the same detailed-route counts as run 8 at the same thread
 count. Run 11 continued run 9's; its routed database was lost (the
-record tells how), and run 12 repeats it on ten threads.
+record tells how), and run 12 repeated it on ten threads with the same counts.
 
 2. Checks
 =========
