@@ -54,9 +54,15 @@ def main():
         view.set_layer_properties(layers, properties)
         layers.next()
 
+    # Picture of the layout's own proportions, 1300 pixels on its longer
+    # side
+    box = view.active_cellview().layout().top_cell().bbox()
+    longer = max(box.width(), box.height())
+    width = max(300, round(1300 * box.width() / longer))
+    height = max(300, round(1300 * box.height() / longer))
     view.set_config("background-color", "#ffffff")
     view.zoom_fit()
-    view.save_image(png_path, 700, 1300)
+    view.save_image(png_path, width, height)
 
 
 if __name__ == "__main__":
