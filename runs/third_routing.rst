@@ -129,6 +129,28 @@ two on the output stage's clock (``clknet_0_u_output/_3393_`` and
 on a padding net of the leaf balancing (``clkpadnet_2092600``, at
 x = 3 um, y = 101 um).
 
+Fill, the ECO stage (off) and the final stage followed. The final
+stage times the top with the partition's views after its tree, on
+placement parasitics inside the partition, and read:
+
+.. code-block:: text
+
+   Final: setup WNS -109.1 ps, TNS -4959.0 ps (slow), hold WNS -26.9 ps, TNS -541.8 ps (fast)
+
+The worst setup paths are the counters' accumulation
+(``held_corrected`` to ``count`` of iteration 1's corrected-bit
+counter); the worst hold paths are in the counters (``held_valid`` to
+``held_uncorrectable``, -26.1 ps) and from the spine into partition 2
+(-13.0 ps). The top has 18,023 cells (0.4% SLVT). Its GDS (325 MB)
+holds the partition's GDS four times.
+
+.. image:: fec_decoder_routed.png
+
+The picture shows the four partitions (hatched, their abstract), the
+M7 signal and grid layers over them, the ingress and FIFO at the west
+edge, the output stage at the east edge and the trunk and counters in
+the south zone.
+
 4. ECO on a routed database
 ===========================
 
