@@ -53,10 +53,11 @@ lists with their figures (timing, IR drop, clock and signal slew, port
 buffers, the 16 markers, and a register-naming mismatch between the
 netlist and the RTL). The first run had also failed `structure` (two
 unread inputs, now listed with their reason) and `mutants` (a bench
-that did not start; it passed in the second run). The top's
-detailed route is running again (run 12), after run 11's routed
-database, with 3 markers left, was lost to an edit of the router's
-script during the run. The top has no GDS and no sign-off run yet.
+that did not start; it passed in the second run). The top is routed to GDS too (run 12, after run 11's routed database
+was lost to an edit of the router's script during the run): 3 shorts
+on M6 between clock nets and an obstruction are left, and the final
+stage reads setup -109.1 ps and hold -26.9 ps with the partition's
+views from after its tree. The top has no full sign-off run yet.
 
 The RTL is frozen at commit 7f44ad2. A later RTL change needs a reason
 from a report, a review or a failing test. The first such candidates
@@ -83,10 +84,12 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Partition free M6 tracks | at least a third | 34.2% (1,654 of 4,834) in 13 bands | run 10 views, `make own-m6-free` |
 | Partition cells | about 26,000 | 64,597 at synthesis, 77,406 after the tree with 12,346 hold buffers, 77,468 routed | run 7, commit c94744b; run 10 |
 | Partition after the tree, propagated clocks | 0 | setup -128.5 ps (TNS -32.6 ns), hold +9.3 ps | run 7, `4_cts` |
-| Top's own cells | about 14,000 | 12,176 placed, 16,483 after the tree (3,120 hold buffers) | run 9, commit 9e7bc1d |
+| Top's own cells | about 14,000 | 12,176 placed, 16,483 after the tree (3,120 hold buffers), 18,023 routed | run 9, commit 9e7bc1d; run 12 |
 | Top setup slack, placed with partition views, ideal clocks | 0 | +119.3 ps (TNS 0) | run 9, commit e332589 |
 | Top setup and hold after the tree, placement parasitics | 0 | setup +47.1 ps, hold +9.9 ps | run 9, `4_cts` |
 | Top setup and hold at global route | 0 | setup -68.9 ps (TNS -1.3 ns), hold -12.3 ps | run 9, `5_1_route` |
+| Top setup and hold, routed and extracted, partition views after the tree | 0 | setup -109.1 ps (TNS -5.0 ns), hold -26.9 ps (TNS -0.54 ns) | run 12, `6_final` |
+| Top detailed-route markers | 0 | 3 (M6 shorts of clock nets with an obstruction) | run 12, `5_2_route` |
 | SLVT share | at most 25% | partition 2.0% after the tree, 3.3% routed; top 0.4% | run 7 and run 9, `4_cts`; run 10 `6_final.v` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | Partition DRC and LVS | sign-off | both pass (DRC on 100 of 496 windows; LVS traces metal only, the kit has no deck) | partition sign-off, `SIGNOFF OPEN` |
@@ -127,8 +130,11 @@ misses and weaknesses, each with its figure:
   the top's global-route database its repair worked (setup +10.2 ps,
   hold +10.0 ps) but the incremental route ended in GRT-0183
   (`runs/third_routing.rst`, section 4).
-* The top's detailed route takes about three and a half hours; its
-  first result (3 markers) was lost, and run 12 repeats it.
+* The top's detailed route takes 2 hours 39 minutes on ten threads and
+  leaves 3 M6 shorts of clock nets with an obstruction (run 12). Its
+  routed setup is -109.1 ps (the counters' accumulation) and hold
+  -26.9 ps (counters, and the spine into partition 2), with the
+  partition's views from after its tree.
 * Partition setup: -76.3 ps (TNS -9.7 ns) at global route after
   repair of the worst path (run 8), -105.4 ps (TNS -39.4 ns) routed and
   extracted (run 10). The worst paths are the clock-gate enables
