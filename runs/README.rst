@@ -46,7 +46,7 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 10   9967edb  fec_iteration  final     -105.4   -39,380    -15.3     n/m      16    24,639     third_routing.rst
 11   c5c73d2  fec_decoder    droute    n/m      n/m        n/m       n/m      3     n/m        third_routing.rst
 12   bec2ee1  fec_decoder    droute    n/m      n/m        n/m       n/m      3     n/m        third_routing.rst
-12   a32abc7  fec_decoder    final     -109.1   -4,959     -26.9     n/m      3     n/m        third_routing.rst
+12   4311d1e  fec_decoder    final     -109.1   -4,959     -26.9     n/m      3     n/m        third_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
