@@ -115,10 +115,14 @@ misses and weaknesses, each with its figure:
   and the check passed once only the names were changed. The fix, which
   maps those arrays to flops as the RTL is read, is on the branch
   `synth-array-names`; its synthesis passed the `rtl` check at 64,591
-  cells, and it waits for the next full run from synthesis.
-* The flow repairs no tie fanout and buffers no port: one tie cell
-  drives 128 AND inputs across the syndrome bank (slew 1.595 ns against
-  0.32 ns, 195 pins), and 78 ports meet logic directly.
+  cells. The branch also repairs tie fanout and buffers every port at
+  placement; with both, the partition after its tree read setup
+  -70.0 ps (TNS -3.1 ns) and hold +9.4 ps, against run 7's -128.5 ps
+  (TNS -32.6 ns), and 75,745 cells. It waits for the next full run.
+* The flow on `main` repairs no tie fanout and buffers no port: one
+  tie cell drives 128 AND inputs across the syndrome bank (slew
+  1.595 ns against 0.32 ns, 195 pins), and 78 ports meet logic
+  directly. The fix is on the branch named above.
 * Partition IR drop 1.26% against its 0.5% share: the grid is fed only
   over its M6 pins.
 * Partition clocks: port-register skew 55.7 ps against 45.5 ps (6 of
