@@ -253,3 +253,47 @@ items. ``mutants`` passed with the seven survivors that
 ``tb/README.rst`` already explains, so its row was taken off the list;
 the first run's failure to start a bench stays noted here. Both runs
 wrote the same main figures to ``runs/signoff.csv``.
+
+6. Sign-off of the top, in part
+===============================
+
+A full sign-off run of the top did not fit in the session: the DRC deck
+alone would run on a fifth of the top's windows, against the 100 that
+took most of an hour at the partition. The layout and timing checks
+ran instead (``--only``, so no sign-off verdict, ``build/signoff_try``),
+on run 12's final database with the routed partition's views. Their
+results are below.
+
+============ ====== ==============================================================
+Check        Result Figure or reason
+============ ====== ==============================================================
+equiv        PASS
+structure    PASS
+placement    PASS
+grid         PASS
+macros       FAIL   the top was built with the partition's abstract from after
+                    its tree, which differs from the routed abstract in its
+                    obstructions (10 differences)
+electrical   FAIL   slew 0.485 ns on 234 pins (the output stage's queue
+                    inputs); 8 ports without a buffer (``rx_rst_n``, the scan
+                    ports)
+parasitics   PASS
+slack        FAIL   setup -109.1 ps (112 endpoints, the counters' accumulation);
+                    hold -53.8 ps at SS and -32.1 ps at FF (34 to 44 endpoints,
+                    the partitions' count outputs into the counters); removal
+                    -153.2 ps in ``shift`` from ``core_rst_n`` to the core
+                    reset synchronizer (4 endpoints)
+corners      PASS
+constrained  PASS
+clocks       FAIL   port skew 45.6 ps against 45.5 ps (1 of 133); clock slew
+                    80.4 ps at 44 of 3,029 pins (the output stage)
+exceptions   PASS
+sdc          PASS
+antenna      N/A    no antenna rules in the kit
+============ ====== ==============================================================
+
+The hold misses into the counters were read with the routed
+partition's views; the top's own final stage, with the views from after
+the tree, read -26.9 ps at FF. Why the two differ was not traced. The
+top must in any case be placed and routed again with the routed
+partition's abstract before its full run, or ``macros`` fails.
