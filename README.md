@@ -134,6 +134,14 @@ misses and weaknesses, each with its figure:
   the top's global-route database its repair worked (setup +10.2 ps,
   hold +10.0 ps) but the incremental route ended in GRT-0183
   (`runs/third_routing.rst`, section 4).
+* The top's layout and timing checks (sign-off `--only`, no verdict,
+  `runs/third_routing.rst` section 6) fail on the partition's LEF (the
+  top was built with the abstract from after the partition's tree, not
+  the routed one), slew of 0.485 ns at the output stage's queue, 8 ports
+  without a buffer, setup -109.1 ps, hold -53.8 ps into the counters,
+  removal -153.2 ps in shift at the core reset synchronizer, and clock
+  slew 80.4 ps. The top's full run (its DRC alone would take hours)
+  waits for a top built with the routed partition.
 * The top's detailed route takes 2 hours 39 minutes on ten threads and
   leaves 3 M6 shorts of clock nets with an obstruction (run 12). Its
   routed setup is -109.1 ps (the counters' accumulation) and hold
