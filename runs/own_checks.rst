@@ -202,10 +202,26 @@ files yet, so ``make own-checks`` still fails on the top's:
 ``no_256x128`` read the partition's ``1_synth.v``, ``6_final.v`` and
 ``6_final.def``; ``m6_free`` read ``build/views/fec_iteration.lef``.
 
+The whole ``make own-checks`` then ran once the top's final files
+existed (run 12). All checks passed but ``flat_timing``, which times
+the top's netlist with four copies of the routed partition's netlist
+and both levels' SPEF:
+
+.. code-block:: text
+
+   Mode   Corner Setup WNS ps  Hold WNS ps
+   func   slow         -109.1        -96.0
+   func   fast          163.4        -55.7
+   shift  slow          522.9       -130.4
+
+The shift mode at the fast corner had not ended when this was written.
+Flat, hold misses by up to 130.4 ps, far more than either level's own
+timing shows (partition -15.3 ps, top -26.9 ps): the paths across the
+partition's edge were not traced yet.
+
 6. Open
 =======
 
-``flat_timing`` and ``make own-checks`` as a whole wait for the top's
-final files. ``x_after_reset`` runs on the RTL only. A run on the
+``x_after_reset`` runs on the RTL only. A run on the
 netlists was left out, because the kit ships cell models for RVT names
 alone and Icarus needs minutes for the RTL already.

@@ -289,8 +289,15 @@ clocks       FAIL   port skew 45.6 ps against 45.5 ps (1 of 133); clock slew
                     80.4 ps at 44 of 3,029 pins (the output stage)
 exceptions   PASS
 sdc          PASS
+routing      FAIL   the 3 M6 shorts of section 3
+levels       OPEN   the partition's run is open on its pending items
 antenna      N/A    no antenna rules in the kit
 ============ ====== ==============================================================
+
+The run took 53 minutes and ended ``SIGNOFF FAIL fec_decoder (not
+signed off): 9 passed; failed: macros, routing, slack, clocks,
+electrical; open: levels``, with the function, logic, power, IR and
+deck checks not run.
 
 The hold misses into the counters were read with the routed
 partition's views; the top's own final stage, with the views from after

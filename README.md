@@ -90,6 +90,7 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Top setup and hold at global route | 0 | setup -68.9 ps (TNS -1.3 ns), hold -12.3 ps | run 9, `5_1_route` |
 | Top setup and hold, routed and extracted, partition views after the tree | 0 | setup -109.1 ps (TNS -5.0 ns), hold -26.9 ps (TNS -0.54 ns) | run 12, `6_final` |
 | Top detailed-route markers | 0 | 3 (M6 shorts of clock nets with an obstruction) | run 12, `5_2_route` |
+| Flat timing, top with four routed partitions | 0 | setup -109.1 ps; hold -96.0 ps (func, SS), -55.7 ps (func, FF), -130.4 ps (shift, SS) | `make own-checks`, run 12 (`runs/own_checks.rst`) |
 | SLVT share | at most 25% | partition 2.0% after the tree, 3.3% routed; top 0.4% | run 7 and run 9, `4_cts`; run 10 `6_final.v` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | Partition DRC and LVS | sign-off | both pass (DRC on 100 of 496 windows; LVS traces metal only, the kit has no deck) | partition sign-off, `SIGNOFF OPEN` |
@@ -142,6 +143,10 @@ misses and weaknesses, each with its figure:
   removal -153.2 ps in shift at the core reset synchronizer, and clock
   slew 80.4 ps. The top's full run (its DRC alone would take hours)
   waits for a top built with the routed partition.
+* Flat timing of the top with four routed partitions misses hold by up
+  to 130.4 ps (shift, slow corner), far more than either level shows
+  on its own; the paths across the partition's edge are not traced
+  yet.
 * The top's detailed route takes 2 hours 39 minutes on ten threads and
   leaves 3 M6 shorts of clock nets with an obstruction (run 12). Its
   routed setup is -109.1 ps (the counters' accumulation) and hold
