@@ -119,7 +119,9 @@ misses and weaknesses, each with its figure:
   cells. The branch also repairs tie fanout and buffers every port at
   placement; with both, the partition after its tree read setup
   -70.0 ps (TNS -3.1 ns) and hold +9.4 ps, against run 7's -128.5 ps
-  (TNS -32.6 ns), and 75,745 cells. It waits for the next full run.
+  (TNS -32.6 ns), and 75,745 cells; at global route, with no
+  overflow, setup -18.4 ps (TNS -0.14 ns) and hold -9.4 ps, against run
+  8's -76.3 ps (TNS -9.7 ns). Its detailed route has not run.
 * The flow on `main` repairs no tie fanout and buffers no port: one
   tie cell drives 128 AND inputs across the syndrome bank (slew
   1.595 ns against 0.32 ns, 195 pins), and 78 ports meet logic
