@@ -47,6 +47,9 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 11   c5c73d2  fec_decoder    droute    n/m      n/m        n/m       n/m      3     n/m        third_routing.rst
 12   bec2ee1  fec_decoder    droute    n/m      n/m        n/m       n/m      3     n/m        third_routing.rst
 12   4311d1e  fec_decoder    final     -109.1   -4,959     -26.9     n/m      3     n/m        third_routing.rst
+13   aca6458  fec_iteration  placement +17.3     0          +10.9     n/m      n/m   n/m        third_routing.rst
+13   aca6458  fec_iteration  tree      -70.0    -3,087     +9.4      n/m      n/m   n/m        third_routing.rst
+13   aca6458  fec_iteration  groute    -18.4    -144       -9.4      0        n/m   n/m        third_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
@@ -56,7 +59,8 @@ Run 4 was repeated three times on one netlist with three threads, and
 gave the same figures each time. Run 10 continued run 8's global route
 and gave the same detailed-route counts as run 8 at the same thread
 count. Run 11 continued run 9's; its routed database was lost (the
-record tells how), and run 12 repeated it on ten threads with the same counts.
+record tells how), and run 12 repeated it on ten threads with the same counts. Run 13 is
+the partition from synthesis on the branch ``synth-array-names``.
 
 2. Checks
 =========

@@ -304,3 +304,27 @@ partition's views; the top's own final stage, with the views from after
 the tree, read -26.9 ps at FF. Why the two differ was not traced. The
 top must in any case be placed and routed again with the routed
 partition's abstract before its full run, or ``macros`` fails.
+
+7. Partition on the branch ``synth-array-names`` (run 13)
+=========================================================
+
+Run 13 took the partition from synthesis to global route on the branch
+``synth-array-names`` (commit aca6458): written register arrays mapped
+to flops as the RTL is read, a tie cell for each tie load, and a buffer
+at every port. Placement needed the ties and port buffers ahead of the
+parasitics estimate (EST-0104 otherwise). It read, against runs 7 and
+8 of the same stages on ``main``:
+
+================================ ===================== =====================
+Stage                            Runs 7 and 8          Run 13
+================================ ===================== =====================
+Placed, ideal clocks             +9.0 ps               +17.3 ps, 63,616 cells
+After the tree                   -128.5 ps (-32.6 ns)  -70.0 ps (-3.1 ns),
+                                                       75,745 cells
+Global route, after repair       -76.3 ps (-9.7 ns)    -18.4 ps (-0.14 ns)
+Hold at global route             -8.6 ps               -9.4 ps
+Global-route overflow            0                     0
+================================ ===================== =====================
+
+Why setup improved this much was not traced. Run 13's detailed route
+has not run.
