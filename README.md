@@ -117,7 +117,7 @@ misses and weaknesses, each with its figure:
   maps those arrays to flops as the RTL is read, is on the branch
   `synth-array-names`; its synthesis passed the `rtl` check at 64,591
   cells. The branch also repairs tie fanout and buffers every port at
-  placement; with both, the partition after its tree read setup
+  placement; with both (run 13), the partition after its tree read setup
   -70.0 ps (TNS -3.1 ns) and hold +9.4 ps, against run 7's -128.5 ps
   (TNS -32.6 ns), and 75,745 cells; at global route, with no
   overflow, setup -18.4 ps (TNS -0.14 ns) and hold -9.4 ps, against run
