@@ -213,8 +213,9 @@ and both levels' SPEF:
    func   slow         -109.1        -96.0
    func   fast          163.4        -55.7
    shift  slow          522.9       -130.4
+   shift  fast          702.4        -74.2
 
-The shift mode at the fast corner had not ended when this was written.
+``make own-checks`` ended with ``own-checks: FAIL: flat-timing``.
 Flat, hold misses by up to 130.4 ps, far more than either level's own
 timing shows (partition -15.3 ps, top -26.9 ps): the paths across the
 partition's edge were not traced yet.
