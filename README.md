@@ -53,11 +53,16 @@ lists with their figures (timing, IR drop, clock and signal slew, port
 buffers, the 16 markers, and a register-naming mismatch between the
 netlist and the RTL). The first run had also failed `structure` (two
 unread inputs, now listed with their reason) and `mutants` (a bench
-that did not start; it passed in the second run). The top is routed to GDS too (run 12, after run 11's routed database
+that did not start; it passed in the second run).
+
+The top is routed to GDS too (run 12, after run 11's routed database
 was lost to an edit of the router's script during the run): 3 shorts
 on M6 between clock nets and an obstruction are left, and the final
 stage reads setup -109.1 ps and hold -26.9 ps with the partition's
-views from after its tree. The top has no full sign-off run yet.
+views from after its tree. The top has no full sign-off run yet; its
+layout and timing checks ran on their own (section 6 of the record).
+The branch `synth-array-names` holds the synthesis and placement fixes
+that the partition's run called for (run 13, open items below).
 
 The RTL is frozen at commit 7f44ad2. A later RTL change needs a reason
 from a report, a review or a failing test. The first such candidates
