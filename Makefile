@@ -72,7 +72,7 @@ orfs_dir = $(BUILD)/$(1)/orfs/$(2)/asap7/$(1)/base
 define synthesis
 $(BUILD)/$(1)/1_synth.sha: FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(3) flow/$(2)/config.mk flow/platform.mk flow/synth.mk \
-	  flow/synth.tcl "DONT_USE=$(SYNTH_DONT_USE)"
+	  flow/synth.tcl flow/synth_arrays.tcl "DONT_USE=$(SYNTH_DONT_USE)"
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sha
 	@mkdir -p $(BUILD)/$(1)/reports

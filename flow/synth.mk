@@ -5,6 +5,9 @@
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT       = $(PROJECT_ROOT)/flow/synth.tcl
 
+# Register arrays are mapped to flops as the RTL is read
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_arrays.tcl
+
 # Keep every module, so that cells can be counted per unit
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

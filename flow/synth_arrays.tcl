@@ -1,0 +1,12 @@
+# ------------------------------------------------------------------
+# synth_arrays.tcl  register arrays mapped to flops on reading
+# ------------------------------------------------------------------
+
+# Written arrays
+# Arrays that the RTL writes are mapped to flops before the coarse
+# script. Its memory_share would otherwise merge their fixed-address
+# writes into wide words (hold becomes 8 words of 248 bits), and the
+# flops would lose the RTL's indices, by which sign-off pairs them.
+# The constant tables have no write port and still become ROMs.
+memory_collect
+memory_map {t:$mem_v2} r:WR_PORTS>0 %i
