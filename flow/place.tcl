@@ -11,6 +11,12 @@ estimate_parasitics -placement
 # Repair
 # ==================================================================
 
+# One tie cell drove 128 inputs across the syndrome bank, since the kept
+# hierarchy holds constants out of the instances, so each load gets a
+# tie cell of its own. Every port gets a buffer.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+buffer_ports
 repair_design
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,clone"
 
