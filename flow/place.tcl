@@ -5,7 +5,6 @@
 source $::env(FLOW_DIR)/open.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
 
 # ==================================================================
 # Repair
@@ -13,10 +12,12 @@ estimate_parasitics -placement
 
 # One tie cell drove 128 inputs across the syndrome bank, since the kept
 # hierarchy holds constants out of the instances, so each load gets a
-# tie cell of its own. Every port gets a buffer.
+# tie cell of its own. Every port gets a buffer. Both come ahead of the
+# parasitics estimate, which they would leave stale (EST-0104).
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 buffer_ports
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,clone"
 
