@@ -6,6 +6,10 @@
 include = ["signoff/fec_decoder.limits.toml", "signoff/fec_decoder.bumps.toml"]
 design  = "design.json"
 
+# The top is 18,000 cells and four partitions: its tools get four times
+# the usual time-outs
+patience = 4
+
 [files]
 synth = "build/fec_decoder/1_synth.v"
 odb   = "build/fec_decoder/6_final.odb"
