@@ -38,12 +38,15 @@ THREADS_fec_decoder   := 3
 SETTINGS_fec_iteration := flow/iteration/settings.tcl
 SETTINGS_fec_decoder   := flow/decoder/settings.tcl
 
-# The top places the partition by its views after the clock tree, one
-# Liberty file for each corner
+# The top is placed, timed and routed by the routed partition's views,
+# the abstract and one Liberty file for each corner that the sign-off
+# reads too. Built with the views from after the partition's clock
+# tree, the top's layout differed from the final abstract in 10 layers
+# and its hold at the partition's ports moved by up to 27 ps.
 VIEWS := $(BUILD)/views
-BLOCK_LEFS_fec_decoder      := $(ITERATION)/4_cts.lef
-BLOCK_LIBS_fec_decoder      := $(ITERATION)/4_cts_SS.lib
-BLOCK_LIBS_FAST_fec_decoder := $(ITERATION)/4_cts_FF.lib
+BLOCK_LEFS_fec_decoder      := $(VIEWS)/fec_iteration.lef
+BLOCK_LIBS_fec_decoder      := $(VIEWS)/fec_iteration_SS.lib
+BLOCK_LIBS_FAST_fec_decoder := $(VIEWS)/fec_iteration_FF.lib
 
 # ==================================================================
 # Synthesis (ORFS)

@@ -45,9 +45,30 @@ unset_case_analysis [get_ports scan_mode]
 set_false_path -from [get_ports {scan_en scan_mode}]
 
 # In shift the asynchronous resets drive the data pins through the scan
-# bypass, at the shift period
+# bypass, at the shift period. The registers' data pins include their
+# asynchronous reset pins, which are left out here: the functional SDC
+# bounds the path to them.
 if {[llength $async_resets]} {
-  set_false_path -from [get_ports $async_resets] -to [all_registers -data_pins]
+  set synchronous_pins {}
+  foreach pin [all_registers -data_pins] {
+    if {![string match */RESETN [get_full_name $pin]] && ![string match */SETN [get_full_name $pin]]} {
+      lappend synchronous_pins $pin
+    }
+  }
+  set_false_path -from [get_ports $async_resets] -to $synchronous_pins
+}
+
+# In shift each reset port also meets its synchronizer's reset pins at
+# the shift clock's edge, where the functional SDC takes no hold check
+# from the port. After the tree the removal check comes back here, from
+# the port at its clock's mean arrival as in the shift SDC, so that hold
+# repair pads the reset net (the top's first routed layout missed
+# removal in shift by 153 ps at the core reset synchronizer).
+if {[info exists ::clock_tree_built] && [info exists removal_resets]} {
+  foreach {port clock} $removal_resets {
+    unset_path_exceptions -hold -from [get_ports $port]
+    set_input_delay -min 0.0 {*}[at_mean_arrival $clock] [get_ports $port]
+  }
 }
 
 source $::env(SET_RC_TCL)
