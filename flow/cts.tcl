@@ -44,6 +44,13 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets {*}$tree_nets
+
+# A gated clock with few sinks gets one leaf for sinks 100 um apart,
+# which the tree's own repair leaves alone; such leaves are buffered
+# to a shorter wire where the settings give one
+if {[info exists clock_max_wire_length]} {
+  repair_clock_nets -max_wire_length $clock_max_wire_length
+}
 estimate_parasitics -placement
 
 # Arrivals exist only once timing has been updated

@@ -148,10 +148,12 @@ set clock_trunk_delay       10
 # Leaf padding after the tree (clock_balance.tcl): early leaves get
 # buffers up to the 95th percentile of the leaves' means. The
 # partition's port registers are clocked 425 ps after its clock pin at
-# the slow corner (run 7's tree, placement parasitics).
+# the slow corner (run 7's tree, placement parasitics). The last pad
+# buffer drives a whole leaf: a BUFx4 left 80 ps of slew at 20 sinks
+# once routed (run 12), against 60 ps.
 set clock_balance_script    clock_balance.tcl
 set clock_balance_percentile 95
-set clock_balance_buffer    BUFx4_ASAP7_75t_L
+set clock_balance_buffer    BUFx8_ASAP7_75t_L
 set clock_balance_tolerance 10.0
 set clock_balance_rounds    30
 set block_port_latency      425.0
