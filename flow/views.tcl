@@ -44,24 +44,12 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -library_name fec_iteration_$corner $::env(OUTPUT_LIB)
 
-# An unrouted partition is kept whole from the top's routing on M1 to
-# M6. The routed one leaves the framer bands on M6 open, so no bloat,
-# and the band blockages that kept its own wires out are taken off
-# first, or the abstract would carry them as obstructions.
-if {[info exists ::env(OUTPUT_LEF)] && [file exists $spef]} {
-  foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
-      odb::dbObstruction_destroy $obstruction
-    }
-  }
-  write_abstract_lef $::env(OUTPUT_LEF)
-} elseif {[info exists ::env(OUTPUT_LEF)]} {
-  # Bloated, every layer is closed, and the top's wires and clock, which
-  # cross the row of partitions on the M6 bands, went round them: after
-  # the top's first global route its clock trunk segments to the west
-  # were 2.5 times their length at placement (71 fF against 28 fF, 200
-  # ps a segment). The M6 obstruction is therefore cut back to the parts
-  # between the bands, which the partition's M6 straps and wires use.
+# The abstract closes every layer, routed or not, but for M6 over the
+# framer bands, where the top crosses the row of partitions. An exact
+# abstract let the top's global route run through the partitions on M3
+# to M6 (run 15), and one closed on M6 as well sent the top's clock
+# trunk round them at 2.5 times its length.
+if {[info exists ::env(OUTPUT_LEF)]} {
   set die [$block getDieArea]
   set bands {}
   foreach obstruction [$block getObstructions] {
