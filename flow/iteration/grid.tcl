@@ -24,14 +24,15 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
   -pitch $m5_pitch -offset $m5_offset
 
-# M6 straps stand only between the bands: one set of straps for each
-# strap position in the free part of a band pitch
-set m6_pair [expr {2 * $m6_width + $m6_spacing}]
-for {set offset [expr {$band_offset + $band_height + $m6_pitch / 2 - $m6_pair / 2}]} \
-    {$offset + $m6_pair < $band_offset + $band_pitch} \
-    {set offset [expr {$offset + $m6_pitch}]} {
+# M6 straps stand only between the bands, spread from one band edge to
+# the next, so that M5 alone crosses no more than a band. pdngen puts the
+# centre of a pair's first strap at the offset.
+set m6_pair  [expr {2 * $m6_width + $m6_spacing}]
+set m6_first [expr {$band_offset + $band_height + $m6_clearance + $m6_width / 2}]
+set m6_step  [expr {($band_pitch - $band_height - 2 * $m6_clearance - $m6_pair) / ($m6_pairs - 1)}]
+for {set pair 0} {$pair < $m6_pairs} {incr pair} {
   add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
-    -pitch $band_pitch -offset $offset
+    -pitch $band_pitch -offset [expr {$m6_first + $pair * $m6_step}]
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -52,15 +52,18 @@ set pin_length         0.5
 # Grid
 # ==================================================================
 
+# M5 alone carries the supply across each framer band, so its straps
+# stand dense enough to keep the static drop under the partition's share
 set rail_width         0.018
 set rail_pitch         0.54
 set m5_width           0.12
 set m5_spacing         0.072
-set m5_pitch           5.4
+set m5_pitch           2.7
 set m5_offset          0.3
 set m6_width           0.288
 set m6_spacing         0.096
-set m6_pitch           5.4
+set m6_pairs           3
+set m6_clearance       0.2
 
 # ==================================================================
 # Taps
@@ -88,6 +91,11 @@ set clock_root_buffer       BUFx12_ASAP7_75t_L
 set clock_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size      20
 set clock_cluster_diameter  40
+
+# A gated clock's few sinks can share one leaf 100 um across: on run
+# 13's tree a wire limit of 60 um took the worst clock slew from 111 ps
+# to 64 ps (slow corner, placement parasitics) with 47 buffers
+set clock_max_wire_length   60
 set early_masters           {fakeram_256x64}
 set early_clock_pins        clk
 set macro_clock_lead        60.0
@@ -163,10 +171,10 @@ set eco_route_passes        8
 # Repair
 # ==================================================================
 
-# Hold is repaired after the tree with its margin. There the partition's
-# repair of 5,400 endpoints took over 50 minutes, so global routing
-# leaves hold alone.
-set route_hold_repair       0
+# Hold is repaired after the tree with its margin, and again at global
+# route, where run 13 left 34 endpoints at the SRAMs' address and write
+# data pins (-9.4 ps) against the 5,400 of an earlier tree
+set route_hold_repair       1
 
 # ==================================================================
 # Placement
