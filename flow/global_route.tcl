@@ -45,7 +45,13 @@ if {$incremental} {
 } else {
   estimate_parasitics -placement
 }
-repair_design
+# Slew is repaired with a margin where the settings give one, and again
+# after hold repair: with none, 392 pins of the top's output queue kept
+# up to 0.44 ns against 0.32 ns after global route (run 16), and 22
+# with a margin of 20% (run 17)
+set slew_margin [expr {[info exists repair_slew_margin] ? [list -slew_margin $repair_slew_margin] : {}}]
+repair_design {*}$slew_margin
+
 # Worst path only, as after the tree
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -repair_tns 0 \
   -skip_last_gasp -skip_gate_cloning
@@ -53,6 +59,9 @@ if {$route_hold_repair} {
   set before [llength [$block getInsts]]
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent
   puts [format "Route: %d hold buffers at global route" [expr {[llength [$block getInsts]] - $before}]]
+}
+if {[info exists repair_slew_margin]} {
+  repair_design {*}$slew_margin
 }
 
 detailed_placement

@@ -223,6 +223,7 @@ set eco_route_passes        8
 # with a tree whose leaves spread over 650 ps; the leaf padding after the
 # tree (Clock) brings them within 90 ps.
 set route_hold_repair       1
+set repair_slew_margin      20
 
 # ==================================================================
 # Placement
