@@ -176,6 +176,10 @@ set eco_route_passes        8
 # data pins (-9.4 ps) against the 5,400 of an earlier tree
 set route_hold_repair       1
 
+# Slew margin at global route: the select nets of the syndrome bank's
+# 64 lanes kept up to 0.38 ns against 0.32 ns once routed (run 14)
+set repair_slew_margin      20
+
 # ==================================================================
 # Placement
 # ==================================================================
