@@ -62,19 +62,65 @@ if {[info exists ::env(OUTPUT_LEF)]} {
     error "views: no M6 band obstruction in $::env(INPUT)"
   }
   set um [expr {double([$block getDbUnitsPerMicron])}]
-  set rects {}
+  set width [expr {([$die xMax] - [$die xMin]) / $um}]
+
+  # The parts between the bands, in um from the south edge
+  set regions {}
   set from [$die yMin]
   foreach band [lsort -integer -index 0 $bands] {
     lassign $band low high
     if {$low > $from} {
-      lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" 0.0 [expr {($from - [$die yMin]) / $um}] \
-        [expr {([$die xMax] - [$die xMin]) / $um}] [expr {($low - [$die yMin]) / $um}]]
+      lappend regions [list [expr {($from - [$die yMin]) / $um}] [expr {($low - [$die yMin]) / $um}]]
     }
     set from [expr {max($from, $high)}]
   }
   if {$from < [$die yMax]} {
-    lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" 0.0 [expr {($from - [$die yMin]) / $um}] \
-      [expr {([$die xMax] - [$die xMin]) / $um}] [expr {([$die yMax] - [$die yMin]) / $um}]]
+    lappend regions [list [expr {($from - [$die yMin]) / $um}] [expr {([$die yMax] - [$die yMin]) / $um}]]
+  }
+
+  # Each part is closed only over the height that the partition's own
+  # M6 metal takes, read from an exact abstract without the band
+  # blockages. Cut at the band edges, the abstract left 33.1% of the M6
+  # tracks free (run 14), under the third that the bands must hold.
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  set exact [file rootname $::env(OUTPUT_LEF)].exact.lef
+  write_abstract_lef $exact
+  set handle [open $exact]
+  set metal {}
+  set layer ""
+  set inside_obs 0
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside_obs 1
+    } elseif {$inside_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {$inside_obs && $layer eq "M6" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      lappend metal [list [expr {min($y1, $y2)}] [expr {max($y1, $y2)}]]
+    }
+  }
+  close $handle
+  file delete $exact
+  set rects {}
+  foreach region $regions {
+    lassign $region low high
+    set bottom ""
+    set top ""
+    foreach shape $metal {
+      lassign $shape y1 y2
+      if {$y2 <= $low || $y1 >= $high} {
+        continue
+      }
+      set y1 [expr {max($y1, $low)}]
+      set y2 [expr {min($y2, $high)}]
+      if {$bottom eq "" || $y1 < $bottom} { set bottom $y1 }
+      if {$top eq "" || $y2 > $top} { set top $y2 }
+    }
+    if {$bottom ne ""} {
+      lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" 0.0 $bottom $width $top]
+    }
   }
 
   set bloated [file rootname $::env(OUTPUT_LEF)].bloated.lef
