@@ -50,6 +50,17 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 13   aca6458  fec_iteration  placement +17.3     0          +10.9     n/m      n/m   n/m        third_routing.rst
 13   aca6458  fec_iteration  tree      -70.0    -3,087     +9.4      n/m      n/m   n/m        third_routing.rst
 13   aca6458  fec_iteration  groute    -18.4    -144       -9.4      0        n/m   n/m        third_routing.rst
+14   aca6458  fec_iteration  droute    n/m      n/m        n/m       n/m      16    n/m        fourth_routing.rst
+14   87a618f  fec_iteration  final     -27.9    -3,143     -15.4     n/m      16    24,581     fourth_routing.rst
+15   5ae30e3  fec_decoder    placement +106.2   0          +12.4     n/m      n/m   195,448    fourth_routing.rst
+15   5ae30e3  fec_decoder    tree      +42.0    0          +9.9      n/m      n/m   n/m        fourth_routing.rst
+15   5ae30e3  fec_decoder    groute    -72.7    -561       -17.2     0        n/m   n/m        fourth_routing.rst
+16   87a618f  fec_decoder    groute    -72.0    -547       -17.2     0        n/m   n/m        fourth_routing.rst
+17   87a618f  fec_decoder    groute    -72.1    -542       -16.9     0        n/m   n/m        fourth_routing.rst
+18   87a618f  fec_decoder    tree      +43.2    0          +10.0     n/m      n/m   n/m        fourth_routing.rst
+18   87a618f  fec_decoder    groute    -86.2    -1,417     -16.5     0        n/m   n/m        fourth_routing.rst
+19   854ab5b  fec_iteration  placement +31.8    0          +10.9     n/m      n/m   n/m        fourth_routing.rst
+19   854ab5b  fec_iteration  tree      -25.8    -2,705     +9.6      n/m      n/m   n/m        fourth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
@@ -61,6 +72,11 @@ and gave the same detailed-route counts as run 8 at the same thread
 count. Run 11 continued run 9's; its routed database was lost (the
 record tells how), and run 12 repeated it on ten threads with the same counts. Run 13 is
 the partition from synthesis on the branch ``synth-array-names``.
+Run 14 continued run 13's global route. Runs 15 to 18 are trials of
+the top to global route on run 10's routed views, in
+``build/toptrial`` and ``build/toptrial2``; runs 17 and 18 carried
+uncommitted changes on their commit. Run 19 is the partition from
+synthesis on the branch ``partition-grid``.
 
 2. Checks
 =========

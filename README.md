@@ -44,25 +44,39 @@ The scan shift simulation passes on every chain of both levels after
 global routing, whose connections the later stages keep (runs E and F
 of `runs/scan_shift.rst`).
 
-The partition is routed to GDS (run 10, `runs/third_routing.rst`):
-detailed routing in eight passes left 16 spacing markers on M4 at the
-SRAMs, and the extracted layout reads setup -105.4 ps and hold
--15.3 ps. Its second full sign-off run ended in `SIGNOFF OPEN`: 21
-checks passed, and six failed only on the items that `signoff/pending`
-lists with their figures (timing, IR drop, clock and signal slew, port
-buffers, the 16 markers, and a register-naming mismatch between the
-netlist and the RTL). The first run had also failed `structure` (two
-unread inputs, now listed with their reason) and `mutants` (a bench
-that did not start; it passed in the second run).
+The partition is routed to GDS again (run 14, `runs/fourth_routing.rst`),
+with the synthesis that keeps the RTL's register names and with a tie
+cell at each tie load and a buffer at every port (merged from the
+branch `synth-array-names`). Its extracted layout reads setup -27.9 ps
+(TNS -3.1 ns) and hold -15.4 ps, against run 10's -105.4 ps (TNS
+-39.4 ns) and -15.3 ps, and the router again left 16 M4 spacing markers
+at the SRAMs. Its sign-off run (the third) ended in `SIGNOFF FAIL`, with 22 checks
+passed.
+It passed `rtl` and the port-buffer and tie-cell items that run 10
+failed. It failed `slack` on one output port that no pending row named
+(out_data[1], -3.0 ps), and stayed open on IR drop (1.42% against 0.5%),
+clock slew and port skew, signal slew, setup, hold and the 16 markers.
 
-The top is routed to GDS too (run 12, after run 11's routed database
-was lost to an edit of the router's script during the run): 3 shorts
-on M6 between clock nets and an obstruction are left, and the final
-stage reads setup -109.1 ps and hold -26.9 ps with the partition's
-views from after its tree. The top has no full sign-off run yet; its
-layout and timing checks ran on their own (section 6 of the record).
-The branch `synth-array-names` holds the synthesis and placement fixes
-that the partition's run called for (run 13, open items below).
+The top's only routed layout is still run 12 (`runs/third_routing.rst`),
+built with the partition's views from after its tree: 3 M6 shorts of
+clock nets with an obstruction, setup -109.1 ps and hold -26.9 ps.
+The top now takes the routed partition's views in every stage, and the
+partition's abstract is closed on every layer but over the M6 bands.
+Trials of the top to global route on run 10's views (runs 15 to 18)
+have no overflow, meet the reset synchronizers' removal check in shift
+that the flow had hidden, and leave 22 pins over the slew limit where
+392 were; setup stays at -72 ps, from a clock tree balanced on
+placement parasitics, on which a counter's leaf arrives 286 ps earlier
+once routed.
+The top's first full sign-off run was stopped by a memory guard beside
+the partition's detailed route, after 11 checks had passed; it has no
+verdict.
+
+The branch `partition-grid` holds the next partition run (run 19, at
+global route): a denser M5 grid with M6 straps at the band edges, which
+read 0.35% of IR drop in OpenROAD's own analysis against 1.31% for the
+present grid on the same model, clock leaf wires limited to 60 um, and
+hold and slew repair at global route.
 
 The RTL is frozen at commit 7f44ad2. A later RTL change needs a reason
 from a report, a review or a failing test. The first such candidates
@@ -80,25 +94,25 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Deadline misses at the rated rate | 0 | 0 | partition bench, density run |
 | Line and branch coverage | at least 90% | partition 99.9% and 99.9%, top 99.8% and 99.8% | `signoff --only coverage`, commit 9059b80 (`tb/README.rst`) |
 | Partition setup slack at SS, placed, ideal clocks | within 5% (45 ps) | +16.7 ps (TNS 0) | run 5, commit 0014725 |
-| Partition setup slack at SS, global route, propagated clocks | 0 | -76.3 ps (TNS -9.7 ns) | run 8, `5_1_route` |
-| Partition hold slack at FF, global route | 0 | -8.6 ps (repaired after the tree only) | run 8, `5_1_route` |
-| Partition setup and hold, routed and extracted | 0 | setup -105.4 ps (TNS -39.4 ns), hold -15.3 ps | run 10, `6_final`; partition sign-off runs agree |
-| Partition detailed-route markers | 0 | 16 (M4 spacing at 16 SRAMs) | run 10, `5_2_route`; sign-off `routing` |
-| Partition IR drop | at most 0.5% | 1.26% VDD, 1.21% VSS | partition sign-off, `SIGNOFF OPEN` |
-| Partition power | report | 202.5 mW | partition sign-off, `SIGNOFF OPEN` |
-| Partition free M6 tracks | at least a third | 34.2% (1,654 of 4,834) in 13 bands | run 10 views, `make own-m6-free` |
-| Partition cells | about 26,000 | 64,597 at synthesis, 77,406 after the tree with 12,346 hold buffers, 77,468 routed | run 7, commit c94744b; run 10 |
-| Partition after the tree, propagated clocks | 0 | setup -128.5 ps (TNS -32.6 ns), hold +9.3 ps | run 7, `4_cts` |
+| Partition setup slack at SS, global route, propagated clocks | 0 | -18.4 ps (TNS -0.14 ns) | run 13, `5_1_route` |
+| Partition hold slack at FF, global route | 0 | -9.4 ps (repaired after the tree only) | run 13, `5_1_route` |
+| Partition setup and hold, routed and extracted | 0 | setup -27.9 ps (TNS -3.1 ns), hold -15.4 ps | run 14, `6_final`, commit 87a618f; partition sign-off run 3 agrees |
+| Partition detailed-route markers | 0 | 16 (M4 spacing at 16 SRAMs) | run 14, `5_2_route` (run 10 the same) |
+| Partition IR drop | at most 0.5% | 1.42% VDD, 1.24% VSS | partition sign-off run 3, run 14 |
+| Partition power | report | 201.96 mW | partition sign-off run 3, run 14 |
+| Partition free M6 tracks | at least a third | 34.8% (1,680 of 4,834) in 13 bands | run 14 views, commit 870f3f4, `make own-m6-free` |
+| Partition cells | about 26,000 | 64,591 at synthesis, 75,745 after the tree with 10,753 hold buffers, 75,775 routed | run 13, commit aca6458; run 14 |
+| Partition after the tree, propagated clocks | 0 | setup -70.0 ps (TNS -3.1 ns), hold +9.4 ps | run 13, `4_cts` |
 | Top's own cells | about 14,000 | 12,176 placed, 16,483 after the tree (3,120 hold buffers), 18,023 routed | run 9, commit 9e7bc1d; run 12 |
 | Top setup slack, placed with partition views, ideal clocks | 0 | +119.3 ps (TNS 0) | run 9, commit e332589 |
 | Top setup and hold after the tree, placement parasitics | 0 | setup +47.1 ps, hold +9.9 ps | run 9, `4_cts` |
-| Top setup and hold at global route | 0 | setup -68.9 ps (TNS -1.3 ns), hold -12.3 ps | run 9, `5_1_route` |
+| Top setup and hold at global route | 0 | setup -68.9 ps (TNS -1.3 ns), hold -12.3 ps, 273 overflow; on the routed partition's views setup -72.1 ps (TNS -0.54 ns), hold -16.9 ps, no overflow | run 9, `5_1_route`; trial run 17 (`runs/fourth_routing.rst`) |
 | Top setup and hold, routed and extracted, partition views after the tree | 0 | setup -109.1 ps (TNS -5.0 ns), hold -26.9 ps (TNS -0.54 ns) | run 12, `6_final` |
 | Top detailed-route markers | 0 | 3 (M6 shorts of clock nets with an obstruction) | run 12, `5_2_route` |
 | Flat timing, top with four routed partitions | 0 | setup -109.1 ps; hold -96.0 ps (func, SS), -55.7 ps (func, FF), -130.4 ps (shift, SS) | `make own-checks`, run 12 (`runs/own_checks.rst`) |
-| SLVT share | at most 25% | partition 2.0% after the tree, 3.3% routed; top 0.4% | run 7 and run 9, `4_cts`; run 10 `6_final.v` |
+| SLVT share | at most 25% | partition 2.9% routed; top 0.4% after the tree | run 14 `6_final.v`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
-| Partition DRC and LVS | sign-off | both pass (DRC on 100 of 496 windows; LVS traces metal only, the kit has no deck) | partition sign-off, `SIGNOFF OPEN` |
+| Partition DRC and LVS | sign-off | both pass (DRC on 100 of 496 windows; LVS traces metal only, the kit has no deck) | partition sign-off run 3, run 14 |
 | Top DRC, LVS, IR drop, power, sign-off timing | sign-off | not run | open |
 
 The partition is well over its estimate of 26,000 cells with
@@ -110,80 +124,56 @@ is within the 78,000 that the size check allows (1.5 times the locked
 
 ## Open items
 
-The partition's sign-off run (`runs/third_routing.rst`, section 5)
-is open on the items in `signoff/pending`; the top has not run. Known
-misses and weaknesses, each with its figure:
+The partition's third sign-off run (`runs/fourth_routing.rst`) failed
+on one output item that `signoff/pending` does not name and is open on
+the rest; the top has no verdict. Known misses and weaknesses, each
+with its figure:
 
-* The partition's synthesis widens its written register arrays
-  (`bank.hold`, `ring.read_data`) and names their flops by the wide
-  word, so sign-off's `rtl` check pairs 2,647 of 6,989 registers with
-  the wrong RTL bits. The netlist's wiring matches the RTL bit for bit
-  and the check passed once only the names were changed. The fix, which
-  maps those arrays to flops as the RTL is read, is on the branch
-  `synth-array-names`; its synthesis passed the `rtl` check at 64,591
-  cells. The branch also repairs tie fanout and buffers every port at
-  placement; with both (run 13), the partition after its tree read setup
-  -70.0 ps (TNS -3.1 ns) and hold +9.4 ps, against run 7's -128.5 ps
-  (TNS -32.6 ns), and 75,745 cells; at global route, with no
-  overflow, setup -18.4 ps (TNS -0.14 ns) and hold -9.4 ps, against run
-  8's -76.3 ps (TNS -9.7 ns). Its detailed route has not run.
-* The flow on `main` repairs no tie fanout and buffers no port: one
-  tie cell drives 128 AND inputs across the syndrome bank (slew
-  1.595 ns against 0.32 ns, 195 pins), and 78 ports meet logic
-  directly. The fix is on the branch named above.
-* Partition IR drop 1.26% against its 0.5% share: the grid is fed only
-  over its M6 pins.
-* Partition clocks: port-register skew 55.7 ps against 45.5 ps (6 of
-  289), and 171.9 ps slew at 21 gated clock pins.
+* Partition output budget: `out_data[1]` misses its setup budget by
+  3.0 ps at the slow corner (from `departure/out_row_valid`, run 14). It
+  has no pending row yet, so the run's verdict is a failure.
+* Partition setup: -27.9 ps (TNS -3.1 ns, 425 endpoints), from the
+  stream registers' lane selects into the syndrome bank's
+  accumulators across 64 lanes (run 14). The next run's tree (run 19)
+  reads -25.8 ps against run 13's -70.0 ps.
+* Partition hold: -15.4 ps at the fast corner (79 endpoints at SRAM
+  write, enable and address pins, which are clocked ahead of their
+  registers) and -6.2 ps on one scan input at the slow corner; the
+  partition repairs hold after its tree only. Run 19 repairs it at
+  global route as well.
+* Partition IR drop: 1.42% on VDD and 1.24% on VSS against its 0.5%
+  share (run 14). M5 alone carries the supply across each framer band.
+  The grid of run 19 reads 0.35% in OpenROAD's own analysis; sign-off
+  has not measured it.
+* Partition clocks: clock slew 99.9 ps against 60 ps at 27 pins of
+  gated leaves whose sinks stand up to 100 um apart, and port-register
+  skew 62.7 ps against 45.5 ps (128 of 290). Run 19 limits leaf wires
+  to 60 um; port skew has no fix yet.
+* Partition signal slew: 0.377 ns against 0.32 ns at 53 pins of the
+  lane-select nets (run 14); run 19 repairs slew with a margin at
+  global route.
 * Partition routing: 16 M4 spacing markers, one at each of 16 SRAMs,
-  between the macro and one read-data net; the router stopped changing
-  them after its sixth pass.
+  between the macro and one read-data net, in runs 10 and 14 alike;
+  the router stops changing them after its sixth pass.
+* The top's first full sign-off run was stopped after 39 minutes by a
+  memory guard; no top verdict exists. The top's known misses on its
+  routed layout of run 12 are in `signoff/pending`.
+* Top setup at global route, -72 ps in the counters (runs 15 to 17):
+  the leaf padding balances the tree on placement parasitics, where the
+  routed trunk is up to 159 ps faster before the counters' branch, so
+  hold repair after the tree pads the counters' adders against a skew
+  that routing reverses. The padding has to be done on routed clock
+  nets.
+* The top has not been routed in detail on the routed partition's
+  views; its 3 M6 shorts (run 12) are not yet known to be gone.
 * The routed-database ECO (`flow/eco.tcl`) is in the flow but off: on
   the top's global-route database its repair worked (setup +10.2 ps,
   hold +10.0 ps) but the incremental route ended in GRT-0183
   (`runs/third_routing.rst`, section 4).
-* The top's layout and timing checks (sign-off `--only`, no verdict,
-  `runs/third_routing.rst` section 6) fail on the partition's LEF (the
-  top was built with the abstract from after the partition's tree, not
-  the routed one), slew of 0.485 ns at the output stage's queue, 8 ports
-  without a buffer, setup -109.1 ps, hold -53.8 ps into the counters,
-  removal -153.2 ps in shift at the core reset synchronizer, and clock
-  slew 80.4 ps. The top's full run (its DRC alone would take hours)
-  waits for a top built with the routed partition.
 * Flat timing of the top with four routed partitions misses hold by up
-  to 130.4 ps (shift, slow corner), far more than either level shows
-  on its own; the paths across the partition's edge are not traced
-  yet.
-* The top's detailed route takes 2 hours 39 minutes on ten threads and
-  leaves 3 M6 shorts of clock nets with an obstruction (run 12). Its
-  routed setup is -109.1 ps (the counters' accumulation) and hold
-  -26.9 ps (counters, and the spine into partition 2), with the
-  partition's views from after its tree.
-* Partition setup: -76.3 ps (TNS -9.7 ns) at global route after
-  repair of the worst path (run 8), -105.4 ps (TNS -39.4 ns) routed and
-  extracted (run 10). The worst paths are the clock-gate enables
-  of the write-back unit's read-modify-write registers (`rmw_mask`,
-  `rmw_select`, `rmw_word`), of the flip queue entries and of the
-  ring's SRAM address registers, with 13 to 20 logic levels from the
-  stream registers (`runs/partition_clock_tree.rst`). Computing those
-  enables a cycle earlier is the RTL candidate.
-* Partition hold: met after the tree (+9.3 ps at FF on placement
-  parasitics, run 7) with 12,346 hold buffers, 10,053 of them on scan
-  inputs in one pass; -8.6 ps at global route, where the partition does
-  not repair hold, and -15.3 ps routed (34 endpoints at the SRAMs'
-  address and write-data pins, run 10). The buffers take the partition to 77,406 cells.
-* Top: no horizontal wire of the top crosses a partition (the M6 bands
-  are kept for the framer buses), so the top's east-west nets and its
-  clock trunk share the south zone, 21.6 um high. After global route
-  the top reads setup -68.9 ps (TNS -1.3 ns, the counters'
-  accumulation) and hold -12.3 ps (run 9); its repairs at that stage
-  run on placement parasitics, which do not see the routes round the
-  partitions, and left both worse than before them. One reset net
-  (`reset_iteration_n[2]`) crosses partition 2 with 273 overflow.
-* The top is placed and routed by the partition's views after its
-  clock tree (`4_cts`), so that both levels route side by side. Those
-  views come from placement parasitics; sign-off times the top by the
-  routed partition's views.
+  to 130.4 ps (shift, slow corner, run 12 with run 10), far more than
+  either level shows on its own; the paths across the partition's edge
+  are not traced yet.
 * No antenna repair: the kit's technology LEF has no antenna rules and
   its library no diode cell, so `check_antennas` (run after detailed
   routing at both levels) has nothing to find, and sign-off's antenna
