@@ -180,7 +180,10 @@ M6 pairs at the band edges                     6.72     not run  8.6%     14.1%
 M5 pitch 2.7 um and M6 pairs at the band edges 2.42     2.34     17.4%    10.3%
 ============================================== ======== ======== ======== ========
 
-The last grid is on the branch ``partition-grid`` (commit 4d48184),
+The analysis scripts (PSM with each SRAM's power set to 5 mW and each
+clock gate's power spread over its flops, since the placed partition has
+no tree yet) are not in the repository, so these figures are a study,
+not a check. The last grid is on the branch ``partition-grid`` (commit 4d48184),
 with 0.2 um between the outer M6 straps and the bands. It doubles the
 M2 to M5 via stacks in the channels. Its routing, its abstract's free
 M6 tracks and its sign-off drop are not yet measured.
