@@ -241,8 +241,15 @@ electrical slew/func/SS    0.377 ns at 53 pins, against 0.32 ns
 routing Metal_Spacing/M4   16 markers at SRAM read-data pins
 ========================== ==============================================================
 
-The output item now has its row in ``signoff/pending``, and the rows
-carry this run's figures. The run was not repeated with it.
+The output item then got its row in ``signoff/pending``, and the rows
+took this run's figures. The fourth run, on the same layout with those
+rows (commit f4a58b9, 51 minutes beside run 19's global route), ended
+in::
+
+   SIGNOFF OPEN fec_iteration (not signed off): 22 passed; open: routing,
+   ir, slack, clocks, electrical
+
+with the same figures.
 
 7. Not run
 ==========

@@ -50,12 +50,12 @@ cell at each tie load and a buffer at every port (merged from the
 branch `synth-array-names`). Its extracted layout reads setup -27.9 ps
 (TNS -3.1 ns) and hold -15.4 ps, against run 10's -105.4 ps (TNS
 -39.4 ns) and -15.3 ps, and the router again left 16 M4 spacing markers
-at the SRAMs. Its sign-off run (the third) ended in `SIGNOFF FAIL`, with 22 checks
-passed.
-It passed `rtl` and the port-buffer and tie-cell items that run 10
-failed. It failed `slack` on one output port that no pending row named
-(out_data[1], -3.0 ps), and stayed open on IR drop (1.42% against 0.5%),
-clock slew and port skew, signal slew, setup, hold and the 16 markers.
+at the SRAMs. Its third sign-off run ended in `SIGNOFF FAIL` on one
+output budget that no pending row named (out_data[1], -3.0 ps); with
+that row added, the fourth ended in `SIGNOFF OPEN`, 22 checks passed.
+Both passed `rtl` and the port-buffer and tie-cell items that run 10
+failed, and are open on IR drop (1.42% against 0.5%), clock slew and
+port skew, signal slew, setup, hold and the 16 markers.
 
 The top's only routed layout is still run 12 (`runs/third_routing.rst`),
 built with the partition's views from after its tree: 3 M6 shorts of
@@ -124,14 +124,12 @@ is within the 78,000 that the size check allows (1.5 times the locked
 
 ## Open items
 
-The partition's third sign-off run (`runs/fourth_routing.rst`) failed
-on one output item that `signoff/pending` does not name and is open on
-the rest; the top has no verdict. Known misses and weaknesses, each
+The partition's fourth sign-off run (`runs/fourth_routing.rst`, run 14)
+is open on the items in `signoff/pending`; the top has no verdict. Known misses and weaknesses, each
 with its figure:
 
 * Partition output budget: `out_data[1]` misses its setup budget by
-  3.0 ps at the slow corner (from `departure/out_row_valid`, run 14). It
-  has no pending row yet, so the run's verdict is a failure.
+  3.0 ps at the slow corner (from `departure/out_row_valid`, run 14).
 * Partition setup: -27.9 ps (TNS -3.1 ns, 425 endpoints), from the
   stream registers' lane selects into the syndrome bank's
   accumulators across 64 lanes (run 14). The next run's tree (run 19)
