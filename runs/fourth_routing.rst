@@ -193,6 +193,9 @@ clock leaf limit and hold and slew repair at global route as well.
 After its tree it reads setup -25.8 ps (TNS -2.7 ns) and hold +9.6 ps
 with 11,024 hold buffers, against run 13's -70.0 ps (TNS -3.1 ns), and
 -25.7 ps of setup and -2.3 ps of hold at global route before repair.
+Its global-route stage was stopped at the end of the session, in hold
+repair after more than an hour of setup repair on its first path; its
+database from after the tree is kept.
 
 5. The top's first full sign-off run
 ====================================
@@ -256,5 +259,5 @@ with the same figures.
 
 The top was not routed in detail on the routed partition's views, and
 its full sign-off run did not finish. The partition's run 19 (branch
-``partition-grid``) reached global route only. The ECO stage stayed
+``partition-grid``) was stopped in its global-route stage. The ECO stage stayed
 off at both levels. Flat timing was not run on run 14.

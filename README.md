@@ -72,8 +72,8 @@ The top's first full sign-off run was stopped by a memory guard beside
 the partition's detailed route, after 11 checks had passed; it has no
 verdict.
 
-The branch `partition-grid` holds the next partition run (run 19, at
-global route): a denser M5 grid with M6 straps at the band edges, which
+The branch `partition-grid` holds the next partition run (run 19,
+through its tree; its global route was stopped at the session's end): a denser M5 grid with M6 straps at the band edges, which
 read 0.35% of IR drop in OpenROAD's own analysis against 1.31% for the
 present grid on the same model, clock leaf wires limited to 60 um, and
 hold and slew repair at global route.
