@@ -171,10 +171,11 @@ set eco_route_passes        8
 # Repair
 # ==================================================================
 
-# Hold is repaired after the tree with its margin, and again at global
-# route, where run 13 left 34 endpoints at the SRAMs' address and write
-# data pins (-9.4 ps) against the 5,400 of an earlier tree
-set route_hold_repair       1
+# Hold is repaired after the tree with its margin. At global route,
+# under incremental routing, the repair of run 19's 484 endpoints
+# (-10.3 ps, SRAM write data) had not finished its first round after
+# 30 minutes, so global routing leaves hold to the ECO stage
+set route_hold_repair       0
 
 # Slew margin at global route: the select nets of the syndrome bank's
 # 64 lanes kept up to 0.38 ns against 0.32 ns once routed (run 14)
