@@ -49,6 +49,16 @@ proc balance_mean {pins} {
   return [expr {$sum / $count}]
 }
 
+# Parasitics after each round: placement estimates after the tree, the
+# global route's own where the global-route stage pads again
+if {![info exists balance_parasitics]} {
+  set balance_parasitics -placement
+}
+# Name of the pads: a second padding takes a prefix of its own
+if {![info exists balance_prefix]} {
+  set balance_prefix clkpad
+}
+
 # Groups: the register clock pins on one net, and each block's clock
 # pin. They hold STA pin objects, which keep across insertions.
 set groups [dict create]
@@ -109,6 +119,11 @@ set targets [balance_targets $groups]
 set pads 0
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   set inserted 0
+  # On the router's parasitics each round's pads are routed when it ends:
+  # they cannot be read within an incremental session (EST-0005)
+  if {$balance_parasitics eq "-global_routing"} {
+    global_route -start_incremental
+  }
   dict for {key pins} $groups {
     lassign $key kind name root
     if {![dict exists $targets $root]} {
@@ -133,7 +148,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     set count [llength $pins]
     insert_buffer -buffer_cell $clock_balance_buffer -load_pins $pins \
       -location [list [expr {$sx / $count / $dbu}] [expr {$sy / $count / $dbu}]] \
-      -buffer_name clkpad_$pads -net_name clkpadnet_$pads
+      -buffer_name ${balance_prefix}_$pads -net_name ${balance_prefix}net_$pads
     # The tool may append a number to the names given: the new net is the
     # sinks' net
     set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
@@ -146,10 +161,16 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     incr inserted
   }
   if {$inserted == 0} {
+    if {$balance_parasitics eq "-global_routing"} {
+      global_route -end_incremental -allow_congestion
+    }
     break
   }
   detailed_placement
-  estimate_parasitics -placement
+  if {$balance_parasitics eq "-global_routing"} {
+    global_route -end_incremental -allow_congestion
+  }
+  estimate_parasitics $balance_parasitics
 }
 puts [format "Clock: %d leaf pads in %d rounds" $pads $round]
 set targets [balance_targets $groups]

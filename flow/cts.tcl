@@ -58,13 +58,7 @@ sta::worst_slack_cmd max
 
 # Rising-edge arrival of every tree buffer's output, and the mean at
 # the registers, at the slow corner
-proc late_arrival {pin} {
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    return ""
-  }
-  return $arrival
-}
+source $::env(FLOW_DIR)/clock_arrival.tcl
 
 # Leaf padding, where the settings name a script for it (the top)
 if {[info exists clock_balance_script]} {

@@ -33,12 +33,11 @@ puts [format "Route: before repair, setup WNS %.1f ps, TNS %.1f ps (slow), hold 
 # Repair
 # ==================================================================
 
-# The router follows the repairs, and reroutes the nets they touch. At
-# the top, buffers that repair_design put over the partitions, not yet
-# legalized, stopped that routing (GRT-0183, heap underflow), and the
-# resizer routes new nets on its own whenever it reads global-route
-# parasitics. There the repairs run on placement parasitics and the
-# design is routed again after legalization.
+# The router follows the repairs, and reroutes the nets they touch.
+# Where the settings ask for it, the repairs run on placement parasitics
+# instead and the design is routed again after legalization; a second
+# full route in one session leaves routes that miss moved pins
+# (EST-0026).
 set incremental [expr {![info exists global_route_incremental] || $global_route_incremental}]
 if {$incremental} {
   global_route -start_incremental
@@ -51,6 +50,32 @@ if {$incremental} {
 # with a margin of 20% (run 17)
 set slew_margin [expr {[info exists repair_slew_margin] ? [list -slew_margin $repair_slew_margin] : {}}]
 repair_design {*}$slew_margin
+
+# Where the settings name a script for it (the top), the leaves are
+# padded again on the routed clock nets before timing repair. The tree
+# was balanced on placement estimates: once routed, the top's trunk ran
+# up to 159 ps faster and a counter's leaf, the latest at placement,
+# became the earliest (run 16), so that hold repair on placement
+# estimates padded the counters' adders for a skew that routing
+# reverses. The router's parasitics cannot be read within an
+# incremental session (EST-0005), so the session is closed for the
+# padding, and each of its rounds is routed on its own.
+if {[info exists route_balance_script]} {
+  if {!$incremental} {
+    error "global_route.tcl: route_balance_script needs global_route_incremental 1"
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_slew.rpt
+  estimate_parasitics -global_routing
+  source $::env(FLOW_DIR)/clock_arrival.tcl
+  set balance_parasitics -global_routing
+  set balance_prefix     clkroutepad
+  source $::env(FLOW_DIR)/$route_balance_script
+  global_route -start_incremental
+  puts [format "Route: after padding on routed clocks, setup WNS %.1f ps, TNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
 
 # Worst path only, as after the tree
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -repair_tns 0 \
@@ -66,7 +91,7 @@ if {[info exists repair_slew_margin]} {
 
 detailed_placement
 if {$incremental} {
-  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repaired.rpt
 } else {
   global_route -congestion_iterations $global_route_iterations -allow_congestion \
     -congestion_report_file $reports/5_1_congestion_repaired.rpt -resistance_aware

@@ -188,9 +188,11 @@ set fill_cells              {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set global_route_adjustment        0.25
 set global_route_layer_adjustments {M2 0.45}
 set global_route_iterations        30
-# Repairs on the first route's parasitics, then a second route (see
-# global_route.tcl)
-set global_route_incremental       0
+# Repairs follow the route incrementally, as in the partition. Runs 6
+# to 18 repaired on placement parasitics and routed again, since an
+# earlier incremental repair had stopped on buffers over the partitions
+# (GRT-0183); runs 20 and 21 repaired incrementally without it
+set global_route_incremental       1
 
 # ==================================================================
 # Detailed
@@ -225,6 +227,12 @@ set eco_route_passes        8
 set route_hold_repair       1
 set repair_slew_margin      20
 
+# The leaves are padded again on the routed clock nets at global route,
+# and setup and hold repaired on its parasitics (global_route.tcl): run
+# 15 read setup +5.2 ps and hold -127.5 ps there before repair, and
+# -72.7 ps and -17.2 ps after the repairs on placement estimates
+set route_balance_script    clock_balance.tcl
+
 # ==================================================================
 # Placement
 # ==================================================================
@@ -242,6 +250,12 @@ set unit_zones {
   u_core_reset_east  east
 }
 
+# Each partition's reset register stands on the south edge, under the
+# partition's reset pin. Left to the placer, three of them sat in the
+# channels, 93 um above the partitions' south edge, and the reset's
+# buffer chain ran from one channel to the next across partition 2 on
+# M6, which its abstract closes there (273 gcells of overflow, first
+# global route of the top on run 14's views).
 # The top's own register stage on the read responses and on the drop
 # indication stands at the middle of the south edge, so that each half
 # of the 660 um crossing takes one cycle. Left to the placer, in run 9,
@@ -251,6 +265,7 @@ set middle_width       60.0
 set pattern_zones {
   staged_*           middle
   dropped_read*      middle
+  reset_iteration_n* south
 }
 
 set signal_layers      M2-M7
