@@ -61,6 +61,12 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 18   87a618f  fec_decoder    groute    -86.2    -1,417     -16.5     0        n/m   n/m        fourth_routing.rst
 19   854ab5b  fec_iteration  placement +31.8    0          +10.9     n/m      n/m   n/m        fourth_routing.rst
 19   854ab5b  fec_iteration  tree      -25.8    -2,705     +9.6      n/m      n/m   n/m        fourth_routing.rst
+20   dbb92a0  fec_decoder    placement +48.5    0          n/m       n/m      n/m   n/m        fifth_routing.rst
+20   dbb92a0  fec_decoder    tree      -65.2    -65        +9.2      n/m      n/m   n/m        fifth_routing.rst
+20   dbb92a0  fec_decoder    groute    -62.6    -63        +10.0     287      n/m   n/m        fifth_routing.rst
+21   dbb92a0  fec_decoder    placement +109.9   0          +12.3     n/m      n/m   195,551    fifth_routing.rst
+21   dbb92a0  fec_decoder    tree      -66.5    -67        +9.1      n/m      n/m   n/m        fifth_routing.rst
+21   dbb92a0  fec_decoder    groute    -65.5    -66        +9.9      0        n/m   n/m        fifth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
@@ -76,7 +82,11 @@ Run 14 continued run 13's global route. Runs 15 to 18 are trials of
 the top to global route on run 10's routed views, in
 ``build/toptrial`` and ``build/toptrial2``; runs 17 and 18 carried
 uncommitted changes on their commit. Run 19 is the partition from
-synthesis on the branch ``partition-grid``.
+synthesis on the branch ``partition-grid``. Runs 20 and 21 are trials
+of the top to global route on run 14's routed views, in
+``build/toptrial3``, with the flow of commit dbb92a0 before it was
+committed (run 20 without the reset registers' fence); run 20's
+overflow is from its first route.
 
 2. Checks
 =========

@@ -1,0 +1,135 @@
+.. ------------------------------------------------------------------
+.. fifth_routing.rst  the top's clock on routed nets, run 19, flat timing
+.. ------------------------------------------------------------------
+
+==============================================================
+The top's clock on routed nets, the grid run and flat timing
+==============================================================
+
+1. The top's leaves padded on the routed clock (runs 20 and 21)
+===============================================================
+
+Runs 15 to 18 left setup at -72 ps in the top's counters: the tree was
+padded on placement estimates, and once routed the leaves moved by up
+to 286 ps against each other (``fourth_routing.rst``, section 2).
+Runs 20 and 21 are the top from synthesis to global route on run 14's
+routed views, in ``build/toptrial3``, with six threads.
+
+The global-route stage now pads the leaves a second time, on the
+router's own parasitics, before setup and hold repair (commit dbb92a0,
+``flow/global_route.tcl`` and ``flow/clock_balance.tcl``), and its
+repairs follow the route incrementally, as the partition's do. Three
+tries of that stage on run 20's tree stopped before it ran:
+
+- a second full global route after ``repair_design`` in the same
+  session left routes that miss moved pins: 1,001 warnings of
+  ``EST-0026 Missing route to pin``, then ``RSZ-0074 Failed to build
+  tree from global routes`` in the last slew repair. The old stage
+  routed twice too, so the top's global-route figures of runs 6 to 18
+  were read on such routes;
+- the router's parasitics cannot be read within an incremental
+  session, after ``detailed_placement`` or after ``insert_buffer``
+  (``EST-0005 Run global_route before estimating parasitics``); the
+  stage now closes the session for the padding and routes each round
+  of pads on its own;
+- ``global_route -end_incremental`` stopped on congestion (``GRT-0116``)
+  without ``-allow_congestion``, which the stage now passes, as the
+  full route always did.
+
+Run 20's first global route had 287 gcells of overflow, 273 of them on
+M6 and all from one net: the reset's buffer chain ran at y = 117 um
+from the channel east of partition 2 to the channel west of it, across
+the partition, where its abstract closes M6. Three of the four
+partitions' reset registers sat in the channels, 93 um above the
+partitions' south edge, while each partition's reset pin is on that
+edge (``core_rst_n`` at x = 90.2 um of the partition). The registers
+are now fenced to the south zone during global placement (run 21), and
+the first route has no overflow.
+
+=============================== ============== ==============
+Figure (slow setup, fast hold)  Run 20         Run 21
+=============================== ============== ==============
+After the tree: setup, TNS      -65.2, -65.2   -66.5, -66.5
+After the tree: hold            +9.2           +9.1
+Leaf pads after the tree        598 (8 rounds) 612 (9 rounds)
+Hold buffers after the tree     2,514          2,071
+Global route before repair      -55.3 / -119.8 -68.9 / -80.7
+Overflow, first route           287           0
+Leaves (core_clk) before pads   979.8-1046.5   975.2-1037.7
+Pads on routed clock            225 (2 rounds) 230 (2 rounds)
+Leaves (core_clk) after pads    1022.5-1047.4  1012.7-1037.7
+Hold buffers at global route    172            202
+Global route: setup, TNS        -62.6, -62.6   -65.5, -65.5
+Global route: hold              +10.0          +9.9
+Cells after the tree (no taps)  16,205         15,785
+=============================== ============== ==============
+
+Leaf means are in ps at the slow corner on global-route parasitics.
+Against run 15 (run 10's views, padded on placement estimates only),
+setup went from -72.7 ps (TNS -561 ps) in the counters to one
+endpoint, hold from -17.2 ps to +9.9 ps, and the hold buffers at
+global route from 1,589 to 202. Runs 20 and 21 ran with the flow of
+commit dbb92a0 before it was committed; run 20 had no south fence for
+the reset registers.
+
+2. The scan input of partition 0 at the top
+===========================================
+
+The one setup miss of run 21 is the top's ``scan_in[0]`` into
+``u_iteration0/scan_in[0]``, in the functional mode. A probe on run
+21's global route (slow corner) read the partitions' inputs:
+
+.. code-block:: text
+
+   u_iteration0/scan_in[0] (fec_iteration) 1436.74 1507.62  -70.88 (VIOLATED)
+   u_iteration3/cfg_decode_enable          1630.60 1564.05   66.56 (MET)
+   u_iteration0/scan_in[1] (fec_iteration) 1608.95 1517.80   91.16 (MET)
+   u_iteration0/scan_in[2] (fec_iteration) 1630.65 1517.71  112.94 (MET)
+   u_iteration0/scan_in[3] (fec_iteration) 1643.46 1518.96  124.50 (MET)
+
+The top's part of the path is its input buffer (23 ps). Inside run 14,
+chain 0 begins at ``stream/stage1_data[118]`` at (19, 267) um, 343 um
+from its ``scan_in[0]`` pin at (95, 0) um, through three repeaters
+(230 ps), and that flop sits on a gated branch 85 ps ahead of the
+partition's mean arrival; the partition's own slack there is +51.9 ps
+without the derate. The top's input budget is half the period from the
+mean arrival, like the partition's, so the top's tree to the partition
+pin, derated, and its buffer leave the pin 70 ps short. The other
+chains begin near their pins and pass. The partitions' outputs into the
+top's registers keep 78 ps of setup and 4.2 ps of hold at worst.
+
+On the branch ``scan-chain-start`` (commit 7b43f9b) each chain begins
+at its end nearer its scan_in pin. The partition's global placement
+with it (``build/parttrial``, three threads) begins chain 0 at
+``write/queue/mask[2][9]``, (50, 97) um, 142 um from its pin, and ends
+it 355 um from its scan_out pin, where the top's paths from one
+partition's scan output to the next keep over 200 ps; chains 1 and 3
+turned too, and ``make check-floorplan`` passed on that placement. It
+needs another partition run; run 19 has the old order.
+
+3. Flat timing of run 12's top with run 14's partition
+======================================================
+
+``scripts/flat_timing.py --threads 2 --out build/own/flat_run14`` timed
+run 12's routed top (built with run 9's after-tree views) with four
+copies of run 14's netlist and SPEF:
+
+.. code-block:: text
+
+   Mode   Corner Setup WNS ps  Hold WNS ps
+   func   slow         -109.1       -107.9
+   func   fast          123.8        -62.5
+   shift  slow          522.9       -171.4
+   shift  fast          702.4        -99.1
+   flat_timing: FAIL, 5 findings
+
+Setup is run 12's own counter path (-109.1 ps, as its flow read). The
+functional hold miss runs from partition 0's port register
+``departure/next_word[67]`` (clock at 786.3 ps) into the spine register
+``u_spine0/out_data[67]`` (1,008.2 ps): run 12's tree put the partition
+pins for run 9's views, and run 14's partition clocks its port
+registers earlier. The shift misses are the reset synchronizers'
+removal checks, which the flow hid until commit 797cd7c (at the fast
+corner ``u_core_reset/stages[1]`` -99.1 ps and ``u_rx_reset/stages[0]``
+-51.4 ps). None of this layout is current; the top is to be routed
+again on the final partition's views.
