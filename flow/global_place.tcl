@@ -49,6 +49,13 @@ proc clock_of {inst} {
   return ""
 }
 
+# Manhattan distance from a port's pin to a cell, in database units
+proc port_distance {bterm inst} {
+  set box [$bterm getBBox]
+  lassign [$inst getLocation] x y
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+
 # Flops of each clock, in columns of scan_column um, up the first
 # column and down the next, so that each cut of the order is compact
 set flops {}
@@ -84,13 +91,23 @@ foreach {clock count} $scan_chains {
     set last  [expr {($index + 1) * $total / $count - 1}]
     set members [lrange $ordered $first $last]
 
+    # Each chain begins at its end nearer its scan_in pin. In run 14 the
+    # partition's chain 0 began 343 um from its pin, and at the top the
+    # input port's budget, half the period, then left that pin 70 ps
+    # short (run 21, global route), while chains 1 to 3 had 91 ps and
+    # more. Chains 0 to 3 run on from partition to partition, with over
+    # 200 ps to spare at each scan output.
+    set source [$block findBTerm "scan_in\[$chain\]"]
+    if {[port_distance $source [lindex $members end]] < [port_distance $source [lindex $members 0]]} {
+      set members [lreverse $members]
+    }
+
     # A chain must not end on a synchronizer's first stage, whose value
     # is not defined at capture
     if {[info exists scan_not_last] && [regexp $scan_not_last [[lindex $members end] getName]]} {
       set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
     }
 
-    set source [$block findBTerm "scan_in\[$chain\]"]
     set net    [$source getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_in\[$chain\]"]
