@@ -190,28 +190,12 @@ set after_setup [llength [$block getInsts]]
 # The tool's repair, one endpoint at a time, had not ended after 78
 # minutes on 5,412 endpoints, most of them scan inputs.
 if {$scan_hold_pass} {
-  set misses {}
-  foreach pin [get_pins -hierarchical */SI] {
-    set slack [get_property $pin slack_min]
-    if {[string is double -strict $slack] && $slack < $hold_margin} {
-      lappend misses [list [get_full_name $pin] $slack]
-    }
-  }
-  set index 0
-  foreach miss $misses {
-    lassign $miss name slack
-    set steps [expr {int(ceil(($hold_margin - $slack) / $scan_hold_step))}]
-    lassign [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation] x y
-    for {set step 0} {$step < $steps} {incr step} {
-      insert_buffer -buffer_cell $scan_hold_buffer -load_pins [get_pins $name] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name scan_hold_$index -net_name scan_hold_net_$index
-      incr index
-    }
-  }
+  source $::env(FLOW_DIR)/hold_pass.tcl
+  lassign [hold_pass [get_pins -hierarchical */SI] $hold_margin $scan_hold_buffer $scan_hold_step scan_hold] \
+    misses buffers
   detailed_placement
   estimate_parasitics -placement
-  puts [format "Clock: %d scan hold buffers on %d scan inputs" $index [llength $misses]]
+  puts [format "Clock: %d scan hold buffers on %d scan inputs" $buffers $misses]
 }
 
 if {$clock_hold_repair} {

@@ -85,6 +85,27 @@ if {$route_hold_repair} {
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent
   puts [format "Route: %d hold buffers at global route" [expr {[llength [$block getInsts]] - $before}]]
 }
+# Hold at global route in one pass, where the settings ask for it: the
+# tool's repair under incremental routing had not finished its first
+# round on the partition's 484 endpoints after 30 minutes (run 19). The
+# pass reads the slack on the router's parasitics, with the session
+# closed (EST-0005), and inserts within a new one, so that the router
+# follows the new nets.
+if {[info exists route_hold_pass] && $route_hold_pass} {
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_setup.rpt
+  estimate_parasitics -global_routing
+  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $hold_margin]
+  set pins {}
+  foreach end $ends {
+    lappend pins [get_property $end endpoint]
+  }
+  source $::env(FLOW_DIR)/hold_pass.tcl
+  global_route -start_incremental
+  lassign [hold_pass $pins $hold_margin $scan_hold_buffer $scan_hold_step route_hold] misses buffers
+  puts [format "Route: %d hold buffers on %d endpoints in one pass" $buffers $misses]
+}
 if {[info exists repair_slew_margin]} {
   repair_design {*}$slew_margin
 }
