@@ -177,6 +177,11 @@ set eco_route_passes        8
 # 30 minutes, so global routing leaves hold to the ECO stage
 set route_hold_repair       0
 
+# Hold at global route in one pass instead (hold_pass.tcl), to the
+# tree's margin with the scan pass's buffer and step: run 19 had 484
+# endpoints under it there, down to -10.3 ps at the SRAMs' write data
+set route_hold_pass         1
+
 # Slew margin at global route: the select nets of the syndrome bank's
 # 64 lanes kept up to 0.38 ns against 0.32 ns once routed (run 14)
 set repair_slew_margin      20
