@@ -174,7 +174,7 @@ set eco_route_passes        8
 # Hold is repaired after the tree with its margin. At global route,
 # under incremental routing, the repair of run 19's 484 endpoints
 # (-10.3 ps, SRAM write data) had not finished its first round after
-# 30 minutes, so global routing leaves hold to the ECO stage
+# 30 minutes; the pass below takes its place
 set route_hold_repair       0
 
 # Hold at global route in one pass instead (hold_pass.tcl), to the
