@@ -59,10 +59,30 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   remove_fillers
   set before [instance_places $block]
   set count  [llength [$block getInsts]]
+  # The pass reads hold on the extracted parasitics; the detailed placer
+  # must have run in the session before a buffer is inserted (SIGFPE in
+  # insert_buffer otherwise, seen at global route)
+  set hold_pins {}
+  if {[info exists eco_hold_pass] && $eco_hold_pass} {
+    foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                   -slack_max $eco_hold_margin] {
+      lappend hold_pins [get_property $end endpoint]
+    }
+    source $::env(FLOW_DIR)/hold_pass.tcl
+    detailed_placement
+  }
   global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
-    -max_buffer_percent $hold_buffer_percent -skip_pin_swap
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  }
+  if {[info exists eco_hold_pass] && $eco_hold_pass} {
+    lassign [hold_pass $hold_pins $eco_hold_margin $scan_hold_buffer $scan_hold_step eco${round}_hold] \
+      misses buffers
+    puts [format "ECO: round %d, %d hold buffers on %d endpoints in one pass" $round $buffers $misses]
+  } else {
+    repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
+      -max_buffer_percent $hold_buffer_percent -skip_pin_swap
+  }
   detailed_placement
 
   set nets  [touched_nets $block $before]
