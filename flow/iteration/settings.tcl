@@ -168,11 +168,6 @@ set eco_route_passes        8
 # leaves hold alone.
 set route_hold_repair       0
 
-# Hold at global route in one pass instead (hold_pass.tcl), to the
-# tree's margin with the scan pass's buffer and step: run 19 had 484
-# endpoints under it there, down to -10.3 ps at the SRAMs' write data
-set route_hold_pass         1
-
 # ==================================================================
 # Placement
 # ==================================================================
