@@ -72,6 +72,20 @@ The top's first full sign-off run was stopped by a memory guard beside
 the partition's detailed route, after 11 checks had passed; it has no
 verdict.
 
+The top's global-route stage now pads the leaves a second time on the
+router's parasitics and repairs incrementally, and the partitions'
+reset registers are fenced to the south edge (commit dbb92a0,
+`runs/fifth_routing.rst`). On run 14's routed views (run 21) the top
+reads setup -65.5 ps at one endpoint and hold +9.9 ps at global route,
+with 202 hold buffers there and no overflow, against -72.7 ps (TNS
+-561 ps) and 1,589 buffers in run 15. The one miss is the top's scan
+input into partition 0, whose chain 0 begins 343 um from its pin; on
+the branch `scan-chain-start` each chain begins at its end nearer its
+scan_in pin (142 um for chain 0), which needs another partition run.
+Flat timing of run 12's top with run 14's partition reads setup
+-109.1 ps and hold -107.9 ps (func, slow), -62.5 ps (func, fast) and
+-171.4 ps (shift, slow): run 12 was placed for run 9's views.
+
 The branch `partition-grid` holds the next partition run (run 19,
 through its tree; its global route was stopped at the session's end): a denser M5 grid with M6 straps at the band edges, which
 read 0.35% of IR drop in OpenROAD's own analysis against 1.31% for the
@@ -106,10 +120,10 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Top's own cells | about 14,000 | 12,176 placed, 16,483 after the tree (3,120 hold buffers), 18,023 routed | run 9, commit 9e7bc1d; run 12 |
 | Top setup slack, placed with partition views, ideal clocks | 0 | +119.3 ps (TNS 0) | run 9, commit e332589 |
 | Top setup and hold after the tree, placement parasitics | 0 | setup +47.1 ps, hold +9.9 ps | run 9, `4_cts` |
-| Top setup and hold at global route | 0 | setup -68.9 ps (TNS -1.3 ns), hold -12.3 ps, 273 overflow; on the routed partition's views setup -72.1 ps (TNS -0.54 ns), hold -16.9 ps, no overflow | run 9, `5_1_route`; trial run 17 (`runs/fourth_routing.rst`) |
+| Top setup and hold at global route | 0 | setup -65.5 ps at one endpoint (the scan input into partition 0), hold +9.9 ps, no overflow, on run 14's routed views | trial run 21, commit dbb92a0 (`runs/fifth_routing.rst`) |
 | Top setup and hold, routed and extracted, partition views after the tree | 0 | setup -109.1 ps (TNS -5.0 ns), hold -26.9 ps (TNS -0.54 ns) | run 12, `6_final` |
 | Top detailed-route markers | 0 | 3 (M6 shorts of clock nets with an obstruction) | run 12, `5_2_route` |
-| Flat timing, top with four routed partitions | 0 | setup -109.1 ps; hold -96.0 ps (func, SS), -55.7 ps (func, FF), -130.4 ps (shift, SS) | `make own-checks`, run 12 (`runs/own_checks.rst`) |
+| Flat timing, top with four routed partitions | 0 | setup -109.1 ps; hold -107.9 ps (func, SS), -62.5 ps (func, FF), -171.4 ps (shift, SS), -99.1 ps (shift, FF) | `scripts/flat_timing.py`, run 12 with run 14 (`runs/fifth_routing.rst`) |
 | SLVT share | at most 25% | partition 2.9% routed; top 0.4% after the tree | run 14 `6_final.v`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | Partition DRC and LVS | sign-off | both pass (DRC on 100 of 496 windows; LVS traces metal only, the kit has no deck) | partition sign-off run 3, run 14 |
@@ -145,8 +159,10 @@ with its figure:
   has not measured it.
 * Partition clocks: clock slew 99.9 ps against 60 ps at 27 pins of
   gated leaves whose sinks stand up to 100 um apart, and port-register
-  skew 62.7 ps against 45.5 ps (128 of 290). Run 19 limits leaf wires
-  to 60 um; port skew has no fix yet.
+  skew 62.7 ps against 45.5 ps (128 of 290; the output registers of
+  `departure` stand that far before the mean arrival). Run 19 limits
+  leaf wires to 60 um; nothing in the flow places the port registers'
+  leaves yet.
 * Partition signal slew: 0.377 ns against 0.32 ns at 53 pins of the
   lane-select nets (run 14); run 19 repairs slew with a margin at
   global route.
@@ -156,22 +172,27 @@ with its figure:
 * The top's first full sign-off run was stopped after 39 minutes by a
   memory guard; no top verdict exists. The top's known misses on its
   routed layout of run 12 are in `signoff/pending`.
-* Top setup at global route, -72 ps in the counters (runs 15 to 17):
-  the leaf padding balances the tree on placement parasitics, where the
-  routed trunk is up to 159 ps faster before the counters' branch, so
-  hold repair after the tree pads the counters' adders against a skew
-  that routing reverses. The padding has to be done on routed clock
-  nets.
+* Top setup at global route: -65.5 ps at one endpoint, the top's
+  `scan_in[0]` into partition 0 in the functional mode (run 21). The
+  partition's chain 0 begins 343 um from its scan_in pin; the fix, on
+  the branch `scan-chain-start`, needs another partition run. The
+  counters' miss of runs 15 to 17 is gone with the padding on routed
+  clock nets.
 * The top has not been routed in detail on the routed partition's
   views; its 3 M6 shorts (run 12) are not yet known to be gone.
 * The routed-database ECO (`flow/eco.tcl`) is in the flow but off: on
   the top's global-route database its repair worked (setup +10.2 ps,
   hold +10.0 ps) but the incremental route ended in GRT-0183
-  (`runs/third_routing.rst`, section 4).
-* Flat timing of the top with four routed partitions misses hold by up
-  to 130.4 ps (shift, slow corner, run 12 with run 10), far more than
-  either level shows on its own; the paths across the partition's edge
-  are not traced yet.
+  (`runs/third_routing.rst`, section 4). It can now repair hold in one
+  pass counted from the extracted slack (`eco_hold_pass`); that has not
+  been run on a routed database.
+* Flat timing of run 12's top with run 14's partition misses setup by
+  109.1 ps and hold by up to 171.4 ps (shift, slow corner). The
+  functional hold miss runs from partition 0's port register into a
+  spine register 222 ps later, since run 12 was placed for run 9's
+  views; the shift misses are the reset synchronizers' removal checks
+  that the flow now restores after the tree. The top is to be routed
+  again on the final partition's views.
 * No antenna repair: the kit's technology LEF has no antenna rules and
   its library no diode cell, so `check_antennas` (run after detailed
   routing at both levels) has nothing to find, and sign-off's antenna
