@@ -33,6 +33,16 @@ proc balance_root {net} {
   error "clock_balance: no root for net [$net getName]"
 }
 
+# A port left out of the port registers' search
+proc balance_excluded {name} {
+  foreach pattern $::clock_balance_port_exclude {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc balance_mean {pins} {
   set sum 0.0
   set count 0
@@ -91,9 +101,11 @@ foreach inst [$block getInsts] {
 }
 
 # Target of each root clock: the chosen percentile of its register
-# leaves' means
+# leaves' means, or where the settings ask for the mean, the mean
+# arrival of all its registers
 proc balance_targets {groups} {
   set means [dict create]
+  set sums  [dict create]
   dict for {key pins} $groups {
     lassign $key kind name root
     if {$kind ne "register"} {
@@ -102,20 +114,72 @@ proc balance_targets {groups} {
     set mean [balance_mean $pins]
     if {$mean ne ""} {
       dict lappend means $root $mean
+      dict lappend sums $root [list [expr {$mean * [llength $pins]}] [llength $pins]]
     }
   }
   set targets [dict create]
   dict for {root list} $means {
     set sorted [lsort -real $list]
     set index [expr {int(floor($::clock_balance_percentile / 100.0 * ([llength $sorted] - 1)))}]
-    dict set targets $root [lindex $sorted $index]
+    set target [lindex $sorted $index]
+    if {[info exists ::clock_balance_target] && $::clock_balance_target eq "mean"} {
+      set total 0.0
+      set count 0
+      foreach entry [dict get $sums $root] {
+        set total [expr {$total + [lindex $entry 0]}]
+        incr count [lindex $entry 1]
+      }
+      set target [expr {$total / $count}]
+    }
+    dict set targets $root $target
     puts [format "Clock: %s leaves %d, means %.1f to %.1f ps, target %.1f ps" $root \
-      [llength $sorted] [lindex $sorted 0] [lindex $sorted end] [lindex $sorted $index]]
+      [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
   }
   return $targets
 }
 
 set targets [balance_targets $groups]
+
+# Where the settings ask for it (the partition), only the leaves of the
+# registers on port paths are padded: those that the input ports reach
+# and those that reach the output ports, test and clock ports aside.
+# Sign-off holds each of them within 5% of the period of the mean
+# arrival; run 14's output registers stood up to 62.7 ps before it.
+if {[info exists clock_balance_ports] && $clock_balance_ports} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {![balance_excluded $name]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![balance_excluded [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set port_insts [dict create]
+  foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] \
+                 [get_fanin -to $outputs -flat -startpoints_only]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      dict set port_insts [[$iterm getInst] getName] 1
+    }
+  }
+  set kept [dict create]
+  dict for {key pins} $groups {
+    foreach pin $pins {
+      if {[dict exists $port_insts [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+        dict set kept $key $pins
+        break
+      }
+    }
+  }
+  puts [format "Clock: %d port registers on %d of %d leaves" [dict size $port_insts] [dict size $kept] \
+    [dict size $groups]]
+  set groups $kept
+}
 set pads 0
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   set inserted 0
