@@ -186,6 +186,22 @@ set route_hold_pass         1
 # 64 lanes kept up to 0.38 ns against 0.32 ns once routed (run 14)
 set repair_slew_margin      20
 
+# The leaves of the registers on port paths are padded to the mean
+# arrival on the routed clock at global route (clock_balance.tcl), before
+# timing repair: sign-off holds each such register within 5% of the
+# period of the mean, and run 14's output registers stood 62.7 ps before
+# it. On run 19's tree, on placement parasitics, 30 pads took the port
+# registers more than 45.5 ps before the mean from 28 to none.
+set route_balance_script        clock_balance.tcl
+set clock_balance_ports         1
+set clock_balance_target        mean
+set clock_balance_port_exclude  {core_clk scan_*}
+set clock_balance_buffer        BUFx8_ASAP7_75t_L
+set clock_balance_tolerance     10.0
+set clock_balance_rounds        5
+set clock_balance_percentile    95
+set block_port_latency          0.0
+
 # ==================================================================
 # Placement
 # ==================================================================
