@@ -61,6 +61,7 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 18   87a618f  fec_decoder    groute    -86.2    -1,417     -16.5     0        n/m   n/m        fourth_routing.rst
 19   854ab5b  fec_iteration  placement +31.8    0          +10.9     n/m      n/m   n/m        fourth_routing.rst
 19   854ab5b  fec_iteration  tree      -25.8    -2,705     +9.6      n/m      n/m   n/m        fourth_routing.rst
+19   66582e4  fec_iteration  groute    +10.1    0          -10.3     0        n/m   n/m        fifth_routing.rst
 20   dbb92a0  fec_decoder    placement +48.5    0          n/m       n/m      n/m   n/m        fifth_routing.rst
 20   dbb92a0  fec_decoder    tree      -65.2    -65        +9.2      n/m      n/m   n/m        fifth_routing.rst
 20   dbb92a0  fec_decoder    groute    -62.6    -63        +10.0     287      n/m   n/m        fifth_routing.rst
@@ -86,7 +87,9 @@ synthesis on the branch ``partition-grid``. Runs 20 and 21 are trials
 of the top to global route on run 14's routed views, in
 ``build/toptrial3``, with the flow of commit dbb92a0 before it was
 committed (run 20 without the reset registers' fence); run 20's
-overflow is from its first route.
+overflow is from its first route. The build folder of runs 12 to 22
+was lost with the machine (``fifth_routing.rst``, section 4); run 19's
+global-route row is read from its log while it ran.
 
 2. Checks
 =========

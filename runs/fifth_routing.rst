@@ -133,3 +133,28 @@ removal checks, which the flow hid until commit 797cd7c (at the fast
 corner ``u_core_reset/stages[1]`` -99.1 ps and ``u_rx_reset/stages[0]``
 -51.4 ps). None of this layout is current; the top is to be routed
 again on the final partition's views.
+
+4. Runs 19 and 22 lost with the build folder
+============================================
+
+Run 19 (the partition from synthesis on the branch ``partition-grid``,
+commit 66582e4 for its global route) reached global route with setup
++10.1 ps (TNS 0) and hold -10.3 ps at the fast corner, with no
+overflow and M5 and M6 at 29.7% and 27.1% of their capacity. Its
+detailed route on eight threads counted 28,758 violations after the
+first pass (39 minutes), 6,898 after the second and 5,895 after the
+third (run 14: 24,293, 4,735 and 3,909). Run 22 (the branch
+``partition-next``, commit 347e8e1: run 19's flow with each scan chain
+begun at its end nearer its scan input, a hold pass and port-register
+padding at global route and a slew margin) was repairing hold after
+its tree, with a mean clock arrival of 422.4 ps.
+
+The machine was shut down during run 19's detailed route, and the
+build folder, which lives outside the repository, was lost with every
+database, report and view of runs 12 to 22. The figures above are the
+ones read from the logs while the runs went on; nothing else of them
+remains. The branches were fast-forwarded into the main line at commit
+347e8e1, and the partition's flow was started again from synthesis:
+run 23 is run 22 repeated on that commit, and run 24 is run 19
+repeated on commit 66582e4 through global route, side by side, so that
+the better of the two goes on to detailed route.
