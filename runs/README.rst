@@ -68,6 +68,14 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 21   dbb92a0  fec_decoder    placement +109.9   0          +12.3     n/m      n/m   195,551    fifth_routing.rst
 21   dbb92a0  fec_decoder    tree      -66.5    -67        +9.1      n/m      n/m   n/m        fifth_routing.rst
 21   dbb92a0  fec_decoder    groute    -65.5    -66        +9.9      0        n/m   n/m        fifth_routing.rst
+23   347e8e1  fec_iteration  placement +29.4    0          +10.9     n/m      n/m   23,546     fifth_routing.rst
+23   347e8e1  fec_iteration  tree      -40.1    -8,811     +8.9      n/m      n/m   n/m        fifth_routing.rst
+23   347e8e1  fec_iteration  groute    -15.9    -563       -18.9     0        n/m   n/m        fifth_routing.rst
+23   347e8e1  fec_iteration  droute    n/m      n/m        n/m       n/m      17    n/m        fifth_routing.rst
+23   347e8e1  fec_iteration  final     -82.9    -50,276    -14.1     n/m      17    24,750     fifth_routing.rst
+24   66582e4  fec_iteration  placement +31.8    0          +10.9     n/m      n/m   n/m        fifth_routing.rst
+24   66582e4  fec_iteration  tree      -25.8    -2,705     +9.6      n/m      n/m   n/m        fifth_routing.rst
+24   66582e4  fec_iteration  groute    +10.1    0          -10.3     0        n/m   n/m        fifth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
@@ -89,7 +97,11 @@ of the top to global route on run 14's routed views, in
 committed (run 20 without the reset registers' fence); run 20's
 overflow is from its first route. The build folder of runs 12 to 22
 was lost with the machine (``fifth_routing.rst``, section 4); run 19's
-global-route row is read from its log while it ran.
+global-route row is read from its log while it ran. Run 23 is the
+partition from synthesis on commit 347e8e1 (the branch
+``partition-next``, fast-forwarded into the main line), and run 24
+repeats run 19 on commit 66582e4 through global route, beside it; run
+24 gave run 19's figures at every stage.
 
 2. Checks
 =========

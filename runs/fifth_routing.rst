@@ -158,3 +158,64 @@ remains. The branches were fast-forwarded into the main line at commit
 run 23 is run 22 repeated on that commit, and run 24 is run 19
 repeated on commit 66582e4 through global route, side by side, so that
 the better of the two goes on to detailed route.
+
+5. Runs 23 and 24: the partition from synthesis again
+=====================================================
+
+Both runs started from synthesis at 09:25 beside each other, with the
+flow's pinned thread counts (three, four for the tree, eight for
+routing). Run 24 (commit 66582e4) gave run 19's figures at placement,
+after the tree and at global route, to the tenth of a picosecond, and
+stopped there as its target asked.
+
+Run 23 (commit 347e8e1) went on to its views. Its stages, from the
+flow's logs in ``build/fec_iteration/logs``:
+
+=============================== ==============================
+Stage                           Run 23
+=============================== ==============================
+Placement, ideal clocks         +29.4 ps, TNS 0, hold +10.9 ps
+Tree, placement parasitics      -40.1 ps, TNS -8.8 ns, hold +8.9 ps
+Mean register clock arrival     422.4 ps (8,750 clock pins)
+Hold buffers after the tree     11,598 (7,704 on scan inputs)
+Tree stage time                 1 h 46 min, mostly hold repair
+Global route before repair      -49.2 ps, TNS -11.1 ns, hold -4.5 ps
+Port-register leaves padded     60 pads on 37 of 731 leaves (3 rounds)
+Hold pass at global route       555 buffers on 546 endpoints
+Global route after repair       -15.9 ps, TNS -0.56 ns, hold -18.9 ps
+Overflow                        0 (32.4% of capacity used)
+Detailed route, 8 passes        29,598, 7,108, 6,023, 279, 42, 18,
+                                18, 17 violations; 1 h 25 min,
+                                peak 33.9 GB
+Markers left                    16 M4 spacing, 1 M4 short, each
+                                between an SRAM and one of its
+                                read-data nets
+Extracted, final                -82.9 ps, TNS -50.3 ns, hold -14.1 ps
+                                (TNS -23.6 ps)
+Cells, area                     77,552 routed; 24,750 um2, 52%
+=============================== ==============================
+
+The scan chains' new start did not trade for nothing: the tree of run
+23 reads -40.1 ps (TNS -8.8 ns) against run 19's -25.8 ps
+(TNS -2.7 ns) on the same grid, and its placement +29.4 ps against
++31.8 ps. The hold pass at global route took 555 buffers in one pass
+but left -18.9 ps on the router's parasitics, against -10.3 ps in run
+19 without it, since the setup repair after it moved the SRAM write
+paths again.
+
+Setup fell from -15.9 ps at global route to -82.9 ps once extracted.
+The worst path (``build/fec_iteration/reports/6_final_setup.rpt``)
+runs from ``stream/accumulate_low_select[8]`` through the buffer tree of
+the lane selects into ``bank/hold[12][27]``: the launch leaf arrives at
+471.5 ps and the capture leaf at 328.9 ps, 142.6 ps of skew against the
+path, and the select net's last buffer drives 31 loads in 123.5 ps.
+Global route's worst path already had a capture leaf at 320.9 ps
+(``write/queue``); the padding of this run pads only the port
+registers' leaves, and the core leaves spread from 357.9 to 548.8 ps
+on the routed clock. The next partition run needs the core leaves that
+capture the syndrome bank's and the write queue's paths brought toward
+the mean, or the lane selects split per lane group; neither is in
+this run.
+
+The router's markers are those of runs 10 and 14, one more: every one
+is on M4 between an SRAM and a net of ``ring/macro_read``.
