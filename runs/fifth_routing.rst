@@ -195,13 +195,15 @@ Extracted, final                -82.9 ps, TNS -50.3 ns, hold -14.1 ps
 Cells, area                     77,552 routed; 24,750 um2, 52%
 =============================== ==============================
 
-The scan chains' new start did not trade for nothing: the tree of run
-23 reads -40.1 ps (TNS -8.8 ns) against run 19's -25.8 ps
-(TNS -2.7 ns) on the same grid, and its placement +29.4 ps against
-+31.8 ps. The hold pass at global route took 555 buffers in one pass
-but left -18.9 ps on the router's parasitics, against -10.3 ps in run
-19 without it, since the setup repair after it moved the SRAM write
-paths again.
+Before global route, run 23 differs from run 19 only in where each
+scan chain begins. Its tree reads -40.1 ps (TNS -8.8 ns) against run
+19's -25.8 ps (TNS -2.7 ns) on the same grid, and its placement
++29.4 ps against +31.8 ps. The hold pass at global route took 555
+buffers in one pass but left -18.9 ps on the router's parasitics,
+against -10.3 ps in run 19 without it. The worst hold path after
+global route and once extracted (-14.1 ps) is the same one, from
+``stream/stage2_data[94]`` into ``ring/gen_macro[1].flip_select``,
+an SRAM's scan-flop select; why the pass left it was not looked into.
 
 Setup fell from -15.9 ps at global route to -82.9 ps once extracted.
 The worst path (``build/fec_iteration/reports/6_final_setup.rpt``)
