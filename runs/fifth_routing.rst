@@ -221,3 +221,33 @@ this run.
 
 The router's markers are those of runs 10 and 14, one more: every one
 is on M4 between an SRAM and a net of ``ring/macro_read``.
+
+6. Partition sign-off run 5 (run 23)
+====================================
+
+``signoff run signoff/fec_iteration.toml -j 8 --record`` on run 23's
+GDS and views (commit 74c5d06 with its pending rows), beside the top's
+first stages, took 31 minutes:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed
+         fail pending/drop/*: nothing fails under the pending row
+         fec_iteration:ir:drop/*: remove the row
+   OPEN  slack        28 of 36 items passed
+   OPEN  clocks       6 of 10 items passed
+   OPEN  electrical   7 of 13 items passed
+   OPEN  routing      4 of 6 items passed
+   SIGNOFF FAIL fec_iteration (not signed off): 22 passed; failed: ir;
+   open: routing, slack, clocks, electrical
+
+The denser grid closes the static drop: 0.37% on VDD (2.62 mV worst)
+against 0.5%, where run 14 read 1.42%. The only failure is the pending
+row that this closes, now removed. The open items, now in the pending
+rows: setup -82.9 ps (2,153 of 19,028 endpoints, TNS -50.3 ns); output
+setup -22.6 ps at ``out_data[90]``; hold -14.1 ps at the fast corner
+(66 endpoints) and -3.9 ps at the slow corner at ``in_valid``; clock
+slew 115.5 ps at 2 pins; port-register skew 69.4 ps at 1 of 290 port
+registers (run 14: 128 of 290), a late one; signal slew 0.525 ns at
+17 pins (run 14: 53); the 17 M4 markers. The run was not repeated
+with the row removed.
