@@ -76,6 +76,9 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 24   66582e4  fec_iteration  placement +31.8    0          +10.9     n/m      n/m   n/m        fifth_routing.rst
 24   66582e4  fec_iteration  tree      -25.8    -2,705     +9.6      n/m      n/m   n/m        fifth_routing.rst
 24   66582e4  fec_iteration  groute    +10.1    0          -10.3     0        n/m   n/m        fifth_routing.rst
+26   74c5d06  fec_decoder    placement +123.0   0          +12.3     n/m      n/m   n/m        fifth_routing.rst
+26   74c5d06  fec_decoder    tree      +51.6    0          +9.1      n/m      n/m   n/m        fifth_routing.rst
+26   74c5d06  fec_decoder    groute    +42.3    0          +4.4      0        n/m   n/m        fifth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
@@ -101,7 +104,8 @@ global-route row is read from its log while it ran. Run 23 is the
 partition from synthesis on commit 347e8e1 (the branch
 ``partition-next``, fast-forwarded into the main line), and run 24
 repeats run 19 on commit 66582e4 through global route, beside it; run
-24 gave run 19's figures at every stage.
+24 gave run 19's figures at every stage. Run 26 is the top from
+synthesis on run 23's routed views.
 
 2. Checks
 =========

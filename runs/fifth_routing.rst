@@ -251,3 +251,27 @@ slew 115.5 ps at 2 pins; port-register skew 69.4 ps at 1 of 290 port
 registers (run 14: 128 of 290), a late one; signal slew 0.525 ns at
 17 pins (run 14: 53); the 17 M4 markers. The run was not repeated
 with the row removed.
+
+7. The top on run 23's views (run 26)
+=====================================
+
+``make build/fec_decoder/5_1_route.odb`` (commit 74c5d06) built the
+top from synthesis on run 23's routed views in 12 minutes, beside the
+partition's sign-off run:
+
+.. code-block:: text
+
+   Timing: setup WNS 123.0 ps, TNS 0.0 ps, hold WNS 12.3 ps (ideal clocks)
+   Clock: 632 leaf pads in 9 rounds
+   Clock: 4 cells added by setup repair, 2419 hold buffers
+   Timing: setup WNS 51.6 ps, TNS 0.0 ps (slow), hold WNS 9.1 ps (fast)
+   Route: before repair, setup WNS 20.1 ps, TNS 0.0 ps (slow), hold WNS -86.3 ps (fast)
+   Clock: 227 leaf pads in 2 rounds
+   Route: after padding on routed clocks, setup WNS -15.2 ps, TNS -100.0 ps (slow), hold WNS -67.9 ps (fast)
+   Route: 266 hold buffers at global route
+   Timing: setup WNS 42.3 ps, TNS 0.0 ps (slow), hold WNS 4.4 ps (fast)
+
+Global route has no overflow. The miss of runs 20 and 21 at the scan
+input into partition 0 is gone with the chains' new start. Its
+detailed route (ten threads) was started at 14:42 beside the
+partition's sign-off run.

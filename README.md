@@ -44,53 +44,44 @@ The scan shift simulation passes on every chain of both levels after
 global routing, whose connections the later stages keep (runs E and F
 of `runs/scan_shift.rst`).
 
-The partition is routed to GDS again (run 14, `runs/fourth_routing.rst`),
-with the synthesis that keeps the RTL's register names and with a tie
-cell at each tie load and a buffer at every port (merged from the
-branch `synth-array-names`). Its extracted layout reads setup -27.9 ps
-(TNS -3.1 ns) and hold -15.4 ps, against run 10's -105.4 ps (TNS
--39.4 ns) and -15.3 ps, and the router again left 16 M4 spacing markers
-at the SRAMs. Its third sign-off run ended in `SIGNOFF FAIL` on one
-output budget that no pending row named (out_data[1], -3.0 ps); with
-that row added, the fourth ended in `SIGNOFF OPEN`, 22 checks passed.
-Both passed `rtl` and the port-buffer and tie-cell items that run 10
-failed, and are open on IR drop (1.42% against 0.5%), clock slew and
-port skew, signal slew, setup, hold and the 16 markers.
+The build folder of runs 12 to 22, which lives outside the repository,
+was lost when the machine was shut down during run 19's detailed route
+(`runs/fifth_routing.rst`, section 4). Their figures below are the ones
+their records took while they ran; no database of them remains.
 
-The top's only routed layout is still run 12 (`runs/third_routing.rst`),
-built with the partition's views from after its tree: 3 M6 shorts of
-clock nets with an obstruction, setup -109.1 ps and hold -26.9 ps.
-The top now takes the routed partition's views in every stage, and the
-partition's abstract is closed on every layer but over the M6 bands.
-Trials of the top to global route on run 10's views (runs 15 to 18)
-have no overflow, meet the reset synchronizers' removal check in shift
-that the flow had hidden, and leave 22 pins over the slew limit where
-392 were; setup stays at -72 ps, from a clock tree balanced on
-placement parasitics, on which a counter's leaf arrives 286 ps earlier
-once routed.
-The top's first full sign-off run was stopped by a memory guard beside
-the partition's detailed route, after 11 checks had passed; it has no
-verdict.
+The current partition is run 23 (commit 347e8e1, `runs/fifth_routing.rst`,
+section 5), routed to GDS from synthesis: the denser M5 grid with M6
+straps at the band edges, clock leaf wires limited to 60 um, each scan
+chain begun at its end nearer its scan input, and at global route a
+slew margin, port-register padding on the routed clock (60 pads) and
+one hold pass (555 buffers). Global route had no overflow and read
+setup -15.9 ps (TNS -0.56 ns) and hold -18.9 ps; the detailed router
+left 17 markers after 8 passes in 1 h 25 min, all on M4 between an
+SRAM and one of its read-data nets, as in runs 10 and 14. Once
+extracted it reads setup -82.9 ps (TNS -50.3 ns) and hold -14.1 ps,
+worse than run 14's -27.9 ps (TNS -3.1 ns): the lane selects of the
+syndrome bank are captured by leaves 142.6 ps earlier than they launch,
+and the flow pads only the port registers' leaves. Run 24 repeated run
+19 to global route beside it and gave run 19's figures exactly (setup
++10.1 ps, hold -10.3 ps).
 
-The top's global-route stage now pads the leaves a second time on the
-router's parasitics and repairs incrementally, and the partitions'
-reset registers are fenced to the south edge (commit dbb92a0,
-`runs/fifth_routing.rst`). On run 14's routed views (run 21) the top
-reads setup -65.5 ps at one endpoint and hold +9.9 ps at global route,
-with 202 hold buffers there and no overflow, against -72.7 ps (TNS
--561 ps) and 1,589 buffers in run 15. The one miss is the top's scan
-input into partition 0, whose chain 0 begins 343 um from its pin; on
-the branch `scan-chain-start` each chain begins at its end nearer its
-scan_in pin (142 um for chain 0), which needs another partition run.
-Flat timing of run 12's top with run 14's partition reads setup
--109.1 ps and hold -107.9 ps (func, slow), -62.5 ps (func, fast) and
--171.4 ps (shift, slow): run 12 was placed for run 9's views.
+The top (run 26, commit 74c5d06) was built from synthesis on run 23's
+routed views. At global route it reads setup +42.3 ps (TNS 0) and hold
++4.4 ps with no overflow, after 227 pads on the routed clock and 266
+hold buffers: the miss at the scan input into partition 0 of run 21
+is gone with the chains' new start. Its detailed route was started in
+this session; until it ends, the top's only routed layout is still
+run 12 (`runs/third_routing.rst`), whose database was lost too.
 
-The branch `partition-grid` holds the next partition run (run 19,
-through its tree; its global route was stopped at the session's end): a denser M5 grid with M6 straps at the band edges, which
-read 0.35% of IR drop in OpenROAD's own analysis against 1.31% for the
-present grid on the same model, clock leaf wires limited to 60 um, and
-hold and slew repair at global route.
+Earlier layouts: run 14 of the partition (`runs/fourth_routing.rst`)
+read -27.9 ps and -15.4 ps extracted, and its fourth sign-off run ended
+in `SIGNOFF OPEN` with 22 checks passed. Run 12 of the top, built with
+the partition's views from after its tree, read -109.1 ps and
+-26.9 ps with 3 M6 shorts. The top's first full sign-off run was
+stopped by a memory guard beside the partition's detailed route,
+after 11 checks had passed; it has no verdict. Trials of the top to
+global route on run 14's views (runs 20 and 21) and flat timing of run
+12's top with run 14's partition are in `runs/fifth_routing.rst`.
 
 The RTL is frozen at commit 7f44ad2. A later RTL change needs a reason
 from a report, a review or a failing test. The first such candidates
@@ -108,25 +99,25 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Deadline misses at the rated rate | 0 | 0 | partition bench, density run |
 | Line and branch coverage | at least 90% | partition 99.9% and 99.9%, top 99.8% and 99.8% | `signoff --only coverage`, commit 9059b80 (`tb/README.rst`) |
 | Partition setup slack at SS, placed, ideal clocks | within 5% (45 ps) | +16.7 ps (TNS 0) | run 5, commit 0014725 |
-| Partition setup slack at SS, global route, propagated clocks | 0 | -18.4 ps (TNS -0.14 ns) | run 13, `5_1_route` |
-| Partition hold slack at FF, global route | 0 | -9.4 ps (repaired after the tree only) | run 13, `5_1_route` |
-| Partition setup and hold, routed and extracted | 0 | setup -27.9 ps (TNS -3.1 ns), hold -15.4 ps | run 14, `6_final`, commit 87a618f; partition sign-off run 3 agrees |
-| Partition detailed-route markers | 0 | 16 (M4 spacing at 16 SRAMs) | run 14, `5_2_route` (run 10 the same) |
-| Partition IR drop | at most 0.5% | 1.42% VDD, 1.24% VSS | partition sign-off run 3, run 14 |
-| Partition power | report | 201.96 mW | partition sign-off run 3, run 14 |
-| Partition free M6 tracks | at least a third | 34.8% (1,680 of 4,834) in 13 bands | run 14 views, commit 870f3f4, `make own-m6-free` |
-| Partition cells | about 26,000 | 64,591 at synthesis, 75,745 after the tree with 10,753 hold buffers, 75,775 routed | run 13, commit aca6458; run 14 |
-| Partition after the tree, propagated clocks | 0 | setup -70.0 ps (TNS -3.1 ns), hold +9.4 ps | run 13, `4_cts` |
+| Partition setup slack at SS, global route, propagated clocks | 0 | -15.9 ps (TNS -0.56 ns) | run 23, `5_1_route`, commit 347e8e1 |
+| Partition hold slack at FF, global route | 0 | -18.9 ps (after one hold pass of 555 buffers) | run 23, `5_1_route` |
+| Partition setup and hold, routed and extracted | 0 | setup -82.9 ps (TNS -50.3 ns), hold -14.1 ps | run 23, `6_final`, commit 347e8e1; partition sign-off run 5 agrees |
+| Partition detailed-route markers | 0 | 17 (16 M4 spacing, 1 M4 short, each at an SRAM) | run 23, `5_2_route` |
+| Partition IR drop | at most 0.5% | 0.37% VDD, 0.37% VSS | partition sign-off run 5, run 23 |
+| Partition power | report | 202.84 mW | partition sign-off run 5, run 23 |
+| Partition free M6 tracks | at least a third | 34.8% (1,680 of 4,834) in 13 bands; not measured on run 23 | run 14 views, commit 870f3f4, `make own-m6-free` |
+| Partition cells | about 26,000 | 64,591 at synthesis, 76,758 after the tree with 11,598 hold buffers, 77,552 routed (run 23) | run 13, commit aca6458 (synthesis); run 23 |
+| Partition after the tree, propagated clocks | 0 | setup -40.1 ps (TNS -8.8 ns), hold +8.9 ps | run 23, `4_cts` |
 | Top's own cells | about 14,000 | 12,176 placed, 16,483 after the tree (3,120 hold buffers), 18,023 routed | run 9, commit 9e7bc1d; run 12 |
 | Top setup slack, placed with partition views, ideal clocks | 0 | +119.3 ps (TNS 0) | run 9, commit e332589 |
 | Top setup and hold after the tree, placement parasitics | 0 | setup +47.1 ps, hold +9.9 ps | run 9, `4_cts` |
-| Top setup and hold at global route | 0 | setup -65.5 ps at one endpoint (the scan input into partition 0), hold +9.9 ps, no overflow, on run 14's routed views | trial run 21, commit dbb92a0 (`runs/fifth_routing.rst`) |
+| Top setup and hold at global route | 0 | setup +42.3 ps (TNS 0), hold +4.4 ps, no overflow, on run 23's routed views | run 26, `5_1_route`, commit 74c5d06 |
 | Top setup and hold, routed and extracted, partition views after the tree | 0 | setup -109.1 ps (TNS -5.0 ns), hold -26.9 ps (TNS -0.54 ns) | run 12, `6_final` |
 | Top detailed-route markers | 0 | 3 (M6 shorts of clock nets with an obstruction) | run 12, `5_2_route` |
 | Flat timing, top with four routed partitions | 0 | setup -109.1 ps; hold -107.9 ps (func, SS), -62.5 ps (func, FF), -171.4 ps (shift, SS), -99.1 ps (shift, FF) | `scripts/flat_timing.py`, run 12 with run 14 (`runs/fifth_routing.rst`) |
 | SLVT share | at most 25% | partition 2.9% routed; top 0.4% after the tree | run 14 `6_final.v`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
-| Partition DRC and LVS | sign-off | both pass (DRC on 100 of 496 windows; LVS traces metal only, the kit has no deck) | partition sign-off run 3, run 14 |
+| Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off run 5, run 23 |
 | Top DRC, LVS, IR drop, power, sign-off timing | sign-off | not run | open |
 
 The partition is well over its estimate of 26,000 cells with
@@ -138,46 +129,34 @@ is within the 78,000 that the size check allows (1.5 times the locked
 
 ## Open items
 
-The partition's fourth sign-off run (`runs/fourth_routing.rst`, run 14)
-is open on the items in `signoff/pending`; the top has no verdict. Known misses and weaknesses, each
+The partition's fifth sign-off run (`runs/fifth_routing.rst`, section 6,
+run 23) ended in `SIGNOFF FAIL` only on the IR-drop pending row that
+its grid closed; the row is removed, and the run was not repeated
+without it. The top has no verdict. Known misses and weaknesses, each
 with its figure:
 
-* Partition output budget: `out_data[1]` misses its setup budget by
-  3.0 ps at the slow corner (from `departure/out_row_valid`, run 14).
-* Partition setup: -27.9 ps (TNS -3.1 ns, 425 endpoints), from the
-  stream registers' lane selects into the syndrome bank's
-  accumulators across 64 lanes (run 14). The next run's tree (run 19)
-  reads -25.8 ps against run 13's -70.0 ps.
-* Partition hold: -15.4 ps at the fast corner (79 endpoints at SRAM
-  write, enable and address pins, which are clocked ahead of their
-  registers) and -6.2 ps on one scan input at the slow corner; the
-  partition repairs hold after its tree only. Run 19 repairs it at
-  global route as well.
-* Partition IR drop: 1.42% on VDD and 1.24% on VSS against its 0.5%
-  share (run 14). M5 alone carries the supply across each framer band.
-  The grid of run 19 reads 0.35% in OpenROAD's own analysis; sign-off
-  has not measured it.
-* Partition clocks: clock slew 99.9 ps against 60 ps at 27 pins of
-  gated leaves whose sinks stand up to 100 um apart, and port-register
-  skew 62.7 ps against 45.5 ps (128 of 290; the output registers of
-  `departure` stand that far before the mean arrival). Run 19 limits
-  leaf wires to 60 um; nothing in the flow places the port registers'
-  leaves yet.
-* Partition signal slew: 0.377 ns against 0.32 ns at 53 pins of the
-  lane-select nets (run 14); run 19 repairs slew with a margin at
-  global route.
-* Partition routing: 16 M4 spacing markers, one at each of 16 SRAMs,
-  between the macro and one read-data net, in runs 10 and 14 alike;
-  the router stops changing them after its sixth pass.
+* Partition setup: -82.9 ps (TNS -50.3 ns, 2,153 of 19,028 endpoints),
+  from the stream registers' lane selects into the syndrome bank,
+  captured by leaves 142.6 ps earlier than they launch (run 23); run
+  14 read -27.9 ps. The flow pads only the port registers' leaves.
+* Partition output budget: `out_data[90]` misses its setup budget by
+  22.6 ps at the slow corner (from `departure/out_row_valid`, run 23).
+* Partition hold: -14.1 ps at the fast corner (66 endpoints, worst into
+  an SRAM's select flop) and -3.9 ps at the slow corner at `in_valid`
+  (run 23), after one hold pass at global route.
+* Partition clocks: clock slew 115.5 ps against 60 ps at 2 pins and
+  port-register skew 69.4 ps against 45.5 ps at 1 of 290 registers, a
+  late one (run 23; run 14 had 128 early ones).
+* Partition signal slew: 0.525 ns against 0.32 ns at 17 pins (run 23).
+* Partition routing: 17 M4 markers (16 spacing, 1 short), each between
+  an SRAM and one of its read-data nets, as in runs 10 and 14.
+* Partition free M6 tracks not measured on run 23's abstract.
 * The top's first full sign-off run was stopped after 39 minutes by a
   memory guard; no top verdict exists. The top's known misses on its
   routed layout of run 12 are in `signoff/pending`.
-* Top setup at global route: -65.5 ps at one endpoint, the top's
-  `scan_in[0]` into partition 0 in the functional mode (run 21). The
-  partition's chain 0 begins 343 um from its scan_in pin; the fix, on
-  the branch `scan-chain-start`, needs another partition run. The
-  counters' miss of runs 15 to 17 is gone with the padding on routed
-  clock nets.
+* Top at global route on run 23's views (run 26): setup +42.3 ps, hold
+  +4.4 ps, no overflow; its detailed route was started in this session
+  and has no result yet.
 * The top has not been routed in detail on the routed partition's
   views; its 3 M6 shorts (run 12) are not yet known to be gone.
 * The routed-database ECO (`flow/eco.tcl`) is in the flow but off: on
