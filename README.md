@@ -105,7 +105,7 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Partition detailed-route markers | 0 | 17 (16 M4 spacing, 1 M4 short, each at an SRAM) | run 23, `5_2_route` |
 | Partition IR drop | at most 0.5% | 0.37% VDD, 0.37% VSS | partition sign-off run 5, run 23 |
 | Partition power | report | 202.84 mW | partition sign-off run 5, run 23 |
-| Partition free M6 tracks | at least a third | 34.8% (1,680 of 4,834) in 13 bands; not measured on run 23 | run 14 views, commit 870f3f4, `make own-m6-free` |
+| Partition free M6 tracks | at least a third | 34.3% (1,656 of 4,834) in 13 bands | run 23 views, commit bbeb894, `make own-m6-free` |
 | Partition cells | about 26,000 | 64,591 at synthesis, 76,758 after the tree with 11,598 hold buffers, 77,552 routed (run 23) | run 13, commit aca6458 (synthesis); run 23 |
 | Partition after the tree, propagated clocks | 0 | setup -40.1 ps (TNS -8.8 ns), hold +8.9 ps | run 23, `4_cts` |
 | Top's own cells | about 14,000 | 12,176 placed, 16,483 after the tree (3,120 hold buffers), 18,023 routed | run 9, commit 9e7bc1d; run 12 |
@@ -150,7 +150,6 @@ with its figure:
 * Partition signal slew: 0.525 ns against 0.32 ns at 17 pins (run 23).
 * Partition routing: 17 M4 markers (16 spacing, 1 short), each between
   an SRAM and one of its read-data nets, as in runs 10 and 14.
-* Partition free M6 tracks not measured on run 23's abstract.
 * The top's first full sign-off run was stopped after 39 minutes by a
   memory guard; no top verdict exists. The top's known misses on its
   routed layout of run 12 are in `signoff/pending`.
