@@ -79,6 +79,8 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 26   74c5d06  fec_decoder    placement +123.0   0          +12.3     n/m      n/m   n/m        fifth_routing.rst
 26   74c5d06  fec_decoder    tree      +51.6    0          +9.1      n/m      n/m   n/m        fifth_routing.rst
 26   74c5d06  fec_decoder    groute    +42.3    0          +4.4      0        n/m   n/m        fifth_routing.rst
+26   bbeb894  fec_decoder    droute    n/m      n/m        n/m       n/m      7     n/m        fifth_routing.rst
+26   bbeb894  fec_decoder    final     +64.1    0          -28.2     n/m      7     n/m        fifth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take

@@ -273,5 +273,13 @@ partition's sign-off run:
 
 Global route has no overflow. The miss of runs 20 and 21 at the scan
 input into partition 0 is gone with the chains' new start. Its
-detailed route (ten threads) was started at 14:42 beside the
-partition's sign-off run.
+detailed route (ten threads, started at 14:42 beside the partition's
+sign-off run) left 7 markers after 10 passes in 57 minutes (peak
+14.8 GB): 5 metal spacing, 1 short and 1 cut spacing, on M3 to M6 at
+about (705-708, 100-105) um near the east end of the clock trunk and
+one at (202.5, 146.4) um. Extracted (``6_final``), the top reads setup
++64.1 ps (TNS 0) and hold -28.2 ps (TNS -117.4 ps) at the fast corner;
+the first path of its hold report is ``core_rst_n`` into
+``u_core_reset/stages[1]`` (-14.0 ps). The worst hold path was not
+read, no ECO round ran (the ECO is off), and no GDS or sign-off run of
+the top was made in this session.

@@ -69,9 +69,9 @@ The top (run 26, commit 74c5d06) was built from synthesis on run 23's
 routed views. At global route it reads setup +42.3 ps (TNS 0) and hold
 +4.4 ps with no overflow, after 227 pads on the routed clock and 266
 hold buffers: the miss at the scan input into partition 0 of run 21
-is gone with the chains' new start. Its detailed route was started in
-this session; until it ends, the top's only routed layout is still
-run 12 (`runs/third_routing.rst`), whose database was lost too.
+is gone with the chains' new start. Its detailed route left 7
+markers after 10 passes, and extracted it reads setup +64.1 ps (TNS 0)
+and hold -28.2 ps (TNS -117.4 ps). It has no GDS or sign-off run yet.
 
 Earlier layouts: run 14 of the partition (`runs/fourth_routing.rst`)
 read -27.9 ps and -15.4 ps extracted, and its fourth sign-off run ended
@@ -112,8 +112,8 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Top setup slack, placed with partition views, ideal clocks | 0 | +119.3 ps (TNS 0) | run 9, commit e332589 |
 | Top setup and hold after the tree, placement parasitics | 0 | setup +47.1 ps, hold +9.9 ps | run 9, `4_cts` |
 | Top setup and hold at global route | 0 | setup +42.3 ps (TNS 0), hold +4.4 ps, no overflow, on run 23's routed views | run 26, `5_1_route`, commit 74c5d06 |
-| Top setup and hold, routed and extracted, partition views after the tree | 0 | setup -109.1 ps (TNS -5.0 ns), hold -26.9 ps (TNS -0.54 ns) | run 12, `6_final` |
-| Top detailed-route markers | 0 | 3 (M6 shorts of clock nets with an obstruction) | run 12, `5_2_route` |
+| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +64.1 ps (TNS 0), hold -28.2 ps (TNS -117.4 ps) | run 26, `6_final`, commit bbeb894 |
+| Top detailed-route markers | 0 | 7 (5 spacing, 1 short, 1 cut spacing, M3 to M6) | run 26, `5_2_route` |
 | Flat timing, top with four routed partitions | 0 | setup -109.1 ps; hold -107.9 ps (func, SS), -62.5 ps (func, FF), -171.4 ps (shift, SS), -99.1 ps (shift, FF) | `scripts/flat_timing.py`, run 12 with run 14 (`runs/fifth_routing.rst`) |
 | SLVT share | at most 25% | partition 2.9% routed; top 0.4% after the tree | run 14 `6_final.v`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
@@ -153,11 +153,11 @@ with its figure:
 * The top's first full sign-off run was stopped after 39 minutes by a
   memory guard; no top verdict exists. The top's known misses on its
   routed layout of run 12 are in `signoff/pending`.
-* Top at global route on run 23's views (run 26): setup +42.3 ps, hold
-  +4.4 ps, no overflow; its detailed route was started in this session
-  and has no result yet.
-* The top has not been routed in detail on the routed partition's
-  views; its 3 M6 shorts (run 12) are not yet known to be gone.
+* Top, routed on run 23's views (run 26): hold -28.2 ps (TNS
+  -117.4 ps) at the fast corner once extracted, and 7 router markers
+  (M3 to M6, 6 of them near the east end of the clock trunk); no GDS
+  and no sign-off run yet. The top's pending rows still describe run
+  12 and are to be redone from its first sign-off run.
 * The routed-database ECO (`flow/eco.tcl`) is in the flow but off: on
   the top's global-route database its repair worked (setup +10.2 ps,
   hold +10.0 ps) but the incremental route ended in GRT-0183
