@@ -60,8 +60,21 @@ sta::worst_slack_cmd max
 # the registers, at the slow corner
 source $::env(FLOW_DIR)/clock_arrival.tcl
 
-# Leaf padding, where the settings name a script for it (the top)
+# Leaf padding, where the settings name a script for it. The tree
+# stage's own padding settings, where given, stand in for those that the
+# global-route stage reads (the partition pads every leaf here, only the
+# port registers' leaves there).
 if {[info exists clock_balance_script]} {
+  if {[info exists cts_balance_ports]} {
+    set clock_balance_ports $cts_balance_ports
+  }
+  if {[info exists cts_balance_percentile]} {
+    unset -nocomplain clock_balance_target
+    set clock_balance_percentile $cts_balance_percentile
+  }
+  if {[info exists cts_balance_rounds]} {
+    set clock_balance_rounds $cts_balance_rounds
+  }
   source $::env(FLOW_DIR)/$clock_balance_script
 }
 

@@ -211,8 +211,14 @@ set detail_route_passes     10
 
 # Timing repair on the routed and filled database (eco.tcl): rounds,
 # margins in ps, and the detailed router's passes in each round. With
-# no rounds the stage passes the database on.
-set eco_rounds              0
+# no rounds the stage passes the database on. Run 26's top, routed
+# without one, kept setup +64.1 ps but missed hold by 28.2 ps (TNS
+# -117.4 ps) once extracted, and the router left 7 markers after 10
+# passes: one round puts hold buffers in one pass (hold_pass.tcl) on the
+# extracted parasitics and routes the touched nets, and its detailed
+# route takes up the markers.
+set eco_rounds              1
+set eco_hold_pass           1
 set eco_setup_margin        10
 set eco_hold_margin         10
 set eco_route_passes        8

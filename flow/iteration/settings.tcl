@@ -105,6 +105,24 @@ set macro_buffer_delay      25.0
 set macro_per_tap           2
 set hold_margin             10.0
 
+# Every register leaf that arrives early is padded after the tree, before
+# timing repair, up to the 90th percentile of the leaves' mean arrivals
+# (clock_balance.tcl). On run 27's placement, in trial trees without
+# repair (scripts/clock_probe.tcl, slow corner, placement parasitics),
+# the tree alone spread the leaves' means from 367.5 to 530.2 ps and
+# 3,592 endpoints other than clock-gate enables failed setup (worst
+# -82.5 ps, TNS -117.7 ns). Padded to the mean (354 pads) they still
+# spread from 413.6 ps and 3,438 failed (TNS -95.4 ns); padded to the
+# 90th percentile (1,439 pads in 5 rounds) they spread from 460.4 to
+# 531.9 ps and 954 failed (worst -40.7 ps, TNS -10.7 ns). The 33 failing
+# clock-gate enables fell from -86.7 to -125.9 ps, since a gate sits
+# above the leaves that are padded. Run 23's worst path once extracted
+# had 142.6 ps of skew between core leaves.
+set clock_balance_script    clock_balance.tcl
+set cts_balance_ports       0
+set cts_balance_percentile  90
+set cts_balance_rounds      8
+
 # Scan inputs get their hold buffers in one pass before the tool's hold
 # repair (15 ps a BUFx2 at the fast corner, about)
 set scan_hold_pass          1
@@ -186,14 +204,16 @@ set route_hold_pass         1
 # 64 lanes kept up to 0.38 ns against 0.32 ns once routed (run 14)
 set repair_slew_margin      20
 
-# The leaves of the registers on port paths are padded to the mean
-# arrival on the routed clock at global route (clock_balance.tcl), before
-# timing repair: sign-off holds each such register within 5% of the
-# period of the mean, and run 14's output registers stood 62.7 ps before
-# it. On run 19's tree, on placement parasitics, 30 pads took the port
-# registers more than 45.5 ps before the mean from 28 to none.
+# Every leaf is padded again to the mean arrival on the routed clock at
+# global route (clock_balance.tcl), before timing repair: sign-off holds
+# each port register within 5% of the period of the mean, and run 14's
+# output registers stood 62.7 ps before it. On run 19's tree, on
+# placement parasitics, 30 pads took the port registers more than
+# 45.5 ps before the mean from 28 to none. Up to run 23 only the port
+# registers' leaves were padded here, and run 23's core leaves spread
+# from 357.9 to 548.8 ps on the routed clock.
 set route_balance_script        clock_balance.tcl
-set clock_balance_ports         1
+set clock_balance_ports         0
 set clock_balance_target        mean
 set clock_balance_port_exclude  {core_clk scan_*}
 set clock_balance_buffer        BUFx8_ASAP7_75t_L
