@@ -344,19 +344,20 @@ ci-flow: check-flow check-floorplan signoff-early
 
 image: runs/fec_iteration_placed.png
 
-# Pictures of the routed levels, wiring on M2 to M7
+# Pictures of the routed levels: signal and clock wiring, and the macros
 routed-images: runs/fec_iteration_routed.png runs/fec_decoder_routed.png
 
-runs/fec_iteration_routed.png: $(ITERATION)/6_final.odb flow/render.py
-	source <(sed -n 's/^export \(ADDITIONAL_LEFS=.*\|SC_LEF=.*\|TECH_LEF=.*\)/\1/p' \
-	  $(call orfs_dir,fec_iteration,objects)/vars.sh) && \
-	  $(PYTHON) flow/render.py --routed $(ITERATION)/6_final.def $@ $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
+# OpenROAD's viewer off screen draws them in seconds; KLayout took over
+# two hours on the routed partition's DEF
+IMAGE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl
 
-runs/fec_decoder_routed.png: $(DECODER)/6_final.odb flow/render.py
-	source <(sed -n 's/^export \(ADDITIONAL_LEFS=.*\|SC_LEF=.*\|TECH_LEF=.*\)/\1/p' \
-	  $(call orfs_dir,fec_decoder,objects)/vars.sh) && \
-	  $(PYTHON) flow/render.py --routed $(DECODER)/6_final.def $@ $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
-	  $(abspath $(BLOCK_LEFS_fec_decoder))
+runs/fec_iteration_routed.png: $(ITERATION)/6_final.odb flow/image.tcl flow/image_view.tcl
+	INPUT=$< OUTPUT=$@ VIEW=routed $(IMAGE) > $(ITERATION)/logs/image_routed.log 2>&1
+	test -s $@
+
+runs/fec_decoder_routed.png: $(DECODER)/6_final.odb flow/image.tcl flow/image_view.tcl
+	INPUT=$< OUTPUT=$@ VIEW=routed $(IMAGE) > $(DECODER)/logs/image_routed.log 2>&1
+	test -s $@
 
 runs/fec_iteration_placed.png: $(ITERATION)/3_place.odb flow/render.py
 	echo "read_db $<; write_def $(ITERATION)/3_place.def" | $(OPENROAD) -no_init -no_splash -exit > /dev/null
