@@ -72,8 +72,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     detailed_placement
   }
   global_route -start_incremental
+  # Where the settings give a share of the failing endpoints, setup
+  # repair stops there (0: the worst path alone); a partition with
+  # thousands of failing endpoints would take hours on all of them
+  set tns [expr {[info exists eco_repair_tns] ? [list -repair_tns $eco_repair_tns] : {}}]
   if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap {*}$tns
   }
   if {[info exists eco_hold_pass] && $eco_hold_pass} {
     lassign [hold_pass $hold_pins $eco_hold_margin $scan_hold_buffer $scan_hold_step eco${round}_hold] \
@@ -82,6 +86,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   } else {
     repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
       -max_buffer_percent $hold_buffer_percent -skip_pin_swap
+  }
+  # Slew and capacitance on the extracted parasitics, where the settings
+  # ask for it, with the global-route stage's margin
+  if {[info exists eco_repair_design] && $eco_repair_design} {
+    set before_design [llength [$block getInsts]]
+    repair_design {*}[expr {[info exists repair_slew_margin] ? [list -slew_margin $repair_slew_margin] : {}}]
+    puts [format "ECO: round %d, %d cells added by slew repair" $round \
+      [expr {[llength [$block getInsts]] - $before_design}]]
   }
   detailed_placement
 

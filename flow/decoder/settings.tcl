@@ -219,6 +219,11 @@ set detail_route_passes     10
 # route takes up the markers.
 set eco_rounds              1
 set eco_hold_pass           1
+
+# Slew is repaired in the round too, with the global-route stage's
+# margin: the top's first sign-off run (run 12) found 234 pins over the
+# 0.32 ns limit at the output queue's data inputs
+set eco_repair_design       1
 set eco_setup_margin        10
 set eco_hold_margin         10
 set eco_route_passes        8
