@@ -5,7 +5,8 @@
 # Builds the register tree as the tree stage does (SRAM clock pins off
 # the tree), with the tree builder's options given in PROBE_CTS_ARGS,
 # and where PROBE_BALANCE is "mean" or a percentile, pads the leaves
-# as clock_balance.tcl does. It reports the spread of the leaf nets'
+# as clock_balance.tcl does (with PROBE_GATES=1, the registers behind a
+# clock gate ahead of the gate). It reports the spread of the leaf nets'
 # mean arrivals and setup at the slow corner on placement parasitics,
 # before any timing repair. It writes no database: it is for choosing
 # the tree stage's options on one placement.
@@ -94,7 +95,8 @@ proc probe_timing {label} {
   set tns_other 0.0
   foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
     set pin [get_property $end endpoint]
-    set slack [sta::time_sta_ui [get_property $end slack]]
+    # The path's slack property is in the user's unit (ps) already
+    set slack [get_property $end slack]
     if {[string match */ENA [get_full_name $pin]]} {
       incr gates
     } else {
@@ -120,6 +122,9 @@ if {[info exists ::env(PROBE_BALANCE)] && $::env(PROBE_BALANCE) ne "none"} {
   } else {
     unset -nocomplain clock_balance_target
     set clock_balance_percentile $::env(PROBE_BALANCE)
+  }
+  if {[info exists ::env(PROBE_GATES)]} {
+    set clock_balance_gates $::env(PROBE_GATES)
   }
   if {[info exists ::env(PROBE_ROUNDS)]} {
     set clock_balance_rounds $::env(PROBE_ROUNDS)
