@@ -33,6 +33,27 @@ proc balance_root {net} {
   error "clock_balance: no root for net [$net getName]"
 }
 
+# The nearest clock gate above a net, through buffers and inverters, or
+# an empty string where a port's net comes first
+proc balance_gate {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      return [$inst getName]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 # A port left out of the port registers' search
 proc balance_excluded {name} {
   foreach pattern $::clock_balance_port_exclude {
@@ -84,6 +105,15 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     continue
   }
   set key [list register [$net getName] [balance_root $net]]
+  # Where the settings ask for it, the registers behind a clock gate are
+  # one group, padded ahead of the gate: the gate's clock then moves with
+  # its registers', and the enable's timing with them
+  if {[info exists clock_balance_gates] && $clock_balance_gates} {
+    set gate [balance_gate $net]
+    if {$gate ne ""} {
+      set key [list gate $gate [balance_root $net]]
+    }
+  }
   dict lappend groups $key $pin
 }
 foreach inst [$block getInsts] {
@@ -108,7 +138,7 @@ proc balance_targets {groups} {
   set sums  [dict create]
   dict for {key pins} $groups {
     lassign $key kind name root
-    if {$kind ne "register"} {
+    if {$kind eq "block"} {
       continue
     }
     set mean [balance_mean $pins]
@@ -201,21 +231,26 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     if {$mean eq "" || $mean >= $target - $clock_balance_tolerance} {
       continue
     }
-    # Beside the sinks' centre
+    # A gate's pad drives the gate's clock pin, beside the gate; a leaf's
+    # drives its sinks, beside their centre
+    set loads $pins
+    if {$kind eq "gate"} {
+      set loads [get_pins $name/CLK]
+    }
     set sx 0.0
     set sy 0.0
-    foreach pin $pins {
+    foreach pin $loads {
       lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
       set sx [expr {$sx + $x}]
       set sy [expr {$sy + $y}]
     }
-    set count [llength $pins]
-    insert_buffer -buffer_cell $clock_balance_buffer -load_pins $pins \
+    set count [llength $loads]
+    insert_buffer -buffer_cell $clock_balance_buffer -load_pins $loads \
       -location [list [expr {$sx / $count / $dbu}] [expr {$sy / $count / $dbu}]] \
       -buffer_name ${balance_prefix}_$pads -net_name ${balance_prefix}net_$pads
     # The tool may append a number to the names given: the new net is the
-    # sinks' net
-    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    # loads' net
+    set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $clock_balance_buffer} {
       error "clock_balance: no pad buffer drives [$net getName] after insert_buffer"

@@ -1,0 +1,119 @@
+.. ------------------------------------------------------------------
+.. sixth_routing.rst  the partition's leaves padded after the tree, run 27
+.. ------------------------------------------------------------------
+
+==================================================================
+The partition's leaves padded after the tree (run 27) and the top
+==================================================================
+
+The machine had been shut down again before this session, and the
+build folder with runs 23 to 26 was lost; both levels were rebuilt
+from their committed sources. Run 27 is the partition from synthesis
+at commit 7e39a6c (placement as run 23's, +29.4 ps), and run 28 the top
+from synthesis on run 27's routed views.
+
+1. Trial trees on run 27's placement
+====================================
+
+Run 23's worst path once extracted had 142.6 ps of skew between two
+core leaves (``fifth_routing.rst``, section 5). ``scripts/clock_probe.tcl``
+builds the partition's register tree on a placed database as the tree
+stage does, optionally pads the leaves with ``flow/clock_balance.tcl``,
+and reads setup on placement parasitics at the slow corner before any
+timing repair. Each trial took about 8 minutes on four threads, beside
+the flow. The logs were in ``build/../probe`` under the cache and are
+summed up here:
+
+=========================== ======== ============== ========== ============ =========== =========
+Trial                       Pads     Leaf means ps  Setup WNS  Failing      Others      Others
+                                                    ps         gate enables failing     TNS ns
+=========================== ======== ============== ========== ============ =========== =========
+Tree alone                  0        367.5-530.2    -86.7      25           3,592       -117.7
+``-balance_levels``         0        367.5-530.2    n/m (b)    n/m          n/m         n/m
+Padded to the mean          354      413.6-531.9    -89.3      27           3,438       -95.4
+Padded to the 75th pct.     499      424.3-531.9    -89.0      n/m          n/m         -89.8 (a)
+Padded to the 90th pct.     1,439    460.4-531.9    -125.9     33           954         -10.7
+Padded to the 97th pct.     1,743    472.7-531.9    -138.8     33           958         -10.6
+90th pct., ahead of gates   327      448.6-530.1    -93.6      29           1,129       -15.1
+=========================== ======== ============== ========== ============ =========== =========
+
+(a) the TNS of all endpoints, gate enables included; that trial ran
+before the probe split the endpoints. (b) that trial stopped on an
+error in the probe's script before its timing line; its leaves'
+spread, read before, matched the stock tree's to 0.1 ps at every
+quantile.
+
+With ``-balance_levels`` the leaves' spread was the stock tree's. Padding to the 90th percentile removes most of the
+skew-bound failures, but a clock gate sits above the leaves that are
+padded, so the gate's clock stays early while the registers that
+launch its enable move later: the 33 failing gate enables fell to
+-125.9 ps. The last row pads each group of registers behind a clock
+gate ahead of the gate, so that the gate's clock moves with its
+registers: a quarter of the pads, the gate enables 32 ps better, and
+the other endpoints' TNS 4.4 ns worse. It was tried in the probe only
+(``clock_balance_gates``); run 27 pads every leaf to the 90th
+percentile, and at global route every leaf to the mean again on the
+routed clock (commit 7e39a6c).
+
+2. Run 27: the partition to GDS
+===============================
+
+Run 27 (commit 7e39a6c, ``make build/views/fec_iteration.lef
+build/fec_iteration/6_final.gds``) went from synthesis to its views in
+4 hours, with the tree stage restarted once, 24 minutes in, for the new
+padding. Its stages, from the flow's logs in
+``build/fec_iteration/logs``, beside run 23's:
+
+=============================== ======================== ========================
+Stage                           Run 23                   Run 27
+=============================== ======================== ========================
+Placement, ideal clocks         +29.4 ps, TNS 0          +29.4 ps, TNS 0
+Leaf pads after the tree        none                     1,439 (5 rounds)
+Leaf means after the tree       n/m                      460.4-531.9 ps
+Mean register clock arrival     422.4 ps                 473.9 ps
+Tree, placement parasitics      -40.1 ps, TNS -8.8 ns    -58.7 ps, TNS -5.2 ns
+Hold buffers after the tree     11,598                   12,715 (8,519 on scan
+                                                         inputs)
+Tree stage time                 1 h 46 min               66 min
+Global route before repair      -49.2 ps, TNS -11.1 ns   -27.7 ps, TNS -3.9 ns
+Leaf means, routed clock        357.9-548.8 ps (core)    465.4-538.5 ps
+Pads on the routed clock        60 (port leaves only)    146 (1 round, every
+                                                         leaf to the mean)
+Hold pass at global route       555 buffers              1,313 on 1,295 endpoints
+Global route after repair       -15.9 ps, TNS -0.56 ns,  -23.4 ps, TNS -0.39 ns,
+                                hold -18.9 ps            hold -0.2 ps
+Overflow, first route           0                        0 (32.6% of capacity)
+Detailed route, 8 passes        29,598 ... 17; 1 h 25    30,946, 7,096, 6,494,
+                                min, peak 33.9 GB        278, 33, 22, 22, 16, 16;
+                                                         1 h 41 min, peak 33.7 GB
+Markers left                    17 on M4 at SRAMs        16 M4 spacing, each
+                                                         between an SRAM and a
+                                                         net on its read-data pins
+Extracted, final                -82.9 ps, TNS -50.3 ns,  -70.1 ps, TNS -40.0 ns,
+                                hold -14.1 ps            hold -11.2 ps (TNS
+                                                         -13.1 ps)
+Area                            24,750 um2, 52%          25,143 um2, 53%
+=============================== ======================== ========================
+
+Both are better once extracted, but setup still falls by 47 ps from
+global route to the extracted database. The worst path
+(``build/fec_iteration/reports/6_final_setup.rpt``, and the same
+endpoint with its clock paths expanded in a session of its own on the
+final database and SPEF) runs from ``stream/accumulate_high_select[2]``
+through the lane-select buffers into
+``bank/gen_lane[16].accumulator/sum[3]``. Its launch clock runs through
+a clock gate of the stream registers and arrives at 467.0 ps; its
+capture clock runs down the register tree (four delay buffers from the
+tree builder, then five levels and two of this run's pads) and arrives
+at 398.8 ps. At global route every leaf's mean read 474.3 ps or later
+on the router's parasitics, so this leaf came out some 75 ps earlier
+once extracted than the router's estimate had it. Padding on the
+router's parasitics cannot see that; the next step is a padding round
+on the extracted parasitics in the ECO stage, counted in one pass from
+each leaf's deficit as the hold pass counts buffers, and the gate-aware
+padding of section 1 for the clock-gate enables.
+
+The worst hold path is an SRAM's address input in the ring
+(``ring/gen_macro[11].address[6]`` into its macro, -11.2 ps at the fast
+corner); the hold TNS is -13.1 ps over a few endpoints. The routed
+netlist holds 80,932 instances (the SRAMs in, fill and taps out).
