@@ -81,6 +81,11 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 26   74c5d06  fec_decoder    groute    +42.3    0          +4.4      0        n/m   n/m        fifth_routing.rst
 26   bbeb894  fec_decoder    droute    n/m      n/m        n/m       n/m      7     n/m        fifth_routing.rst
 26   bbeb894  fec_decoder    final     +64.1    0          -28.2     n/m      7     n/m        fifth_routing.rst
+27   7e39a6c  fec_iteration  placement +29.4    0          +10.9     n/m      n/m   n/m        sixth_routing.rst
+27   7e39a6c  fec_iteration  tree      -58.7    -5,183     +9.0      n/m      n/m   n/m        sixth_routing.rst
+27   d7caf4a  fec_iteration  groute    -23.4    -388       -0.2      0        n/m   n/m        sixth_routing.rst
+27   d7caf4a  fec_iteration  droute    n/m      n/m        n/m       n/m      16    n/m        sixth_routing.rst
+27   5b9d300  fec_iteration  final     -70.1    -39,980    -11.2     n/m      16    25,143     sixth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
