@@ -247,8 +247,11 @@ VIEW_CORNERS := SS TT FF
 define views
 $(2)/$(3)_views.sha: $(ITERATION)/$(1).odb FORCE
 	@mkdir -p $(2)
-	@$(PYTHON) flow/stamp.py $$@ $$< $(wildcard $(ITERATION)/$(1).spef) flow/views.tcl constraints/fec_iteration.func.sdc
+	@$(PYTHON) flow/stamp.py $$@ $$< $$$$(ls $(ITERATION)/$(1).spef 2>/dev/null) flow/views.tcl constraints/fec_iteration.func.sdc
 
+# The extracted parasitics are looked for when the recipe runs, after
+# the stage that writes them: a make-time wildcard missed them in the
+# run that built them, and the next make rebuilt the views.
 # Each corner in a session of its own
 $(2)/$(3).lef $(foreach corner,$(VIEW_CORNERS),$(2)/$(3)_$(corner).lib) &: $(2)/$(3)_views.sha
 	@mkdir -p $(ITERATION)/logs

@@ -44,26 +44,29 @@ The scan shift simulation passes on every chain of both levels after
 global routing, whose connections the later stages keep (runs E and F
 of `runs/scan_shift.rst`).
 
-The build folder of runs 12 to 22, which lives outside the repository,
-was lost when the machine was shut down during run 19's detailed route
-(`runs/fifth_routing.rst`, section 4). Their figures below are the ones
+The build folder, which lives outside the repository, was lost twice
+when the machine was shut down: with runs 12 to 22 during run 19's
+detailed route (`runs/fifth_routing.rst`, section 4), and with runs 23
+to 26 before run 27. The figures of those runs below are the ones
 their records took while they ran; no database of them remains.
 
-The current partition is run 23 (commit 347e8e1, `runs/fifth_routing.rst`,
-section 5), routed to GDS from synthesis: the denser M5 grid with M6
-straps at the band edges, clock leaf wires limited to 60 um, each scan
-chain begun at its end nearer its scan input, and at global route a
-slew margin, port-register padding on the routed clock (60 pads) and
-one hold pass (555 buffers). Global route had no overflow and read
-setup -15.9 ps (TNS -0.56 ns) and hold -18.9 ps; the detailed router
-left 17 markers after 8 passes in 1 h 25 min, all on M4 between an
-SRAM and one of its read-data nets, as in runs 10 and 14. Once
-extracted it reads setup -82.9 ps (TNS -50.3 ns) and hold -14.1 ps,
-worse than run 14's -27.9 ps (TNS -3.1 ns): the lane selects of the
-syndrome bank are captured by leaves 142.6 ps earlier than they launch,
-and the flow pads only the port registers' leaves. Run 24 repeated run
-19 to global route beside it and gave run 19's figures exactly (setup
-+10.1 ps, hold -10.3 ps).
+The current partition is run 27 (commit 7e39a6c, `runs/sixth_routing.rst`),
+routed to GDS from synthesis. It differs from run 23 in its clock:
+after the tree every register leaf that arrives early is padded up to
+the 90th percentile of the leaves' mean arrivals (1,439 pads), chosen
+from trial trees on its placement (`scripts/clock_probe.tcl`), and at
+global route every leaf is padded to the mean again on the routed clock
+(146 pads). The tree stage took 66 minutes against 1 h 46 min. Global
+route had no overflow and read setup -23.4 ps (TNS -0.39 ns) and hold
+-0.2 ps; the detailed router left 16 M4 markers after 8 passes in
+1 h 41 min, each between an SRAM and a net on its read-data pins. Once
+extracted it reads setup -70.1 ps (TNS -40.0 ns) and hold -11.2 ps at
+4 endpoints: the worst path is captured by a leaf that the global
+router's parasitics put at 474 ps or later and extraction at 398.8 ps.
+Its sign-off run 6 passed 23 checks, closed the clock slew, the
+port-register skew and the output budget that run 23 missed, and
+failed only on those two pending rows, since removed; run 7 repeats it
+without them.
 
 The top (run 26, commit 74c5d06) was built from synthesis on run 23's
 routed views. At global route it reads setup +42.3 ps (TNS 0) and hold
@@ -99,15 +102,15 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Deadline misses at the rated rate | 0 | 0 | partition bench, density run |
 | Line and branch coverage | at least 90% | partition 99.9% and 99.9%, top 99.8% and 99.8% | `signoff --only coverage`, commit 9059b80 (`tb/README.rst`) |
 | Partition setup slack at SS, placed, ideal clocks | within 5% (45 ps) | +16.7 ps (TNS 0) | run 5, commit 0014725 |
-| Partition setup slack at SS, global route, propagated clocks | 0 | -15.9 ps (TNS -0.56 ns) | run 23, `5_1_route`, commit 347e8e1 |
-| Partition hold slack at FF, global route | 0 | -18.9 ps (after one hold pass of 555 buffers) | run 23, `5_1_route` |
-| Partition setup and hold, routed and extracted | 0 | setup -82.9 ps (TNS -50.3 ns), hold -14.1 ps | run 23, `6_final`, commit 347e8e1; partition sign-off run 5 agrees |
-| Partition detailed-route markers | 0 | 17 (16 M4 spacing, 1 M4 short, each at an SRAM) | run 23, `5_2_route` |
-| Partition IR drop | at most 0.5% | 0.37% VDD, 0.37% VSS | partition sign-off run 5, run 23 |
-| Partition power | report | 202.84 mW | partition sign-off run 5, run 23 |
-| Partition free M6 tracks | at least a third | 34.3% (1,656 of 4,834) in 13 bands | run 23 views, commit bbeb894, `make own-m6-free` |
-| Partition cells | about 26,000 | 64,591 at synthesis, 76,758 after the tree with 11,598 hold buffers, 77,552 routed (run 23) | run 13, commit aca6458 (synthesis); run 23 |
-| Partition after the tree, propagated clocks | 0 | setup -40.1 ps (TNS -8.8 ns), hold +8.9 ps | run 23, `4_cts` |
+| Partition setup slack at SS, global route, propagated clocks | 0 | -23.4 ps (TNS -0.39 ns) | run 27, `5_1_route`, commit d7caf4a |
+| Partition hold slack at FF, global route | 0 | -0.2 ps (after one hold pass of 1,313 buffers) | run 27, `5_1_route` |
+| Partition setup and hold, routed and extracted | 0 | setup -70.1 ps (TNS -40.0 ns, 2,009 endpoints), hold -11.2 ps (4 endpoints) | run 27, `6_final`, commit 5b9d300; partition sign-off run 6 agrees |
+| Partition detailed-route markers | 0 | 16 (M4 spacing, each at an SRAM's read-data pins) | run 27, `5_2_route`; partition sign-off run 6 |
+| Partition IR drop | at most 0.5% | passes | partition sign-off run 6, run 27 (0.37% in run 5, run 23) |
+| Partition power | report | 206.49 mW | partition sign-off run 6, run 27 |
+| Partition free M6 tracks | at least a third | 34.2% (1,654 of 4,834) in 13 bands | run 27 views, `make own-m6-free` |
+| Partition cells | about 26,000 | 64,591 at synthesis, 79,310 after the tree with 1,439 clock pads and 12,715 hold buffers, 80,912 routed | synthesis of runs 13 to 27; run 27 |
+| Partition after the tree, propagated clocks | 0 | setup -58.7 ps (TNS -5.2 ns), hold +9.0 ps | run 27, `4_cts`, commit 7e39a6c |
 | Top's own cells | about 14,000 | 12,176 placed, 16,483 after the tree (3,120 hold buffers), 18,023 routed | run 9, commit 9e7bc1d; run 12 |
 | Top setup slack, placed with partition views, ideal clocks | 0 | +119.3 ps (TNS 0) | run 9, commit e332589 |
 | Top setup and hold after the tree, placement parasitics | 0 | setup +47.1 ps, hold +9.9 ps | run 9, `4_cts` |
@@ -115,9 +118,9 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +64.1 ps (TNS 0), hold -28.2 ps (TNS -117.4 ps) | run 26, `6_final`, commit bbeb894 |
 | Top detailed-route markers | 0 | 7 (5 spacing, 1 short, 1 cut spacing, M3 to M6) | run 26, `5_2_route` |
 | Flat timing, top with four routed partitions | 0 | setup -109.1 ps; hold -107.9 ps (func, SS), -62.5 ps (func, FF), -171.4 ps (shift, SS), -99.1 ps (shift, FF) | `scripts/flat_timing.py`, run 12 with run 14 (`runs/fifth_routing.rst`) |
-| SLVT share | at most 25% | partition 2.9% routed; top 0.4% after the tree | run 14 `6_final.v`; run 9 `4_cts` |
+| SLVT share | at most 25% | partition 3.0% routed; top 0.4% after the tree | run 27 `6_final.v`, `make own-slvt-share`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
-| Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off run 5, run 23 |
+| Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off run 6, run 27 |
 | Top DRC, LVS, IR drop, power, sign-off timing | sign-off | not run | open |
 
 The partition is well over its estimate of 26,000 cells with
@@ -129,27 +132,27 @@ is within the 78,000 that the size check allows (1.5 times the locked
 
 ## Open items
 
-The partition's fifth sign-off run (`runs/fifth_routing.rst`, section 6,
-run 23) ended in `SIGNOFF FAIL` only on the IR-drop pending row that
-its grid closed; the row is removed, and the run was not repeated
-without it. The top has no verdict. Known misses and weaknesses, each
-with its figure:
+The partition's sixth sign-off run (`runs/sixth_routing.rst`, section 3,
+run 27) ended in `SIGNOFF FAIL` only on two pending rows whose items it
+closed; the rows are removed and run 7 repeats it. The top has no
+verdict. Known misses and weaknesses, each with its figure:
 
-* Partition setup: -82.9 ps (TNS -50.3 ns, 2,153 of 19,028 endpoints),
-  from the stream registers' lane selects into the syndrome bank,
-  captured by leaves 142.6 ps earlier than they launch (run 23); run
-  14 read -27.9 ps. The flow pads only the port registers' leaves.
-* Partition output budget: `out_data[90]` misses its setup budget by
-  22.6 ps at the slow corner (from `departure/out_row_valid`, run 23).
-* Partition hold: -14.1 ps at the fast corner (66 endpoints, worst into
-  an SRAM's select flop) and -3.9 ps at the slow corner at `in_valid`
-  (run 23), after one hold pass at global route.
-* Partition clocks: clock slew 115.5 ps against 60 ps at 2 pins and
-  port-register skew 69.4 ps against 45.5 ps at 1 of 290 registers, a
-  late one (run 23; run 14 had 128 early ones).
-* Partition signal slew: 0.525 ns against 0.32 ns at 17 pins (run 23).
-* Partition routing: 17 M4 markers (16 spacing, 1 short), each between
-  an SRAM and one of its read-data nets, as in runs 10 and 14.
+* Partition setup: -70.1 ps (TNS -40.0 ns, 2,009 of 19,028 endpoints),
+  from the stream registers' lane selects into the syndrome bank (run
+  27). The launch leaf arrives through a clock gate at 467.0 ps and the
+  capture leaf at 398.8 ps, though at global route every leaf read
+  474 ps or later: the leaves are padded on the router's estimate, not
+  on the extracted clock. Next: a padding round on the extracted
+  parasitics in the ECO stage, and padding ahead of the clock gates
+  (`clock_balance_gates`, tried in the probe only), since the gate
+  enables become the worst paths once the leaves are balanced.
+* Partition hold: -11.2 ps at the fast corner at 4 endpoints (TNS
+  -13.1 ps), worst into an SRAM's address pin (run 27).
+* Partition signal slew: 0.767 ns against 0.32 ns at 14 pins, two of
+  them in the ring at 0.767 ns (run 27); the partition's ECO stage,
+  which can repair slew on extracted parasitics, is off.
+* Partition routing: 16 M4 spacing markers, each between an SRAM and a
+  net on its read-data pins, as in runs 10, 14 and 23.
 * The top's first full sign-off run was stopped after 39 minutes by a
   memory guard; no top verdict exists. The top's known misses on its
   routed layout of run 12 are in `signoff/pending`.
