@@ -159,3 +159,53 @@ The project's own checks on run 27 (``make own-m6-free``,
 34.2% of M6 tracks free in 13 bands (1,654 of 4,834), 3.0% SLVT of
 80,912 cells, utilization 53.3% of the core (33.5% of the core left by
 the macros).
+
+4. Run 28: the top on run 27's views
+====================================
+
+Run 28 is the top from synthesis on run 27's routed views (``make
+build/fec_decoder/6_final.gds``; commit 5b9d300 for its stages up to
+fill, with six threads for global route and ten for the detailed
+router; its final stage ran with the ECO off, as committed after it).
+It reached global route in 5 minutes:
+
+=============================== ======================== ========================
+Stage                           Run 26 (run 23's views)  Run 28 (run 27's views)
+=============================== ======================== ========================
+Placement, ideal clocks         +123.0 ps, hold +12.3    +74.2 ps, hold +12.3 ps
+Tree, placement parasitics      +51.6 ps, hold +9.1      +20.0 ps, hold +9.6 ps
+Leaf pads after the tree        632                      634 (9 rounds)
+Hold buffers after the tree     2,419                    1,890, and 1,171 on scan
+                                                         inputs
+Global route before repair      n/m                      +14.9 ps, hold -88.3 ps
+Pads on the routed clock        227                      229 (2 rounds)
+Global route after repair       +42.3 ps, hold +4.4 ps   +13.0 ps, hold -14.3 ps
+                                                         (497 hold buffers)
+Overflow                        0                        0
+Detailed route                  10 passes, 57 min, 7     10 passes, 53 min, peak
+                                markers                  13.1 GB, 6 markers
+Extracted, final                +64.1 ps, hold -28.2 ps  +3.4 ps, hold -12.5 ps
+                                (TNS -117.4 ps)          (TNS -264.4 ps)
+=============================== ======================== ========================
+
+The router's passes read 6,971, 1,484, 1,261, 244, 122, 66, 11, 11, 6, 6
+and 6 violations. The 6 markers (2 M5 spacing against VDD and VSS,
+4 M6 shorts against an obstruction) lie at x = 704.5 to 712.5 um,
+y = 99.6 to 101.5 um, on root nets of the output stage's gated clocks
+(``clknet_0_u_output/_3396_`` and others), where run 26 had its
+markers too.
+
+The worst hold endpoints once extracted are a pin of partition 0
+(-12.5 ps), the first stage of the receive FIFO's write-pointer
+synchronizer (-12.0 ps) and a counter register (-10.3 ps); the reset
+synchronizers now pass hold (+3.5 ps at ``u_core_reset``).
+
+The ECO stage was to repair hold on the extracted parasitics in one
+pass and route the touched nets (commit cc2e46d). Its round put 242 hold
+buffers on 227 endpoints and 27 slew cells, and took the wiring off
+1,235 of the 1,504 nets it touched; the detailed router's first pass
+then read 107,430 violations at 10% and 488,669 at 90% after 12 minutes,
+against 6,971 in the whole first pass of the stage's own route. It was
+stopped, and the top's ECO is off again (``eco_rounds 0``): its final
+database is the filled route. Why the incremental detailed route
+starts from so many violations was not found in this session.

@@ -217,7 +217,13 @@ set detail_route_passes     10
 # passes: one round puts hold buffers in one pass (hold_pass.tcl) on the
 # extracted parasitics and routes the touched nets, and its detailed
 # route takes up the markers.
-set eco_rounds              1
+#
+# Run 28's round (242 hold buffers on 227 endpoints, 27 slew cells, 1,504
+# nets rerouted) was stopped: the detailed router's first pass read
+# 488,669 violations at 90% after 12 minutes, against 6,971 in the
+# whole first pass of the stage's own route. The round stays in the
+# script and is off until its routing is understood.
+set eco_rounds              0
 set eco_hold_pass           1
 
 # Slew is repaired in the round too, with the global-route stage's
