@@ -86,6 +86,11 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 27   d7caf4a  fec_iteration  groute    -23.4    -388       -0.2      0        n/m   n/m        sixth_routing.rst
 27   d7caf4a  fec_iteration  droute    n/m      n/m        n/m       n/m      16    n/m        sixth_routing.rst
 27   5b9d300  fec_iteration  final     -70.1    -39,980    -11.2     n/m      16    25,143     sixth_routing.rst
+28   5b9d300  fec_decoder    placement +74.2    0          +12.3     n/m      n/m   n/m        sixth_routing.rst
+28   5b9d300  fec_decoder    tree      +20.0    0          +9.6      n/m      n/m   n/m        sixth_routing.rst
+28   5b9d300  fec_decoder    groute    +13.0    0          -14.3     0        n/m   n/m        sixth_routing.rst
+28   5b9d300  fec_decoder    droute    n/m      n/m        n/m       n/m      6     n/m        sixth_routing.rst
+28   64dacdb  fec_decoder    final     +3.4     0          -12.5     n/m      6     196,001    sixth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
@@ -112,7 +117,10 @@ partition from synthesis on commit 347e8e1 (the branch
 ``partition-next``, fast-forwarded into the main line), and run 24
 repeats run 19 on commit 66582e4 through global route, beside it; run
 24 gave run 19's figures at every stage. Run 26 is the top from
-synthesis on run 23's routed views.
+synthesis on run 23's routed views. Run 27 is the partition from
+synthesis with its leaves padded after the tree, and run 28 the top
+on run 27's routed views; the build folder of runs 23 to 26 was lost
+before they were made.
 
 2. Checks
 =========

@@ -68,13 +68,24 @@ port-register skew and the output budget that run 23 missed, and
 failed only on those two pending rows, since removed; run 7 repeats it
 without them.
 
-The top (run 26, commit 74c5d06) was built from synthesis on run 23's
-routed views. At global route it reads setup +42.3 ps (TNS 0) and hold
-+4.4 ps with no overflow, after 227 pads on the routed clock and 266
-hold buffers: the miss at the scan input into partition 0 of run 21
-is gone with the chains' new start. Its detailed route left 7
-markers after 10 passes, and extracted it reads setup +64.1 ps (TNS 0)
-and hold -28.2 ps (TNS -117.4 ps). It has no GDS or sign-off run yet.
+The top (run 28, `runs/sixth_routing.rst`, section 4) was built from
+synthesis on run 27's routed views, to GDS. At global route it reads
+setup +13.0 ps (TNS 0) and hold -14.3 ps with no overflow; the detailed
+router left 6 markers after 10 passes in 53 minutes, at the root nets of
+the output stage's gated clocks near (705, 100) um, where run 26 had
+its markers too. Extracted it reads setup +3.4 ps (TNS 0) and hold
+-12.5 ps (TNS -264.4 ps). The ECO round that was to repair that hold
+was stopped when its detailed route's first pass read 488,669
+violations, and is off again. Its first full sign-off run was started
+on this GDS at the end of the session. Run 26, on run 23's views, had
+read +64.1 ps and -28.2 ps.
+
+![Routed top](runs/fec_decoder_routed.png)
+
+The routed top above (run 28): the four partitions from west to east,
+the ingress and receive FIFO at the west edge, the output stage at the
+east edge, the counters and the clock trunk along the south edge;
+signal and clock wiring only.
 
 Earlier layouts: run 14 of the partition (`runs/fourth_routing.rst`)
 read -27.9 ps and -15.4 ps extracted, and its fourth sign-off run ended
@@ -114,14 +125,14 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Top's own cells | about 14,000 | 12,176 placed, 16,483 after the tree (3,120 hold buffers), 18,023 routed | run 9, commit 9e7bc1d; run 12 |
 | Top setup slack, placed with partition views, ideal clocks | 0 | +119.3 ps (TNS 0) | run 9, commit e332589 |
 | Top setup and hold after the tree, placement parasitics | 0 | setup +47.1 ps, hold +9.9 ps | run 9, `4_cts` |
-| Top setup and hold at global route | 0 | setup +42.3 ps (TNS 0), hold +4.4 ps, no overflow, on run 23's routed views | run 26, `5_1_route`, commit 74c5d06 |
-| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +64.1 ps (TNS 0), hold -28.2 ps (TNS -117.4 ps) | run 26, `6_final`, commit bbeb894 |
-| Top detailed-route markers | 0 | 7 (5 spacing, 1 short, 1 cut spacing, M3 to M6) | run 26, `5_2_route` |
+| Top setup and hold at global route | 0 | setup +13.0 ps (TNS 0), hold -14.3 ps, no overflow, on run 27's routed views | run 28, `5_1_route`, commit 5b9d300 |
+| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +3.4 ps (TNS 0), hold -12.5 ps (TNS -264.4 ps) | run 28, `6_final`, commit 64dacdb |
+| Top detailed-route markers | 0 | 6 (2 M5 spacing, 4 M6 shorts, at the output stage's gated clock roots) | run 28, `5_2_route` |
 | Flat timing, top with four routed partitions | 0 | setup -109.1 ps; hold -107.9 ps (func, SS), -62.5 ps (func, FF), -171.4 ps (shift, SS), -99.1 ps (shift, FF) | `scripts/flat_timing.py`, run 12 with run 14 (`runs/fifth_routing.rst`) |
 | SLVT share | at most 25% | partition 3.0% routed; top 0.4% after the tree | run 27 `6_final.v`, `make own-slvt-share`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off run 6, run 27 |
-| Top DRC, LVS, IR drop, power, sign-off timing | sign-off | not run | open |
+| Top DRC, LVS, IR drop, power, sign-off timing | sign-off | no verdict: the first full run on run 28's GDS was started at the end of this session | open |
 
 The partition is well over its estimate of 26,000 cells with
 ROOT_ENGINES = 1, the smallest setting. The syndrome bank alone takes
@@ -156,17 +167,19 @@ verdict. Known misses and weaknesses, each with its figure:
 * The top's first full sign-off run was stopped after 39 minutes by a
   memory guard; no top verdict exists. The top's known misses on its
   routed layout of run 12 are in `signoff/pending`.
-* Top, routed on run 23's views (run 26): hold -28.2 ps (TNS
-  -117.4 ps) at the fast corner once extracted, and 7 router markers
-  (M3 to M6, 6 of them near the east end of the clock trunk); no GDS
-  and no sign-off run yet. The top's pending rows still describe run
-  12 and are to be redone from its first sign-off run.
-* The routed-database ECO (`flow/eco.tcl`) is in the flow but off: on
-  the top's global-route database its repair worked (setup +10.2 ps,
-  hold +10.0 ps) but the incremental route ended in GRT-0183
-  (`runs/third_routing.rst`, section 4). It can now repair hold in one
-  pass counted from the extracted slack (`eco_hold_pass`); that has not
-  been run on a routed database.
+* Top, routed on run 27's views (run 28): hold -12.5 ps (TNS
+  -264.4 ps) at the fast corner once extracted, worst at a pin of
+  partition 0, the receive FIFO's write-pointer synchronizer and a
+  counter; 6 router markers at the output stage's gated clock roots
+  near (705, 100) um, as in run 26. The top's pending rows still
+  describe run 12 and are to be redone from its first sign-off run.
+* The routed-database ECO (`flow/eco.tcl`) is in the flow but off at
+  both levels. On the top's global-route database its repair worked
+  but the incremental route ended in GRT-0183 (`runs/third_routing.rst`,
+  section 4); on run 28's routed top its one-pass hold repair put 242
+  buffers on 227 endpoints, and the detailed route of the touched nets
+  was stopped with 488,669 violations in its first pass
+  (`runs/sixth_routing.rst`, section 4). The cause was not found.
 * Flat timing of run 12's top with run 14's partition misses setup by
   109.1 ps and hold by up to 171.4 ps (shift, slow corner). The
   functional hold miss runs from partition 0's port register into a
