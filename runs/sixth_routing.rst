@@ -209,3 +209,36 @@ against 6,971 in the whole first pass of the stage's own route. It was
 stopped, and the top's ECO is off again (``eco_rounds 0``): its final
 database is the filled route. Why the incremental detailed route
 starts from so many violations was not found in this session.
+
+5. Partition sign-off run 7 (run 27)
+====================================
+
+The same run without the two closed rows (commit 5f27fce,
+``signoff run signoff/fec_iteration.toml -j 4 --record``, 40 minutes
+beside the top's routing):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        33 of 36 items passed
+   OPEN  routing      4 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF OPEN fec_iteration (not signed off): 24 passed; open: routing, slack,
+         electrical
+
+Every failing item is one of the pending rows: setup -70.1 ps, hold
+-11.2 ps at the fast corner in both modes, signal slew at 14 pins and
+the 16 M4 markers.
+
+6. Flat timing of run 28 with run 27
+====================================
+
+``python3 scripts/flat_timing.py`` times the top's routed netlist with
+the four copies of the partition's, each with its own SPEF:
+
+.. code-block:: text
+
+   Mode   Corner Setup WNS ps  Hold WNS ps
+   func   slow          -70.1          7.1
+   func   fast          188.4        -26.1

@@ -65,8 +65,9 @@ extracted it reads setup -70.1 ps (TNS -40.0 ns) and hold -11.2 ps at
 router's parasitics put at 474 ps or later and extraction at 398.8 ps.
 Its sign-off run 6 passed 23 checks, closed the clock slew, the
 port-register skew and the output budget that run 23 missed, and
-failed only on those two pending rows, since removed; run 7 repeats it
-without them.
+failed only on those two pending rows, since removed. Run 7, without
+them, ended in `SIGNOFF OPEN` with 24 checks passed and routing,
+slack and electrical open, each on its pending row.
 
 The top (run 28, `runs/sixth_routing.rst`, section 4) was built from
 synthesis on run 27's routed views, to GDS. At global route it reads
@@ -131,7 +132,7 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Flat timing, top with four routed partitions | 0 | setup -109.1 ps; hold -107.9 ps (func, SS), -62.5 ps (func, FF), -171.4 ps (shift, SS), -99.1 ps (shift, FF) | `scripts/flat_timing.py`, run 12 with run 14 (`runs/fifth_routing.rst`) |
 | SLVT share | at most 25% | partition 3.0% routed; top 0.4% after the tree | run 27 `6_final.v`, `make own-slvt-share`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
-| Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off run 6, run 27 |
+| Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off runs 6 and 7, run 27 |
 | Top DRC, LVS, IR drop, power, sign-off timing | sign-off | no verdict: the first full run on run 28's GDS was started at the end of this session | open |
 
 The partition is well over its estimate of 26,000 cells with
@@ -143,10 +144,9 @@ is within the 78,000 that the size check allows (1.5 times the locked
 
 ## Open items
 
-The partition's sixth sign-off run (`runs/sixth_routing.rst`, section 3,
-run 27) ended in `SIGNOFF FAIL` only on two pending rows whose items it
-closed; the rows are removed and run 7 repeats it. The top has no
-verdict. Known misses and weaknesses, each with its figure:
+The partition's seventh sign-off run (`runs/sixth_routing.rst`, section 5,
+run 27) ended in `SIGNOFF OPEN`: 24 checks passed, and routing, slack
+and electrical are open on their pending rows. The top has no verdict. Known misses and weaknesses, each with its figure:
 
 * Partition setup: -70.1 ps (TNS -40.0 ns, 2,009 of 19,028 endpoints),
   from the stream registers' lane selects into the syndrome bank (run
