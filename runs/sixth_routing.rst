@@ -207,7 +207,12 @@ buffers on 227 endpoints and 27 slew cells, and took the wiring off
 then read 107,430 violations at 10% and 488,669 at 90% after 12 minutes,
 against 6,971 in the whole first pass of the stage's own route. It was
 stopped, and the top's ECO is off again (``eco_rounds 0``): its final
-database is the filled route. Why the incremental detailed route
+database is the filled route. The first make after that began to route
+the partition again, since ``flow/clock_balance.tcl``, an input of the
+partition's global-route stage, had changed since run 27 (commit
+01d7baa); it was stopped within a minute, and the top's last stages ran
+with ``make -o`` on the partition's views and GDS and the script's
+earlier content in the working tree, restored afterwards. Why the incremental detailed route
 starts from so many violations was not found in this session.
 
 5. Partition sign-off run 7 (run 27)
