@@ -247,3 +247,11 @@ the four copies of the partition's, each with its own SPEF:
    Mode   Corner Setup WNS ps  Hold WNS ps
    func   slow          -70.1          7.1
    func   fast          188.4        -26.1
+   shift  slow          548.8          7.6
+   shift  fast          717.3        -20.5
+   flat_timing: FAIL, 3 findings
+
+Setup is the partition's own miss. Flat hold at the fast corner reads
+-26.1 ps (func) and -20.5 ps (shift), against the partition's -11.2 ps
+alone and the top's -12.5 ps on the partition's views; the shift misses
+of run 12 (-171.4 ps at the slow corner) are gone.

@@ -129,7 +129,7 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Top setup and hold at global route | 0 | setup +13.0 ps (TNS 0), hold -14.3 ps, no overflow, on run 27's routed views | run 28, `5_1_route`, commit 5b9d300 |
 | Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +3.4 ps (TNS 0), hold -12.5 ps (TNS -264.4 ps) | run 28, `6_final`, commit 64dacdb |
 | Top detailed-route markers | 0 | 6 (2 M5 spacing, 4 M6 shorts, at the output stage's gated clock roots) | run 28, `5_2_route` |
-| Flat timing, top with four routed partitions | 0 | setup -109.1 ps; hold -107.9 ps (func, SS), -62.5 ps (func, FF), -171.4 ps (shift, SS), -99.1 ps (shift, FF) | `scripts/flat_timing.py`, run 12 with run 14 (`runs/fifth_routing.rst`) |
+| Flat timing, top with four routed partitions | 0 | setup -70.1 ps (func, SS; the partition's own miss); hold -26.1 ps (func, FF), -20.5 ps (shift, FF), +7.1 and +7.6 ps at SS | `scripts/flat_timing.py`, run 28 with run 27 (`runs/sixth_routing.rst`, section 6) |
 | SLVT share | at most 25% | partition 3.0% routed; top 0.4% after the tree | run 27 `6_final.v`, `make own-slvt-share`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off runs 6 and 7, run 27 |
@@ -180,13 +180,9 @@ and electrical are open on their pending rows. The top has no verdict. Known mis
   buffers on 227 endpoints, and the detailed route of the touched nets
   was stopped with 488,669 violations in its first pass
   (`runs/sixth_routing.rst`, section 4). The cause was not found.
-* Flat timing of run 12's top with run 14's partition misses setup by
-  109.1 ps and hold by up to 171.4 ps (shift, slow corner). The
-  functional hold miss runs from partition 0's port register into a
-  spine register 222 ps later, since run 12 was placed for run 9's
-  views; the shift misses are the reset synchronizers' removal checks
-  that the flow now restores after the tree. The top is to be routed
-  again on the final partition's views.
+* Flat timing of run 28's top with run 27's partition fails: setup
+  -70.1 ps (the partition's own miss) and hold -26.1 ps (func) and
+  -20.5 ps (shift) at the fast corner, worse than either level alone.
 * No antenna repair: the kit's technology LEF has no antenna rules and
   its library no diode cell, so `check_antennas` (run after detailed
   routing at both levels) has nothing to find, and sign-off's antenna
