@@ -50,3 +50,33 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ---- Clock-domain crossings ---------------------------------------
+# Specification, sections 3.3 (Resets) and 4.2 (Receive FIFO). The
+# top bit of the binary write pointer is the Gray count's top bit, and
+# synthesis keeps one register for both.
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_fifo.write_gray", "u_rx_fifo.write_binary[7]", "u_rx_fifo.write_state[2]", "u_rx_fifo.read_state"]
+reason = "The FIFO's Gray write pointer and the reset handshake's flags, each through a two-stage synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx_fifo.flag_store"]
+to     = ["u_rx_fifo.read_sor", "u_rx_fifo.read_type"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n"]
+to     = ["u_rx_reset.stages"]
+modes  = ["func"]
+reason = "Asynchronous assertion, release through the receive domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stages", "u_core_reset_east.stages"]
+modes  = ["func"]
+reason = "Asynchronous assertion, release through the core domain's two-stage synchronizers"
