@@ -133,7 +133,7 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | SLVT share | at most 25% | partition 3.0% routed; top 0.4% after the tree | run 27 `6_final.v`, `make own-slvt-share`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off runs 6 and 7, run 27 |
-| Top DRC, LVS, IR drop, power, sign-off timing | sign-off | no verdict: the first full run on run 28's GDS was started at the end of this session | open |
+| Top DRC, LVS, IR drop, power, sign-off timing | sign-off | first full run on run 28 (no verdict at this commit): LVS, power, grid, placement and 19 constraint items pass; IR drop 7.78% VDD and 7.71% VSS against 1.5%; hold -10.3 ps at FF (79 endpoints); slew 0.371 ns at 3 pins; 6 markers; crossings failed on 273 unlisted crossings, since listed (`--only crossings` passes) | top sign-off run 1, run 28 |
 
 The partition is well over its estimate of 26,000 cells with
 ROOT_ENGINES = 1, the smallest setting. The syndrome bank alone takes
@@ -164,15 +164,18 @@ and electrical are open on their pending rows. The top has no verdict. Known mis
   which can repair slew on extracted parasitics, is off.
 * Partition routing: 16 M4 spacing markers, each between an SRAM and a
   net on its read-data pins, as in runs 10, 14 and 23.
-* The top's first full sign-off run was stopped after 39 minutes by a
-  memory guard; no top verdict exists. The top's known misses on its
-  routed layout of run 12 are in `signoff/pending`.
+* Top IR drop: 7.78% (VDD) and 7.71% (VSS) against 1.5% in the top's
+  first sign-off run on run 28, worst inside partitions 0 and 2, with
+  the bumps of `signoff/fec_decoder.bumps.toml` as sources and each
+  partition at 206.5 mW. The cause was not analysed.
 * Top, routed on run 27's views (run 28): hold -12.5 ps (TNS
   -264.4 ps) at the fast corner once extracted, worst at a pin of
   partition 0, the receive FIFO's write-pointer synchronizer and a
   counter; 6 router markers at the output stage's gated clock roots
-  near (705, 100) um, as in run 26. The top's pending rows still
-  describe run 12 and are to be redone from its first sign-off run.
+  near (705, 100) um, as in run 26. The top's pending rows now
+  describe its first sign-off run on run 28; sign-off read hold at the
+  fast corner as -10.3 ps over 79 endpoints, along the counters' scan
+  chain.
 * The routed-database ECO (`flow/eco.tcl`) is in the flow but off at
   both levels. On the top's global-route database its repair worked
   but the incremental route ended in GRT-0183 (`runs/third_routing.rst`,
