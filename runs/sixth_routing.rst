@@ -255,3 +255,40 @@ Setup is the partition's own miss. Flat hold at the fast corner reads
 -26.1 ps (func) and -20.5 ps (shift), against the partition's -11.2 ps
 alone and the top's -12.5 ps on the partition's views; the shift misses
 of run 12 (-171.4 ps at the slow corner) are gone.
+
+7. The top's first full sign-off run (run 28)
+=============================================
+
+``signoff run signoff/fec_decoder.toml -j 8 --record`` on run 28's GDS
+and run 27's views, with run 12's pending rows, started at the end of
+the session. The checks that had ended when this was written:
+
+.. code-block:: text
+
+   PASS  lock, design, bench, coverage, size, structure, equiv, rtl, gatesim,
+         placement, grid, mutants, lvs, parasitics, corners, power, exceptions,
+         constrained, sdc
+   FAIL  crossings    1 of 2 items passed
+         fail unlisted/func: 273 crossings with no [[crossing]] entry
+   FAIL  macros       11 of 12 items passed (a stale pending row)
+   FAIL  electrical   9 of 16 items passed
+         fail slew/func/SS: 3 pins over; worst staged_value[5]$_DFF_P_/D 0.3714 ns
+   FAIL  slack        41 of 51 items passed
+         fail hold/func/FF: -0.010349 ns ... 79 of 6760 endpoints miss, by 0.2279 ns in all
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 7.7757 % (at most 1.5), 54.4 mV at u_iteration0 (119.958, 181.094)
+         fail drop/VSS: 7.7147 % (at most 1.5), 54 mV at u_iteration2 (455.19, 180.71)
+   FAIL  clocks       16 of 19 items passed (three stale pending rows)
+   FAIL  routing      5 of 7 items passed
+         fail rules/Metal_Spacing/M5: 2; fail rules/Short/M6: 4
+
+The top's configuration listed no clock-domain crossing. The four
+entries now in ``signoff/fec_decoder.toml`` (the FIFO's pointer and
+handshake synchronizers, its words, both resets) pass ``signoff run
+signoff/fec_decoder.toml --only crossings`` (6 of 6 items, 75 s). Of
+run 12's pending rows, those whose items now pass are removed (setup,
+hold at the slow corner, removal in shift, clock slew, port skew, port
+buffers, slew at the fast corner, the abstract's differences), and the
+misses above have rows with their figures. The IR drop is new: run 12's
+sign-off run never reached it. Power passes, with each partition at its
+own run's 206.5 mW.
