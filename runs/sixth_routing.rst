@@ -260,8 +260,11 @@ of run 12 (-171.4 ps at the slow corner) are gone.
 =============================================
 
 ``signoff run signoff/fec_decoder.toml -j 8 --record`` on run 28's GDS
-and run 27's views, with run 12's pending rows, started at the end of
-the session. The checks that had ended when this was written:
+and run 27's views, with run 12's pending rows, took 58 minutes and
+ended in ``SIGNOFF FAIL fec_decoder (not signed off): 21 passed; failed:
+crossings, macros, routing, ir, slack, clocks, electrical; open:
+levels``. DRC passed (3 of 3 items, 3,449 s) and the goals' 3 items
+passed. The other checks:
 
 .. code-block:: text
 

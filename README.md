@@ -77,8 +77,8 @@ the output stage's gated clocks near (705, 100) um, where run 26 had
 its markers too. Extracted it reads setup +3.4 ps (TNS 0) and hold
 -12.5 ps (TNS -264.4 ps). The ECO round that was to repair that hold
 was stopped when its detailed route's first pass read 488,669
-violations, and is off again. Its first full sign-off run was started
-on this GDS at the end of the session. Run 26, on run 23's views, had
+violations, and is off again. Its first full sign-off run ended in `SIGNOFF FAIL` with 21 checks
+passed, DRC and LVS among them. Run 26, on run 23's views, had
 read +64.1 ps and -28.2 ps.
 
 ![Routed top](runs/fec_decoder_routed.png)
@@ -133,7 +133,7 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | SLVT share | at most 25% | partition 3.0% routed; top 0.4% after the tree | run 27 `6_final.v`, `make own-slvt-share`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off runs 6 and 7, run 27 |
-| Top DRC, LVS, IR drop, power, sign-off timing | sign-off | first full run on run 28 (no verdict at this commit): LVS, power, grid, placement and 19 constraint items pass; IR drop 7.78% VDD and 7.71% VSS against 1.5%; hold -10.3 ps at FF (79 endpoints); slew 0.371 ns at 3 pins; 6 markers; crossings failed on 273 unlisted crossings, since listed (`--only crossings` passes) | top sign-off run 1, run 28 |
+| Top DRC, LVS, IR drop, power, sign-off timing | sign-off | first full run on run 28: `SIGNOFF FAIL`, 21 checks passed, DRC and LVS among them; IR drop 7.78% VDD and 7.71% VSS against 1.5%; hold -10.3 ps at FF (79 endpoints); slew 0.371 ns at 3 pins; 6 markers; crossings failed on 273 unlisted crossings, since listed (`--only crossings` passes) | top sign-off run 1, run 28 |
 
 The partition is well over its estimate of 26,000 cells with
 ROOT_ENGINES = 1, the smallest setting. The syndrome bank alone takes
@@ -146,7 +146,9 @@ is within the 78,000 that the size check allows (1.5 times the locked
 
 The partition's seventh sign-off run (`runs/sixth_routing.rst`, section 5,
 run 27) ended in `SIGNOFF OPEN`: 24 checks passed, and routing, slack
-and electrical are open on their pending rows. The top has no verdict. Known misses and weaknesses, each with its figure:
+and electrical are open on their pending rows. The top's first full sign-off run (run 28, `runs/sixth_routing.rst`,
+section 7) ended in `SIGNOFF FAIL` with 21 checks passed, DRC and LVS
+among them. Known misses and weaknesses, each with its figure:
 
 * Partition setup: -70.1 ps (TNS -40.0 ns, 2,009 of 19,028 endpoints),
   from the stream registers' lane selects into the syndrome bank (run
