@@ -10,6 +10,8 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/extract.tcl
 source $::env(FLOW_DIR)/route_util.tcl
+source $::env(FLOW_DIR)/hold_pass.tcl
+source $::env(FLOW_DIR)/skew_pass.tcl
 
 set reports $::env(REPORTS)
 set stem    [file rootname $::env(OUTPUT)]
@@ -59,27 +61,37 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   remove_fillers
   set before [instance_places $block]
   set count  [llength [$block getInsts]]
-  # The pass reads hold on the extracted parasitics; the detailed placer
-  # must have run in the session before a buffer is inserted (SIGFPE in
-  # insert_buffer otherwise, seen at global route)
-  set hold_pins {}
+  # The detailed placer must have run in the session before a buffer is
+  # inserted (SIGFPE in insert_buffer otherwise, seen at global route)
+  detailed_placement
+  global_route -start_incremental
+  # Where the settings ask for it, the register leaves that capture setup
+  # misses get clock pads first (skew_pass.tcl), from the extracted slack
+  if {[info exists eco_skew_pass] && $eco_skew_pass} {
+    lassign [skew_pass $eco_setup_margin $eco_skew_buffer $eco_skew_step $eco_hold_margin \
+                  $eco_skew_fast_step $eco_skew_limit eco${round}_skew] \
+      leaves pads
+    puts [format "ECO: round %d, %d clock pads on %d register leaves and clock gates" $round $pads $leaves]
+    timing_line "ECO: round $round, after the clock pads"
+  }
+  # Where the settings give a share of the failing endpoints, setup
+  # repair stops there (0: the worst path alone); a partition with
+  # thousands of failing endpoints would take hours on all of them
+  # Where the settings turn it off, there is no setup repair: on run 27's
+  # partition, after the clock pads, the tool's first pass over 1,280
+  # endpoints had changed nothing in 20 minutes
+  set tns [expr {[info exists eco_repair_tns] ? [list -repair_tns $eco_repair_tns] : {}}]
+  if {[sta::worst_slack_cmd max] < 0 && (![info exists eco_setup_repair] || $eco_setup_repair)} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap {*}$tns
+  }
   if {[info exists eco_hold_pass] && $eco_hold_pass} {
+    # Hold is read after the clock pads and the setup repair, which both
+    # move it
+    set hold_pins {}
     foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                    -slack_max $eco_hold_margin] {
       lappend hold_pins [get_property $end endpoint]
     }
-    source $::env(FLOW_DIR)/hold_pass.tcl
-    detailed_placement
-  }
-  global_route -start_incremental
-  # Where the settings give a share of the failing endpoints, setup
-  # repair stops there (0: the worst path alone); a partition with
-  # thousands of failing endpoints would take hours on all of them
-  set tns [expr {[info exists eco_repair_tns] ? [list -repair_tns $eco_repair_tns] : {}}]
-  if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap {*}$tns
-  }
-  if {[info exists eco_hold_pass] && $eco_hold_pass} {
     lassign [hold_pass $hold_pins $eco_hold_margin $scan_hold_buffer $scan_hold_step eco${round}_hold] \
       misses buffers
     puts [format "ECO: round %d, %d hold buffers on %d endpoints in one pass" $round $buffers $misses]
@@ -108,6 +120,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   puts [format "ECO: round %d, %d cells added, %d nets rerouted (%d had wiring)" $round \
     [expr {[llength [$block getInsts]] - $count}] [dict size $nets] $wires]
+  # Where the settings ask for it, every signal net loses its wiring and
+  # the detailed router routes them all again on the global router's
+  # guides. With only the touched nets' wiring removed, the top's first
+  # ECO round (on run 28) read 488,669 violations in the router's first
+  # pass, against 6,971 in the stage's own first pass, and was stopped.
+  if {[info exists eco_reroute_all] && $eco_reroute_all} {
+    set all 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr all
+    }
+    puts [format "ECO: round %d, wiring removed from all %d routed signal nets" $round $all]
+  }
   global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
   detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
   puts "ECO: round $round, [count_violations $reports/5_4_eco_drc.rpt] routing violations"

@@ -16,6 +16,18 @@ foreach {layer adjustment} $global_route_layer_adjustments {
 # Global routing
 # ==================================================================
 
+# Where the settings ask for it, no net keeps a non-default rule
+if {[info exists route_clock_ndr_off] && $route_clock_ndr_off} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "Route: non-default rule taken off $cleared nets"
+}
+
 # Pin access is left to the detailed router. Run here too, it took ten
 # minutes of the stage.
 # Resistance-aware layer assignment, for long nets. Without it the

@@ -151,6 +151,46 @@ if {[info exists ::env(OUTPUT_LEF)]} {
   if {$replaced != 1} {
     error "views: found $replaced M6 obstructions in the bloated abstract, not one"
   }
+
+  # Each supply pin's M6 stripe is written as segments of one M5 strap
+  # pitch pair, where the partition draws its current from the stripe.
+  # The top's drop analysis feeds a block's current in at the middle of
+  # each of its pin shapes: with whole stripes, each stripe's current
+  # (7 mA) ran up to 6 um along 0.288 um of M6 to the top's nearest
+  # via, and the partitions' pins read 40 to 58 mV of drop (top sign-off
+  # on run 28). Neighbouring segments overlap by a micron, so that
+  # every via that the top drops on a stripe lies inside one segment.
+  set segment 5.4
+  set overlap 1.0
+  set split {}
+  set supply ""
+  set count 0
+  foreach line $output {
+    if {[regexp {^\s*PIN\s+(VDD|VSS)\s*$} $line -> name]} {
+      set supply $name
+    } elseif {$supply ne "" && [regexp {^\s*END\s+(VDD|VSS)\s*$} $line]} {
+      set supply ""
+    }
+    if {$supply ne "" && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]
+        && $x2 - $x1 > 2 * $segment} {
+      set pieces [expr {int(ceil(($x2 - $x1) / $segment))}]
+      set step [expr {($x2 - $x1) / $pieces}]
+      for {set piece 0} {$piece < $pieces} {incr piece} {
+        set from [expr {max($x1, $x1 + $piece * $step - $overlap / 2)}]
+        set to   [expr {min($x2, $x1 + ($piece + 1) * $step + $overlap / 2)}]
+        lappend split [format "%sRECT  %.3f %s %.3f %s ;" $indent $from $y1 $to $y2]
+      }
+      incr count
+      continue
+    }
+    lappend split $line
+  }
+  if {$count == 0} {
+    error "views: no supply stripe to write as segments"
+  }
+  puts "Views: $count supply stripes written as segments of about $segment um"
+  set output $split
+
   set handle [open $::env(OUTPUT_LEF) w]
   puts -nonewline $handle [join $output "\n"]
   close $handle

@@ -56,7 +56,14 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 define_pdn_grid -name regfile -voltage_domains CORE -macro -cells $regfile_master \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid regfile -layer M5 -width $regfile_m5_width -spacing $regfile_m5_spacing \
+  -pitch $regfile_m5_pitch -offset $regfile_m5_offset
+add_pdn_stripe -grid regfile -layer M7 -width $regfile_m7_width -spacing $regfile_m7_spacing \
+  -pitch $regfile_m7_pitch -offset $regfile_m7_offset
 add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid regfile -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 

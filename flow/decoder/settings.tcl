@@ -81,18 +81,46 @@ set m7_width           0.544
 set m7_spacing         0.192
 set m7_pitch           10.8
 set m7_offset          2.7
-set m8_width           1.6
-set m8_spacing         2.0
-set m8_pitch           10.8
+# The drop at the top was analysed on run 29's grid (own runs of
+# OpenROAD's analysis on the grid stage's database, the kit's
+# resistances per square and cut, each partition at 206.5 mW and each
+# register file at 9.5 mW, fed at the bumps' points). The register
+# files at the west edge read the most: 18.2 mV on VDD and 27.4 mV on
+# VSS with 1.6 um M8 and M9 straps at 10.8 and 10 um and the core grid
+# alone over the files; 10.6 and 21.0 mV with the files' own M5 straps
+# below; 8.2 and 9.5 mV with M8 and M9 as here; 5.6 and 7.1 mV with the
+# files' own M7 straps too. The partitions read 1.1 to 1.6 mV.
+# M8 and M9 carry no signal at the top: their straps stand at the
+# widest that the layers allow (2 um) and twice as dense as before.
+set m8_width           2.0
+set m8_spacing         0.7
+set m8_pitch           5.4
 set m8_offset          1.0
-set m9_width           1.6
-set m9_spacing         2.0
-set m9_pitch           10.0
+set m9_width           2.0
+set m9_spacing         0.5
+set m9_pitch           5.0
 set m9_offset          1.0
+# Over each register file, M5 straps at 1.8 um and M7 straps at 2.7 um
+# of its own: its M4 supply pins had met only the core grid's 0.12 um M5
+# straps, with few cuts to M6 at each crossing, and one M7 strap of
+# each net
+set regfile_m5_width   0.216
+set regfile_m5_spacing 0.192
+set regfile_m5_pitch   1.8
+set regfile_m5_offset  0.6
+set regfile_m7_width   0.544
+set regfile_m7_spacing 0.192
+set regfile_m7_pitch   2.7
+set regfile_m7_offset  0.5
 
 # Feed points of the drop analysis: one bump of each rail every 40 um
-# in both directions, on the M9 strap of its net under the bump
+# in both directions. A bump's pad is 16 um across and joins every M9
+# strap of its net that runs under it: the feed points tile those
+# straps over the pad's height. With one point of the strap's width a
+# bump (top sign-off on run 28), the grid next to the west edge's
+# register files read up to 25 mV of drop.
 set bump_pitch         40.0
+set bump_pad           16.0
 
 # ==================================================================
 # Taps
@@ -193,6 +221,12 @@ set global_route_iterations        30
 # earlier incremental repair had stopped on buffers over the partitions
 # (GRT-0183); runs 20 and 21 repaired incrementally without it
 set global_route_incremental       1
+# The tree's root nets lose the tree builder's non-default rule (double
+# spacing) before global routing. Runs 26 and 28 each left 6 markers
+# after 10 detailed passes, all on the root nets of the output stage's
+# gated clocks at the east edge: M6 wires in a framer band's blockage
+# and M5 spacing to the grid's straps near (705, 100) um.
+set route_clock_ndr_off            1
 
 # ==================================================================
 # Detailed
@@ -221,10 +255,16 @@ set detail_route_passes     10
 # Run 28's round (242 hold buffers on 227 endpoints, 27 slew cells, 1,504
 # nets rerouted) was stopped: the detailed router's first pass read
 # 488,669 violations at 90% after 12 minutes, against 6,971 in the
-# whole first pass of the stage's own route. The round stays in the
-# script and is off until its routing is understood.
+# whole first pass of the stage's own route. Its track assignment laid
+# 82,997 vertical wires, about as many as the stage's own (81,161): the
+# router routed every net that had a guide again, over the wiring that
+# the untouched nets kept. The round now removes every net's wiring and
+# routes all nets again on the guides (eco_reroute_all). It is off at
+# the top, whose hold is taken to the margin at global route instead
+# (Repair), since the round would route the whole top a second time.
 set eco_rounds              0
 set eco_hold_pass           1
+set eco_reroute_all         1
 
 # Slew is repaired in the round too, with the global-route stage's
 # margin: the top's first sign-off run (run 12) found 234 pins over the
@@ -243,6 +283,11 @@ set eco_route_passes        8
 # tree (Clock) brings them within 90 ps.
 set route_hold_repair       1
 set repair_slew_margin      20
+# The tool's repair stopped short of the margin at run 28's global route
+# (RSZ-0064; hold -14.3 ps there, -12.5 ps once extracted, most of it
+# along the counters' scan chain): what it leaves gets buffers in one
+# pass (hold_pass.tcl), as in the partition
+set route_hold_pass         1
 
 # The leaves are padded again on the routed clock nets at global route,
 # and setup and hold repaired on its parasitics (global_route.tcl): run

@@ -180,10 +180,39 @@ set detail_route_passes     8
 # Timing repair on the routed and filled database (eco.tcl): rounds,
 # margins in ps, and the detailed router's passes in each round. With
 # no rounds the stage passes the database on.
-set eco_rounds              0
+#
+# Run 27, extracted, missed setup by 70.1 ps at 2,009 endpoints: the
+# register leaves that captured them read 436 to 486 ps, and with 5% of
+# on-chip variation on clock paths that part at the root, a tenth of
+# the insertion delay stands against each path. One round pads those
+# leaves from their extracted slack first (skew_pass.tcl, a BUFx8 about
+# 25 ps at the slow corner and under 14 ps at the fast), no further than
+# their own launch paths and their data pins' hold allow, and the clock
+# gates whose enables miss alike; then hold buffers in one pass at the
+# scan inputs and data pins that miss the margin, and slew repair (run
+# 27 had 14 pins over the limit). A first try of the round on run 27
+# (stopped) padded 169 leaves with 234 pads: setup went from -70.1 to
+# -48.4 ps (TNS -40.0 to -7.3 ns, worst at clock-gate enables) and hold
+# from -11.2 to -22.6 ps before the hold pass. The tool's setup repair
+# then changed nothing over its 1,280 endpoints in 20 minutes, and is
+# left out.
+set eco_rounds              1
 set eco_setup_margin        10
-set eco_hold_margin         10
+set eco_hold_margin         5
 set eco_route_passes        8
+set eco_skew_pass           1
+set eco_skew_buffer         BUFx8_ASAP7_75t_L
+set eco_skew_step           25.0
+set eco_skew_fast_step      14.0
+set eco_skew_limit          3
+set eco_hold_pass           1
+set eco_repair_design       1
+set eco_setup_repair        0
+# The round's detailed route starts from the global router's guides for
+# every net, all wiring removed: with only the touched nets' wiring
+# removed, the top's round on run 28 read 488,669 violations in the
+# router's first pass. Run 27's own detailed route took 1 h 41 min.
+set eco_reroute_all         1
 
 # ==================================================================
 # Repair
