@@ -136,7 +136,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     puts [format "ECO: round %d, wiring removed from all %d routed signal nets" $round $all]
   }
-  global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+  # Congestion is allowed, as at the global-route stage's own end: run
+  # 30's first round stopped here on GRT-0232 after 25 minutes, with
+  # 1,298 cells added to the partition
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_4_eco_congestion.rpt
   detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
   puts "ECO: round $round, [count_violations $reports/5_4_eco_drc.rpt] routing violations"
   filler_placement $fill_cells
