@@ -142,7 +142,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_4_eco_congestion.rpt
   detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
   puts "ECO: round $round, [count_violations $reports/5_4_eco_drc.rpt] routing violations"
-  filler_placement $fill_cells
+  # The routed database is kept before fill, so that a later stop does
+  # not lose the detailed route
+  write_db $stem.round$round.routed.odb
+  filler_placement [fill_masters $block $fill_cells]
   global_connect
   check_placement -verbose
 }

@@ -16,3 +16,24 @@ proc count_violations {report} {
   close $handle
   return $count
 }
+
+# Fill cells of every threshold flavour that the design uses: the
+# settings name one flavour, and the filler placer wants a filler for
+# each site of the rows' cells (DPL-0050 "No fillers found for SLVTN"
+# otherwise, which stopped run 30's ECO round after its detailed route)
+proc fill_masters {block cells} {
+  set flavors [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavor]} {
+      dict set flavors $flavor 1
+    }
+  }
+  set masters {}
+  foreach cell $cells {
+    regsub {_(R|L|SL)$} $cell "" base
+    foreach flavor [dict keys $flavors] {
+      lappend masters ${base}_$flavor
+    }
+  }
+  return [lsort $masters]
+}

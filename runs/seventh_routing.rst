@@ -100,8 +100,25 @@ hold repair at global route. Placement +74.2 ps, tree +20.0 ps and hold
 padded again (230 pads), the tool put 335 hold buffers and the pass 2
 more, and the stage ended at setup +7.4 ps and hold +10.0 ps with no
 overflow. Run 28 had ended its global route at hold -14.3 ps after
-the tool's repair stopped short (RSZ-0064). Run 29 was not routed in
-detail: the top is built again on run 30's views.
+the tool's repair stopped short (RSZ-0064).
+
+Run 29 was then routed to GDS (commit 87af394, the ECO round off): the
+detailed router left 3 markers after 10 passes in 27 minutes (run 28:
+6 in 53 minutes, with the rule on its root nets), peak 14.8 GB. Two are
+M6 shorts between the output stage's gated clock nets
+(``clknet_0_u_output/_3394_``, ``clknet_3_6_0_u_output/_3394_``) and a
+framer band's blockage near (710.4, 126.7) um, so taking the rule off
+did not clear that spot; the third is an M6 short between
+``response_address[4]`` and partition 0's abstract at (42.1, 33.1) um.
+Extracted, the flow reads setup +10.0 ps (TNS 0) and hold -14.8 ps
+(TNS -63.5 ps, 7 endpoints), all from input ports: ``scan_in[0]`` to
+``scan_in[3]`` into partition 0's scan inputs (-6.2 to -14.8 ps),
+``scan_in[4]`` into the receive FIFO's synchronizer (-9.7 ps) and
+``core_rst_n`` into its synchronizer (-5.3 and -4.1 ps); at global
+route each had read +10 ps or more. Slew: 0.392 ns at
+``staged_value[16]/D``, 0.334 ns at ``place1814/A`` and 0.321 ns at
+``staged_value[7]/D`` against 0.32 ns. The routed picture is
+``fec_decoder_routed.png`` (run 29).
 
 4. The partition's setup miss on run 27
 =======================================
