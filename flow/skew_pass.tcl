@@ -84,6 +84,21 @@ proc skew_pass_below {gate} {
   return $pins
 }
 
+# Pads for a group: what its worst capture slack wants, no more than
+# its launch slack gives up above the margin, nor its data pins' hold
+# above the hold margin can take
+proc skew_pass_steps {capture launch hold margin step hold_margin fast_step limit} {
+  set wanted [expr {$margin - $capture}]
+  if {$launch ne ""} {
+    set wanted [expr {min($wanted, $launch - $margin)}]
+  }
+  set steps [expr {min($limit, int(round($wanted / $step)))}]
+  if {$hold ne ""} {
+    set steps [expr {min($steps, int(floor(($hold - $hold_margin) / $fast_step)))}]
+  }
+  return $steps
+}
+
 proc skew_pass {margin buffer step hold_margin fast_step limit prefix} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -158,14 +173,7 @@ proc skew_pass {margin buffer step hold_margin fast_step limit prefix} {
     if {$capture eq "" || [llength $loads] == 0} {
       continue
     }
-    set wanted [expr {$margin - $capture}]
-    if {$launch ne ""} {
-      set wanted [expr {min($wanted, $launch - $margin)}]
-    }
-    set steps [expr {min($limit, int(round($wanted / $step)))}]
-    if {$hold ne ""} {
-      set steps [expr {min($steps, int(floor(($hold - $hold_margin) / $fast_step)))}]
-    }
+    set steps [skew_pass_steps $capture $launch $hold $margin $step $hold_margin $fast_step $limit]
     if {$steps > 0} {
       lappend plans [list $name $loads $steps]
       dict set planned $name $steps
@@ -201,14 +209,7 @@ proc skew_pass {margin buffer step hold_margin fast_step limit prefix} {
         }
       }
     }
-    set wanted [expr {$margin - $enable}]
-    if {$launch ne ""} {
-      set wanted [expr {min($wanted, $launch - $margin)}]
-    }
-    set steps [expr {min($limit, int(round($wanted / $step)))}]
-    if {$hold ne ""} {
-      set steps [expr {min($steps, int(floor(($hold - $hold_margin) / $fast_step)))}]
-    }
+    set steps [skew_pass_steps $enable $launch $hold $margin $step $hold_margin $fast_step $limit]
     if {$steps > 0} {
       lappend plans [list $gate [list [get_pins $gate/CLK]] $steps]
     }

@@ -91,6 +91,11 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 28   5b9d300  fec_decoder    groute    +13.0    0          -14.3     0        n/m   n/m        sixth_routing.rst
 28   5b9d300  fec_decoder    droute    n/m      n/m        n/m       n/m      6     n/m        sixth_routing.rst
 28   64dacdb  fec_decoder    final     +3.4     0          -12.5     n/m      6     196,001    sixth_routing.rst
+29   87af394  fec_decoder    placement +74.2    0          +12.3     n/m      n/m   n/m        seventh_routing.rst
+29   87af394  fec_decoder    tree      +20.0    0          +9.6      n/m      n/m   n/m        seventh_routing.rst
+29   87af394  fec_decoder    groute    +7.4     0          +10.0     0        n/m   n/m        seventh_routing.rst
+29   87af394  fec_decoder    droute    n/m      n/m        n/m       n/m      3     n/m        seventh_routing.rst
+29   87af394  fec_decoder    final     +10.0    0          -14.8     n/m      3     195,988    seventh_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take

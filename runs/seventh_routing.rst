@@ -165,3 +165,56 @@ stopped before the one that ran through:
   global router's incremental end on GRT-0232 (congestion) after 25
   minutes. The round's global route now allows congestion, as the
   global-route stage's own end does.
+* The fourth try routed all nets again in 1 h 38 min (33,014
+  violations after the first pass, 16 after the eighth, peak 36.7 GB)
+  and stopped at fill on DPL-0050: the round's filler list named the
+  settings' one threshold flavour, and its routed database was not
+  written. The round now takes the fill stage's list of every flavour
+  (``fill_masters``) and writes its routed database before fill.
+* The fifth try was stopped at its detailed route's start by a watch
+  of our own, which ends the round when free memory falls under
+  3.5 GB (1,985 MB at the time), while the top's sign-off run was in
+  DRC and LVS. A sixth was stopped by hand for the top's second drop
+  run (section 6).
+
+Run 27 therefore stays the partition on record; the round has not yet
+finished once.
+
+6. The top's sign-off run on run 29
+===================================
+
+``signoff run signoff/fec_decoder.toml -j 8 --record`` ran on a copy
+of run 29's files (top database, GDS and netlists, run 27's partition
+GDS and views) in a work tree of commit 066b89a under the cache, so
+that the partition's ECO could write the build folder meanwhile. It
+took 81 minutes and ended in ``SIGNOFF FAIL``: 23 checks passed, DRC
+(518 of 2,590 windows drawn) and LVS (metal traced) among them;
+``crossings`` passed with the entries added last session.
+
+* ``ir`` failed only on its two pending rows, under which nothing
+  failed: VDD 0.80% (5.59 mV) and VSS 1.03% (7.23 mV), worst at the
+  register files. But the copy held no sign-off output of the
+  partition, so each partition drew 0 W in that run (and ``power``
+  read 28.8 mW for the top alone, the figure that ``--record`` wrote
+  to ``signoff.csv``). The own analysis of section 2, with
+  206.5 mW a partition, read 0.80% and 1.02% on the same layout. The
+  drop was run again with the partition's sign-off output of run 27
+  in place (``--only ir,levels``, 18 minutes): 855 mW in all, each
+  partition at its own run's 206.5 mW, VDD 0.80% (5.60 mV) and VSS
+  1.04% (7.25 mV), worst at the register files, the partitions' pins
+  at 1.1 to 1.6 mV. Again only the two stale rows failed, and
+  ``levels`` read the partition's report as OPEN.
+* ``routing`` failed on its stale M5 row; the 3 M6 shorts of section 3
+  are on their row.
+* ``slack`` is open: hold -6.9 ps at the fast corner over 4 endpoints
+  (``scan_in[3]`` into partition 0's scan input the worst, TNS
+  -16.4 ps) and -1.4 ps at the typical corner; setup +23.4 ps.
+* ``electrical`` failed on a new item: slew at the fast corner, 0.3219
+  ns at ``staged_value[16]/D``; at the slow corner 0.392 ns at 3 pins.
+* ``clocks`` failed on a new item: clock slew at the typical corner,
+  61.4 ps against 60 ps at 2 of 3,025 clock pins
+  (``reset_iteration_n[3]/CLK`` the worst).
+* ``levels`` is open: in the copy no run of the partition's own had
+  judged its GDS.
+
+The pending rows of the top were written again from this run.

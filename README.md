@@ -56,39 +56,61 @@ after the tree every register leaf that arrives early is padded up to
 the 90th percentile of the leaves' mean arrivals (1,439 pads), chosen
 from trial trees on its placement (`scripts/clock_probe.tcl`), and at
 global route every leaf is padded to the mean again on the routed clock
-(146 pads). The tree stage took 66 minutes against 1 h 46 min. Global
-route had no overflow and read setup -23.4 ps (TNS -0.39 ns) and hold
--0.2 ps; the detailed router left 16 M4 markers after 8 passes in
-1 h 41 min, each between an SRAM and a net on its read-data pins. Once
-extracted it reads setup -70.1 ps (TNS -40.0 ns) and hold -11.2 ps at
-4 endpoints: the worst path is captured by a leaf that the global
-router's parasitics put at 474 ps or later and extraction at 398.8 ps.
-Its sign-off run 6 passed 23 checks, closed the clock slew, the
-port-register skew and the output budget that run 23 missed, and
-failed only on those two pending rows, since removed. Run 7, without
-them, ended in `SIGNOFF OPEN` with 24 checks passed and routing,
-slack and electrical open, each on its pending row.
+(146 pads). Global route had no overflow and read setup -23.4 ps (TNS
+-0.39 ns) and hold -0.2 ps; the detailed router left 16 M4 markers
+after 8 passes, each between an SRAM and a net on its read-data pins.
+Once extracted it reads setup -70.1 ps (TNS -40.0 ns) and hold
+-11.2 ps at 4 endpoints. The worst path's launch and capture clocks
+part at the root, so the SDC's 5% derate takes about a tenth of the
+insertion delay (some 45 ps of 465) from it: it launches at 467.0 ps
+(late) and is captured at 398.8 ps (early) by a leaf whose late
+arrival is 452.4 ps (`runs/seventh_routing.rst`, section 4; an earlier
+record had read the 398.8 ps as a leaf made early by extraction). Its
+sign-off run 7 ended in `SIGNOFF OPEN` with 24 checks passed and
+routing, slack and electrical open, each on its pending row.
 
-The top (run 28, `runs/sixth_routing.rst`, section 4) was built from
-synthesis on run 27's routed views, to GDS. At global route it reads
-setup +13.0 ps (TNS 0) and hold -14.3 ps with no overflow; the detailed
-router left 6 markers after 10 passes in 53 minutes, at the root nets of
-the output stage's gated clocks near (705, 100) um, where run 26 had
-its markers too. Extracted it reads setup +3.4 ps (TNS 0) and hold
--12.5 ps (TNS -264.4 ps). The ECO round that was to repair that hold
-was stopped when its detailed route's first pass read 488,669
-violations, and is off again. Its first full sign-off run ended in `SIGNOFF FAIL` with 21 checks
-passed, DRC and LVS among them. Run 26, on run 23's views, had
-read +64.1 ps and -28.2 ps.
+Run 30, an ECO round on run 27's routed database
+(`runs/seventh_routing.rst`, section 5), pads the register leaves and
+clock gates that capture setup misses from their extracted slack
+(`flow/skew_pass.tcl`: 262 pads on 196 leaves and gates, setup -70.1 to
+-46.2 ps and TNS -40.0 to -6.9 ns before hold repair), puts 972 hold
+buffers and 64 slew cells, and routes every net again. None of its
+tries has finished yet: the last routed all nets in 1 h 38 min (16
+violations after 8 passes) and then stopped at fill on a filler list
+of one threshold flavour, since fixed; the next was stopped at its
+detailed route's start by a watch of our own, which ends it when free
+memory falls under 3.5 GB, while the top's sign-off run was in DRC and
+LVS. Run 27 stays the partition on record.
+
+The top is run 29 (commits 87af394 and 066b89a, `runs/seventh_routing.rst`,
+sections 1 to 3), built from synthesis on run 27's routed views with a
+new supply design. Run 28's sign-off had read 7.78% of drop against
+1.5%, at the partitions' own pins: the drop analysis feeds a block's
+current in at the middle of each pin shape, and each of the partition's
+M6 supply stripes was one shape across its width. The partition's
+abstract now writes each stripe as segments, each bump feeds the M9
+straps under its 16 um pad, M8 and M9 straps are 2 um wide at twice the
+density, and the register files at the west edge have M5 and M7 straps
+of their own. The detailed router left 3 markers after 10 passes in
+27 minutes; extracted, the top reads setup +10.0 ps and hold -14.8 ps
+at 7 input-port endpoints. Its sign-off run (top sign-off run on run
+29, section 6) reads hold -6.9 ps at 4 endpoints (`scan_in[3]` into
+partition 0 the worst), and its drop check, run again with each
+partition drawing its 206.5 mW, 0.80% on VDD and 1.04% on VSS
+against 1.5%.
 
 ![Routed top](runs/fec_decoder_routed.png)
 
-The routed top above (run 28): the four partitions from west to east,
+The routed top above (run 29): the four partitions from west to east,
 the ingress and receive FIFO at the west edge, the output stage at the
 east edge, the counters and the clock trunk along the south edge;
 signal and clock wiring only.
 
-Earlier layouts: run 14 of the partition (`runs/fourth_routing.rst`)
+Earlier layouts: run 28 of the top, on run 27's views with the old
+supply design, read setup +3.4 ps and hold -12.5 ps extracted with 6
+markers, and its first full sign-off run ended in `SIGNOFF FAIL` with
+21 checks passed (IR drop 7.78%, `runs/sixth_routing.rst`, section 7).
+Run 14 of the partition (`runs/fourth_routing.rst`)
 read -27.9 ps and -15.4 ps extracted, and its fourth sign-off run ended
 in `SIGNOFF OPEN` with 22 checks passed. Run 12 of the top, built with
 the partition's views from after its tree, read -109.1 ps and
@@ -126,14 +148,15 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Top's own cells | about 14,000 | 12,176 placed, 16,483 after the tree (3,120 hold buffers), 18,023 routed | run 9, commit 9e7bc1d; run 12 |
 | Top setup slack, placed with partition views, ideal clocks | 0 | +119.3 ps (TNS 0) | run 9, commit e332589 |
 | Top setup and hold after the tree, placement parasitics | 0 | setup +47.1 ps, hold +9.9 ps | run 9, `4_cts` |
-| Top setup and hold at global route | 0 | setup +13.0 ps (TNS 0), hold -14.3 ps, no overflow, on run 27's routed views | run 28, `5_1_route`, commit 5b9d300 |
-| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +3.4 ps (TNS 0), hold -12.5 ps (TNS -264.4 ps) | run 28, `6_final`, commit 64dacdb |
-| Top detailed-route markers | 0 | 6 (2 M5 spacing, 4 M6 shorts, at the output stage's gated clock roots) | run 28, `5_2_route` |
+| Top setup and hold at global route | 0 | setup +7.4 ps (TNS 0), hold +10.0 ps, no overflow, on run 27's routed views | run 29, `5_1_route`, commit 87af394 |
+| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +10.0 ps (TNS 0), hold -14.8 ps (TNS -63.5 ps, 7 input-port endpoints); sign-off reads hold -6.9 ps at FF (4 endpoints) | run 29, `6_final`, commit 87af394; top sign-off run on run 29 |
+| Top detailed-route markers | 0 | 3 M6 shorts (2 at the output stage's gated clock nets by a framer band, 1 at partition 0's edge) | run 29, `5_2_route`; top sign-off run on run 29 |
+| Top static IR drop | at most 1.5% (the top's share of 2%) | VDD 0.80% (5.60 mV), VSS 1.04% (7.25 mV), each partition at 206.5 mW | top sign-off drop run on run 29 (`--only ir,levels`) |
 | Flat timing, top with four routed partitions | 0 | setup -70.1 ps (func, SS; the partition's own miss); hold -26.1 ps (func, FF), -20.5 ps (shift, FF), +7.1 and +7.6 ps at SS | `scripts/flat_timing.py`, run 28 with run 27 (`runs/sixth_routing.rst`, section 6) |
 | SLVT share | at most 25% | partition 3.0% routed; top 0.4% after the tree | run 27 `6_final.v`, `make own-slvt-share`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off runs 6 and 7, run 27 |
-| Top DRC, LVS, IR drop, power, sign-off timing | sign-off | first full run on run 28: `SIGNOFF FAIL`, 21 checks passed, DRC and LVS among them; IR drop 7.78% VDD and 7.71% VSS against 1.5%; hold -10.3 ps at FF (79 endpoints); slew 0.371 ns at 3 pins; 6 markers; crossings failed on 273 unlisted crossings, since listed (`--only crossings` passes) | top sign-off run 1, run 28 |
+| Top DRC, LVS, IR drop, power, sign-off timing | sign-off | run on run 29: `SIGNOFF FAIL`, 23 checks passed, DRC and LVS among them; hold -6.9 ps at FF (4 endpoints); slew 0.392 ns at 3 pins (SS), 0.3219 ns at 1 (FF); clock slew 61.4 ps at 2 pins (TT); 3 M6 shorts; crossings pass | top sign-off run on run 29 (`runs/seventh_routing.rst`, section 6) |
 
 The partition is well over its estimate of 26,000 cells with
 ROOT_ENGINES = 1, the smallest setting. The syndrome bank alone takes
@@ -146,45 +169,48 @@ is within the 78,000 that the size check allows (1.5 times the locked
 
 The partition's seventh sign-off run (`runs/sixth_routing.rst`, section 5,
 run 27) ended in `SIGNOFF OPEN`: 24 checks passed, and routing, slack
-and electrical are open on their pending rows. The top's first full sign-off run (run 28, `runs/sixth_routing.rst`,
-section 7) ended in `SIGNOFF FAIL` with 21 checks passed, DRC and LVS
-among them. Known misses and weaknesses, each with its figure:
+and electrical are open on their pending rows. The top's sign-off run
+on run 29 (`runs/seventh_routing.rst`, section 6) ended in
+`SIGNOFF FAIL` with 23 checks passed, DRC and LVS among them; it failed
+on two new items (fast-corner slew, typical-corner clock slew) and on
+pending rows that nothing failed under any more (the drop and one
+routing row), which are now removed. Known misses and weaknesses, each
+with its figure:
 
 * Partition setup: -70.1 ps (TNS -40.0 ns, 2,009 of 19,028 endpoints),
   from the stream registers' lane selects into the syndrome bank (run
-  27). The launch leaf arrives through a clock gate at 467.0 ps and the
-  capture leaf at 398.8 ps, though at global route every leaf read
-  474 ps or later: the leaves are padded on the router's estimate, not
-  on the extracted clock. Next: a padding round on the extracted
-  parasitics in the ECO stage, and padding ahead of the clock gates
-  (`clock_balance_gates`, tried in the probe only), since the gate
-  enables become the worst paths once the leaves are balanced.
+  27): paths whose clocks part at the root lose about a tenth of the
+  insertion delay to the 5% derate. The ECO round with clock pads from
+  the extracted slack (run 30) read -46.2 ps before hold repair and
+  has not yet finished; its remaining worst paths are clock-gate
+  enables. Lowering the insertion delay, or parting the trees later,
+  is the structural cure and has not been tried.
 * Partition hold: -11.2 ps at the fast corner at 4 endpoints (TNS
   -13.1 ps), worst into an SRAM's address pin (run 27).
-* Partition signal slew: 0.767 ns against 0.32 ns at 14 pins, two of
-  them in the ring at 0.767 ns (run 27); the partition's ECO stage,
-  which can repair slew on extracted parasitics, is off.
+* Partition signal slew: 0.767 ns against 0.32 ns at 14 pins (run 27).
 * Partition routing: 16 M4 spacing markers, each between an SRAM and a
-  net on its read-data pins, as in runs 10, 14 and 23.
-* Top IR drop: 7.78% (VDD) and 7.71% (VSS) against 1.5% in the top's
-  first sign-off run on run 28, worst inside partitions 0 and 2, with
-  the bumps of `signoff/fec_decoder.bumps.toml` as sources and each
-  partition at 206.5 mW. The cause was not analysed.
-* Top, routed on run 27's views (run 28): hold -12.5 ps (TNS
-  -264.4 ps) at the fast corner once extracted, worst at a pin of
-  partition 0, the receive FIFO's write-pointer synchronizer and a
-  counter; 6 router markers at the output stage's gated clock roots
-  near (705, 100) um, as in run 26. The top's pending rows now
-  describe its first sign-off run on run 28; sign-off read hold at the
-  fast corner as -10.3 ps over 79 endpoints, along the counters' scan
-  chain.
-* The routed-database ECO (`flow/eco.tcl`) is in the flow but off at
-  both levels. On the top's global-route database its repair worked
-  but the incremental route ended in GRT-0183 (`runs/third_routing.rst`,
-  section 4); on run 28's routed top its one-pass hold repair put 242
-  buffers on 227 endpoints, and the detailed route of the touched nets
-  was stopped with 488,669 violations in its first pass
-  (`runs/sixth_routing.rst`, section 4). The cause was not found.
+  net on its read-data pins, as in runs 10, 14, 23, 27 and run 30's
+  fourth try.
+* Top hold: -6.9 ps at the fast corner at 4 input-port endpoints,
+  `scan_in[0..3]` into partition 0's scan inputs, in sign-off; the flow
+  read -14.8 ps extracted after +10 ps at global route (run 29). The
+  top's ECO round, which removes all wiring and routes again, is off
+  at the top to save a second route.
+* Top slew: 0.392 ns at 3 pins at the slow corner and 0.3219 ns at
+  `staged_value[16]/D` at the fast one; clock slew 61.4 ps against 60 ps
+  at 2 clock pins at the typical corner (run 29).
+* Top routing: 3 M6 shorts, two where the output stage's gated clock
+  nets cross a framer band's blockage near (710.4, 126.7) um (as in
+  runs 26 and 28, though their non-default rule is now off), one
+  between `response_address[4]` and partition 0's abstract.
+* Top drop: 0.80% (VDD) and 1.04% (VSS) in sign-off's drop check with
+  each partition at 206.5 mW, run alone (`--only ir,levels`) on run
+  29; the full run had the partitions at 0 W, since its copy of the
+  build lacked the partition's sign-off output. The partitions' abstract
+  now writes their supply stripes as segments, which is how the
+  analysis sees their current spread along the stripes.
+* The top (run 29) was built on run 27's views; it is to be built
+  again once the partition changes.
 * Flat timing of run 28's top with run 27's partition fails: setup
   -70.1 ps (the partition's own miss) and hold -26.1 ps (func) and
   -20.5 ps (shift) at the fast corner, worse than either level alone.
