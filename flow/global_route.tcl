@@ -107,16 +107,30 @@ if {[info exists route_hold_pass] && $route_hold_pass} {
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_setup.rpt
   estimate_parasitics -global_routing
+  # Paths from input ports take a margin of their own, where the
+  # settings give one (top, see its settings)
+  set port_margin [expr {[info exists port_hold_margin] ? max($hold_margin, $port_hold_margin) : $hold_margin}]
   set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $hold_margin]
+    -slack_max $port_margin]
   set pins {}
+  set port_pins {}
   foreach end $ends {
-    lappend pins [get_property $end endpoint]
+    set endpoint [get_property $end endpoint]
+    if {[get_property [get_property $end startpoint] is_port]} {
+      lappend port_pins $endpoint
+    } elseif {[get_property $end slack] < $hold_margin} {
+      lappend pins $endpoint
+    }
   }
   source $::env(FLOW_DIR)/hold_pass.tcl
   global_route -start_incremental
   lassign [hold_pass $pins $hold_margin $scan_hold_buffer $scan_hold_step route_hold] misses buffers
   puts [format "Route: %d hold buffers on %d endpoints in one pass" $buffers $misses]
+  if {[llength $port_pins]} {
+    lassign [hold_pass $port_pins $port_margin $scan_hold_buffer $scan_hold_step route_port_hold] misses buffers
+    puts [format "Route: %d hold buffers on %d endpoints of input-port paths in one pass (margin %.1f ps)" \
+      $buffers $misses $port_margin]
+  }
 }
 if {[info exists repair_slew_margin]} {
   repair_design {*}$slew_margin

@@ -196,6 +196,13 @@ set clock_hold_repair       1
 # stopped at its default limit, 20% of the instances (5,430 buffers).
 set hold_buffer_percent     100
 
+# Leaves spanning the die get buffers on wires longer than this: run
+# 29's leaf of the third channel's spine registers reached down to the
+# south edge's reset registers (reset_iteration_n[3], reset_output_n)
+# and read 61.4 ps of slew at the typical corner (sign-off on run 29),
+# against 60 ps
+set clock_max_wire_length   100
+
 # ==================================================================
 # Routing
 # ==================================================================
@@ -282,12 +289,23 @@ set eco_route_passes        8
 # with a tree whose leaves spread over 650 ps; the leaf padding after the
 # tree (Clock) brings them within 90 ps.
 set route_hold_repair       1
-set repair_slew_margin      20
+# Slew is repaired to 60% of the limit: run 29's router estimate read
+# 250, 225 and 247 ps at staged_value[16]/D, place1814/A and
+# staged_value[7]/D (M2 wires of 60 to 124 um), under the 80% that a
+# margin of 20 repairs; extracted they read 392, 334 and 321 ps against
+# 320 ps (1.30 to 1.57 times the estimate)
+set repair_slew_margin      40
 # The tool's repair stopped short of the margin at run 28's global route
 # (RSZ-0064; hold -14.3 ps there, -12.5 ps once extracted, most of it
 # along the counters' scan chain): what it leaves gets buffers in one
 # pass (hold_pass.tcl), as in the partition
 set route_hold_pass         1
+# Paths from input ports take a larger margin. Run 29's pass left each
+# at 10 ps on the router's parasitics; extracted, core_rst_n's removal
+# at its synchronizer read -5.3 ps and scan_in[1..3] into partition 0
+# -11.5 to -14.8 ps (wire delays 5 to 11 ps shorter than estimated, and
+# capture clocks up to 6 ps later)
+set port_hold_margin        35
 
 # The leaves are padded again on the routed clock nets at global route,
 # and setup and hold repaired on its parasitics (global_route.tcl): run
