@@ -140,6 +140,23 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # 30's first round stopped here on GRT-0232 after 25 minutes, with
   # 1,298 cells added to the partition
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_4_eco_congestion.rpt
+  # With every net's wiring removed, the guides come from a global route
+  # of the whole design, as at the global-route stage. Run 30's
+  # incremental route ended in congestion (GRT-0115) and its detours
+  # took setup from -46.2 to -307.0 ps once routed (ring/net29927: 420 um
+  # of wire over 70 um of half perimeter). The round is judged on the
+  # router's parasitics before the detailed route, and stops where the
+  # settings bound the setup slack there.
+  if {[info exists eco_reroute_all] && $eco_reroute_all} {
+    global_route -congestion_iterations $global_route_iterations -allow_congestion \
+      -congestion_report_file $reports/5_4_eco_congestion_full.rpt -resistance_aware -verbose
+    estimate_parasitics -global_routing
+    timing_line "ECO: round $round, after global route"
+    if {[info exists eco_route_setup_floor] && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_route_setup_floor} {
+      write_db $stem.round$round.global.odb
+      error "ECO: round $round, setup below [set eco_route_setup_floor] ps after global route; the detailed route is not started"
+    }
+  }
   detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
   puts "ECO: round $round, [count_violations $reports/5_4_eco_drc.rpt] routing violations"
   # The routed database is kept before fill, so that a later stop does

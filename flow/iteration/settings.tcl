@@ -213,6 +213,10 @@ set eco_setup_repair        0
 # removed, the top's round on run 28 read 488,669 violations in the
 # router's first pass. Run 27's own detailed route took 1 h 41 min.
 set eco_reroute_all         1
+# The round stops before its detailed route where setup on the global
+# router's parasitics reads below this (ps): after the pads it read
+# -46.2 ps on the extracted ones
+set eco_route_setup_floor   -80
 
 # ==================================================================
 # Repair
