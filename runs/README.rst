@@ -16,7 +16,10 @@ Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
 one (FF), with the SDC's derates and clock gates and scan flops in
 place. Placement rows have ideal clocks; the tree and global-route rows
 have propagated clocks on placement and global-route parasitics, and
-final rows on extracted parasitics, read in the flow's own sessions. Figures that rest on the typical-only SRAM
+final rows on extracted parasitics, read in the flow's own sessions.
+An eco row is the ECO round's state after its clock pads, on the
+extracted parasitics with the new cells unrouted; run 32's groute row
+is the round's whole-design global route. Figures that rest on the typical-only SRAM
 views are estimates, and n/m marks a figure that the stage does not
 measure.
 
@@ -96,6 +99,13 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 29   87af394  fec_decoder    groute    +7.4     0          +10.0     0        n/m   n/m        seventh_routing.rst
 29   87af394  fec_decoder    droute    n/m      n/m        n/m       n/m      3     n/m        seventh_routing.rst
 29   87af394  fec_decoder    final     +10.0    0          -14.8     n/m      3     195,988    seventh_routing.rst
+30   ded9f9b  fec_iteration  eco       -46.2    -6,898     -22.6     n/m      n/m   n/m        eighth_routing.rst
+30   ded9f9b  fec_iteration  final     -307.0   -23,463    -72.1     n/m      16    n/m        eighth_routing.rst
+31   74261a9  fec_decoder    tree      +16.1    0          +9.4      n/m      n/m   n/m        eighth_routing.rst
+31   74261a9  fec_decoder    groute    +1.8     0          +10.0     0        n/m   n/m        eighth_routing.rst
+31   74261a9  fec_decoder    droute    n/m      n/m        n/m       n/m      4     n/m        eighth_routing.rst
+31   74261a9  fec_decoder    final     +12.0    0          -4.6      n/m      4     196,061    eighth_routing.rst
+32   03b122a  fec_iteration  groute    -73.4    -328       -9.3      0        n/m   n/m        eighth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take

@@ -44,15 +44,15 @@ stays the partition on record. Its databases are kept under the cache,
 and run 27's final database, parasitics and netlist were put back in
 the build folder (byte for byte those of run 27's record).
 
-2. The ECO round's global route (trial 32, commit of this section)
-==================================================================
+2. The ECO round's global route (run 32, commit 03b122a)
+=======================================================
 
 Since every net loses its wiring in the round, its guides now come
 from a global route of the whole partition, as in the global-route
 stage (``flow/eco.tcl``), and the round reports setup and hold on the
 router's parasitics and stops before the detailed route where setup
 reads below ``eco_route_setup_floor`` (-80 ps at the partition). A
-trial on run 27's filled database at four threads, with the floor set
+trial (run 32) on run 27's filled database at four threads, with the floor set
 above any slack so that it stopped there, repeated the round's figures
 up to the incremental route to the figure, and then:
 
@@ -69,3 +69,78 @@ whole stage. Setup on the router's parasitics, -73.4 ps with TNS
 27's own stage read -23.4 ps at global route and -70.1 ps extracted.
 Its detailed route (about 1 h 40 min and 37 GB) was not started in
 this session, which kept the memory for the top's sign-off run.
+
+3. The top's hold, slew and clock slew (commit 74261a9)
+=======================================================
+
+Three changes to the top's settings follow run 29's sign-off run:
+
+* Paths from input ports take a hold margin of 35 ps in the global
+  route's one-pass hold repair (``port_hold_margin``), the others 10
+  ps. Run 29's pass had left each at 10 ps on the router's parasitics;
+  extracted, ``core_rst_n``'s removal read -5.3 ps and ``scan_in[1..3]``
+  into partition 0 -11.5 to -14.8 ps.
+* Slew is repaired to 60% of the limit at global route
+  (``repair_slew_margin`` 40, was 20). On run 29's global-route
+  database the router's estimate read 249.8, 224.6 and 246.7 ps at
+  ``staged_value[16]/D``, ``place1814/A`` and ``staged_value[7]/D``
+  (read here in a session of our own), under the 256 ps that a margin
+  of 20 repairs; extracted they read 391.8, 333.9 and 320.7 ps, 1.30 to
+  1.57 times the estimate. Each of them is an M2 wire of 60 to 124 um
+  in the router's guides. A first try instead limited every wire to
+  80 um at placement and global route (``repair_design
+  -max_wire_length``): the tool warned that under 151 um wire delay
+  grows (RSZ-0065), it put 623 buffers on 551 nets and placement setup
+  fell from +74.2 to -17.1 ps (``staged_valid`` into the output stage);
+  it was dropped before it went further.
+* Clock wires longer than 100 um get buffers after the tree
+  (``clock_max_wire_length``, as in the partition). Run 29's leaf of
+  the third channel's spine registers reached down to the south edge's
+  reset registers, and sign-off read 61.4 ps of clock slew at
+  ``reset_iteration_n[3]/CLK`` at the typical corner against 60 ps.
+
+A trial of the top from its tree to global route on run 27's views
+(under the cache, four threads for placement, six for the tree and the
+route) ended with no overflow at setup +1.8 ps and hold +10.0 ps, no
+slew violator, and ``reset_iteration_n[3]`` and ``reset_output_n`` on a
+leaf of their own 3 um across.
+
+4. Run 31: the top on run 27's views
+====================================
+
+Run 31 is the top from its tree to GDS with commit 74261a9 (placement
+as run 29's, whose inputs did not change), on run 27's routed views;
+up to global route it repeated the trial to the figure.
+
+.. code-block:: text
+
+   Clock: 566 leaf pads in 8 rounds
+   Timing: setup WNS 16.1 ps, TNS 0.0 ps (slow), hold WNS 9.4 ps (fast)
+   Route: non-default rule taken off 79 nets
+   Route: before repair, setup WNS 10.1 ps, TNS 0.0 ps (slow), hold WNS -100.5 ps (fast)
+   Clock: 147 leaf pads in 2 rounds
+   Route: after padding on routed clocks, setup WNS -51.0 ps, TNS -740.3 ps (slow), hold WNS -111.4 ps (fast)
+   Route: 618 hold buffers at global route
+   Route: 6 hold buffers on 6 endpoints in one pass
+   Route: 221 hold buffers on 141 endpoints of input-port paths in one pass (margin 35.0 ps)
+   Timing: setup WNS 1.8 ps, TNS 0.0 ps (slow), hold WNS 10.0 ps (fast)
+   Route: 4 violations after 10 passes
+   Final: setup WNS 12.0 ps, TNS 0.0 ps (slow), hold WNS -4.6 ps, TNS -26.9 ps (fast)
+
+The detailed router took 20.5 minutes at ten threads (peak 14.1 GB)
+and went from 6,445 violations after the first pass to 4 after the
+ninth. Each of the 4 is an M6 short between a clock pad's net and a
+framer band's blockage: three beside the output stage at (711.7 to
+713.0, 125.1 to 126.0) um, where run 29's two were, and one at the
+west edge at (30.1, 173.0) um. The pads there stand inside a band, in
+the zones along the die's ends that the partitions' bands cross; the
+M6 short is a via's landing between M5 and M7 in the band. Run 29's
+short at partition 0's edge did not come back.
+
+Extracted: setup +12.0 ps (TNS 0), hold -4.6 ps at 10 endpoints (TNS
+-26.9 ps): five from partition 1's counter outputs into the counters'
+hold registers (``u_counters/held_uncorrectable[11]`` the worst) and
+five from the receive FIFO's input registers into its register file's
+write-data pins (-4.2 ps the worst). No input-port path misses:
+``core_rst_n``'s removal reads +24.0 ps. No pin is over the slew limit
+(run 29: 3). Area 196,061 um2.

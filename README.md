@@ -70,17 +70,20 @@ sign-off run 7 ended in `SIGNOFF OPEN` with 24 checks passed and
 routing, slack and electrical open, each on its pending row.
 
 Run 30, an ECO round on run 27's routed database
-(`runs/seventh_routing.rst`, section 5), pads the register leaves and
-clock gates that capture setup misses from their extracted slack
-(`flow/skew_pass.tcl`: 262 pads on 196 leaves and gates, setup -70.1 to
--46.2 ps and TNS -40.0 to -6.9 ns before hold repair), puts 972 hold
-buffers and 64 slew cells, and routes every net again. None of its
-tries has finished yet: the last routed all nets in 1 h 38 min (16
-violations after 8 passes) and then stopped at fill on a filler list
-of one threshold flavour, since fixed; the next was stopped at its
-detailed route's start by a watch of our own, which ends it when free
-memory falls under 3.5 GB, while the top's sign-off run was in DRC and
-LVS. Run 27 stays the partition on record.
+(`runs/seventh_routing.rst`, section 5; `runs/eighth_routing.rst`,
+section 1), padded the register leaves and clock gates that capture
+setup misses from their extracted slack (`flow/skew_pass.tcl`: 262
+pads on 196 leaves and gates, setup -70.1 to -46.2 ps and TNS -40.0 to
+-6.9 ns before hold repair), put 972 hold buffers and 64 slew cells,
+and routed every net again (16 markers after 8 passes, 1 h 43 min).
+Extracted it read setup -307.0 ps, hold -72.1 ps and slew up to
+1.68 ns: the round's incremental global route had ended congested and
+the detailed router followed its detours around the SRAMs (420 um of
+wire on a net of 71 um half perimeter). It is not taken; run 27 stays
+the partition on record. The round now routes the whole partition
+globally once the wiring is removed; a trial of it (run 32) ended with
+no overflow at setup -73.4 ps (TNS -0.33 ns) and hold -9.3 ps on the
+router's parasitics, and its detailed route is still to be run.
 
 The top is run 29 (commits 87af394 and 066b89a, `runs/seventh_routing.rst`,
 sections 1 to 3), built from synthesis on run 27's routed views with a
