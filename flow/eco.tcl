@@ -101,7 +101,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   # Slew and capacitance on the extracted parasitics, where the settings
   # ask for it, with the global-route stage's margin
+  # The repair reads the estimator's parasitics, not the extracted ones:
+  # without an estimate it had sized run 30's 64 cells on wire-load
+  # models (EST-0027). The estimate replaces the extracted parasitics,
+  # which nothing after it reads.
   if {[info exists eco_repair_design] && $eco_repair_design} {
+    estimate_parasitics -placement
     set before_design [llength [$block getInsts]]
     repair_design {*}[expr {[info exists repair_slew_margin] ? [list -slew_margin $repair_slew_margin] : {}}]
     puts [format "ECO: round %d, %d cells added by slew repair" $round \

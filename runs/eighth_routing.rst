@@ -144,3 +144,25 @@ five from the receive FIFO's input registers into its register file's
 write-data pins (-4.2 ps the worst). No input-port path misses:
 ``core_rst_n``'s removal reads +24.0 ps. No pin is over the slew limit
 (run 29: 3). Area 196,061 um2.
+
+5. The ECO round's slew repair (run 33)
+=======================================
+
+Run 32's log shows ``EST-0027`` (no estimated parasitics, wire-load
+models used) at the round's slew repair: the tool's repair reads the
+estimator's parasitics, not the extracted ones that the round had
+loaded, so run 30's 64 slew cells were chosen on wire-load models.
+Among them is ``ring/wire29932``, the BUFx2 on run 30's worst path.
+The round now estimates placement parasitics just before the repair
+(nothing after it reads the extracted ones). Run 33 repeated run 32
+with that change (four threads, stopped after global route):
+
+.. code-block:: text
+
+   ECO: round 1, 4 cells added by slew repair
+   ECO: round 1, 1238 cells added, 6707 nets rerouted (5469 had wiring)
+   Total          4295272       1416361           32.97%             0 /  0 /  0
+   ECO: round 1, after global route: setup WNS -50.8 ps, TNS -181.4 ps (slow), hold WNS -9.4 ps, TNS -230.6 ps (fast)
+
+against -73.4 ps (TNS -328.3 ps) and -9.3 ps in run 32, with no
+overflow.
