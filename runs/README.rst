@@ -18,10 +18,9 @@ place. Placement rows have ideal clocks; the tree and global-route rows
 have propagated clocks on placement and global-route parasitics, and
 final rows on extracted parasitics, read in the flow's own sessions.
 An eco row is the ECO round's state after its clock pads, on the
-extracted parasitics with the new cells unrouted; run 32's groute row
-and run 33's groute rows are the round's whole-design global route.
-(a) The commit that follows 4a68c81, whose message names run 33. Figures that rest on the typical-only SRAM
-views are estimates, and n/m marks a figure that the stage does not
+extracted parasitics with the new cells unrouted; the groute rows of
+runs 32 and 33 are the round's whole-design global route, stopped
+there. Figures that rest on the typical-only SRAM views are estimates, and n/m marks a figure that the stage does not
 measure.
 
 The table below lists the runs.
@@ -107,7 +106,7 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 31   74261a9  fec_decoder    droute    n/m      n/m        n/m       n/m      4     n/m        eighth_routing.rst
 31   74261a9  fec_decoder    final     +12.0    0          -4.6      n/m      4     196,061    eighth_routing.rst
 32   03b122a  fec_iteration  groute    -73.4    -328       -9.3      0        n/m   n/m        eighth_routing.rst
-33   (a)      fec_iteration  groute    -50.8    -181       -9.4      0        n/m   n/m        eighth_routing.rst
+33   70f14b0  fec_iteration  groute    -50.8    -181       -9.4      0        n/m   n/m        eighth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take

@@ -145,8 +145,8 @@ write-data pins (-4.2 ps the worst). No input-port path misses:
 ``core_rst_n``'s removal reads +24.0 ps. No pin is over the slew limit
 (run 29: 3). Area 196,061 um2.
 
-5. The ECO round's slew repair (run 33)
-=======================================
+5. The ECO round's slew repair (run 33, commit 70f14b0)
+======================================================
 
 Run 32's log shows ``EST-0027`` (no estimated parasitics, wire-load
 models used) at the round's slew repair: the tool's repair reads the
