@@ -132,10 +132,12 @@ and went from 6,445 violations after the first pass to 4 after the
 ninth. Each of the 4 is an M6 short between a clock pad's net and a
 framer band's blockage: three beside the output stage at (711.7 to
 713.0, 125.1 to 126.0) um, where run 29's two were, and one at the
-west edge at (30.1, 173.0) um. The pads there stand inside a band, in
-the zones along the die's ends that the partitions' bands cross; the
-M6 short is a via's landing between M5 and M7 in the band. Run 29's
-short at partition 0's edge did not come back.
+west edge at (30.1, 173.0) um, each some 70 by 32 nm. The pads there
+stand inside a band, in the zones at the die's ends that the
+partitions' bands cross. In run 29's database the like short was the
+M6 landing of a via stack between M5 and M7 inside the band (read in
+its DEF); run 31's were not read so. Run 29's short at partition 0's
+edge did not come back.
 
 Extracted: setup +12.0 ps (TNS 0), hold -4.6 ps at 10 endpoints (TNS
 -26.9 ps): five from partition 1's counter outputs into the counters'
@@ -166,3 +168,52 @@ with that change (four threads, stopped after global route):
 
 against -73.4 ps (TNS -328.3 ps) and -9.3 ps in run 32, with no
 overflow.
+
+6. The top's sign-off run on run 31
+===================================
+
+``signoff run signoff/fec_decoder.toml -j 8 --record`` ran in the
+repository's own build folder on run 31's files and run 27's partition
+(GDS, views and its sign-off output, sign-off run 7). It took 59
+minutes and ended in ``SIGNOFF FAIL``: 24 checks passed, DRC (518 of
+2,590 windows drawn), LVS (metal traced to the pins), the grid, the
+drop and the crossings among them.
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 1769 s
+   FAIL  slack        39 of 45 items passed, 1771 s
+   OPEN  clocks       14 of 16 items passed, 2082 s
+   PASS  ir           2 of 2 items passed, 2658 s
+   OPEN  routing      5 of 6 items passed, 3222 s
+   PASS  drc          3 of 3 items passed, 3565 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL fec_decoder (not signed off): 24 passed; failed: slack, electrical; open: routing, clocks, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+* ``electrical`` failed only on its six slew rows, under which nothing
+  fails any more: no pin is over the slew limit at any corner (run 29:
+  0.392 ns at 3 pins). The rows are removed.
+* ``slack`` failed on hold: -4.6 ps at the fast corner over 10
+  endpoints (the flow's ten, TNS -26.9 ps), -4.1 ps at the typical and
+  -3.2 ps at the slow corner over 2, each worst from partition 1's
+  ``cnt_uncorrectable[4]`` into ``u_counters/held_uncorrectable[11]``.
+  The slow and typical rows did not exist; the rows are written again.
+  Setup +22.3 ps. No input-port path misses.
+* ``clocks`` is open on clock slew at the typical corner: 68.8 ps
+  against 60 ps at 9 of 3,025 clock pins (run 29: 61.4 ps at 2), the
+  worst ``u_config/u_framing_errors/count[17]/CLK``. Its leaf, read
+  here on the database, holds the configuration's counters at y = 30 to
+  37 um and three of the ingress's ``held_data`` registers at y = 127 to
+  134 um, driven by a pad that the global-route stage put at their
+  centre (25.1, 85.3) um. The 100 um limit on clock wires took the
+  reset registers' leaf of run 29 apart but leaves such a leaf whole;
+  the partition's limit is 60 um.
+* ``ir`` passed with the partitions drawing their own run's power
+  (855 mW in all): VDD 0.80% (5.60 mV), VSS 1.04% (7.26 mV).
+* ``routing`` is open on the 4 M6 shorts of section 4.
+* ``levels`` is open: the partition's own sign-off run is OPEN.
+
+The figures went to ``runs/signoff.csv`` (``--record``): power 855.0 mW
+(the partitions included, unlike run 29's copy), setup +22.3 ps, hold
+-4.6 ps, wire 209,536 um. The pending rows of the top were written
+again from this run.

@@ -85,31 +85,35 @@ globally once the wiring is removed; a trial of it (run 32) ended with
 no overflow at setup -73.4 ps (TNS -0.33 ns) and hold -9.3 ps on the
 router's parasitics, and its detailed route is still to be run.
 
-The top is run 29 (commits 87af394 and 066b89a, `runs/seventh_routing.rst`,
-sections 1 to 3), built from synthesis on run 27's routed views with a
-new supply design. Run 28's sign-off had read 7.78% of drop against
-1.5%, at the partitions' own pins: the drop analysis feeds a block's
-current in at the middle of each pin shape, and each of the partition's
-M6 supply stripes was one shape across its width. The partition's
-abstract now writes each stripe as segments, each bump feeds the M9
-straps under its 16 um pad, M8 and M9 straps are 2 um wide at twice the
-density, and the register files at the west edge have M5 and M7 straps
-of their own. The detailed router left 3 markers after 10 passes in
-27 minutes; extracted, the top reads setup +10.0 ps and hold -14.8 ps
-at 7 input-port endpoints. Its sign-off run (top sign-off run on run
-29, section 6) reads hold -6.9 ps at 4 endpoints (`scan_in[3]` into
-partition 0 the worst), and its drop check, run again with each
-partition drawing its 206.5 mW, 0.80% on VDD and 1.04% on VSS
-against 1.5%.
+The top is run 31 (commit 74261a9, `runs/eighth_routing.rst`, sections
+3 and 4), built from its tree on run 27's routed views, with the supply
+design of run 29 (commits 87af394 and 066b89a,
+`runs/seventh_routing.rst`): the partition's abstract writes each M6
+supply stripe as segments, each bump feeds the M9 straps under its
+16 um pad, M8 and M9 straps are 2 um wide at twice the density, and
+the register files at the west edge have M5 and M7 straps of their
+own. Run 31 adds a 35 ps hold margin for input-port paths at global
+route, slew repair to 60% of the limit there, and a 100 um limit on
+clock wires. The detailed router left 4 markers after 10 passes in 21
+minutes; extracted, the top reads setup +12.0 ps and hold -4.6 ps at
+10 endpoints, with no slew violator. Its sign-off run (top sign-off
+run on run 31, `runs/eighth_routing.rst`, section 6) ended in
+`SIGNOFF FAIL` with 24 checks passed, DRC, LVS and the drop (0.80% on
+VDD, 1.04% on VSS against 1.5%, with the partitions at their 206.5 mW)
+among them; hold (-4.6 ps), clock slew (68.8 ps at 9 pins), 4 M6
+shorts and the partition's level remain.
 
 ![Routed top](runs/fec_decoder_routed.png)
 
-The routed top above (run 29): the four partitions from west to east,
+The routed top above (run 31): the four partitions from west to east,
 the ingress and receive FIFO at the west edge, the output stage at the
 east edge, the counters and the clock trunk along the south edge;
 signal and clock wiring only.
 
-Earlier layouts: run 28 of the top, on run 27's views with the old
+Earlier layouts: run 29 of the top, on the same views without run
+31's changes, read hold -14.8 ps extracted, and its sign-off run
+read slew over the limit at 3 pins and clock slew of 61.4 ps
+(`runs/seventh_routing.rst`, section 6). Run 28 of the top, on run 27's views with the old
 supply design, read setup +3.4 ps and hold -12.5 ps extracted with 6
 markers, and its first full sign-off run ended in `SIGNOFF FAIL` with
 21 checks passed (IR drop 7.78%, `runs/sixth_routing.rst`, section 7).
@@ -151,15 +155,16 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Top's own cells | about 14,000 | 12,176 placed, 16,483 after the tree (3,120 hold buffers), 18,023 routed | run 9, commit 9e7bc1d; run 12 |
 | Top setup slack, placed with partition views, ideal clocks | 0 | +119.3 ps (TNS 0) | run 9, commit e332589 |
 | Top setup and hold after the tree, placement parasitics | 0 | setup +47.1 ps, hold +9.9 ps | run 9, `4_cts` |
-| Top setup and hold at global route | 0 | setup +7.4 ps (TNS 0), hold +10.0 ps, no overflow, on run 27's routed views | run 29, `5_1_route`, commit 87af394 |
-| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +10.0 ps (TNS 0), hold -14.8 ps (TNS -63.5 ps, 7 input-port endpoints); sign-off reads hold -6.9 ps at FF (4 endpoints) | run 29, `6_final`, commit 87af394; top sign-off run on run 29 |
-| Top detailed-route markers | 0 | 3 M6 shorts (2 at the output stage's gated clock nets by a framer band, 1 at partition 0's edge) | run 29, `5_2_route`; top sign-off run on run 29 |
-| Top static IR drop | at most 1.5% (the top's share of 2%) | VDD 0.80% (5.60 mV), VSS 1.04% (7.25 mV), each partition at 206.5 mW | top sign-off drop run on run 29 (`--only ir,levels`) |
+| Top setup and hold at global route | 0 | setup +1.8 ps (TNS 0), hold +10.0 ps (input-port paths +35 ps), no overflow, on run 27's routed views | run 31, `5_1_route`, commit 74261a9 |
+| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +12.0 ps (TNS 0), hold -4.6 ps (TNS -26.9 ps, 10 endpoints); sign-off reads setup +22.3 ps, hold -4.6 ps (FF), -4.1 ps (TT), -3.2 ps (SS) | run 31, `6_final`, commit 74261a9; top sign-off run on run 31 |
+| Top detailed-route markers | 0 | 4 M6 shorts, each a clock pad's net against a framer band's blockage | run 31, `5_2_route`; top sign-off run on run 31 |
+| Top static IR drop | at most 1.5% (the top's share of 2%) | VDD 0.80% (5.60 mV), VSS 1.04% (7.26 mV), each partition at 206.5 mW | top sign-off run on run 31 |
+| Top power | report | 855.0 mW with the four partitions | top sign-off run on run 31 |
 | Flat timing, top with four routed partitions | 0 | setup -70.1 ps (func, SS; the partition's own miss); hold -26.1 ps (func, FF), -20.5 ps (shift, FF), +7.1 and +7.6 ps at SS | `scripts/flat_timing.py`, run 28 with run 27 (`runs/sixth_routing.rst`, section 6) |
 | SLVT share | at most 25% | partition 3.0% routed; top 0.4% after the tree | run 27 `6_final.v`, `make own-slvt-share`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off runs 6 and 7, run 27 |
-| Top DRC, LVS, IR drop, power, sign-off timing | sign-off | run on run 29: `SIGNOFF FAIL`, 23 checks passed, DRC and LVS among them; hold -6.9 ps at FF (4 endpoints); slew 0.392 ns at 3 pins (SS), 0.3219 ns at 1 (FF); clock slew 61.4 ps at 2 pins (TT); 3 M6 shorts; crossings pass | top sign-off run on run 29 (`runs/seventh_routing.rst`, section 6) |
+| Top DRC, LVS, IR drop, power, sign-off timing | sign-off | run on run 31: `SIGNOFF FAIL`, 24 checks passed, DRC, LVS, IR drop and crossings among them; no slew violator; hold -4.6 ps at FF (10 endpoints); clock slew 68.8 ps at 9 pins (TT); 4 M6 shorts | top sign-off run on run 31 (`runs/eighth_routing.rst`, section 6) |
 
 The partition is well over its estimate of 26,000 cells with
 ROOT_ENGINES = 1, the smallest setting. The syndrome bank alone takes
@@ -173,46 +178,47 @@ is within the 78,000 that the size check allows (1.5 times the locked
 The partition's seventh sign-off run (`runs/sixth_routing.rst`, section 5,
 run 27) ended in `SIGNOFF OPEN`: 24 checks passed, and routing, slack
 and electrical are open on their pending rows. The top's sign-off run
-on run 29 (`runs/seventh_routing.rst`, section 6) ended in
-`SIGNOFF FAIL` with 23 checks passed, DRC and LVS among them; it failed
-on two new items (fast-corner slew, typical-corner clock slew) and on
-pending rows that nothing failed under any more (the drop and one
-routing row), which are now removed. Known misses and weaknesses, each
-with its figure:
+on run 31 (`runs/eighth_routing.rst`, section 6) ended in
+`SIGNOFF FAIL` with 24 checks passed, DRC, LVS and the drop among
+them; it failed on hold rows that did not match the new misses and on
+slew rows under which nothing failed any more, and both are now
+written again. Known misses and weaknesses, each with its figure:
 
 * Partition setup: -70.1 ps (TNS -40.0 ns, 2,009 of 19,028 endpoints),
   from the stream registers' lane selects into the syndrome bank (run
   27): paths whose clocks part at the root lose about a tenth of the
   insertion delay to the 5% derate. The ECO round with clock pads from
-  the extracted slack (run 30) read -46.2 ps before hold repair and
-  has not yet finished; its remaining worst paths are clock-gate
-  enables. Lowering the insertion delay, or parting the trees later,
-  is the structural cure and has not been tried.
+  the extracted slack reads -46.2 ps before hold repair; routed in run
+  30 it fell to -307.0 ps on the detours of a congested incremental
+  global route, and the round now routes the whole partition globally
+  (run 33: -50.8 ps on the router's parasitics, no overflow); run 34,
+  its full run, was started at the end of this record. Lowering the
+  insertion delay, or parting the trees later, is the structural cure
+  and has not been tried.
 * Partition hold: -11.2 ps at the fast corner at 4 endpoints (TNS
   -13.1 ps), worst into an SRAM's address pin (run 27).
 * Partition signal slew: 0.767 ns against 0.32 ns at 14 pins (run 27).
 * Partition routing: 16 M4 spacing markers, each between an SRAM and a
-  net on its read-data pins, as in runs 10, 14, 23, 27 and run 30's
-  fourth try.
-* Top hold: -6.9 ps at the fast corner at 4 input-port endpoints,
-  `scan_in[0..3]` into partition 0's scan inputs, in sign-off; the flow
-  read -14.8 ps extracted after +10 ps at global route (run 29). The
-  top's ECO round, which removes all wiring and routes again, is off
-  at the top to save a second route.
-* Top slew: 0.392 ns at 3 pins at the slow corner and 0.3219 ns at
-  `staged_value[16]/D` at the fast one; clock slew 61.4 ps against 60 ps
-  at 2 clock pins at the typical corner (run 29).
-* Top routing: 3 M6 shorts, two where the output stage's gated clock
-  nets cross a framer band's blockage near (710.4, 126.7) um (as in
-  runs 26 and 28, though their non-default rule is now off), one
-  between `response_address[4]` and partition 0's abstract.
-* Top drop: 0.80% (VDD) and 1.04% (VSS) in sign-off's drop check with
-  each partition at 206.5 mW, run alone (`--only ir,levels`) on run
-  29; the full run had the partitions at 0 W, since its copy of the
-  build lacked the partition's sign-off output. The partitions' abstract
-  now writes their supply stripes as segments, which is how the
-  analysis sees their current spread along the stripes.
-* The top (run 29) was built on run 27's views; it is to be built
+  net on its read-data pins, as in runs 10, 14, 23, 27 and 30.
+* The ECO round's slew repair had run on wire-load models (EST-0027)
+  in run 30; it now reads placement estimates (run 33). The repair
+  does not read the extracted parasitics.
+* Top hold: -4.6 ps at the fast corner at 10 endpoints (partition 1's
+  counter outputs into the counters' hold registers, and the receive
+  FIFO's input registers into its register file), -4.1 ps (TT) and
+  -3.2 ps (SS) at 2 (run 31). Global route read each at +10 ps or
+  more, so each lost at least 14 ps from global route to extraction,
+  as the input-port paths did before their own margin.
+* Top clock slew: 68.8 ps against 60 ps at 9 clock pins at the typical
+  corner, on one leaf 104 um tall in the west zone whose pad stands at
+  its centre (run 31). The top's limit on clock wires is 100 um, the
+  partition's 60 um.
+* Top routing: 4 M6 shorts, each a shape of a clock pad's net some
+  70 by 32 nm inside a framer band's blockage, three beside the output
+  stage and one at the west edge (run 31; runs 26, 28 and 29 left 2 to
+  6 alike; in run 29 such a shape was the M6 landing of a via stack
+  between M5 and M7). The pads there stand inside the bands.
+* The top (run 31) was built on run 27's views; it is to be built
   again once the partition changes.
 * Flat timing of run 28's top with run 27's partition fails: setup
   -70.1 ps (the partition's own miss) and hold -26.1 ps (func) and
