@@ -210,6 +210,35 @@ if {[info exists clock_balance_ports] && $clock_balance_ports} {
     [dict size $groups]]
   set groups $kept
 }
+# Where the settings name a layer (the top), a pad that would stand in
+# one of its full-width blockages (the framer bands) goes to the nearer
+# edge of the band, just outside it: run 31's detailed router left its
+# 4 markers on pads' nets in the bands, where M6 is closed to them
+set pad_bands {}
+if {[info exists clock_pad_band_layer]} {
+  set die [$block getDieArea]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $clock_pad_band_layer \
+          && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+      lappend pad_bands [list [$box yMin] [$box yMax]]
+    }
+  }
+  set pad_height [[[ord::get_db] findMaster $clock_balance_buffer] getHeight]
+}
+proc pad_y {y} {
+  foreach band $::pad_bands {
+    lassign $band bottom top
+    if {$y > $bottom - $::pad_height && $y < $top} {
+      if {$y - ($bottom - $::pad_height) < $top - $y} {
+        return [expr {$bottom - $::pad_height}]
+      }
+      return $top
+    }
+  }
+  return $y
+}
+
 set pads 0
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   set inserted 0
@@ -246,7 +275,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     }
     set count [llength $loads]
     insert_buffer -buffer_cell $clock_balance_buffer -load_pins $loads \
-      -location [list [expr {$sx / $count / $dbu}] [expr {$sy / $count / $dbu}]] \
+      -location [list [expr {$sx / $count / $dbu}] [expr {[pad_y [expr {$sy / $count}]] / $dbu}]] \
       -buffer_name ${balance_prefix}_$pads -net_name ${balance_prefix}net_$pads
     # The tool may append a number to the names given: the new net is the
     # loads' net

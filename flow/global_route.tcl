@@ -107,18 +107,33 @@ if {[info exists route_hold_pass] && $route_hold_pass} {
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_setup.rpt
   estimate_parasitics -global_routing
-  # Paths from input ports take a margin of their own, where the
-  # settings give one (top, see its settings)
-  set port_margin [expr {[info exists port_hold_margin] ? max($hold_margin, $port_hold_margin) : $hold_margin}]
+  # Paths from input ports, and paths that start or end at a hardened
+  # block's or a macro's pin, take margins of their own where the
+  # settings give them (top, see its settings)
+  set port_margin  [expr {[info exists port_hold_margin] ? max($hold_margin, $port_hold_margin) : $hold_margin}]
+  set block_margin [expr {[info exists block_hold_margin] ? max($hold_margin, $block_hold_margin) : $hold_margin}]
   set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $port_margin]
+    -slack_max [expr {max($port_margin, $block_margin)}]]
+  proc block_pin {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    return [expr {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]}]
+  }
   set pins {}
   set port_pins {}
+  set block_pins {}
   foreach end $ends {
     set endpoint [get_property $end endpoint]
-    if {[get_property [get_property $end startpoint] is_port]} {
-      lappend port_pins $endpoint
-    } elseif {[get_property $end slack] < $hold_margin} {
+    set start    [get_property $end startpoint]
+    set slack    [get_property $end slack]
+    if {[info exists port_hold_margin] && [get_property $start is_port]} {
+      if {$slack < $port_margin} {
+        lappend port_pins $endpoint
+      }
+    } elseif {[info exists block_hold_margin] && ([block_pin $start] || [block_pin $endpoint])} {
+      if {$slack < $block_margin} {
+        lappend block_pins $endpoint
+      }
+    } elseif {$slack < $hold_margin} {
       lappend pins $endpoint
     }
   }
@@ -130,6 +145,11 @@ if {[info exists route_hold_pass] && $route_hold_pass} {
     lassign [hold_pass $port_pins $port_margin $scan_hold_buffer $scan_hold_step route_port_hold] misses buffers
     puts [format "Route: %d hold buffers on %d endpoints of input-port paths in one pass (margin %.1f ps)" \
       $buffers $misses $port_margin]
+  }
+  if {[llength $block_pins]} {
+    lassign [hold_pass $block_pins $block_margin $scan_hold_buffer $scan_hold_step route_block_hold] misses buffers
+    puts [format "Route: %d hold buffers on %d endpoints of block and macro paths in one pass (margin %.1f ps)" \
+      $buffers $misses $block_margin]
   }
 }
 if {[info exists repair_slew_margin]} {

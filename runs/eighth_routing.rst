@@ -217,3 +217,43 @@ The figures went to ``runs/signoff.csv`` (``--record``): power 855.0 mW
 (the partitions included, unlike run 29's copy), setup +22.3 ps, hold
 -4.6 ps, wire 209,536 um. The pending rows of the top were written
 again from this run.
+
+7. The top's next changes, judged at global route (run 35)
+==========================================================
+
+Three changes follow the sign-off run on run 31, tried from the top's
+tree to global route on run 27's views (under the cache, six threads)
+while run 34 (section 8) held the memory that a detailed route of the
+top would need:
+
+* Paths that start at a partition's output or end at a macro's pin
+  take a 30 ps hold margin at global route (``block_hold_margin``), as
+  the input-port paths take 35 ps.
+* Clock wires are buffered past 60 um (was 100 um), the partition's
+  limit. The tree's repair (``repair_clock_nets``) found 46 long wires
+  and put 63 buffers (run 31: 11 and 12), and the registers' mean
+  clock arrival rose from 941.3 to 1,034.2 ps at the tree.
+* The leaf pads stand outside the framer bands (``clock_balance.tcl``,
+  ``clock_pad_band_layer``): a pad whose place falls in a band goes to
+  its nearer edge.
+
+.. code-block:: text
+
+   Clock: 731 leaf pads in 9 rounds
+   Timing: setup WNS 21.0 ps, TNS 0.0 ps (slow), hold WNS 9.9 ps (fast)
+   Clock: 93 leaf pads in 2 rounds
+   Route: 266 hold buffers at global route
+   Route: 1 hold buffers on 1 endpoints in one pass
+   Route: 274 hold buffers on 141 endpoints of input-port paths in one pass (margin 35.0 ps)
+   Route: 431 hold buffers on 412 endpoints of block and macro paths in one pass (margin 30.0 ps)
+   Timing: setup WNS 17.4 ps, TNS 0.0 ps (slow), hold WNS 10.0 ps (fast)
+
+No overflow. Read in sessions of our own on the two global-route
+databases: register clock pins over 60 ps of slew at the slow corner
+went from 82 (run 31) to 24 (run 35), the worst now at the partitions'
+own clock pins (120.2 ps at partition 0) and no longer at the
+configuration's counters; pads whose cell overlaps a band went from 208
+of 713 to 172 of 824, so the detailed placement still puts many of
+them into the bands beside their sinks. Whether the shorts and the
+hold misses go is for the detailed route and the extraction, not run
+in this session.

@@ -200,8 +200,14 @@ set hold_buffer_percent     100
 # 29's leaf of the third channel's spine registers reached down to the
 # south edge's reset registers (reset_iteration_n[3], reset_output_n)
 # and read 61.4 ps of slew at the typical corner (sign-off on run 29),
-# against 60 ps
-set clock_max_wire_length   100
+# against 60 ps. At 100 um (run 31) a leaf of 104 um at the west edge
+# read 68.8 ps at 9 pins; 60 um is the partition's limit.
+set clock_max_wire_length   60
+
+# Pads stand outside the framer bands (clock_balance.tcl): run 31's
+# detailed router left its 4 markers, M6 shorts against the bands'
+# blockage, on pads' nets whose pads stood in a band
+set clock_pad_band_layer    M6
 
 # ==================================================================
 # Routing
@@ -306,6 +312,12 @@ set route_hold_pass         1
 # -11.5 to -14.8 ps (wire delays 5 to 11 ps shorter than estimated, and
 # capture clocks up to 6 ps later)
 set port_hold_margin        35
+# Paths that start at a partition's output or end at a macro's pin take
+# a larger margin too: run 31 read each at +10 ps or more at global
+# route and at -4.6 to -0.4 ps extracted at 10 endpoints (partition 1's
+# counter outputs into the counters' hold registers, the receive FIFO's
+# input registers into its register file)
+set block_hold_margin       30
 
 # The leaves are padded again on the routed clock nets at global route,
 # and setup and hold repaired on its parasitics (global_route.tcl): run
