@@ -218,6 +218,13 @@ written again. Known misses and weaknesses, each with its figure:
   stage and one at the west edge (run 31; runs 26, 28 and 29 left 2 to
   6 alike; in run 29 such a shape was the M6 landing of a via stack
   between M5 and M7). The pads there stand inside the bands.
+* Run 35 (commit 624917c) carries the next top changes to global
+  route only: a 30 ps hold margin on paths from the partitions' outputs
+  and into macro pins, clock wires buffered past 60 um (82 clock pins
+  over 60 ps at the slow corner on run 31's global route, 24 on run
+  35's), and leaf pads kept out of the framer bands (172 of 824 still
+  overlap one after legalization). Its detailed route, extraction and
+  sign-off are to come.
 * The top (run 31) was built on run 27's views; it is to be built
   again once the partition changes.
 * Flat timing of run 28's top with run 27's partition fails: setup
