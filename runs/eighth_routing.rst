@@ -257,3 +257,16 @@ of 713 to 172 of 824, so the detailed placement still puts many of
 them into the bands beside their sinks. Whether the shorts and the
 hold misses go is for the detailed route and the extraction, not run
 in this session.
+
+8. Run 34: the partition's ECO round with both fixes
+====================================================
+
+Run 34 is the ECO stage on run 27's filled database with commit
+e8535d4 (the round's whole-design global route and its slew repair on
+placement estimates), at eight threads by ``make -o
+build/fec_iteration/5_3_fill.odb build/fec_iteration/6_final.odb``,
+started at 09:35 after the top's sign-off run. Up to global route it
+repeated run 33 to the figure (setup -50.8 ps, TNS -181.4 ps, hold
+-9.4 ps on the router's parasitics, above the -80 ps floor); its
+detailed router read 30,919 violations after the first pass (run 30:
+33,014).
