@@ -107,6 +107,8 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 31   74261a9  fec_decoder    final     +12.0    0          -4.6      n/m      4     196,061    eighth_routing.rst
 32   03b122a  fec_iteration  groute    -73.4    -328       -9.3      0        n/m   n/m        eighth_routing.rst
 33   70f14b0  fec_iteration  groute    -50.8    -181       -9.4      0        n/m   n/m        eighth_routing.rst
+34   e8535d4  fec_iteration  groute    -50.8    -181       -9.4      0        n/m   n/m        eighth_routing.rst
+34   e8535d4  fec_iteration  final     -73.0    -9,336     -9.7      n/m      19    n/m        eighth_routing.rst
 35   624917c  fec_decoder    tree      +21.0    0          +9.9      n/m      n/m   n/m        eighth_routing.rst
 35   624917c  fec_decoder    groute    +17.4    0          +10.0     0        n/m   n/m        eighth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================

@@ -270,3 +270,22 @@ repeated run 33 to the figure (setup -50.8 ps, TNS -181.4 ps, hold
 -9.4 ps on the router's parasitics, above the -80 ps floor); its
 detailed router read 30,919 violations after the first pass (run 30:
 33,014).
+
+It ran through: the round took 1 h 45 min, its detailed route 1 h 33
+min (peak 37.0 GB), and left 19 markers after 8 passes (the 16 M4
+markers at SRAM read pins among them). Extracted:
+
+.. code-block:: text
+
+   Final: setup WNS -73.0 ps, TNS -9336.2 ps (slow), hold WNS -9.7 ps, TNS -269.8 ps (fast)
+
+against run 27's -70.1 ps, -40.0 ns and -11.2 ps (TNS -13.1 ps). The
+total negative slack fell to a quarter, but the worst path (the stream
+registers' lane selects into the syndrome bank, as before) is 2.9 ps
+worse, hold misses at more endpoints, and slew misses at more pins (up
+to 0.782 ns at ``ring/_08791_/A2``; run 27: 14 pins, up to 0.767 ns),
+since the round's slew repair does not read the extracted parasitics.
+Run 34 is not taken: run 27 stays the partition on record, its final
+files put back in the build folder, run 34's kept under the cache. Its
+routed figures were read from the flow's own reports; no sign-off run
+was made of it.

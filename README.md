@@ -191,8 +191,11 @@ written again. Known misses and weaknesses, each with its figure:
   the extracted slack reads -46.2 ps before hold repair; routed in run
   30 it fell to -307.0 ps on the detours of a congested incremental
   global route, and the round now routes the whole partition globally
-  (run 33: -50.8 ps on the router's parasitics, no overflow); run 34,
-  its full run, was started at the end of this record. Lowering the
+  (run 33: -50.8 ps on the router's parasitics, no overflow). Run 34,
+  the round with both fixes routed, read setup -73.0 ps with TNS
+  -9.3 ns (a quarter of run 27's), hold -9.7 ps and more slew misses
+  (up to 0.782 ns), 19 markers; it is not taken. The round's slew
+  repair does not read the extracted parasitics. Lowering the
   insertion delay, or parting the trees later, is the structural cure
   and has not been tried.
 * Partition hold: -11.2 ps at the fast corner at 4 endpoints (TNS
