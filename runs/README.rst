@@ -111,6 +111,13 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 34   e8535d4  fec_iteration  final     -73.0    -9,336     -9.7      n/m      19    n/m        eighth_routing.rst
 35   624917c  fec_decoder    tree      +21.0    0          +9.9      n/m      n/m   n/m        eighth_routing.rst
 35   624917c  fec_decoder    groute    +17.4    0          +10.0     0        n/m   n/m        eighth_routing.rst
+36   624917c  fec_decoder    tree      +21.0    0          +9.9      n/m      n/m   n/m        ninth_routing.rst
+36   624917c  fec_decoder    groute    +17.4    0          +10.0     0        n/m   n/m        ninth_routing.rst
+36   624917c  fec_decoder    droute    n/m      n/m        n/m       n/m      4     n/m        ninth_routing.rst
+36   624917c  fec_decoder    final     +10.1    0          +5.6      n/m      4     196,099    ninth_routing.rst
+37   31e32fd  fec_iteration  place     +24.2    0          +10.9     n/m      n/m   n/m        ninth_routing.rst
+38   31e32fd  fec_iteration  place     +29.4    0          +10.9     n/m      n/m   n/m        ninth_routing.rst
+39   31e32fd  fec_iteration  groute    -26.4    -255       +2.0      n/m      n/m   n/m        ninth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
@@ -141,6 +148,13 @@ synthesis on run 23's routed views. Run 27 is the partition from
 synthesis with its leaves padded after the tree, and run 28 the top
 on run 27's routed views; the build folder of runs 23 to 26 was lost
 before they were made.
+Run 36 is the top from its tree on run 27's routed views. Runs 37 and
+38 are trials of the partition's global placement on run 27's scanned
+floorplan, each with one change that the commit does not carry (the
+record names it), followed by the placement stage as committed; run
+39 is a trial of the global route alone on run 27's global-route
+database, with an option of the router that the commit does not use.
+Their folders are under the cache, outside the build folder.
 
 2. Checks
 =========

@@ -3,19 +3,19 @@ fec_decoder,bench_cycles,19487
 fec_decoder,bench_latency_excess_cycles,33
 fec_decoder,bench_line_rate_gbps,115.21
 fec_decoder,bench_lost_beats,0
-fec_decoder,cell_area_um2,2465.46
+fec_decoder,cell_area_um2,2503.12
 fec_decoder,core_area_um2,245087
 fec_decoder,die_area_um2,249706
 fec_decoder,excepted_endpoints,70
 fec_decoder,exceptions,14
-fec_decoder,hold_slack_ns,-0.004569
+fec_decoder,hold_slack_ns,0.005586
 fec_decoder,max_delays_ns,0.9
 fec_decoder,period_ns,0.909
-fec_decoder,power_mw,854.979
-fec_decoder,setup_slack_ns,0.02228
+fec_decoder,power_mw,855.057
+fec_decoder,setup_slack_ns,0.005658
 fec_decoder,synth_cells,12325
 fec_decoder,timed_endpoints,13833
-fec_decoder,wire_length_um,209536
+fec_decoder,wire_length_um,212235
 fec_iteration,bench_cycles,9381
 fec_iteration,cell_area_um2,10886.1
 fec_iteration,core_area_um2,47154.6

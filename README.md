@@ -85,32 +85,37 @@ globally once the wiring is removed; a trial of it (run 32) ended with
 no overflow at setup -73.4 ps (TNS -0.33 ns) and hold -9.3 ps on the
 router's parasitics, and its detailed route is still to be run.
 
-The top is run 31 (commit 74261a9, `runs/eighth_routing.rst`, sections
-3 and 4), built from its tree on run 27's routed views, with the supply
+The top is run 36 (commit 624917c, `runs/ninth_routing.rst`, sections
+1 and 2), built from its tree on run 27's routed views, with the supply
 design of run 29 (commits 87af394 and 066b89a,
 `runs/seventh_routing.rst`): the partition's abstract writes each M6
 supply stripe as segments, each bump feeds the M9 straps under its
 16 um pad, M8 and M9 straps are 2 um wide at twice the density, and
 the register files at the west edge have M5 and M7 straps of their
-own. Run 31 adds a 35 ps hold margin for input-port paths at global
-route, slew repair to 60% of the limit there, and a 100 um limit on
-clock wires. The detailed router left 4 markers after 10 passes in 21
-minutes; extracted, the top reads setup +12.0 ps and hold -4.6 ps at
-10 endpoints, with no slew violator. Its sign-off run (top sign-off
-run on run 31, `runs/eighth_routing.rst`, section 6) ended in
-`SIGNOFF FAIL` with 24 checks passed, DRC, LVS and the drop (0.80% on
-VDD, 1.04% on VSS against 1.5%, with the partitions at their 206.5 mW)
-among them; hold (-4.6 ps), clock slew (68.8 ps at 9 pins), 4 M6
-shorts and the partition's level remain.
+own. At global route it takes a 35 ps hold margin on input-port paths
+and 30 ps on paths from the partitions' outputs and into macro pins,
+repairs slew to 60% of the limit, buffers clock wires past 60 um and
+keeps leaf pads out of the framer bands. The detailed router left 4
+markers after 10 passes; extracted, the top reads setup +10.1 ps and
+hold +5.6 ps, with no slew violator. Its sign-off run (top sign-off
+run on run 36, `runs/ninth_routing.rst`, section 2) ended in
+`SIGNOFF FAIL` with 25 checks passed, DRC, LVS, the drop (0.80% on
+VDD, 1.04% on VSS against 1.5%, with the partitions at their 206.5 mW),
+electrical and clocks among them; it failed only on pending rows under
+which nothing fails any more (hold and clock slew, now removed) and on
+the routing rows (3 M6 shorts and 1 M6 spacing marker, rows written
+again). Routing and the partition's level remain.
 
 ![Routed top](runs/fec_decoder_routed.png)
 
-The routed top above (run 31): the four partitions from west to east,
+The routed top above (run 36): the four partitions from west to east,
 the ingress and receive FIFO at the west edge, the output stage at the
 east edge, the counters and the clock trunk along the south edge;
 signal and clock wiring only.
 
-Earlier layouts: run 29 of the top, on the same views without run
+Earlier layouts: run 31 of the top, without run 35's changes, read
+hold -4.6 ps extracted and clock slew of 68.8 ps at sign-off
+(`runs/eighth_routing.rst`, section 6). Run 29 of the top, on the same views without run
 31's changes, read hold -14.8 ps extracted, and its sign-off run
 read slew over the limit at 3 pins and clock slew of 61.4 ps
 (`runs/seventh_routing.rst`, section 6). Run 28 of the top, on run 27's views with the old
@@ -155,16 +160,17 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Top's own cells | about 14,000 | 12,176 placed, 16,483 after the tree (3,120 hold buffers), 18,023 routed | run 9, commit 9e7bc1d; run 12 |
 | Top setup slack, placed with partition views, ideal clocks | 0 | +119.3 ps (TNS 0) | run 9, commit e332589 |
 | Top setup and hold after the tree, placement parasitics | 0 | setup +47.1 ps, hold +9.9 ps | run 9, `4_cts` |
-| Top setup and hold at global route | 0 | setup +1.8 ps (TNS 0), hold +10.0 ps (input-port paths +35 ps), no overflow, on run 27's routed views | run 31, `5_1_route`, commit 74261a9 |
-| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +12.0 ps (TNS 0), hold -4.6 ps (TNS -26.9 ps, 10 endpoints); sign-off reads setup +22.3 ps, hold -4.6 ps (FF), -4.1 ps (TT), -3.2 ps (SS) | run 31, `6_final`, commit 74261a9; top sign-off run on run 31 |
-| Top detailed-route markers | 0 | 4 M6 shorts, each a clock pad's net against a framer band's blockage | run 31, `5_2_route`; top sign-off run on run 31 |
-| Top static IR drop | at most 1.5% (the top's share of 2%) | VDD 0.80% (5.60 mV), VSS 1.04% (7.26 mV), each partition at 206.5 mW | top sign-off run on run 31 |
-| Top power | report | 855.0 mW with the four partitions | top sign-off run on run 31 |
+| Top setup and hold at global route | 0 | setup +17.4 ps (TNS 0), hold +10.0 ps (input-port paths +35 ps, block and macro paths +30 ps), no overflow, on run 27's routed views | run 36, `5_1_route`, commit 624917c |
+| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +10.1 ps (TNS 0), hold +5.6 ps; sign-off reads setup +5.7 ps, hold +5.6 ps, no miss at any corner or mode | run 36, `6_final`, commit 624917c; top sign-off run on run 36 |
+| Top clock slew | at most 60 ps | no miss (run 31: 68.8 ps at 9 pins) | top sign-off run on run 36 |
+| Top detailed-route markers | 0 | 3 M6 shorts, each a clock leaf's net against a framer band's blockage, and 1 M6 spacing marker at partition 0's pin | run 36, `5_2_route`; top sign-off run on run 36 |
+| Top static IR drop | at most 1.5% (the top's share of 2%) | VDD 0.80% (5.61 mV), VSS 1.04% (7.27 mV), each partition at 206.5 mW | top sign-off run on run 36 |
+| Top power | report | 855.1 mW with the four partitions | top sign-off run on run 36 |
 | Flat timing, top with four routed partitions | 0 | setup -70.1 ps (func, SS; the partition's own miss); hold -26.1 ps (func, FF), -20.5 ps (shift, FF), +7.1 and +7.6 ps at SS | `scripts/flat_timing.py`, run 28 with run 27 (`runs/sixth_routing.rst`, section 6) |
 | SLVT share | at most 25% | partition 3.0% routed; top 0.4% after the tree | run 27 `6_final.v`, `make own-slvt-share`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off runs 6 and 7, run 27 |
-| Top DRC, LVS, IR drop, power, sign-off timing | sign-off | run on run 31: `SIGNOFF FAIL`, 24 checks passed, DRC, LVS, IR drop and crossings among them; no slew violator; hold -4.6 ps at FF (10 endpoints); clock slew 68.8 ps at 9 pins (TT); 4 M6 shorts | top sign-off run on run 31 (`runs/eighth_routing.rst`, section 6) |
+| Top DRC, LVS, IR drop, power, sign-off timing | sign-off | run on run 36: `SIGNOFF FAIL`, 25 checks passed, DRC, LVS, IR drop, electrical, clocks and crossings among them; slack fails only on removed rows; 3 M6 shorts and 1 M6 spacing marker; the partition's level open | top sign-off run on run 36 (`runs/ninth_routing.rst`, section 2) |
 
 The partition is well over its estimate of 26,000 cells with
 ROOT_ENGINES = 1, the smallest setting. The syndrome bank alone takes
@@ -178,11 +184,11 @@ is within the 78,000 that the size check allows (1.5 times the locked
 The partition's seventh sign-off run (`runs/sixth_routing.rst`, section 5,
 run 27) ended in `SIGNOFF OPEN`: 24 checks passed, and routing, slack
 and electrical are open on their pending rows. The top's sign-off run
-on run 31 (`runs/eighth_routing.rst`, section 6) ended in
-`SIGNOFF FAIL` with 24 checks passed, DRC, LVS and the drop among
-them; it failed on hold rows that did not match the new misses and on
-slew rows under which nothing failed any more, and both are now
-written again. Known misses and weaknesses, each with its figure:
+on run 36 (`runs/ninth_routing.rst`, section 2) ended in
+`SIGNOFF FAIL` with 25 checks passed, DRC, LVS, the drop, electrical
+and clocks among them; it failed on the hold and clock-slew rows, under
+which nothing fails any more (removed), and on its routing markers
+(rows written again). Known misses and weaknesses, each with its figure:
 
 * Partition setup: -70.1 ps (TNS -40.0 ns, 2,009 of 19,028 endpoints),
   from the stream registers' lane selects into the syndrome bank (run
@@ -206,29 +212,14 @@ written again. Known misses and weaknesses, each with its figure:
 * The ECO round's slew repair had run on wire-load models (EST-0027)
   in run 30; it now reads placement estimates (run 33). The repair
   does not read the extracted parasitics.
-* Top hold: -4.6 ps at the fast corner at 10 endpoints (partition 1's
-  counter outputs into the counters' hold registers, and the receive
-  FIFO's input registers into its register file), -4.1 ps (TT) and
-  -3.2 ps (SS) at 2 (run 31). Global route read each at +10 ps or
-  more, so each lost at least 14 ps from global route to extraction,
-  as the input-port paths did before their own margin.
-* Top clock slew: 68.8 ps against 60 ps at 9 clock pins at the typical
-  corner, on one leaf 104 um tall in the west zone whose pad stands at
-  its centre (run 31). The top's limit on clock wires is 100 um, the
-  partition's 60 um.
-* Top routing: 4 M6 shorts, each a shape of a clock pad's net some
-  70 by 32 nm inside a framer band's blockage, three beside the output
-  stage and one at the west edge (run 31; runs 26, 28 and 29 left 2 to
-  6 alike; in run 29 such a shape was the M6 landing of a via stack
-  between M5 and M7). The pads there stand inside the bands.
-* Run 35 (commit 624917c) carries the next top changes to global
-  route only: a 30 ps hold margin on paths from the partitions' outputs
-  and into macro pins, clock wires buffered past 60 um (82 clock pins
-  over 60 ps at the slow corner on run 31's global route, 24 on run
-  35's), and leaf pads kept out of the framer bands (172 of 824 still
-  overlap one after legalization). Its detailed route, extraction and
-  sign-off are to come.
-* The top (run 31) was built on run 27's views; it is to be built
+* Top routing: 3 M6 shorts, each a shape of a clock leaf's net some
+  70 by 32 nm inside a framer band's blockage, two beside the output
+  stage and one at the west edge, and 1 M6 spacing marker at partition
+  0's pin `clear_uncorrectable[3]` (run 36; runs 26 to 31 left 2 to 6
+  shorts alike). The pads now stand outside the bands, but a leaf's
+  wire still crosses a band, and the router lands a via between M5 and
+  M7 in it (`runs/ninth_routing.rst`, section 1).
+* The top (run 36) was built on run 27's views; it is to be built
   again once the partition changes.
 * Flat timing of run 28's top with run 27's partition fails: setup
   -70.1 ps (the partition's own miss) and hold -26.1 ps (func) and
