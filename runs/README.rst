@@ -118,6 +118,11 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 37   31e32fd  fec_iteration  place     +24.2    0          +10.9     n/m      n/m   n/m        ninth_routing.rst
 38   31e32fd  fec_iteration  place     +29.4    0          +10.9     n/m      n/m   n/m        ninth_routing.rst
 39   31e32fd  fec_iteration  groute    -26.4    -255       +2.0      n/m      n/m   n/m        ninth_routing.rst
+40   3105ba6  fec_iteration  place     +29.3    0          +11.1     n/m      n/m   n/m        ninth_routing.rst
+41   3105ba6  fec_iteration  place     +18.6    0          +18.3     n/m      n/m   n/m        ninth_routing.rst
+42   3105ba6  fec_decoder    groute    +16.3    0          +9.0      0        n/m   n/m        ninth_routing.rst
+42   3105ba6  fec_decoder    droute    n/m      n/m        n/m       n/m      2     n/m        ninth_routing.rst
+42   3105ba6  fec_decoder    final     -27.4    -27        -15.6     n/m      2     n/m        ninth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
@@ -148,13 +153,16 @@ synthesis on run 23's routed views. Run 27 is the partition from
 synthesis with its leaves padded after the tree, and run 28 the top
 on run 27's routed views; the build folder of runs 23 to 26 was lost
 before they were made.
-Run 36 is the top from its tree on run 27's routed views. Runs 37 and
-38 are trials of the partition's global placement on run 27's scanned
+Run 36 is the top from its tree on run 27's routed views. Runs 37, 38,
+40 and 41 are trials of the partition's global placement on run 27's scanned
 floorplan, each with one change that the commit does not carry (the
 record names it), followed by the placement stage as committed; run
 39 is a trial of the global route alone on run 27's global-route
 database, with an option of the router that the commit does not use.
-Their folders are under the cache, outside the build folder.
+Their folders are under the cache, outside the build folder. Run 42
+is the top from run 36's tree with its clock nets routed on M4 to M6,
+a setting that the commit does not carry; its files are under the
+cache, and run 36's are back in the build folder.
 
 2. Checks
 =========

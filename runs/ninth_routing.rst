@@ -121,6 +121,12 @@ Run       Change at global placement                                   Lane spre
 37        timing-driven net weights up to 5 (1.9), 70 ps more setup    157.5            +24.2
           uncertainty during global placement
 38        weight 8 on the 576 nets whose loads lie in one lane         155.1            +29.4
+40        each lane's cells fenced in a box of 10.5 by 10 um, an       128.4            +29.3
+          8 by 8 grid in the south part of the partition (x 30 to
+          126 um, y 4 to 96 um)
+41        each lane fenced in a box of 11 by 8.5 um, a 5 by 13 grid    89.4             +18.6
+          in the centre channel (x 50 to 110 um, y 56 to 173 um),
+          lanes given the slots nearest their place in run 27
 ========= ============================================================ ================ =========
 
 Neither moved the lanes. The timing-driven weighting read the same
@@ -134,3 +140,65 @@ A global-route trial on run 27's routed-tree database with the router's
 tenth of a picosecond as without it (setup -26.4 ps, TNS -0.25 ns,
 hold +2.0 ps on the router's parasitics, 48 failing endpoints): the
 option changed nothing here.
+
+Runs 40 and 41 fence each lane with a region of the database (the
+global placer places each region's group inside it). The lanes' own
+cells stay in their boxes; what widens the spread figure are the
+buffers that the placement's repair puts on the lanes' input nets
+outside the fences. Since the placement stage repairs every path to
+its 30 ps margin, its own line does not tell the trials apart; each
+placed database was therefore timed again in a session of our own on
+placement parasitics, ideal clocks, with the setup uncertainty raised
+by 40 and 80 ps:
+
+========= ========================== ========================== ==========================
+Run       +0 ps: WNS, failing        +40 ps: WNS, TNS, failing  +80 ps: WNS, TNS, failing
+========= ========================== ========================== ==========================
+27        +29.4 ps, 0                -10.6 ps, -0.44 ns, 148    -50.6 ps, -49.9 ns, 2,454
+40        +29.3 ps, 0                -10.7 ps, -0.56 ns, 166    -50.7 ps, -72.5 ns, 3,345
+41        +18.6 ps, 0                -21.4 ps, -0.72 ns, 139    -61.4 ps, -44.2 ns, 2,466
+========= ========================== ========================== ==========================
+
+Run 40 is worse: compact lanes far from the assembly move the long
+wire onto the assembly's outputs. Run 41 lowers the total at +80 ps by
+a tenth but its worst path by 11 ps (a lane select into the bank's
+``hold`` registers, which are outside the fences). Neither is taken.
+The lanes' own wiring is not what limits the path: the lane selects
+and rotation bits, each fanning out to 64 gates of the row select and
+the rotation across the assembly, remain, and those are register
+fanout, which the tools here do not duplicate. Duplicating the select
+and rotation registers in the RTL (the requirements fix the cycle, not
+the fanout) is the next candidate; it needs a reason from a report
+under the RTL freeze, which section 3 gives, and has not been made. A test of Yosys here (a throwaway module, not
+kept) showed that it merges registers of the same inputs, whatever
+``keep`` attribute the SystemVerilog reader is given on their wires or
+processes, and keeps them apart only with ``keep`` set on the cells
+themselves in the synthesis script.
+The trials' scripts live with their folders under the cache and are
+not in the repository.
+
+5. Run 42: the top's clock nets routed without M7
+=================================================
+
+Since each of run 36's shorts was the M6 landing of a via between M5
+and M7 inside a band, run 42 routed the top's clock nets on M4 to M6
+(a setting of the routing stages, uncommitted) from run 36's tree, by
+the same make command, while runs 40 and 41 placed. The global route
+read setup +16.3 ps and hold +9.0 ps (394 hold buffers on 308 block
+and macro endpoints, 226 on 141 input-port endpoints); the detailed
+router left 2 markers after 10 passes in 27 minutes (peak 18.3 GB),
+two of the three M6 shorts on the same nets as before
+(``clkpadnet_332637`` at (30.1, 173.0) um, ``clkpadnet_5963200`` at
+(713.5, 124.6) um), so those M6 shapes in the band are not only via
+landings from M7. Extracted:
+
+.. code-block:: text
+
+   Final: setup WNS -27.4 ps, TNS -27.4 ps (slow), hold WNS -15.6 ps, TNS -261.5 ps (fast)
+
+Setup misses at ``scan_out[0]`` from partition 3, and hold at several
+endpoints, worst from the reset registers into the counters' hold
+registers (-8.8 ps in the report's first group). Run 42 is not taken:
+the change is reverted, run 36's routed files are put back in the
+build folder (its logs were overwritten by run 42's; run 42's files
+are kept under the cache), and the top's sign-off on run 36 stands.

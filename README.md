@@ -201,9 +201,17 @@ which nothing fails any more (removed), and on its routing markers
   the round with both fixes routed, read setup -73.0 ps with TNS
   -9.3 ns (a quarter of run 27's), hold -9.7 ps and more slew misses
   (up to 0.782 ns), 19 markers; it is not taken. The round's slew
-  repair does not read the extracted parasitics. Lowering the
-  insertion delay, or parting the trees later, is the structural cure
-  and has not been tried.
+  repair does not read the extracted parasitics. Read down to its
+  placement (`runs/ninth_routing.rst`, sections 3 and 4): all failing
+  endpoints are the bank's `sum` registers, the worst start points are
+  the lane selects (-70.1 and -47.4 ps) and rotation bits (-30.5 and
+  -22.4 ps), each fanning out to 64 gates across the assembly, and each
+  lane's own cells spread over a median 155 um. Stronger timing-driven
+  weights, net weights and fenced lanes at global placement (runs 37,
+  38, 40 and 41) did not help; duplicating the select and rotation
+  registers in the RTL is the next candidate and has not been made.
+  Lowering the insertion delay, or parting the trees later, has not
+  been tried either.
 * Partition hold: -11.2 ps at the fast corner at 4 endpoints (TNS
   -13.1 ps), worst into an SRAM's address pin (run 27).
 * Partition signal slew: 0.767 ns against 0.32 ns at 14 pins (run 27).
@@ -221,6 +229,9 @@ which nothing fails any more (removed), and on its routing markers
   M7 in it (`runs/ninth_routing.rst`, section 1).
 * The top (run 36) was built on run 27's views; it is to be built
   again once the partition changes.
+* Routing the top's clock nets on M4 to M6 instead of M4 to M7 (run 42)
+  left 2 of the shorts and lost setup (-27.4 ps) and hold (-15.6 ps);
+  it is not taken.
 * Flat timing of run 28's top with run 27's partition fails: setup
   -70.1 ps (the partition's own miss) and hold -26.1 ps (func) and
   -20.5 ps (shift) at the fast corner, worse than either level alone.
