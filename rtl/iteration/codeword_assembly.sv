@@ -3,6 +3,7 @@
 // ------------------------------------------------------------------
 
 module codeword_assembly
+  import fec_pkg::*;
   import gf_pkg::*;
 (
   input  logic         core_clk,
@@ -15,10 +16,10 @@ module codeword_assembly
   input  logic         accumulate_valid,
   input  logic         accumulate_first,
   input  logic         accumulate_last,
-  input  logic [9:0]   accumulate_low_select,
-  input  logic [9:0]   accumulate_high_select,
-  input  logic [5:0]   accumulate_low_group,
-  input  logic [5:0]   accumulate_high_group,
+  input  logic [ASSEMBLY_GROUPS-1:0][9:0] accumulate_low_select,
+  input  logic [ASSEMBLY_GROUPS-1:0][9:0] accumulate_high_select,
+  input  logic [ASSEMBLY_GROUPS-1:0][5:0] accumulate_low_group,
+  input  logic [ASSEMBLY_GROUPS-1:0][5:0] accumulate_high_group,
 
   // Arriving beat and read registers
   input  logic [127:0] write_data,
@@ -104,14 +105,24 @@ module codeword_assembly
   // Upper half: row select and lane rotation
   // ------------------------------------------------------------------
 
-  // Codeword c of the arriving row takes lane (c - q) mod 64 of the word
-  function automatic logic [63:0] rotate(logic [63:0] word, logic [5:0] amount);
+  // Each lane group's row selects and rotation amounts come from its own
+  // copy of the registers, so a select or rotation bit drives only the
+  // gates of its group's lanes, not all 64
+  localparam int GROUP_LANES = LANES / ASSEMBLY_GROUPS;
+
+  // Codeword c of the arriving row takes lane (c - q) mod 64 of the word.
+  // Level l of the rotation moves each lane by 2^l where bit l of the
+  // amount is set; output lane c of every level takes the amount of
+  // c's group.
+  function automatic logic [63:0] rotate(logic [63:0] word, logic [ASSEMBLY_GROUPS-1:0][5:0] amount);
     logic [63:0] rotated;
+    logic [63:0] moved;
     rotated = word;
     for (int level = 0; level < 6; level++) begin
-      if (amount[level]) begin
-        rotated = (rotated << (1 << level)) | (rotated >> (64 - (1 << level)));
+      for (int lane = 0; lane < LANES; lane++) begin
+        moved[lane] = amount[lane / GROUP_LANES][level] ? rotated[(lane - (1 << level)) & (LANES - 1)] : rotated[lane];
       end
+      rotated = moved;
     end
     return rotated;
   endfunction
@@ -122,9 +133,11 @@ module codeword_assembly
   always_comb begin
     low_word = '0;
     high_word = '0;
-    for (int pair = 0; pair < 10; pair++) begin
-      low_word = low_word | (low_read[pair] & {64{accumulate_low_select[pair]}});
-      high_word = high_word | (high_read[pair] & {64{accumulate_high_select[pair]}});
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int pair = 0; pair < 10; pair++) begin
+        low_word[lane] = low_word[lane] | (low_read[pair][lane] & accumulate_low_select[lane / GROUP_LANES][pair]);
+        high_word[lane] = high_word[lane] | (high_read[pair][lane] & accumulate_high_select[lane / GROUP_LANES][pair]);
+      end
     end
   end
 

@@ -82,11 +82,11 @@ module fec_iteration #(
   logic         accumulate_valid;
   logic         accumulate_first;
   logic         accumulate_last;
-  logic [9:0]   accumulate_low_select;
-  logic [9:0]   accumulate_high_select;
+  logic [fec_pkg::ASSEMBLY_GROUPS-1:0][9:0] accumulate_low_select;
+  logic [fec_pkg::ASSEMBLY_GROUPS-1:0][9:0] accumulate_high_select;
   logic [9:0]   accumulate_depart_select;
-  logic [5:0]   accumulate_low_group;
-  logic [5:0]   accumulate_high_group;
+  logic [fec_pkg::ASSEMBLY_GROUPS-1:0][5:0] accumulate_low_group;
+  logic [fec_pkg::ASSEMBLY_GROUPS-1:0][5:0] accumulate_high_group;
   logic         row_report;
   logic         row_rule;
   logic [3:0]   row_slot;

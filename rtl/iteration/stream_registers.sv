@@ -2,7 +2,9 @@
 // stream_registers.sv  input stages, beat plan and row flags
 // ------------------------------------------------------------------
 
-module stream_registers (
+module stream_registers
+  import fec_pkg::*;
+(
   input  logic         core_clk,
   input  logic         core_rst_n,
 
@@ -47,11 +49,11 @@ module stream_registers (
   output logic         accumulate_valid,
   output logic         accumulate_first,
   output logic         accumulate_last,
-  output logic [9:0]   accumulate_low_select,
-  output logic [9:0]   accumulate_high_select,
+  output logic [ASSEMBLY_GROUPS-1:0][9:0] accumulate_low_select,
+  output logic [ASSEMBLY_GROUPS-1:0][9:0] accumulate_high_select,
   output logic [9:0]   accumulate_depart_select,
-  output logic [5:0]   accumulate_low_group,
-  output logic [5:0]   accumulate_high_group,
+  output logic [ASSEMBLY_GROUPS-1:0][5:0] accumulate_low_group,
+  output logic [ASSEMBLY_GROUPS-1:0][5:0] accumulate_high_group,
 
   // Rows
   output logic         row_report,
@@ -405,11 +407,15 @@ module stream_registers (
     if (return_valid) begin
       accumulate_first <= return_beat == 8'd0;
       accumulate_last <= return_beat == LAST_BEAT;
-      accumulate_low_select <= pair_select(return_low_pair);
-      accumulate_high_select <= pair_select(return_high_pair);
       accumulate_depart_select <= pair_select(return_depart_pair);
-      accumulate_low_group <= return_low_group;
-      accumulate_high_group <= return_high_group;
+      // One copy for each lane group of the assembly, each driving only
+      // its own group's row-select and rotation gates
+      for (int group = 0; group < ASSEMBLY_GROUPS; group++) begin
+        accumulate_low_select[group] <= pair_select(return_low_pair);
+        accumulate_high_select[group] <= pair_select(return_high_pair);
+        accumulate_low_group[group] <= return_low_group;
+        accumulate_high_group[group] <= return_high_group;
+      end
     end
   end
 
