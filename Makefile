@@ -163,8 +163,8 @@ STAGE_THREADS_fec_iteration_4_cts := 4
 STAGE_THREADS_fec_decoder_5_2_route := 10
 
 # Scripts that a stage sources beside its own
-EXTRA_fec_iteration_4_cts := flow/clock_arrival.tcl flow/hold_pass.tcl flow/clock_balance.tcl
-EXTRA_fec_decoder_4_cts := flow/clock_arrival.tcl flow/hold_pass.tcl flow/clock_trunk.tcl flow/clock_balance.tcl
+EXTRA_fec_iteration_4_cts := flow/clock_arrival.tcl flow/clock_report.tcl flow/clock_gates.tcl flow/hold_pass.tcl flow/clock_balance.tcl
+EXTRA_fec_decoder_4_cts := flow/clock_arrival.tcl flow/clock_report.tcl flow/clock_gates.tcl flow/hold_pass.tcl flow/clock_trunk.tcl flow/clock_balance.tcl
 EXTRA_fec_iteration_5_1_route := flow/clock_arrival.tcl flow/clock_balance.tcl flow/hold_pass.tcl
 EXTRA_fec_decoder_5_1_route := flow/clock_arrival.tcl flow/clock_balance.tcl flow/hold_pass.tcl
 EXTRA_fec_iteration_5_2_route := flow/route_util.tcl

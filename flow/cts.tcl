@@ -40,6 +40,12 @@ if {[info exists clock_trunk_script]} {
   set tree_nets [list -clk_nets $clock_tree_nets]
 }
 
+# Large clock gates cloned beside their registers, where the settings
+# give a limit
+if {[info exists clock_gate_max_sinks]} {
+  source $::env(FLOW_DIR)/clock_gates.tcl
+}
+
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
@@ -59,6 +65,8 @@ sta::worst_slack_cmd max
 # Rising-edge arrival of every tree buffer's output, and the mean at
 # the registers, at the slow corner
 source $::env(FLOW_DIR)/clock_arrival.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+clock_report $reports/4_cts_tree.txt
 
 # Leaf padding, where the settings name a script for it. The tree
 # stage's own padding settings, where given, stand in for those that the
@@ -226,6 +234,7 @@ estimate_parasitics -placement
 # Reports
 # ==================================================================
 
+clock_report $reports/4_cts_clock.txt
 report_clock_skew > $reports/4_cts_skew.rpt
 report_clock_latency -include_internal_latency > $reports/4_cts_latency.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \

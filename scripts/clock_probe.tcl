@@ -11,12 +11,17 @@
 # before any timing repair. It writes no database: it is for choosing
 # the tree stage's options on one placement.
 #
+# With PROBE_GATE_SINKS set, clock gates are first cloned to at most that
+# many sinks (clock_gates.tcl), and with PROBE_REPORT set the tree's
+# insertion, skew and split depths are written there (clock_report.tcl).
+#
 #   VARS_TCL=... SETTINGS=... SDC=... THREADS=4 INPUT=3_place.odb \
 #   FLOW_DIR=flow PROBE_CTS_ARGS="-balance_levels" PROBE_BALANCE=mean \
 #   openroad -exit scripts/clock_probe.tcl
 
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/clock_arrival.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_rc_layer
@@ -28,6 +33,11 @@ foreach inst [$block getInsts] {
       [$inst findITerm $pin] disconnect
     }
   }
+}
+
+if {[info exists ::env(PROBE_GATE_SINKS)]} {
+  set clock_gate_max_sinks $::env(PROBE_GATE_SINKS)
+  source $::env(FLOW_DIR)/clock_gates.tcl
 }
 
 set extra [expr {[info exists ::env(PROBE_CTS_ARGS)] ? $::env(PROBE_CTS_ARGS) : ""}]
@@ -113,6 +123,9 @@ proc probe_timing {label} {
 
 probe_spread tree
 probe_timing tree
+if {[info exists ::env(PROBE_REPORT)]} {
+  clock_report $::env(PROBE_REPORT).tree 100
+}
 report_checks -path_delay max -group_path_count 3 -digits 1 -corner slow -format end
 
 if {[info exists ::env(PROBE_BALANCE)] && $::env(PROBE_BALANCE) ne "none"} {
@@ -134,5 +147,8 @@ if {[info exists ::env(PROBE_BALANCE)] && $::env(PROBE_BALANCE) ne "none"} {
   puts [format "Probe: %d pads" [expr {[llength [$block getInsts]] - $before}]]
   probe_spread balanced
   probe_timing balanced
+  if {[info exists ::env(PROBE_REPORT)]} {
+    clock_report $::env(PROBE_REPORT).balanced 100
+  }
   report_checks -path_delay max -group_path_count 3 -digits 1 -corner slow -format end
 }

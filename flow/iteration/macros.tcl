@@ -13,7 +13,8 @@ source $::env(FLOW_DIR)/open.tcl
 # [63:0]) is mirrored so that its pins, on the left edge in the LEF,
 # face the high macro's pins across the channel. The outer macros and
 # the top row are flush with the core, because rows narrower than a
-# tap pitch beside them would get no tap.
+# tap pitch beside them would get no tap. The rows of a column stand a
+# small gap apart, not abutted (settings, Macros).
 set core    [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
@@ -33,6 +34,11 @@ lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
 set stack_top [expr {[$core yMax] - [$master getHeight] + $center - $m4_origin}]
 set stack_top [expr {(floor($stack_top / double($m4_step)) * $m4_step + $m4_origin - $center) / $dbu}]
 
+# The row pitch is rounded up to whole M4 tracks, so that every row's
+# pins stay on the track pattern
+set row_span  [expr {[$master getHeight] + round($macro_row_gap * $dbu)}]
+set row_pitch [expr {int(ceil(double($row_span) / $m4_step)) * $m4_step}]
+
 set placed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -45,7 +51,6 @@ foreach inst [$block getInsts] {
   set pair [expr {$index / 2}]
   set half [expr {$index % 2 ? "high" : "low"}]
   set width  [expr {double([$master getWidth]) / $dbu}]
-  set height [expr {double([$master getHeight]) / $dbu}]
   set column [expr {$pair / $pairs_per_column}]
   set row    [expr {$pair % $pairs_per_column}]
 
@@ -61,7 +66,7 @@ foreach inst [$block getInsts] {
     set x [expr {$left + $width + $channel_width}]
     set orientation R0
   }
-  set y [expr {$stack_top - $row * $height}]
+  set y [expr {$stack_top - double($row * $row_pitch) / $dbu}]
 
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM

@@ -33,6 +33,12 @@ set pairs_per_column   5
 set channel_width      10.0
 set macro_halo         1.0
 
+# Rows of a column stand one M4 track apart. The lowest read pin lies
+# 0.048 um above a macro's south edge, and the M4 blockage of the macro
+# below is wide metal that needs 0.072 um, so abutted rows gave run 27's
+# 16 M4 spacing markers, which no detailed-routing pass cleared
+set macro_row_gap      0.048
+
 # Ring macro k holds pair k / 2, the low half when k is even
 set macro_pattern      {gen_macro\\?\[(\d+)\\?\]}
 
@@ -96,6 +102,11 @@ set clock_cluster_diameter  40
 # 13's tree a wire limit of 60 um took the worst clock slew from 111 ps
 # to 64 ps (slow corner, placement parasitics) with 47 buffers
 set clock_max_wire_length   60
+
+# Clock gates with more sinks than this are cloned beside their
+# registers before the tree is built (clock_gates.tcl)
+set clock_gate_master_pattern ICG*
+set clock_gate_max_sinks    64
 set early_masters           {fakeram_256x64}
 set early_clock_pins        clk
 set macro_clock_lead        60.0
@@ -105,23 +116,18 @@ set macro_buffer_delay      25.0
 set macro_per_tap           2
 set hold_margin             10.0
 
-# Every register leaf that arrives early is padded after the tree, before
-# timing repair, up to the 90th percentile of the leaves' mean arrivals
-# (clock_balance.tcl). On run 27's placement, in trial trees without
-# repair (scripts/clock_probe.tcl, slow corner, placement parasitics),
-# the tree alone spread the leaves' means from 367.5 to 530.2 ps and
-# 3,592 endpoints other than clock-gate enables failed setup (worst
-# -82.5 ps, TNS -117.7 ns). Padded to the mean (354 pads) they still
-# spread from 413.6 ps and 3,438 failed (TNS -95.4 ns); padded to the
-# 90th percentile (1,439 pads in 5 rounds) they spread from 460.4 to
-# 531.9 ps and 954 failed (worst -40.7 ps, TNS -10.7 ns). The 33 failing
-# clock-gate enables fell from -86.7 to -125.9 ps, since a gate sits
-# above the leaves that are padded. Run 23's worst path once extracted
-# had 142.6 ps of skew between core leaves.
-set clock_balance_script    clock_balance.tcl
-set cts_balance_ports       0
-set cts_balance_percentile  90
-set cts_balance_rounds      8
+# No leaf is padded after the tree. On run 27's placement, in trial trees
+# without repair (scripts/clock_probe.tcl, slow corner, placement
+# parasitics), the tree alone spread the register clock pins from 367.4
+# to 530.2 ps (mean 423.4 ps) and 3,592 endpoints other than clock-gate
+# enables failed setup (TNS -117.7 ns): the bank's one gate of 1,984 sinks
+# needed 250 ps below it, and the tree builder delayed every other leaf
+# to match. Padding the leaves to the 90th percentile (1,439 pads, run
+# 27) left 954 failing but raised the mean by 51 ps. With the gates
+# cloned to 128 sinks the tree alone failed 804 (TNS -12.6 ns), and to
+# 64 sinks 96 (TNS -1.2 ns, mean 406.2 ps, 5% to 95% from 375.1 to
+# 436.0 ps). BUFx16f and a BUFx24 root lowered the mean to 387.6 ps but
+# failed 341 (TNS -2.8 ns), and larger clusters 138 (TNS -1.3 ns).
 
 # Scan inputs get their hold buffers in one pass before the tool's hold
 # repair (15 ps a BUFx2 at the fast corner, about)
