@@ -186,6 +186,12 @@ close $handle
 detailed_placement
 estimate_parasitics -placement
 
+# Scan chains stitched again leaf by leaf, where the settings name a
+# script for it (the partition; the top's chains cross the partitions)
+if {[info exists scan_order_script]} {
+  source $::env(FLOW_DIR)/$scan_order_script
+}
+
 # ==================================================================
 # Timing repair
 # ==================================================================

@@ -2,11 +2,11 @@
 # scan_reorder.tcl  scan chains ordered by clock leaf
 # ------------------------------------------------------------------
 
-# Sourced by cts.tcl once the tree is built and the SRAMs hang on it.
-# Each chain keeps its flops, its ports and its length, and is stitched
-# again leaf by leaf. On run 27's tree, neighbours in the placed order
-# sat on leaves up to 73 ps apart, and the scan inputs took 8,519 hold
-# buffers.
+# Chains are stitched by location after global placement, so that on
+# run 27's tree neighbours in a chain sat on leaves up to 73 ps apart
+# and the scan inputs took 8,519 hold buffers. Once the tree is built,
+# each chain is stitched again leaf by leaf. It keeps its flops, its
+# ports and its length.
 
 # ==================================================================
 # Chains as stitched
@@ -180,10 +180,10 @@ proc scan_common_arrival {first second} {
   return $arrival
 }
 
-# Hold buffers that a hop between two leaves is expected to need. The
+# Hold that a hop between two leaves is expected to miss by, in ps. The
 # hop loses the capture leaf's lead over the launch leaf and, through
 # the SDC's early and late derates (0.95, 1.05), a tenth of the capture
-# leaf's arrival below the last buffer that both share. On run 27's
+# leaf's arrival below the last clock net that both share. On run 27's
 # tree, nine in ten hops within a leaf met hold with 5 ps over the
 # margin, and that much is given to each hop.
 set scan_order_derate 0.1
@@ -193,16 +193,16 @@ dict for {leaf arrival} $leaf_arrival {
   dict set leaf_path $leaf [scan_tree_path [$block findNet $leaf]]
 }
 
-proc scan_hop_steps {launch capture} {
-  global leaf_arrival leaf_path scan_order_derate scan_order_free scan_hold_step
+proc scan_hop_loss {launch capture} {
+  global leaf_arrival leaf_path scan_order_derate scan_order_free
   if {$launch eq $capture} {
-    return 0
+    return 0.0
   }
-  set early [dict get $leaf_arrival $launch]
-  set late  [dict get $leaf_arrival $capture]
+  set early  [dict get $leaf_arrival $launch]
+  set late   [dict get $leaf_arrival $capture]
   set common [scan_common_arrival [dict get $leaf_path $launch] [dict get $leaf_path $capture]]
-  set loss [expr {$late - $early + $scan_order_derate * ($late - $common) - $scan_order_free}]
-  return [expr {$loss > 0 ? int(ceil($loss / $scan_hold_step)) : 0}]
+  set loss   [expr {$late - $early + $scan_order_derate * ($late - $common) - $scan_order_free}]
+  return [expr {max($loss, 0.0)}]
 }
 
 # ==================================================================
@@ -252,8 +252,8 @@ dict for {chain entry} $chains {
   }
 
   # The chain begins with the leaf nearest its scan_in buffer and ends
-  # with the one nearest its scan_out buffer, so that the port budgets
-  # keep their wires
+  # with the one nearest its scan_out buffer, to keep the wires at the
+  # port budgets short
   set driver [$head getFirstOutput]
   if {$driver ne "NULL"} {
     lassign [pin_center $driver] x y
@@ -286,6 +286,11 @@ dict for {chain entry} $chains {
   }
   set last [lindex $last 0]
 
+  # Each next leaf costs its expected hold miss and 0.1 ps for each um
+  # from the last flop. On run 27's tree, hold alone (no wire cost) left
+  # 159 scan hold buffers but 46.1 mm of hops, 0.3 ps/um 421 buffers and
+  # 32.5 mm, this value 310 buffers and 35.7 mm (29.5 mm as placed).
+  set scan_order_wire 0.1
   set order {}
   set leaves [list $first]
   lassign [scan_walk_leaf [dict get $groups $first] $x $y] walked x y
@@ -293,23 +298,12 @@ dict for {chain entry} $chains {
   set left [dict remove $groups $first $last]
   set leaf $first
   while {[dict size $left]} {
-    set fewest ""
-    set candidates {}
-    dict for {next flops} $left {
-      set steps [scan_hop_steps $leaf $next]
-      if {$fewest eq "" || $steps < $fewest} {
-        set fewest $steps
-        set candidates {}
-      }
-      if {$steps == $fewest} {
-        lappend candidates $next
-      }
-    }
     set best ""
-    foreach next $candidates {
-      set distance [lindex [scan_nearest [dict get $left $next] $x $y] 1]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $next $distance]
+    dict for {next flops} $left {
+      set distance [lindex [scan_nearest $flops $x $y] 1]
+      set cost [expr {[scan_hop_loss $leaf $next] + $scan_order_wire * $distance / $dbu}]
+      if {$best eq "" || $cost < [lindex $best 1]} {
+        set best [list $next $cost]
       }
     }
     set leaf [lindex $best 0]

@@ -129,6 +129,12 @@ set hold_margin             10.0
 # 436.0 ps). BUFx16f and a BUFx24 root lowered the mean to 387.6 ps but
 # failed 341 (TNS -2.8 ns), and larger clusters 138 (TNS -1.3 ns).
 
+# Chains are stitched again by clock leaf once the tree is built
+# (scan_reorder.tcl). On run 27's tree the scan hold pass would have put
+# 310 buffers on 291 scan inputs against 8,519 on 5,465 as stitched by
+# location, for 5,056 um more scan wire (half-perimeter).
+set scan_order_script       scan_reorder.tcl
+
 # Scan inputs get their hold buffers in one pass before the tool's hold
 # repair (15 ps a BUFx2 at the fast corner, about)
 set scan_hold_pass          1
