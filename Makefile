@@ -97,8 +97,11 @@ $(eval $(call synthesis,fec_decoder,decoder,$(DECODER_RTL)))
 # Stages (OpenROAD)
 # ==================================================================
 
-# $(1) design, $(2) stage, $(3) input, $(4) script, $(5) settings sections
+# $(1) design, $(2) stage, $(3) input, $(4) script, $(5) settings sections.
+# STAGES_<design> collects the stages, for the release check.
 define stage
+STAGES_$(1) += $(2)
+
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/$(3) $(4) flow/open.tcl constraints/$(1).func.sdc \
 	  $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) \
@@ -163,10 +166,10 @@ STAGE_THREADS_fec_iteration_4_cts := 4
 STAGE_THREADS_fec_decoder_5_2_route := 10
 
 # Scripts that a stage sources beside its own
-EXTRA_fec_iteration_4_cts := flow/clock_arrival.tcl flow/clock_report.tcl flow/clock_gates.tcl flow/hold_pass.tcl flow/clock_balance.tcl
+EXTRA_fec_iteration_4_cts := flow/clock_arrival.tcl flow/clock_report.tcl flow/clock_gates.tcl flow/scan_reorder.tcl flow/hold_pass.tcl flow/clock_balance.tcl
 EXTRA_fec_decoder_4_cts := flow/clock_arrival.tcl flow/clock_report.tcl flow/clock_gates.tcl flow/hold_pass.tcl flow/clock_trunk.tcl flow/clock_balance.tcl
 EXTRA_fec_iteration_5_1_route := flow/clock_arrival.tcl flow/clock_balance.tcl flow/hold_pass.tcl
-EXTRA_fec_decoder_5_1_route := flow/clock_arrival.tcl flow/clock_balance.tcl flow/hold_pass.tcl
+EXTRA_fec_decoder_5_1_route := flow/clock_arrival.tcl flow/clock_balance.tcl flow/hold_pass.tcl flow/band_guides.tcl
 EXTRA_fec_iteration_5_2_route := flow/route_util.tcl
 EXTRA_fec_decoder_5_2_route := flow/route_util.tcl
 EXTRA_fec_iteration_5_3_fill := flow/route_util.tcl
@@ -180,6 +183,8 @@ stage_threads = $(or $(STAGE_THREADS_$(1)_$(2)),$(ROUTE_THREADS_$(1)))
 
 # $(1) design, $(2) stage, $(3) input, $(4) script, $(5) settings sections
 define backend
+STAGES_$(1) += $(2)
+
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(BLOCK_LIBS_FAST_$(1)) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/$(3) $(4) $(EXTRA_$(1)_$(2)) flow/corners.tcl constraints/$(1).func.sdc \
 	  $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(BLOCK_LIBS_FAST_$(1)) \
@@ -226,7 +231,7 @@ BLOCK_GDS_fec_decoder := $(ITERATION)/6_final.gds
 
 # $(1) design
 define gds
-$(BUILD)/$(1)/6_final.gds.sha: $(BUILD)/$(1)/6_final.odb $(BLOCK_GDS_$(1)) FORCE
+$(BUILD)/$(1)/6_final.gds.sha: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BLOCK_GDS_$(1)) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/6_final.def $(BLOCK_GDS_$(1)) $(BLOCK_LEFS_$(1)) flow/gds.sh
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.gds.sha
@@ -392,17 +397,63 @@ signoff-iteration: $(ITERATION)/6_final.gds $(VIEWS)/fec_iteration.lef
 signoff-decoder: $(DECODER)/6_final.gds $(VIEWS)/fec_iteration.lef signoff-iteration
 	signoff run signoff/fec_decoder.toml
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF          := $(BUILD)/handoff
+HANDOFF_READBACK := $(BUILD)/handoff_readback
 
-# GDS, abstract, Liberty, netlists, parasitics and constraints of both levels
-handoff: $(ITERATION)/6_final.gds $(DECODER)/6_final.gds $(VIEWS)/fec_iteration.lef
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/fec_iteration $(HANDOFF)/fec_decoder
-	cp $(VIEWS)/fec_iteration.lef $(VIEWS)/fec_iteration_*.lib $(HANDOFF)/fec_iteration/
-	for level in fec_iteration fec_decoder; do \
-	  for kind in gds v spef def; do cp $(BUILD)/$$level/6_final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
-	  cp $(BUILD)/$$level/1_synth.v $(HANDOFF)/$$level/$$level.synth.v; \
-	  cp constraints/$$level.*.sdc $(HANDOFF)/$$level/; \
+# Run labels in the manifest, as RUN=36, or one for each level as
+# RUN_fec_iteration=27 RUN_fec_decoder=36
+RUN               ?=
+RUN_fec_iteration ?= $(RUN)
+RUN_fec_decoder   ?= $(RUN)
+
+# KLayout's Python module comes with the Python of the tool install
+READBACK_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+# Hand-off files as name:source:stamp, where the stamp is that of the
+# stage that wrote the source, and - marks a file of the checkout. The
+# one SPEF of a level serves both corners, since the kit has a single
+# extraction rule set.
+HANDOFF_FILES = \
+  $(foreach level,fec_iteration fec_decoder, \
+    $(level)/$(level).gds:$(BUILD)/$(level)/6_final.gds:$(BUILD)/$(level)/6_final.gds.sha \
+    $(foreach kind,v spef def,$(level)/$(level).$(kind):$(BUILD)/$(level)/6_final.$(kind):$(BUILD)/$(level)/6_final.sha) \
+    $(level)/$(level).synth.v:$(BUILD)/$(level)/1_synth.v:$(BUILD)/$(level)/1_synth.sha \
+    $(foreach mode,func shift,$(level)/$(level).$(mode).sdc:constraints/$(level).$(mode).sdc:-)) \
+  fec_iteration/fec_iteration.lef:$(VIEWS)/fec_iteration.lef:$(VIEWS)/fec_iteration_views.sha \
+  $(foreach corner,$(VIEW_CORNERS), \
+    fec_iteration/fec_iteration_$(corner).lib:$(VIEWS)/fec_iteration_$(corner).lib:$(VIEWS)/fec_iteration_views.sha)
+HANDOFF_PINS = fec_decoder/fec_decoder.pins.csv:$(DECODER)/6_final.def:$(DECODER)/6_final.sha
+
+# A final DEF deleted to save space is written again from the final
+# database, which final.tcl saves in the same state
+$(BUILD)/%/6_final.def: | $(BUILD)/%/6_final.odb
+	@mkdir -p $(BUILD)/$*/logs
+	echo "read_db $|; write_def $@" | $(OPENROAD) -no_init -no_splash -exit > $(BUILD)/$*/logs/6_final_def.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/logs/6_final_def.log; exit 1; }
+
+# GDS, abstract, Liberty, netlists, parasitics and constraints of both
+# levels and the top's pin list, each view read back by a tool that
+# uses it, and a manifest of them. Every step runs, and the target
+# fails at the end if any failed.
+handoff: $(ITERATION)/6_final.gds $(DECODER)/6_final.gds $(ITERATION)/6_final.def $(DECODER)/6_final.def \
+         $(VIEWS)/fec_iteration.lef
+	rm -rf $(HANDOFF) $(HANDOFF_READBACK) && mkdir -p $(HANDOFF)/fec_iteration $(HANDOFF)/fec_decoder
+	for file in $(HANDOFF_FILES); do \
+	  IFS=: read name source stamp <<< "$$file"; \
+	  cp $$source $(HANDOFF)/$$name || exit 1; \
 	done
+	$(PYTHON) scripts/pin_list.py $(DECODER)/6_final.def $(HANDOFF)/fec_decoder/fec_decoder.pins.csv
+	@status=0; \
+	$(READBACK_PYTHON) scripts/handoff_readback.py --folder $(HANDOFF) --out $(HANDOFF_READBACK) \
+	  --top-vars $(call orfs_dir,fec_decoder,objects)/vars.tcl \
+	  --block-vars $(call orfs_dir,fec_iteration,objects)/vars.tcl || status=1; \
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --readback $(HANDOFF_READBACK)/readback.json \
+	  --run fec_iteration=$(RUN_fec_iteration) --run fec_decoder=$(RUN_fec_decoder) \
+	  $(HANDOFF_FILES) $(HANDOFF_PINS) || status=1; \
+	$(PYTHON) scripts/no_256x128.py $(HANDOFF) > $(HANDOFF_READBACK)/no_256x128.log || status=1; \
+	grep -E "^(FAIL|no_256x128)" $(HANDOFF_READBACK)/no_256x128.log; \
+	if [ $$status -ne 0 ]; then echo "handoff: FAIL"; exit 1; fi; \
+	echo "handoff: PASS, $(HANDOFF)/manifest.txt"
 
 clean-iteration:
 	rm -rf $(ITERATION)

@@ -163,6 +163,13 @@ if {$incremental} {
   global_route -congestion_iterations $global_route_iterations -allow_congestion \
     -congestion_report_file $reports/5_1_congestion_repaired.rpt -resistance_aware
 }
+
+# Where the settings name a script for it (the top), no guide changes
+# layer through M6 inside a framer band
+if {[info exists route_band_script]} {
+  source $::env(FLOW_DIR)/$route_band_script
+}
+
 check_placement -verbose
 estimate_parasitics -global_routing
 

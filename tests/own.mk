@@ -3,11 +3,11 @@
 # ------------------------------------------------------------------
 
 .PHONY: own-checks own-faults own-no-256x128 own-slvt-share own-m6-free own-utilization \
-        own-x-after-reset own-flat-timing
+        own-x-after-reset own-flat-timing own-band-free
 
 OWN        := $(BUILD)/own
 OWN_FAULTS := $(OWN)/faults
-OWN_CHECKS := no-256x128 slvt-share m6-free utilization x-after-reset flat-timing
+OWN_CHECKS := no-256x128 slvt-share m6-free utilization x-after-reset flat-timing band-free
 
 # ==================================================================
 # Inputs
@@ -17,22 +17,33 @@ OWN_CHECKS := no-256x128 slvt-share m6-free utilization x-after-reset flat-timin
 # stage of each level instead, as a trial.
 OWN_LEVELS       := $(ITERATION) $(DECODER)
 OWN_STAGE        ?=
-OWN_FINALS       := $(foreach level,$(OWN_LEVELS),$(level)/6_final.v $(level)/6_final.def)
-OWN_NETLISTS     := '$(BUILD)/*/1_synth.v' '$(BUILD)/*/6_final.v' '$(BUILD)/views/*.v' '$(BUILD)/*/6_final.def'
 OWN_LEF          ?= $(BUILD)/views/fec_iteration.lef
 OWN_FLAT_ARGS    ?=
+
+# Every stage's database of both levels, their netlists and DEFs, and
+# any other netlist or DEF that the build keeps. OpenROAD reads the
+# databases and lists the components that a DEF written from them would
+# hold, so no DEF of about 170 MB is written for each routed stage.
+OWN_STAGE_FILES  := $(foreach level,fec_iteration fec_decoder,$(BUILD)/$(level)/1_synth.v \
+                      $(foreach stage,$(STAGES_$(level)),$(BUILD)/$(level)/$(stage).odb) \
+                      $(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/6_final.def)
+OWN_NETLISTS     := '$(BUILD)/*/*.v' '$(BUILD)/*/*.def' '$(BUILD)/*/orfs/results/*/*/*/*.v'
 
 # Inputs that the faults are planted in
 OWN_FAULT_NETLIST ?= $(ITERATION)/6_final.v
 OWN_FAULT_ODB     ?= $(ITERATION)/6_final.odb
 OWN_FAULT_LEF     ?= $(OWN_LEF)
+OWN_FAULT_DEF     ?= $(DECODER)/6_final.def
+OWN_FAULT_RAM_DEF ?= $(ITERATION)/6_final.def
+OWN_FAULT_STAGE   ?= $(ITERATION)/2_1_floorplan.odb
+OWN_FAULT_GDS     ?= $(ITERATION)/6_final.gds
 
 # ==================================================================
 # Checks
 # ==================================================================
 
 own-no-256x128:
-	$(PYTHON) scripts/no_256x128.py $(OWN_FINALS) $(OWN_NETLISTS)
+	$(PYTHON) scripts/no_256x128.py $(OWN_STAGE_FILES) $(OWN_NETLISTS)
 
 own-slvt-share:
 	$(PYTHON) scripts/slvt_share.py $(OWN_STAGE) $(OWN_LEVELS)
@@ -48,6 +59,9 @@ own-x-after-reset:
 
 own-flat-timing:
 	$(PYTHON) scripts/flat_timing.py --out $(OWN)/flat $(OWN_FLAT_ARGS)
+
+own-band-free:
+	$(PYTHON) scripts/band_free.py --lef $(OWN_LEF) $(DECODER)/6_final.def
 
 # Every check runs, and the target fails at the end if any failed
 own-checks:
@@ -75,12 +89,19 @@ endef
 own-faults:
 	@rm -rf $(OWN_FAULTS) && mkdir -p $(OWN_FAULTS)
 	$(PYTHON) scripts/plant_fault.py withdrawn $(OWN_FAULT_NETLIST) $(OWN_FAULTS)/withdrawn.v
+	$(PYTHON) scripts/plant_fault.py withdrawn $(OWN_FAULT_RAM_DEF) $(OWN_FAULTS)/withdrawn.def
+	$(PYTHON) scripts/plant_fault.py withdrawn $(OWN_FAULT_STAGE) $(OWN_FAULTS)/withdrawn.odb
+	$(PYTHON) scripts/plant_fault.py withdrawn $(OWN_FAULT_GDS) $(OWN_FAULTS)/withdrawn.gds
 	$(PYTHON) scripts/plant_fault.py slvt $(OWN_FAULT_NETLIST) $(OWN_FAULTS)/slvt.v
 	$(PYTHON) scripts/plant_fault.py m6 $(OWN_FAULT_LEF) $(OWN_FAULTS)/m6.lef
 	$(PYTHON) scripts/plant_fault.py core $(OWN_FAULT_ODB) $(OWN_FAULTS)/core.odb
 	$(PYTHON) scripts/plant_fault.py reset rtl/top/fec_decoder.sv $(OWN_FAULTS)/fec_decoder.sv
 	$(PYTHON) scripts/plant_fault.py period constraints/fec_decoder.func.sdc $(OWN_FAULTS)/fec_decoder.func.sdc
+	$(PYTHON) scripts/plant_fault.py band $(OWN_FAULT_DEF) $(OWN_FAULTS)/band.def
 	$(call own_fault,no_256x128,$(PYTHON) scripts/no_256x128.py $(OWN_FAULTS)/withdrawn.v)
+	$(call own_fault,no_256x128_def,$(PYTHON) scripts/no_256x128.py $(OWN_FAULTS)/withdrawn.def)
+	$(call own_fault,no_256x128_odb,$(PYTHON) scripts/no_256x128.py $(OWN_FAULTS)/withdrawn.odb)
+	$(call own_fault,no_256x128_gds,$(PYTHON) scripts/no_256x128.py $(OWN_FAULTS)/withdrawn.gds)
 	$(call own_fault,slvt_share,$(PYTHON) scripts/slvt_share.py $(OWN_FAULTS)/slvt.v)
 	$(call own_fault,m6_free,$(PYTHON) scripts/m6_free.py $(OWN_FAULTS)/m6.lef)
 	$(call own_fault,utilization,$(PYTHON) scripts/utilization.py $(OWN_FAULTS)/core.odb)
@@ -88,4 +109,5 @@ own-faults:
 	  $(filter-out rtl/top/fec_decoder.sv,$(DECODER_RTL)) $(OWN_FAULTS)/fec_decoder.sv)
 	$(call own_fault,flat_timing,$(PYTHON) scripts/flat_timing.py --modes func --corners slow \
 	  --sdc $(OWN_FAULTS)/fec_decoder.{mode}.sdc --out $(OWN_FAULTS)/flat $(OWN_FLAT_ARGS))
+	$(call own_fault,band_free,$(PYTHON) scripts/band_free.py --lef $(OWN_FAULT_LEF) $(OWN_FAULTS)/band.def)
 	@echo "own-faults: every check fails on its fault"

@@ -240,6 +240,10 @@ set global_route_incremental       1
 # gated clocks at the east edge: M6 wires in a framer band's blockage
 # and M5 spacing to the grid's straps near (705, 100) um.
 set route_clock_ndr_off            1
+# Guides that change layer between M5 and M7 inside a framer band are
+# moved out of it after the last route (band_guides.tcl): run 36 left
+# 3 M6 shorts where such guides led the detailed router into a band
+set route_band_script              band_guides.tcl
 
 # ==================================================================
 # Detailed

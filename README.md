@@ -269,8 +269,11 @@ detailed routing in a set number of passes, fill, the routed-database
 ECO when it is switched on, extraction and GDS), `make views` (the partition's LEF and Liberty, one corner a
 session), `make signoff` (both levels to GDS, `signoff run` at both
 levels, the own checks, the scan shift simulation and the hand-off
-files), `make handoff` (GDS, LEF, Liberty, netlists, SPEF and SDC in
-`build/handoff/`), `make own-checks` and `make own-faults` (the
+files), `make handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC and the
+top's pin list in `build/handoff/`, each view read back by OpenROAD or
+KLayout, and a manifest of checksums, runs and read-back results, with
+the runs labelled by `RUN=36` or by `RUN_fec_iteration=27
+RUN_fec_decoder=36`), `make own-checks` and `make own-faults` (the
 project's own checks and their planted faults, `runs/own_checks.rst`),
 `make scan-shift` and `make scan-shift-fault`, `make model` (the Murphi
 model of the ring protocol, outside CI) and `make image` (the layout
