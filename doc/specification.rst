@@ -684,6 +684,82 @@ period. Synthesis maps to LVT alone, because given SLVT it took SLVT for
 40% of the partition's cells against the limit of 25%; placement repair
 swaps to SLVT only on paths that need it.
 
+8.4 Timing exceptions of the flow
+---------------------------------
+
+Sign-off times each mode with its own constraints. The implementation
+stages instead read the functional constraints and release the case
+values of ``scan_en`` and ``scan_mode``, so that the shift paths are
+repaired together with the functional ones. The stages then cut the
+paths listed below. The endpoint counts were found by OpenSTA on the
+placed top (stage ``3_place``, ideal clocks, slow corner) with each set
+of constraints, and the table gives them for sign-off's two modes.
+
+============================== =============== =================== ===================
+Paths cut by the stages        Level           Sign-off, func      Sign-off, shift
+============================== =============== =================== ===================
+from ``scan_en``               both            none                none
+from ``scan_mode``             both            none                none
+from ``core_rst_n`` and        top             none                219 and 19 data
+``rx_rst_n`` to synchronous                                        pins, setup and
+data pins                                                          hold
+============================== =============== =================== ===================
+
+Both modes set ``scan_en`` and ``scan_mode`` by case analysis, to 0 in
+``func`` and to 1 in ``shift``. A constant port starts no timing path,
+so sign-off times nothing from either port, and the cut removes exactly
+what sign-off leaves out. Timed at the core period without the cut, the
+two ports would reach 3,041 and 238 endpoints of the top, with a worst
+setup slack of -1,181 ps on the ``scan_en`` net. The cut is correct only
+while both ports are steady, which places the following rules on their
+use.
+
+* ``scan_en`` is changed only while both clocks are stopped. No mode
+  times its change from shift to capture and back.
+* ``scan_mode`` has no load in a partition. At the top it drives only the
+  reset selects of the three reset synchronizers, and a change reaches
+  no register while each synchronizer's input equals its output. It is
+  therefore changed only while each reset port is low, or high for at
+  least two rising edges of its own clock.
+
+The benches assert these rules, as the table below shows. Each assertion
+is seen to fail on a planted fault (``make bench-faults``, and ``make
+scan-shift-fault`` for the shift bench).
+
+==================== ======================================== =========================
+Bench                Assertion                                Planted fault
+==================== ======================================== =========================
+``fec_iteration_tb`` ``scan_en`` and ``scan_mode`` never      ``scan_en`` high for one
+                     change after time 0                      cycle
+``fec_decoder_tb``   ``scan_en`` never changes after time 0   ``scan_en`` high for one
+                                                              cycle
+``fec_decoder_tb``   ``scan_mode`` changes only under the     ``scan_mode`` raised one
+                     rule above (``reset_config`` changes it  edge after a core reset
+                     twice)                                   release
+``scan_shift_tb``    ``scan_en``, ``scan_mode`` and both      ``scan_en`` low for one
+                     resets hold their shift values           edge, and ``core_rst_n``
+                                                              low for one edge
+==================== ======================================== =========================
+
+The cut from the reset ports is not made redundant by the constraints.
+In ``func`` the case value of ``scan_mode`` closes each synchronizer's
+bypass, and OpenSTA does not time through the synchronizers'
+asynchronous clear, so no path from a reset port reaches a synchronous
+data pin. Sign-off times only the recovery of the six synchronizer
+flops, under the 900 ps bound. In ``shift`` the bypass is open, and the
+shift constraints time each reset port as a data input of its domain.
+Every one of those 238 endpoints is the D pin of a scan flop. A value at
+D is not loaded while ``scan_en`` is 1, but it is loaded at a capture
+(``scan_en`` at 0 and ``scan_mode`` at 1), which the ``reset_config``
+run of the top bench exercises. At the shift rate, the shift mode's
+setup and hold checks on these paths are the only ones that cover a
+reset in capture. No proof or assertion backs the cut, so the stages
+must time these paths as the shift mode does, with hold from the port at
+its clock's mean arrival and a setup bound no looser than half the shift
+period. On the placed top the hold slack of these paths is +82.4 ps from
+``core_rst_n`` and +60.1 ps from ``rx_rst_n``, and the functional 900 ps
+bound from the reset ports leaves them +467.2 and +673.5 ps of setup.
+
 9. Size
 =======
 
@@ -708,3 +784,181 @@ bits and adds four positions and a patch in every cycle. The count stays
 within the 78,000 cells that the size check allows, 1.5 times the 52,000
 of the locked limits. No logic was added to reach a size, and none was
 cut to avoid one.
+
+10. Rebank and port arbitration
+===============================
+
+10.1 Memory release
+-------------------
+
+The floorplan was first planned with one ``fakeram_256x128`` macro for
+each row of the ring. The memory release withdraws that macro, and the
+set-up script drops it from the installed macro list at build time.
+Each row is therefore held in a pair of ``fakeram_256x64`` macros, the
+low macro with bits [63:0] and the high macro with bits [127:64] of
+every beat, so a partition has twenty single-port macros instead of
+ten. The rows are skewed over the pairs as section 5.2 gives (word k
+of row r at address k of pair (r + k) mod 10), so every pair holds one
+word of every row at each address, and every access of a beat can be
+given its own macro. SRAM read data is still registered in the cycle
+in which it returns, and no latency of sections 5.8 and 6 changed.
+``scripts/no_256x128.py`` checks that no netlist or DEF holds the
+withdrawn macro.
+
+10.2 Access table
+-----------------
+
+``scripts/gen_access_table.py`` writes the upper-half reads of every
+beat into ``rtl/iteration/access_table.sv``, whose output gives the low
+and the high read of a beat as a pair counted from the arriving row and
+a word address. The stream registers add the arriving row's slot to
+that pair two cycles before the access (section 5.9). Pairs below are
+written n + x for (n + x) mod 10. The table below lists the stream
+accesses of a few beats of row n.
+
+==== ========= ========= ============================ ============================
+Beat Arriving  Departing Low table read               High table read
+     write     read
+==== ========= ========= ============================ ============================
+0    n + 0     n + 1     row n - 5, word 18, n + 3    row n - 2, word 64, n + 2
+1    n + 1     n + 2     row n - 5, word 58, n + 3    row n - 2, word 96, n + 4
+2    n + 2     n + 3     row n - 3, word 57, n + 4    row n - 4, word 89, n + 5
+191  n + 1     n + 2     row n - 1, word 244, n + 3   row n - 4, word 217, n + 3
+254  n + 4     n + 1     row n - 1, word 8, n + 7     row n - 2, word 8, n + 6
+==== ========= ========= ============================ ============================
+
+Beat 191 is the first that reads row n - 1 (section 5.3). At beat 254
+the departing read is row n - 9 word 0, in pair n + 1.
+
+10.3 Sharing the ports in one beat
+----------------------------------
+
+Each macro has one port and takes one access per cycle. The accesses of
+a beat all reach the macro pins in the same cycle, c + 3 for a beat
+accepted in cycle c. They are listed below in the order in which they
+take a macro.
+
+=========================== ======= =================================================
+Access                      Macros  Rule
+=========================== ======= =================================================
+arriving write              2       both macros of pair n + k, address k
+departing read              2       both macros of pair n + k + 1 (n + 1 at beat 254),
+                                    address k + 1 (0 at beat 254)
+low table read              1       the low macro that the table gives
+high table read             1       the high macro that the table gives
+flip read                   0 or 1  any macro that none of the above takes in the
+                                    read cycle nor in the write cycle two later
+flip write                  0 or 1  the macro of the flip read two cycles before
+=========================== ======= =================================================
+
+The four stream accesses never meet, because the table keeps both table
+reads off the arriving and departing pairs, and because a low and a
+high table read never fall in one pair at one address. A beat therefore
+takes six of the twenty macros. The write-back issues at most one flip
+read and one flip write per cycle, so at most eight macros are busy in a
+cycle. A flip read waits while its macro is taken in either of its two
+cycles. The outcome of each kind of meeting is given in the
+Spurrite-FEC interface, section 5.
+
+At a rate of r beats per cycle each macro carries 0.3 r stream accesses
+per cycle on average, because a beat makes three accesses to the ten
+low macros and three to the ten high macros. A flipped word adds two
+accesses to one macro. The table below gives the stream share alone.
+
+=============================== ============== ==================
+Rate                            Beats a cycle  Stream share
+=============================== ============== ==================
+OTU4, one row per 321 cycles    0.794          23.8%
+maximum receive rate (9 in 11)  0.818          24.5%
+one beat per cycle              1.000          30.0%
+=============================== ============== ==================
+
+10.4 Busy share of each macro
+-----------------------------
+
+The macro model of the benches (``tb/models/fakeram_256x64.sv``) counts
+the cycles in which each macro's chip select is set, from the first to
+the last arriving write of its ring. It sorts the accesses of each cycle
+into the stream accesses of section 10.3, using the access table's text
+copy (``tests/cases/access_table.csv``), and flips, and pairs every flip
+write with the flip read of its word. It reads the macro pins alone, so
+it counts alike in RTL and in netlists. The figures below were made by
+these commands, on the RTL of commit 6fa81e7:
+
+.. code-block:: text
+
+   signoff run signoff/fec_iteration.toml --only bench
+   signoff run signoff/fec_decoder.toml --only bench
+
+No bench run holds the OTU4 rate. The partition bench runs at the rated
+rate, nine beats in eleven cycles, which is also the maximum receive
+rate, and its ``gaps`` run at random gaps. The top-level bench's
+``workload`` run sends 60 rows at an input bit error ratio of 4e-3, one
+beat in every receive cycle, so its first partition (iteration 0) is
+the first iteration at the maximum receive rate. The table below gives
+the measured busy shares.
+
+========================= ============ ======== =========== ======= ======= =======
+Run                       Errors       Beats a  Flip writes Busy    Busy    Busy
+                                       cycle                min %   mean %  max %
+========================= ============ ======== =========== ======= ======= =======
+top ``workload``, it. 0   4e-3         0.8182   3,848       26.42   26.60   26.83
+top ``workload``, it. 1   left by 0    0.8182   1,776       25.27   25.49   25.66
+top ``workload``, it. 2   left by 1    0.8182   801         24.81   24.96   25.10
+top ``workload``, it. 3   left by 2    0.8182   278         24.65   24.69   24.76
+partition ``density``     3 a codeword 0.8181   4,127       28.17   28.68   29.19
+partition ``latency``     1.5e-3       0.8182   1,245       25.44   25.88   26.39
+partition ``gaps``        1.5e-3       0.5694   1,241       17.71   18.01   18.35
+========================= ============ ======== =========== ======= ======= =======
+
+The ``density`` run has three errors in every codeword of rows 8 to 31,
+about 1.5 times the flips of the first iteration at 4e-3. The busy share
+of every macro of iteration 0 in the ``workload`` run is listed below.
+
+====== ========= ==========
+Pair   Low %     High %
+====== ========= ==========
+0      26.60     26.65
+1      26.60     26.44
+2      26.57     26.76
+3      26.65     26.83
+4      26.63     26.55
+5      26.52     26.65
+6      26.81     26.57
+7      26.57     26.49
+8      26.52     26.48
+9      26.65     26.42
+====== ========= ==========
+
+At the OTU4 rate the same rows would give each macro the same accesses
+per row over 321 cycles instead of 311.7, so the shares scale by
+0.794 / 0.818. Scaled from iteration 0 of the ``workload`` run, and not
+measured, that is 25.65% to 26.05% (mean 25.83%). In every run and
+iteration the monitor found every planned stream access where section
+10.3 puts it, and at most eight macros busy in one cycle.
+
+10.5 Flip read-modify-write
+---------------------------
+
+A flip's read-modify-write must complete within four cycles of its read,
+so that a later read of the word sees the flip. The write reaches the
+macro two cycles after the read in every flip that the monitor paired,
+as the table below gives.
+
+========================= =========== ============== ==================
+Run                       Flips       Read to write  Unpaired reads or
+                                      (cycles)       writes
+========================= =========== ============== ==================
+top ``workload``, it. 0   3,848       2              0
+partition ``density``     4,127       2              0
+partition, all 7 runs     9,100       2              0
+========================= =========== ============== ==================
+
+The same holds in every other run of both benches, except that in the
+top's ``core_reset`` run two flip reads of iteration 0 have no write:
+a core reset cut those flips in flight, and the rows that they belong
+to leave as rows that are not valid (section 3.3). The time that a flip waits in the queue before its
+read is not seen at the macro pins and was not measured. It is bounded
+only by the deadline of section 5.4, and every row report of the runs
+above equals the model's, with no flip dropped where the model expects
+none.

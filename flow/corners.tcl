@@ -40,34 +40,26 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 
-# Both ports are static in every mode that sign-off times, so their own
-# fanout is repaired for slew only, not timed at the core clock
+# Both sign-off modes hold these ports constant by case analysis, so
+# sign-off times no path from them, and their fanout is repaired for slew
+# only. The benches assert that neither moves while a clock runs.
 set_false_path -from [get_ports {scan_en scan_mode}]
 
-# In shift the asynchronous resets drive the data pins through the scan
-# bypass, at the shift period. The registers' data pins include their
-# asynchronous reset pins, which are left out here: the functional SDC
-# bounds the path to them.
-if {[llength $async_resets]} {
-  set synchronous_pins {}
-  foreach pin [all_registers -data_pins] {
-    if {![string match */RESETN [get_full_name $pin]] && ![string match */SETN [get_full_name $pin]]} {
-      lappend synchronous_pins $pin
-    }
-  }
-  set_false_path -from [get_ports $async_resets] -to $synchronous_pins
-}
-
-# In shift each reset port also meets its synchronizer's reset pins at
-# the shift clock's edge, where the functional SDC takes no hold check
-# from the port. After the tree the removal check comes back here, from
-# the port at its clock's mean arrival as in the shift SDC, so that hold
-# repair pads the reset net (the top's first routed layout missed
-# removal in shift by 153 ps at the core reset synchronizer).
+# In shift each reset port meets its synchronizer's reset pins, and
+# through the scan bypass the synchronous resets, at the shift clock's
+# edge. A capture loads those resets, and the functional SDC takes no
+# hold check from the port. After the tree the removal and hold checks
+# come back here, from the port at its clock's mean arrival as in the
+# shift SDC, so that hold repair pads the reset net (the top's first
+# routed layout missed removal in shift by 153 ps at the core reset
+# synchronizer). Setup stays under the functional 900 ps bound, which is
+# tighter than the shift period. A min input delay alone would leave the
+# port without a max arrival and drop that bound, so max gets one too.
 if {[info exists ::clock_tree_built] && [info exists removal_resets]} {
   foreach {port clock} $removal_resets {
     unset_path_exceptions -hold -from [get_ports $port]
     set_input_delay -min 0.0 {*}[at_mean_arrival $clock] [get_ports $port]
+    set_input_delay -max 0.0 -add_delay {*}[at_mean_arrival $clock] [get_ports $port]
   }
 }
 

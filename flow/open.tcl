@@ -41,16 +41,10 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 
-# Both ports are static in every mode that sign-off times, so their own
-# fanout is repaired for slew only, not timed at the core clock
+# Both sign-off modes hold these ports constant by case analysis, so
+# sign-off times no path from them, and their fanout is repaired for slew
+# only. The benches assert that neither moves while a clock runs.
 set_false_path -from [get_ports {scan_en scan_mode}]
-
-# In shift the asynchronous resets drive the data pins through the scan
-# bypass, at the shift period. The flow frees scan_mode, so it cuts those
-# paths rather than hold them to the functional reset bound.
-if {[llength $async_resets]} {
-  set_false_path -from [get_ports $async_resets] -to [all_registers -data_pins]
-}
 
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE)

@@ -41,6 +41,13 @@ RUN_MESSAGES = re.compile(
     r"(ERROR: .*tb/models/fake\w+\.sv:\d+: fake\w+: unknown |\s+Time: \d+\s+Scope: "
     r"|SCAN SHIFT DONE$|\S+scan_shift_tb\.sv:\d+: \$finish called at )")
 
+# Bench faults that move a test port during shift, which the bench's
+# assertion must report
+BENCH_FAULTS = {
+    "scan_en_pulse": "FAULT_SCAN_EN_PULSE",
+    "reset_pulse": "FAULT_RESET_PULSE",
+}
+
 CHAIN_LINE = re.compile(
     r"^chain (\d+) clock (\S+) flops (\d+) buffers (\d+) invert ([01]) blocks (\S+) last (\S+)$")
 
@@ -207,7 +214,7 @@ def expected_messages(path, allowed):
         raise CheckError(f"{len(others)} unexpected messages in {path}")
 
 
-def simulate(level, chains, netlists, folder, timeout):
+def simulate(level, chains, netlists, folder, timeout, bench_defines=()):
     files, modules = kit_models()
     shims = os.path.join(folder, "cells.v")
     masters = write_shims(netlists, modules, shims)
@@ -224,9 +231,10 @@ def simulate(level, chains, netlists, folder, timeout):
     rx_mask = sum(1 << index for index, chain in chains.items() if chain["clock"] == "rx_clk")
 
     image = os.path.join(folder, "scan_shift.vvp")
-    defines = [f"-DSCAN_CHAINS={count}", f"-DSCAN_CYCLES={cycles}"]
+    defines = [f"-DSCAN_CHAINS={count}", f"-DSCAN_CYCLES={cycles}", "-DFAKERAM_NO_MONITOR"]
     if level == "fec_decoder":
         defines.append("-DSCAN_TOP")
+    defines += [f"-D{define}" for define in bench_defines]
     sources = [BENCH, shims] + files + sorted(glob.glob(os.path.join(MODELS, "*.sv"))) + netlists
     started = time.time()
     compile_log = os.path.join(folder, "compile.log")
@@ -318,6 +326,8 @@ def main():
     parser.add_argument("--fault", choices=["cut", "swap"])
     parser.add_argument("--fault-netlist", help="where the netlist with the fault is written")
     parser.add_argument("--fault-chain", type=int, default=1)
+    parser.add_argument("--bench-fault", choices=sorted(BENCH_FAULTS),
+                        help="a test port that the bench moves during shift")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=14400)
     arguments = parser.parse_args()
@@ -349,7 +359,11 @@ def main():
         resolve(chains, block_chains)
         netlists.append(netlist)
 
-        stimulus, observed, cycles = simulate(arguments.level, chains, netlists, folder, arguments.timeout)
+        bench_defines = [BENCH_FAULTS[arguments.bench_fault]] if arguments.bench_fault else []
+        if bench_defines:
+            print(f"  Planted: {arguments.bench_fault} in the bench ({bench_defines[0]})")
+        stimulus, observed, cycles = simulate(arguments.level, chains, netlists, folder, arguments.timeout,
+                                              bench_defines)
         failures = judge(chains, stimulus, observed, cycles)
     except (CheckError, subprocess.TimeoutExpired, OSError) as error:
         print(f"FAIL: {error}")

@@ -61,6 +61,7 @@ module fec_decoder_tb;
   logic         out_type;
   logic [127:0] out_data;
   logic         alarm_uncorrectable;
+  logic         scan_en;
   logic         scan_mode;
   logic [5:0]   scan_out;
 
@@ -78,7 +79,7 @@ module fec_decoder_tb;
     .out_type            (out_type),
     .out_data            (out_data),
     .alarm_uncorrectable (alarm_uncorrectable),
-    .scan_en             (1'b0),
+    .scan_en             (scan_en),
     .scan_mode           (scan_mode),
     .scan_in             (6'b0),
     .scan_out            (scan_out)
@@ -133,6 +134,79 @@ module fec_decoder_tb;
     $display("BENCH FAIL watchdog: run %s did not finish", test_name);
     $finish;
   end
+
+  // ================================================================
+  // Test ports
+  // ================================================================
+
+  localparam int SYNC_STAGES = 2;
+
+  initial begin
+    scan_en = 1'b0;
+  end
+
+  // The flow times no path from scan_en, so it may not move while the
+  // clocks run
+  always @(scan_en) begin
+    if ($realtime > 0.0)
+      $error("scan_en changed to %b with the clocks running", scan_en);
+  end
+
+  // Rising edges since each reset port was last low, as its synchronizer
+  // counts them
+  int core_release_edges;
+  int rx_release_edges;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      core_release_edges <= 0;
+    else if (core_release_edges < SYNC_STAGES)
+      core_release_edges <= core_release_edges + 1;
+  end
+
+  always @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n)
+      rx_release_edges <= 0;
+    else if (rx_release_edges < SYNC_STAGES)
+      rx_release_edges <= rx_release_edges + 1;
+  end
+
+  // The flow times no path from scan_mode either. It moves the reset
+  // selects of the synchronizers, whose two inputs are equal while each
+  // reset port is low or released for both stages, so the change then
+  // reaches no register.
+  always @(scan_mode) begin
+    if ($realtime > 0.0 && (core_rst_n && core_release_edges < SYNC_STAGES
+                            || rx_rst_n && rx_release_edges < SYNC_STAGES))
+      $error("scan_mode changed to %b while a reset was being released (core %0d, rx %0d edges)",
+             scan_mode, core_release_edges, rx_release_edges);
+  end
+
+`ifdef FAULT_SCAN_EN_PULSE
+  // Planted fault: scan_en high for one core cycle in mid-run
+  initial begin
+    repeat (1000) @(posedge core_clk);
+    #(DRIVE_DELAY);
+    scan_en = 1'b1;
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    scan_en = 1'b0;
+  end
+`endif
+
+`ifdef FAULT_SCAN_MODE_EARLY
+  // Planted fault: scan_mode raised one core edge after the first core
+  // reset release, and lowered once both synchronizers have settled
+  initial begin
+    @(posedge core_rst_n);
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    scan_mode = 1'b1;
+    repeat (40) @(posedge core_clk);
+    #(DRIVE_DELAY);
+    scan_mode = 1'b0;
+  end
+`endif
 
   // ================================================================
   // Vectors
@@ -678,6 +752,17 @@ module fec_decoder_tb;
   end
 
   // ================================================================
+  // Macro monitor
+  // ================================================================
+
+  // Between edges, once every macro has sampled its pins, and from the
+  // first reset on, since the macros start with random controls
+  always @(negedge core_clk) begin
+    if (first_reset_edges == 3)
+      fakeram_monitor_pkg::sample();
+  end
+
+  // ================================================================
   // Verdict and figures
   // ================================================================
 
@@ -744,6 +829,7 @@ module fec_decoder_tb;
       $display("FIGURE lost_beats %0d", lost);
       $display("FIGURE latency_excess_cycles %0d", $rtoi($ceil(excess_cycles)));
     end
+    fakeram_monitor_pkg::report();
     $display("FIGURE cycles %0d", cycle);
     if (misses != 0 || rows.size() != 0 && rows_delivered == 0 && beats_expected != 0)
       $display("BENCH FAIL run %s: %0d misses", test_name, misses);

@@ -50,6 +50,8 @@ module fec_iteration_tb;
   logic [6:0]   cnt_uncorrectable;
   logic         cnt_enabled;
   logic         cnt_late;
+  logic         scan_en;
+  logic         scan_mode;
   logic [3:0]   scan_out;
 
   fec_iteration dut (
@@ -71,8 +73,8 @@ module fec_iteration_tb;
     .cnt_uncorrectable (cnt_uncorrectable),
     .cnt_enabled       (cnt_enabled),
     .cnt_late          (cnt_late),
-    .scan_en           (1'b0),
-    .scan_mode         (1'b0),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
     .scan_in           (4'b0),
     .scan_out          (scan_out)
   );
@@ -121,6 +123,34 @@ module fec_iteration_tb;
     $display("BENCH FAIL watchdog: run %s did not finish", test_name);
     $finish;
   end
+
+  // ================================================================
+  // Test ports
+  // ================================================================
+
+  initial begin
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+  end
+
+  // The flow times no path from scan_en or scan_mode, so neither may
+  // move while core_clk runs
+  always @(scan_en or scan_mode) begin
+    if ($realtime > 0.0)
+      $error("scan_en %b and scan_mode %b changed with core_clk running", scan_en, scan_mode);
+  end
+
+`ifdef FAULT_SCAN_EN_PULSE
+  // Planted fault: scan_en high for one cycle in mid-run
+  initial begin
+    repeat (1000) @(posedge core_clk);
+    #(DRIVE_DELAY);
+    scan_en = 1'b1;
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    scan_en = 1'b0;
+  end
+`endif
 
   // ================================================================
   // Vectors
@@ -570,6 +600,17 @@ module fec_iteration_tb;
   end
 
   // ================================================================
+  // Macro monitor
+  // ================================================================
+
+  // Between edges, once every macro has sampled its pins, and from the
+  // first reset on, since the macros start with random controls
+  always @(negedge core_clk) begin
+    if (reset_edges == 3)
+      fakeram_monitor_pkg::sample();
+  end
+
+  // ================================================================
   // Verdict
   // ================================================================
 
@@ -590,6 +631,7 @@ module fec_iteration_tb;
              beats_checked, reports_checked);
     $display("run %s: misses %0d (timing %0d, data %0d, flags %0d, reports %0d), late reports %0d",
              test_name, misses, timing_misses, data_misses, flag_misses, report_misses, late_reports);
+    fakeram_monitor_pkg::report();
     $display("FIGURE cycles %0d", cycle);
     if (misses != 0 || beats_checked == 0 || reports_checked == 0)
       $display("BENCH FAIL run %s", test_name);

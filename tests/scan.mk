@@ -31,6 +31,10 @@ scan-shift-decoder: $(SCAN_DECODER_DB) $(SCAN_BLOCK_DB)
 SCAN_FAULTS      := cut swap
 SCAN_FAULT_CHAIN := 1
 
+# The bench must report a capture and a reset pulse during shift, since
+# the flow times no path from the test ports
+SCAN_BENCH_FAULTS := scan_en_pulse reset_pulse
+
 scan-shift-fault: $(SCAN_ITERATION_DB)
 	@mkdir -p $(SCAN_BUILD)/faults
 	@for fault in $(SCAN_FAULTS); do \
@@ -42,4 +46,12 @@ scan-shift-fault: $(SCAN_ITERATION_DB)
 	  grep -q "^FAIL: chain $(SCAN_FAULT_CHAIN) first differs" $(SCAN_BUILD)/faults/$$fault.log \
 	    && [ $$(grep -c "^FAIL" $(SCAN_BUILD)/faults/$$fault.log) -eq 1 ] \
 	    || { echo "scan_shift failed fault $$fault for another reason"; exit 1; }; \
+	done
+	@for fault in $(SCAN_BENCH_FAULTS); do \
+	  if $(SCAN_RUN) --level fec_iteration --database $(SCAN_ITERATION_DB) --out $(SCAN_BUILD)/faults/$$fault \
+	       --bench-fault $$fault > $(SCAN_BUILD)/faults/$$fault.log 2>&1; then \
+	    echo "scan_shift missed bench fault $$fault"; exit 1; fi; \
+	  echo "== scan_shift, bench fault $$fault"; grep -E "^(  Planted|  ERROR|FAIL|scan_shift)" $(SCAN_BUILD)/faults/$$fault.log; \
+	  grep -q "scan_shift_tb.sv:[0-9]*: scan_en [01], scan_mode [01], core_rst_n [01] and rx_rst_n [01] changed during shift" \
+	    $(SCAN_BUILD)/faults/$$fault.log || { echo "scan_shift failed bench fault $$fault for another reason"; exit 1; }; \
 	done

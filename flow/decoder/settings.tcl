@@ -6,9 +6,6 @@
 # Constraints
 # ==================================================================
 
-# Reset ports that assert asynchronously into their synchronizers
-set async_resets       {core_rst_n rx_rst_n}
-
 # Each reset port and the clock of its synchronizer, whose removal check
 # in shift the flow restores after the tree
 set removal_resets     {core_rst_n core_clk rx_rst_n rx_clk}

@@ -6,9 +6,8 @@
 # Constraints
 # ==================================================================
 
-# Reset ports that assert asynchronously. The partition has none, since
-# the top synchronizes its reset.
-set async_resets       {}
+# None: the partition's reset arrives synchronized from the top, so no
+# reset port needs its removal check restored after the tree
 
 # ==================================================================
 # Floorplan

@@ -29,8 +29,12 @@ module scan_shift_tb;
   // Design
   // ================================================================
 
-  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_in    = '0;
   wire  [CHAINS-1:0] scan_out;
+  logic              scan_en    = 1'b1;
+  logic              scan_mode  = 1'b1;
+  logic              core_rst_n = 1'b1;
+  logic              rx_rst_n   = 1'b1;
 
   // Shift mode, with the resets released through the synchronizers'
   // scan bypass and every functional input low
@@ -38,8 +42,8 @@ module scan_shift_tb;
   fec_decoder dut (
     .core_clk            (core_clk),
     .rx_clk              (rx_clk),
-    .core_rst_n          (1'b1),
-    .rx_rst_n            (1'b1),
+    .core_rst_n          (core_rst_n),
+    .rx_rst_n            (rx_rst_n),
     .rx_valid            (1'b0),
     .rx_sor              (1'b0),
     .rx_type             (1'b0),
@@ -49,15 +53,15 @@ module scan_shift_tb;
     .out_type            (),
     .out_data            (),
     .alarm_uncorrectable (),
-    .scan_en             (1'b1),
-    .scan_mode           (1'b1),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
     .scan_in             (scan_in),
     .scan_out            (scan_out)
   );
 `else
   fec_iteration dut (
     .core_clk          (core_clk),
-    .core_rst_n        (1'b1),
+    .core_rst_n        (core_rst_n),
     .in_valid          (1'b0),
     .in_sor            (1'b0),
     .in_row_valid      (1'b0),
@@ -74,11 +78,44 @@ module scan_shift_tb;
     .cnt_uncorrectable (),
     .cnt_enabled       (),
     .cnt_late          (),
-    .scan_en           (1'b1),
-    .scan_mode         (1'b1),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
     .scan_in           (scan_in),
     .scan_out          (scan_out)
   );
+`endif
+
+  // ================================================================
+  // Test ports
+  // ================================================================
+
+  // The whole run is shift. scan_en, scan_mode and both resets stay at
+  // their shift values, so no capture or reset edge takes place, and the
+  // flow times no path from scan_en or scan_mode.
+  always @(scan_en or scan_mode or core_rst_n or rx_rst_n) begin
+    if ($realtime > 0.0)
+      $error("scan_en %b, scan_mode %b, core_rst_n %b and rx_rst_n %b changed during shift",
+             scan_en, scan_mode, core_rst_n, rx_rst_n);
+  end
+
+`ifdef FAULT_SCAN_EN_PULSE
+  // Planted fault: a capture, scan_en low for one core edge
+  initial begin
+    repeat (100) @(negedge core_clk);
+    scan_en = 1'b0;
+    @(negedge core_clk);
+    scan_en = 1'b1;
+  end
+`endif
+
+`ifdef FAULT_RESET_PULSE
+  // Planted fault: core_rst_n low for one core edge
+  initial begin
+    repeat (100) @(negedge core_clk);
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  end
 `endif
 
   // ================================================================

@@ -1,0 +1,366 @@
+.. ------------------------------------------------------------------
+.. integration.rst  integration notes for the framer
+.. ------------------------------------------------------------------
+
+==================================
+Spurrite-FEC integration notes
+==================================
+
+1. Design
+=========
+
+``fec_decoder`` is the receive decoder of one OTU4 port. It takes the
+stream of the lane deskew block on ``rx_clk`` and hands the corrected
+stream, without its FEC parity, to the OTN deframer on ``core_clk``. It
+is delivered as one hard block, with four ``fec_iteration`` partitions
+inside. The operation is given in the Spurrite-FEC receive decoder
+specification, and the ports, packets and registers in the Spurrite-FEC
+interface. This document gives what the framer around the block must
+provide, and what it can rely on. Each measured figure names the run
+that made it. The runs are those of ``runs/README.rst``: run 27 is the
+partition and run 36 the top on record.
+
+2. Clocks
+=========
+
+The block has two clocks, asynchronous to each other. The table below
+gives what each must be in functional mode.
+
+========= ================ =============== ======================== ============================
+Clock     Period           Uncertainty     Domain                   Rule
+========= ================ =============== ======================== ============================
+core_clk  0.909 ns         27.3 ps setup,  FIFO read side and       must be faster than
+          (1.1 GHz)        8 ps hold       everything after it      ``rx_clk``
+rx_clk    1.111 ns         33.3 ps setup,  input registers, FIFO    at most 900 MHz
+          (900 MHz)        8 ps hold       write side
+========= ================ =============== ======================== ============================
+
+The receive FIFO never stalls and cannot overflow only because the core
+clock is the faster (specification, section 4.2), so ``rx_clk`` must
+never run above ``core_clk`` times 9/11. In scan shift both clocks run
+at 100 MHz (``constraints/fec_decoder.shift.sdc``).
+
+The port budgets of section 4 are referred to the clock at the block's
+port registers, at the register nearest their mean arrival. The
+framer's registers on these ports must be clocked in step with that
+arrival, which the top's sign-off run on run 36 read as below.
+
+========= ============ ============ ============
+Clock     SS (ns)      TT (ns)      FF (ns)
+========= ============ ============ ============
+core_clk  1.093        0.816        0.662
+rx_clk    0.263        0.196        0.158
+========= ============ ============ ============
+
+The port registers of each clock stand within 16.7 ps (``core_clk``) and
+13.6 ps (``rx_clk``) of that mean at the slow corner, against the
+sign-off limit of 5% of the period (same run).
+
+3. Resets
+=========
+
+``core_rst_n`` and ``rx_rst_n`` are active low and asynchronous. What a
+reset of one domain alone does is given in the specification, section
+3.3. The points below are those that the framer's reset sequence must
+respect.
+
+* Both clocks must run while either reset is low and until the FIFO
+  handshake has completed. Only the synchronizer stages reset
+  asynchronously, and every other flop is reset by a clock edge.
+* A pulse of one cycle is enough, since the synchronizers hold the
+  reset for two more edges. The benches apply pulses of one and two
+  cycles of each clock.
+* The two resets may be released in either order. Beats at ``rx_*`` are
+  accepted from the first receive cycle after the handshake, at most 20
+  ``rx_clk`` cycles after the later release. Earlier beats are discarded
+  and not counted.
+* Configuration beats are accepted from that cycle on. Row data is
+  accepted from the next start of row.
+* After a core reset the rows inside the block are lost. Every
+  partition first delivers ten rows that are not valid, which the
+  output stage drops, so the first row accepted after the reset is also
+  the first to leave, 40 row periods later.
+
+The sequence used by the top-level bench is listed below.
+
+===== =======================================================================
+Step  Action
+===== =======================================================================
+1     start ``core_clk`` and ``rx_clk``
+2     hold ``core_rst_n`` and ``rx_rst_n`` low, with ``scan_en`` and
+      ``scan_mode`` at 0
+3     release both resets, in either order
+4     send configuration beats or rows from at most 20 ``rx_clk`` cycles
+      after the later release, rows starting with ``rx_sor`` = 1
+===== =======================================================================
+
+``scan_en`` and ``scan_mode`` are not timed in functional mode and must
+not change while the clocks run.
+
+4. Port budgets
+===============
+
+The budgets come from ``constraints/fec_decoder.func.sdc``. Every input
+is taken as driven by a ``BUFx4_ASAP7_75t_L`` and every output as loaded
+with 5 fF. The table below gives the budget of each interface and the
+worst slack that it met on run 36, extracted, in functional mode (setup
+at SS, hold at FF).
+
+=================== ============== ============================= ============ ============
+Interface           Clock          Budget (outside the block)    Setup slack  Hold slack
+=================== ============== ============================= ============ ============
+``rx_valid``,       ``rx_clk``     input delay 500 ps max, 0 min 345.4 ps     30.6 ps
+``rx_sor``,
+``rx_type``,
+``rx_data``
+``out_valid``,      ``core_clk``   output delay 365 ps max,      312.4 ps     45.2 ps
+``out_sor``,                       0 min
+``out_type``,
+``out_data``
+``alarm_``          ``core_clk``   output delay 455 ps max,      210.3 ps     93.8 ps
+``uncorrectable``                  0 min
+``core_rst_n``,     none           at most 900 ps to the         328.0 ps     not timed
+``rx_rst_n``                       synchronizers, no hold
+``scan_*``          clock of its   half the period each way      5.7 ps       met
+                    chain
+=================== ============== ============================= ============ ============
+
+The stream and alarm figures were read in OpenSTA on the extracted
+database and parasitics of the top's sign-off run on run 36, with the
+functional SDC. They agree with that run's own worst input and output
+paths (345.3 ps into ``rx_data[19]``, 92.7 ps and 45.2 ps of hold at
+``out_data[33]`` at SS and FF). The reset and scan figures are the
+sign-off run's own: ``scan_out[0]`` is the worst output of the block,
+and no hold path of the run fails. The framer keeps the full budget
+above, and the slack is margin inside the block.
+
+5. Configuration packets and read responses
+===========================================
+
+Configuration packets are single beats at ``rx_*`` with ``rx_type`` = 1
+in receive cycles that carry no row data. Their format, the read
+response format and the registers are in the Spurrite-FEC interface,
+sections 3 and 4. The points below matter to the framer.
+
+* A packet takes a receive cycle from the row stream. At one row beat
+  in every receive cycle (115.2 Gb/s) no cycle is left for packets. At
+  the OTU4 rate about 3% of receive cycles are free.
+* Read responses leave at ``out_*`` with ``out_type`` = 1 in core cycles
+  that carry no row data, in request order. Row data always goes first.
+* Up to 16 responses wait in the output queue. A read that finds it full
+  is discarded and counted in ``DROPPED_READS``, so the framer should
+  match responses to requests by their tag.
+* Writes get no response. A read returns the value after all earlier
+  writes.
+
+6. Outputs without a valid row, and the alarm
+=============================================
+
+The output stage delivers beats 0 to 238 of every valid row. Rows that
+are not valid are dropped whole, so the deframer sees a gap of one row
+instead (specification, section 4.4). The outputs in each case are given
+below.
+
+=================================== ========== ========= ========= ========== ==========
+Case                                out_valid  out_type  out_sor   out_data   alarm
+=================================== ========== ========= ========= ========== ==========
+row beat of a valid row             1          0         1 on      row data   per row,
+                                                         beat 0               see below
+read response                       1          1         0         response   0
+no valid row departs, no response   0          0         0         0          0
+core reset (from its third edge)    0          0         0         0          0
+=================================== ========== ========= ========= ========== ==========
+
+``alarm_uncorrectable`` holds one value for all 239 beats of a row. It
+is 1 when the row may still hold errors: the fourth iteration found an
+uncorrectable codeword that holds bits of the row, or the row was not
+checked by all of its codewords (specification, section 4.5). The
+second case covers the first seven valid rows after a row that was not
+valid, after a framing break and after a core reset, so the framer must
+expect the alarm on those rows even on a clean line.
+
+7. Latency and rate
+===================
+
+A row leaves 40 row periods plus at most 35 core cycles after it enters
+(specification, section 6), where the row period is set by the incoming
+stream. A row leaves only as later rows arrive, so a stream that stops
+holds its last 40 rows inside. The framer must keep sending rows to push
+them out. The figures measured by the top-level bench's ``workload`` run
+(60 rows at an input bit error ratio of 4e-3, one beat in every receive
+cycle, RTL of commit 6fa81e7) are listed below.
+
+========================================== ============ ============
+Figure                                     Limit        Measured
+========================================== ============ ============
+latency beyond 40 row periods              64 cycles    33 cycles
+line rate at the maximum receive rate      111.8 Gb/s   115.21 Gb/s
+lost beats                                 0            0
+========================================== ============ ============
+
+8. Floorplan and framer buses
+=============================
+
+8.1 Outline and pins
+--------------------
+
+The top on record (run 36) is 732.834 um by 340.740 um. The four
+partitions stand in a row at y = 23.808 um, from x = 42.144 um in steps
+of 167.616 um. The stream input pins are on the west edge and the stream
+output and alarm pins on the east edge, all on M4 and spread over the
+height of the row of partitions. The clock and reset pins are on the
+west edge, and the scan pins on the south edge on M5. The block uses
+M1 to M7 for signals, M8 and M9 for its supply grid, and has its supply
+pins on M9.
+
+8.2 Bands
+---------
+
+One third of the M6 tracks over each partition is kept free for framer
+buses that cross the decoder from west to east. The bands are 8.0 um
+tall, one in every 24.0 um, starting 1.08 um above each partition's
+south edge (``flow/iteration/settings.tcl``). The top blocks the same
+heights on M6 across the whole die for its own signals and supplies
+(``flow/decoder/settings.tcl`` and ``flow/decoder/macros.tcl``). The
+table below gives the bands of run 36 in die coordinates. Each runs
+from x = 0 to x = 732.834 um.
+
+===== ==================== ===== ====================
+Band  y (um)               Band  y (um)
+===== ==================== ===== ====================
+0     24.888 to 32.888     7     192.888 to 200.888
+1     48.888 to 56.888     8     216.888 to 224.888
+2     72.888 to 80.888     9     240.888 to 248.888
+3     96.888 to 104.888    10    264.888 to 272.888
+4     120.888 to 128.888   11    288.888 to 296.888
+5     144.888 to 152.888   12    312.888 to 320.888
+6     168.888 to 176.888
+===== ==================== ===== ====================
+
+The M6 tracks of the block are horizontal, 64 nm apart, from y = 16 nm,
+so 125 whole tracks lie inside each band, 1,625 in all. That is 33.6% of
+the 4,834 tracks over a partition's height. The free tracks counted are
+listed below. A track counts as free where no shape on M6 comes within
+its half width and spacing (48 nm from its centre).
+
+========================================= ================ =====================
+Count                                     Free tracks      Run
+========================================= ================ =====================
+over one partition, its LEF alone         1,654 of 4,834   run 27
+                                          (34.2%)
+across the full width, the top's routed   1,622 of 1,625   run 36, with run 27's
+layout with the partitions' LEF                            LEF
+========================================= ================ =====================
+
+The first count is that of ``scripts/m6_free.py`` on the partition's
+LEF, in 13 bands. The second was made on the routed DEF of run 36, with
+the M6 wires and vias of every top-level net and of the supply grid,
+and each partition's M6 shapes from run 27's LEF.
+Over a partition alone band 0 reaches down to its south edge, which is
+why the LEF count is higher. The three tracks lost across the full
+width are those of the three M6 shorts that run 36 left inside the
+bands (two tracks of band 4 near x = 713 um, one of band 6 at
+x = 30.2 um), which are open items of the release.
+
+8.3 What a framer bus may use
+-----------------------------
+
+A framer bus may use the tracks inside the bands on M6, as straight
+wires of the layer's minimum width (32 nm) across the whole block. It
+must place no via inside the block's outline: M5 below the bands
+carries the partitions' supply straps and the block's signals, and M7
+above carries the top's signals and supply straps. Nothing else of the
+block is kept free for the framer, and no north-south track is kept.
+
+9. Supply grid and drop
+=======================
+
+9.1 Grid
+--------
+
+The top's grid is listed below (``flow/decoder/grid.tcl`` with the
+settings of ``flow/decoder/settings.tcl``). Each partition has its own
+M1 and M2 rails, vertical M5 straps that cross its bands, and M6 straps
+between the bands, with its supply pins on M6, which the top's M7
+straps meet.
+
+======= =========== ============ ====================================================
+Layer   Width (um)  Pitch (um)   Extent
+======= =========== ============ ====================================================
+M1, M2  0.018       0.54         rails on the rows
+M5      0.12        5.4          straps, end on the core ring, stop at the bands
+M6      0.288       5.4          straps, end on the core ring, stop at the bands
+M7      0.544       10.8         straps across the whole die, over the partitions
+M8      2.0         5.4          straps across the whole die
+M9      2.0         5.0          straps across the whole die, supply pins
+======= =========== ============ ====================================================
+
+Over the two register files at the west edge, M5 straps of 0.216 um at
+1.8 um and M7 straps of 0.544 um at 2.7 um are added.
+
+9.2 Bumps and drop
+------------------
+
+The drop figures assume one bump of each rail every 40 um in both
+directions, each with a 16 um pad that joins every M9 strap of its net
+under it. ``signoff/fec_decoder.bumps.toml`` holds the feed points,
+which ``flow/decoder/bumps.tcl`` writes from the grid: 5,112 on VDD and
+4,608 on VSS for run 36. The chip's bump plan must feed the block at
+least this densely, or the drop below does not hold.
+
+The limit of 2% per rail is shared out between the levels, since their
+drops add: 0.5% to the partition and 1.5% to the top (specification,
+section 7.3). The table below gives the static drop measured at
+sign-off.
+
+======= ======================= ======================= ============ ========================
+Rail    Partition (0.5%)        Top (1.5%)              Sum (2%)     Runs
+======= ======================= ======================= ============ ========================
+VDD     0.38% (2.66 mV)         0.80% (5.61 mV)         1.18%        partition sign-off on
+                                                                     run 27, top sign-off on
+                                                                     run 36
+VSS     0.37% (2.60 mV)         1.04% (7.27 mV)         1.41%        the same
+======= ======================= ======================= ============ ========================
+
+The top's worst point is at the high register file,
+``u_rx_fifo/u_regfile_high`` at (6.34, 187.3) um. The partition's worst
+points are a hold buffer near (19.1, 181.7) um on VDD and macro
+``ring/gen_macro[17]`` on VSS. The sum is an upper bound, since the two
+levels' worst points lie in different places. Both rest on the SRAMs'
+abstract, typical-only views, so they are estimates.
+
+10. Macros and power
+====================
+
+The macros of the block are listed below. The stated power is the
+figure that sign-off adds to what each macro's Liberty view gives.
+
+====================== ====== ============= ============= ==========================
+Macro                  Count  Size (um)     Stated power  Place
+====================== ====== ============= ============= ==========================
+``fakeram_256x64``     80     16.72 x 42.0  5 mW          20 in each partition
+``fakeregfile_128x64`` 2      8.36 x 33.6   4 mW          receive FIFO, west edge
+====================== ====== ============= ============= ==========================
+
+``scripts/no_256x128.py`` found the withdrawn ``fakeram_256x128`` in no
+netlist or DEF of runs 10 and 12, where it was last run.
+The power measured at sign-off is broken down below. The top's figure
+is for the ``workload`` run's activity at the typical corner, with each
+partition at its own run's figure, which is for the partition bench's
+``latency`` run.
+
+======================================== ============ ==============================
+Part                                     Power (mW)   Run
+======================================== ============ ==============================
+one partition                            206.5        partition sign-off on run 27
+  20 macros, stated                      100.0
+  20 macros, Liberty                     63.3
+  standard cells                         43.2
+four partitions                          826.0        top sign-off on run 36
+two register files, stated and Liberty   19.1         top sign-off on run 36
+top's own standard cells                 10.0         top sign-off on run 36
+whole block                              855.1        top sign-off on run 36
+======================================== ============ ==============================
+
+The macro figures rest on abstract, typical-only views, so the power
+and the drop that follows from it are estimates.
