@@ -7,6 +7,7 @@
 #
 # VIEW "routed" shows the signal and clock wiring and the macros, and
 # "placed" the cells and the macros; supply nets are hidden in both.
+# Both fill the macros in blue and the M6 framer bands in yellow.
 # The picture is 1,300 pixels high. KLayout took over two hours to
 # draw a routed partition from its DEF; this takes seconds.
 
