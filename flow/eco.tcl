@@ -12,6 +12,7 @@ source $::env(FLOW_DIR)/extract.tcl
 source $::env(FLOW_DIR)/route_util.tcl
 source $::env(FLOW_DIR)/hold_pass.tcl
 source $::env(FLOW_DIR)/skew_pass.tcl
+source $::env(FLOW_DIR)/slew_pass.tcl
 
 set reports $::env(REPORTS)
 set stem    [file rootname $::env(OUTPUT)]
@@ -105,6 +106,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # without an estimate it had sized run 30's 64 cells on wire-load
   # models (EST-0027). The estimate replaces the extracted parasitics,
   # which nothing after it reads.
+  # Nets over the slew limit once extracted get a buffer at their
+  # driver first, while the extracted parasitics are still loaded
+  if {[info exists eco_slew_buffer]} {
+    slew_pass $eco_slew_buffer eco${round}_slew
+  }
   if {[info exists eco_repair_design] && $eco_repair_design} {
     estimate_parasitics -placement
     set before_design [llength [$block getInsts]]

@@ -218,6 +218,9 @@ set eco_skew_fast_step      14.0
 set eco_skew_limit          3
 set eco_hold_pass           1
 set eco_repair_design       1
+# On run 27's extracted parasitics 5 nets drove the 14 pins over the
+# slew limit, which the resizer's estimates did not see (slew_pass.tcl)
+set eco_slew_buffer         BUFx12f_ASAP7_75t_L
 set eco_setup_repair        0
 # The round's detailed route starts from the global router's guides for
 # every net, all wiring removed: with only the touched nets' wiring
