@@ -123,6 +123,13 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 42   3105ba6  fec_decoder    groute    +16.3    0          +9.0      0        n/m   n/m        ninth_routing.rst
 42   3105ba6  fec_decoder    droute    n/m      n/m        n/m       n/m      2     n/m        ninth_routing.rst
 42   3105ba6  fec_decoder    final     -27.4    -27        -15.6     n/m      2     n/m        ninth_routing.rst
+43   6fa81e7  fec_iteration  placement +34.4    0          +11.6     n/m      n/m   n/m        tenth_routing.rst
+43   6fa81e7  fec_iteration  tree      -15.5    -46        +9.1      n/m      n/m   n/m        tenth_routing.rst
+43   6fa81e7  fec_iteration  groute    +16.6    0          +4.2      0        n/m   n/m        tenth_routing.rst
+44   6e96d5c  fec_iteration  tree      -15.3    -465       +8.6      n/m      n/m   n/m        tenth_routing.rst
+45   8148ef4  fec_decoder    groute    +17.4    0          +10.0     0        n/m   n/m        tenth_routing.rst
+45   8148ef4  fec_decoder    droute    n/m      n/m        n/m       n/m      0     n/m        tenth_routing.rst
+45   8148ef4  fec_decoder    final     +9.6     0          +5.6      n/m      0     196,099    tenth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
@@ -163,6 +170,13 @@ Their folders are under the cache, outside the build folder. Run 42
 is the top from run 36's tree with its clock nets routed on M4 to M6,
 a setting that the commit does not carry; its files are under the
 cache, and run 36's are back in the build folder.
+Run 43 is the partition from synthesis with the lane-select copies,
+cloned clock gates and spaced SRAM rows; its detailed route and final
+stage ran in a folder of their own under the cache, with the ECO
+round left out. Run 44 is run 43's placement with the chains stitched
+again by leaf after the tree; its global route was stopped after an
+hour in the setup repair. Run 45 is the top from run 36's tree with
+the band guides, on run 27's views, in a folder of its own.
 
 2. Checks
 =========
