@@ -19,11 +19,13 @@ from synthesis to GDS, the sign-off configurations, the run records,
 and the hand-off views that ``make handoff`` writes (GDS, LEF and
 Liberty of the partition, both levels' netlists, SPEF and SDC).
 
-The block is not signed off. The partition on record is run 27 and the
-top on record is run 36, built on run 27's views. The RTL has changed
-since run 27 was built (commits 3a828d5 and 6fa81e7), and a new
-partition run on it is in progress. The figures below are as of run 27
-and run 36 and will be replaced by those of the new runs.
+The block is not signed off. The partition was built again as run 43
+on the changed RTL (commits 3a828d5 and 6fa81e7) and reads setup
+-42.4 ps and hold -1.6 ps extracted, with one routing marker, before
+any ECO round. The top (run 36, and run 45 with no routing marker) is
+still built on run 27's views. The figures below are as of runs 27 and
+36, whose sign-off runs they come from, and will be replaced by those
+of the released runs.
 
 The documents of the release are the Spurrite-FEC receive decoder
 specification (with the rebank and port arbitration in its section 10),

@@ -192,3 +192,58 @@ blockage, partitions moved 0.576 um, a via in a band and an unreadable
 line. Run 45 was not signed off: the machine could not hold its
 sign-off run beside the partition's detailed route. It is built on run
 27's views, so the top is built again on the next partition.
+
+4. Run 43 routed and extracted
+==============================
+
+Run 43's detailed route ran on 8 threads in its own folder
+(``/var/cache/spurrite-fec/run43``) with the flow of commit 6fa81e7,
+then fill and the final stage; the ECO round was left out, so its
+clock pads, hold pass and slew pass did not run. The router's passes
+read 27,512, 5,536, 4,737 and 150 violations, then 1 from the eighth
+pass, in 1 h 43 min (peak about 31 GB). The files were then put in the
+build folder for the partition's sign-off run.
+
+.. code-block:: text
+
+   Route: 1 violations after 8 passes
+   Final: setup WNS -42.4 ps, TNS -589.7 ps (slow), hold WNS -1.6 ps, TNS -2.5 ps (fast)
+
+The table compares it with run 27 at the same stage.
+
+========================== ================= =================
+Figure                     Run 27            Run 43
+========================== ================= =================
+Setup, extracted           -70.1 ps          -42.4 ps
+Setup TNS                  -39,980 ps        -590 ps
+Hold, extracted            -11.2 ps          -1.6 ps
+Detailed-route markers     16 (M4)           1 (M6)
+Routed wire                814,172 um        789,970 um
+Cells (no fill or taps)    80,912            76,586
+Outline                    48,154 um2        48,372 um2
+========================== ================= =================
+
+The worst setup path still starts at a lane-select copy and ends in
+the bank, but its select net now has a fanout of 2; what is left is
+skew. The launch clock arrives at 427.8 ps and the capture clock at
+349.7 ps: the bank's sum registers sit under the clones of its clock
+gate, whose subtrees are short, so they capture 78 ps before the stream
+registers launch.
+
+.. code-block:: text
+
+                         427.8  427.8   clock network delay (propagated)
+     2    2.6   44.7   75.4  503.1 ^ stream/accumulate_high_select[29]$_DFFE_PP_/QN
+    27   37.7   68.7   74.9  998.8 v bank/gen_lane[37].accumulator/place7603/Y (BUFx6f_ASAP7_75t_L)
+     5    8.3   45.3   92.6 1091.4 v bank/gen_lane[37].accumulator/place7602/Y (BUFx2_ASAP7_75t_L)
+                               1257.0   data arrival time
+                         349.7 1258.7   clock network delay (propagated)
+                               -42.4   slack (VIOLATED)
+
+The ECO round's skew pass pads exactly such capture leaves from the
+extracted slack, and its hold and slew passes follow; it is the next
+step on this database. The marker is an M6 spacing between
+``ring/macro_read[383]`` and the band blockage at (128.10, 201.08) um,
+inside the band from 200.888 to 208.888 um, the same kind as the top's
+before run 45: the partition's global route does not yet run the band
+guide edit. ``runs/fec_iteration_routed.png`` is run 43.

@@ -50,8 +50,27 @@ detailed route (`runs/fifth_routing.rst`, section 4), and with runs 23
 to 26 before run 27. The figures of those runs below are the ones
 their records took while they ran; no database of them remains.
 
-The current partition is run 27 (commit 7e39a6c, `runs/sixth_routing.rst`),
-routed to GDS from synthesis. It differs from run 23 in its clock:
+The current partition is run 43 (commit 6fa81e7, `runs/tenth_routing.rst`),
+routed to GDS from synthesis without the ECO round. Against run 27 it
+registers the lane selects and rotation amounts once for each group of
+eight lanes, clones each clock gate of more than 64 sinks beside its
+registers and pads no leaf after the tree, and stands the SRAM rows one
+M4 track apart. Its tree has a mean register insertion of 416.2 ps
+(run 27: 497.0 ps); global route read setup +16.6 ps and hold +4.2 ps
+with no overflow; the detailed router left 1 M6 marker after 8 passes
+(run 27: 16 M4 markers at the SRAM seams); extracted it reads setup
+-42.4 ps (TNS -0.59 ns) and hold -1.6 ps (TNS -2.5 ps). The worst path
+is now skew: the bank's registers under the gate clones capture 78 ps
+before the stream registers launch. Its outline is 48,372 um2. Run 44,
+the same placement with the chains stitched again by clock leaf after
+the tree, cut the tree stage's hold buffers from 8,947 to 1,639, but
+its global route read hold -78.4 ps before repair and was stopped in
+the setup repair; that change is in the flow and not yet judged. The
+partition's sign-off run on run 43 is recorded in
+`runs/tenth_routing.rst`, section 5.
+
+Run 27 (commit 7e39a6c, `runs/sixth_routing.rst`), the partition before
+it, was routed to GDS from synthesis. It differs from run 23 in its clock:
 after the tree every register leaf that arrives early is padded up to
 the 90th percentile of the leaves' mean arrivals (1,439 pads), chosen
 from trial trees on its placement (`scripts/clock_probe.tcl`), and at
@@ -106,9 +125,18 @@ which nothing fails any more (hold and clock slew, now removed) and on
 the routing rows (3 M6 shorts and 1 M6 spacing marker, rows written
 again). Routing and the partition's level remain.
 
+Run 45 (`runs/tenth_routing.rst`, section 3) is the top from run 36's
+tree with the global route's guides moved out of the framer bands
+wherever they changed layer through M6 inside one: the detailed router
+left no marker after 10 passes, and extracted it reads setup +9.6 ps
+and hold +5.6 ps. The project's own check `scripts/band_free.py` finds
+all 1,625 M6 tracks of the 13 bands free across the whole die on its
+DEF (run 36's fails on the three shorts). It is built on run 27's
+views and has no sign-off run.
+
 ![Routed top](runs/fec_decoder_routed.png)
 
-The routed top above (run 36): the four partitions from west to east,
+The routed top above (run 45, macros in blue, M6 bands in yellow): the four partitions from west to east,
 the ingress and receive FIFO at the west edge, the output stage at the
 east edge, the counters and the clock trunk along the south edge;
 signal and clock wiring only.
@@ -148,22 +176,23 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Deadline misses at the rated rate | 0 | 0 | partition bench, density run |
 | Line and branch coverage | at least 90% | partition 99.9% and 99.9%, top 99.8% and 99.8% | `signoff --only coverage`, commit 9059b80 (`tb/README.rst`) |
 | Partition setup slack at SS, placed, ideal clocks | within 5% (45 ps) | +16.7 ps (TNS 0) | run 5, commit 0014725 |
-| Partition setup slack at SS, global route, propagated clocks | 0 | -23.4 ps (TNS -0.39 ns) | run 27, `5_1_route`, commit d7caf4a |
-| Partition hold slack at FF, global route | 0 | -0.2 ps (after one hold pass of 1,313 buffers) | run 27, `5_1_route` |
-| Partition setup and hold, routed and extracted | 0 | setup -70.1 ps (TNS -40.0 ns, 2,009 endpoints), hold -11.2 ps (4 endpoints) | run 27, `6_final`, commit 5b9d300; partition sign-off run 6 agrees |
-| Partition detailed-route markers | 0 | 16 (M4 spacing, each at an SRAM's read-data pins) | run 27, `5_2_route`; partition sign-off run 6 |
+| Partition setup slack at SS, global route, propagated clocks | 0 | +16.6 ps (TNS 0; run 27: -23.4 ps) | run 43, `5_1_route`, commit 6fa81e7 |
+| Partition hold slack at FF, global route | 0 | +4.2 ps (after one hold pass of 1,186 buffers) | run 43, `5_1_route` |
+| Partition setup and hold, routed and extracted | 0 | setup -42.4 ps (TNS -0.59 ns), hold -1.6 ps (TNS -2.5 ps), no ECO round (run 27: -70.1 ps, TNS -40.0 ns, hold -11.2 ps) | run 43, `6_final`, commit 6fa81e7 |
+| Partition detailed-route markers | 0 | 1 (M6 spacing to a framer band's blockage; run 27's 16 M4 seam markers gone) | run 43, `5_2_route` |
 | Partition IR drop | at most 0.5% | passes | partition sign-off run 6, run 27 (0.37% in run 5, run 23) |
 | Partition power | report | 206.49 mW | partition sign-off run 6, run 27 |
 | Partition free M6 tracks | at least a third | 34.2% (1,654 of 4,834) in 13 bands | run 27 views, `make own-m6-free` |
-| Partition cells | about 26,000 | 64,591 at synthesis, 79,310 after the tree with 1,439 clock pads and 12,715 hold buffers, 80,912 routed | synthesis of runs 13 to 27; run 27 |
-| Partition after the tree, propagated clocks | 0 | setup -58.7 ps (TNS -5.2 ns), hold +9.0 ps | run 27, `4_cts`, commit 7e39a6c |
+| Partition cells | about 26,000 | 65,356 at synthesis (with 224 lane-select and rotation copies), 74,995 after the tree with 8,947 hold buffers and no clock pads, 76,586 routed | run 43 (run 27: 80,912 routed) |
+| Partition outline | at most 49,000 um2 | 48,372 um2 (156.06 by 309.96 um) | run 43 |
+| Partition after the tree, propagated clocks | 0 | setup -15.5 ps (TNS -0.05 ns), hold +9.1 ps; mean register insertion 416.2 ps (run 27: 497.0 ps) | run 43, `4_cts`, commit 6fa81e7 |
 | Top's own cells | about 14,000 | 12,176 placed, 16,483 after the tree (3,120 hold buffers), 18,023 routed | run 9, commit 9e7bc1d; run 12 |
 | Top setup slack, placed with partition views, ideal clocks | 0 | +119.3 ps (TNS 0) | run 9, commit e332589 |
 | Top setup and hold after the tree, placement parasitics | 0 | setup +47.1 ps, hold +9.9 ps | run 9, `4_cts` |
 | Top setup and hold at global route | 0 | setup +17.4 ps (TNS 0), hold +10.0 ps (input-port paths +35 ps, block and macro paths +30 ps), no overflow, on run 27's routed views | run 36, `5_1_route`, commit 624917c |
 | Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +10.1 ps (TNS 0), hold +5.6 ps; sign-off reads setup +5.7 ps, hold +5.6 ps, no miss at any corner or mode | run 36, `6_final`, commit 624917c; top sign-off run on run 36 |
 | Top clock slew | at most 60 ps | no miss (run 31: 68.8 ps at 9 pins) | top sign-off run on run 36 |
-| Top detailed-route markers | 0 | 3 M6 shorts, each a clock leaf's net against a framer band's blockage, and 1 M6 spacing marker at partition 0's pin | run 36, `5_2_route`; top sign-off run on run 36 |
+| Top detailed-route markers | 0 | 0 with the band guide edit (run 36: 3 M6 shorts in framer bands and 1 M6 spacing marker); `band_free.py` passes, 1,625 of 1,625 band tracks free | run 45, `5_2_route`, flow of commit 8148ef4; no sign-off run yet |
 | Top static IR drop | at most 1.5% (the top's share of 2%) | VDD 0.80% (5.61 mV), VSS 1.04% (7.27 mV), each partition at 206.5 mW | top sign-off run on run 36 |
 | Top power | report | 855.1 mW with the four partitions | top sign-off run on run 36 |
 | Flat timing, top with four routed partitions | 0 | setup -70.1 ps (func, SS; the partition's own miss); hold -26.1 ps (func, FF), -20.5 ps (shift, FF), +7.1 and +7.6 ps at SS | `scripts/flat_timing.py`, run 28 with run 27 (`runs/sixth_routing.rst`, section 6) |
@@ -190,43 +219,30 @@ and clocks among them; it failed on the hold and clock-slew rows, under
 which nothing fails any more (removed), and on its routing markers
 (rows written again). Known misses and weaknesses, each with its figure:
 
-* Partition setup: -70.1 ps (TNS -40.0 ns, 2,009 of 19,028 endpoints),
-  from the stream registers' lane selects into the syndrome bank (run
-  27): paths whose clocks part at the root lose about a tenth of the
-  insertion delay to the 5% derate. The ECO round with clock pads from
-  the extracted slack reads -46.2 ps before hold repair; routed in run
-  30 it fell to -307.0 ps on the detours of a congested incremental
-  global route, and the round now routes the whole partition globally
-  (run 33: -50.8 ps on the router's parasitics, no overflow). Run 34,
-  the round with both fixes routed, read setup -73.0 ps with TNS
-  -9.3 ns (a quarter of run 27's), hold -9.7 ps and more slew misses
-  (up to 0.782 ns), 19 markers; it is not taken. The round's slew
-  repair does not read the extracted parasitics. Read down to its
-  placement (`runs/ninth_routing.rst`, sections 3 and 4): all failing
-  endpoints are the bank's `sum` registers, the worst start points are
-  the lane selects (-70.1 and -47.4 ps) and rotation bits (-30.5 and
-  -22.4 ps), each fanning out to 64 gates across the assembly, and each
-  lane's own cells spread over a median 155 um. Stronger timing-driven
-  weights, net weights and fenced lanes at global placement (runs 37,
-  38, 40 and 41) did not help; duplicating the select and rotation
-  registers in the RTL is the next candidate and has not been made.
-  Lowering the insertion delay, or parting the trees later, has not
-  been tried either.
-* Partition hold: -11.2 ps at the fast corner at 4 endpoints (TNS
-  -13.1 ps), worst into an SRAM's address pin (run 27).
-* Partition signal slew: 0.767 ns against 0.32 ns at 14 pins (run 27).
-* Partition routing: 16 M4 spacing markers, each between an SRAM and a
-  net on its read-data pins, as in runs 10, 14, 23, 27 and 30.
-* The ECO round's slew repair had run on wire-load models (EST-0027)
-  in run 30; it now reads placement estimates (run 33). The repair
-  does not read the extracted parasitics.
-* Top routing: 3 M6 shorts, each a shape of a clock leaf's net some
-  70 by 32 nm inside a framer band's blockage, two beside the output
-  stage and one at the west edge, and 1 M6 spacing marker at partition
-  0's pin `clear_uncorrectable[3]` (run 36; runs 26 to 31 left 2 to 6
-  shorts alike). The pads now stand outside the bands, but a leaf's
-  wire still crosses a band, and the router lands a via between M5 and
-  M7 in it (`runs/ninth_routing.rst`, section 1).
+* Partition setup: -42.4 ps extracted (TNS -0.59 ns, run 43, no ECO
+  round; run 27: -70.1 ps, TNS -40.0 ns). The worst path runs from a
+  lane-select copy into the bank and is now skew: the bank's registers
+  under the gate clones capture at 349.7 ps against a launch at
+  427.8 ps. The ECO round (clock pads from the extracted slack, hold
+  and slew passes, a whole reroute of about two hours) has not been run
+  on run 43.
+* Partition hold: -1.6 ps at the fast corner (TNS -2.5 ps, run 43),
+  into the stream's stage-2 word registers.
+* Partition signal slew: run 27 had 0.767 ns against 0.32 ns at 14
+  pins; the ECO round now buffers the 5 nets behind them from the
+  extracted parasitics (`flow/slew_pass.tcl`), tried on run 27's
+  database only. Run 43's slew at sign-off is in `runs/tenth_routing.rst`.
+* Partition routing: 1 M6 spacing marker between `ring/macro_read[383]`
+  and a framer band's blockage (run 43); the partition's global route
+  does not yet run the band guide edit that cleared the top's.
+* Partition scan order: stitching the chains by clock leaf after the
+  tree (run 44) cut the tree's hold buffers from 8,947 to 1,639, but
+  its global route read hold -78.4 ps before repair and its setup
+  repair did not end within an hour; the change is in the flow and the
+  cause is not read down.
+* Top: run 45 (band guides) has no markers but no sign-off run, and it
+  is built on run 27's views; the top's sign-off run on record is on
+  run 36.
 * The top (run 36) was built on run 27's views; it is to be built
   again once the partition changes.
 * Routing the top's clock nets on M4 to M6 instead of M4 to M7 (run 42)
