@@ -17,15 +17,21 @@ fec_decoder,synth_cells,12325
 fec_decoder,timed_endpoints,13833
 fec_decoder,wire_length_um,212235
 fec_iteration,bench_cycles,9381
-fec_iteration,cell_area_um2,10886.1
-fec_iteration,core_area_um2,47154.6
-fec_iteration,die_area_um2,48154.4
+fec_iteration,bench_flip_rmw_max_cycles,2
+fec_iteration,bench_flip_writes,1245
+fec_iteration,bench_macro_busy_max_pct,26.39
+fec_iteration,bench_macro_busy_mean_pct,25.88
+fec_iteration,bench_macro_busy_min_pct,25.44
+fec_iteration,bench_ring_beats_per_cycle,0.8182
+fec_iteration,cell_area_um2,10466.1
+fec_iteration,core_area_um2,47370.4
+fec_iteration,die_area_um2,48372.4
 fec_iteration,excepted_endpoints,0
 fec_iteration,exceptions,4
-fec_iteration,hold_slack_ns,-0.011215
+fec_iteration,hold_slack_ns,-0.001612
 fec_iteration,period_ns,0.909
-fec_iteration,power_mw,206.493
-fec_iteration,setup_slack_ns,-0.070083
-fec_iteration,synth_cells,64591
-fec_iteration,timed_endpoints,38364
-fec_iteration,wire_length_um,814204
+fec_iteration,power_mw,204.09
+fec_iteration,setup_slack_ns,-0.042375
+fec_iteration,synth_cells,65356
+fec_iteration,timed_endpoints,39376
+fec_iteration,wire_length_um,789970

@@ -244,6 +244,39 @@ The ECO round's skew pass pads exactly such capture leaves from the
 extracted slack, and its hold and slew passes follow; it is the next
 step on this database. The marker is an M6 spacing between
 ``ring/macro_read[383]`` and the band blockage at (128.10, 201.08) um,
-inside the band from 200.888 to 208.888 um, the same kind as the top's
-before run 45: the partition's global route does not yet run the band
-guide edit. ``runs/fec_iteration_routed.png`` is run 43.
+0.19 um inside the band from 200.888 to 208.888 um. It is not the
+top's kind: the band guide edit, run alone on run 43's global-route
+database, finds no M6 guide wholly inside a band (``Route: M6 guides in
+the bands: 0 layer changes moved out, 0 dropped with their M7 stub, 0
+left``), so the wire lies in a gcell row that crosses the band's edge.
+It is not read down further. ``runs/fec_iteration_routed.png`` is run
+43.
+
+5. Partition sign-off run 8, on run 43
+======================================
+
+Run 43's files were put in the build folder and
+``signoff run signoff/fec_iteration.toml -j 8 --record`` ran alone on
+the machine in 35 minutes:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 619 s
+           fail pending/slew/*: nothing fails under the pending row fec_iteration:electrical:slew/*: remove the row
+   OPEN  slack        33 of 36 items passed, 621 s
+           fail setup/func/SS: -0.042375 ns (at least 0), stream/accumulate_high_select[29]$_DFFE_PP_/QN to bank/gen_lane[37].accumulator/sum[6]$_DFF_P_/D; 97 of 19534 endpoints miss, by 0.5897 ns in all
+           fail hold/func/FF: -0.001612 ns (at least 0), stream/plan_next[39]$_SDFFE_PN0P_/QN to stream/stage2_low_word[7]$_DFFE_PP_/D; 2 of 19534 endpoints miss, by 0.002464 ns in all
+   OPEN  routing      4 of 5 items passed, 2076 s
+           fail rules/Metal_Spacing/M6: 1 in .../routing/violations.txt: obstruction: and ring/macro_read[383] at 128.388 201.084 um
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF FAIL fec_iteration (not signed off): 25 passed; failed: electrical; open: routing, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It fails only on the slew row, under which nothing fails any more: run
+43 has no slew violator. The row is removed and the setup, hold and
+routing rows are written again for run 43. Equivalence with the RTL,
+the gate simulation, LVS, DRC, the drop and the clocks pass with the
+register copies and gate clones in place. The outline goal of
+49,000 um2 passes at 48,372 um2, and power reads 204.09 mW (run 27:
+206.49 mW). ``runs/signoff.csv`` took the run's figures, the benches'
+new busy-share figures among them; the top's row set does not have its
+bench's new figures yet and takes them at its next sign-off run.

@@ -65,9 +65,10 @@ before the stream registers launch. Its outline is 48,372 um2. Run 44,
 the same placement with the chains stitched again by clock leaf after
 the tree, cut the tree stage's hold buffers from 8,947 to 1,639, but
 its global route read hold -78.4 ps before repair and was stopped in
-the setup repair; that change is in the flow and not yet judged. The
-partition's sign-off run on run 43 is recorded in
-`runs/tenth_routing.rst`, section 5.
+the setup repair; that change is in the flow and not yet judged. Its
+sign-off run (partition sign-off run 8) passed 25 checks, DRC, LVS,
+equivalence, gate simulation, the drop and the outline goal among them,
+with slack and routing open (`runs/tenth_routing.rst`, section 5).
 
 Run 27 (commit 7e39a6c, `runs/sixth_routing.rst`), the partition before
 it, was routed to GDS from synthesis. It differs from run 23 in its clock:
@@ -160,9 +161,12 @@ after 11 checks had passed; it has no verdict. Trials of the top to
 global route on run 14's views (runs 20 and 21) and flat timing of run
 12's top with run 14's partition are in `runs/fifth_routing.rst`.
 
-The RTL is frozen at commit 7f44ad2. A later RTL change needs a reason
-from a report, a review or a failing test. The first such candidates
-are named under "Open items".
+The RTL was frozen at commit 7f44ad2 and changed once since, with its
+reason from sign-off's worst path on run 27: commit 3a828d5 registers
+the lane selects and rotation amounts once for each group of eight
+lanes, with no change of function (benches, coverage, mutants and
+equivalence pass). A later RTL change needs a reason from a report, a
+review or a failing test.
 
 The table below gives the targets against the measured results. Each
 figure names the run that made it; runs are listed in `runs/README.rst`.
@@ -178,10 +182,10 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Partition setup slack at SS, placed, ideal clocks | within 5% (45 ps) | +16.7 ps (TNS 0) | run 5, commit 0014725 |
 | Partition setup slack at SS, global route, propagated clocks | 0 | +16.6 ps (TNS 0; run 27: -23.4 ps) | run 43, `5_1_route`, commit 6fa81e7 |
 | Partition hold slack at FF, global route | 0 | +4.2 ps (after one hold pass of 1,186 buffers) | run 43, `5_1_route` |
-| Partition setup and hold, routed and extracted | 0 | setup -42.4 ps (TNS -0.59 ns), hold -1.6 ps (TNS -2.5 ps), no ECO round (run 27: -70.1 ps, TNS -40.0 ns, hold -11.2 ps) | run 43, `6_final`, commit 6fa81e7 |
+| Partition setup and hold, routed and extracted | 0 | setup -42.4 ps (TNS -0.59 ns, 97 endpoints), hold -1.6 ps (TNS -2.5 ps, 2 endpoints), no ECO round (run 27: -70.1 ps, TNS -40.0 ns, hold -11.2 ps) | run 43, `6_final`, commit 6fa81e7; partition sign-off run 8 agrees |
 | Partition detailed-route markers | 0 | 1 (M6 spacing to a framer band's blockage; run 27's 16 M4 seam markers gone) | run 43, `5_2_route` |
-| Partition IR drop | at most 0.5% | passes | partition sign-off run 6, run 27 (0.37% in run 5, run 23) |
-| Partition power | report | 206.49 mW | partition sign-off run 6, run 27 |
+| Partition IR drop | at most 0.5% | passes | partition sign-off run 8, run 43 (0.37% in run 5, run 23) |
+| Partition power | report | 204.09 mW (run 27: 206.49 mW) | partition sign-off run 8, run 43 |
 | Partition free M6 tracks | at least a third | 34.2% (1,654 of 4,834) in 13 bands | run 27 views, `make own-m6-free` |
 | Partition cells | about 26,000 | 65,356 at synthesis (with 224 lane-select and rotation copies), 74,995 after the tree with 8,947 hold buffers and no clock pads, 76,586 routed | run 43 (run 27: 80,912 routed) |
 | Partition outline | at most 49,000 um2 | 48,372 um2 (156.06 by 309.96 um) | run 43 |
@@ -198,7 +202,7 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Flat timing, top with four routed partitions | 0 | setup -70.1 ps (func, SS; the partition's own miss); hold -26.1 ps (func, FF), -20.5 ps (shift, FF), +7.1 and +7.6 ps at SS | `scripts/flat_timing.py`, run 28 with run 27 (`runs/sixth_routing.rst`, section 6) |
 | SLVT share | at most 25% | partition 3.0% routed; top 0.4% after the tree | run 27 `6_final.v`, `make own-slvt-share`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
-| Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off runs 6 and 7, run 27 |
+| Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off run 8, run 43 |
 | Top DRC, LVS, IR drop, power, sign-off timing | sign-off | run on run 36: `SIGNOFF FAIL`, 25 checks passed, DRC, LVS, IR drop, electrical, clocks and crossings among them; slack fails only on removed rows; 3 M6 shorts and 1 M6 spacing marker; the partition's level open | top sign-off run on run 36 (`runs/ninth_routing.rst`, section 2) |
 
 The partition is well over its estimate of 26,000 cells with
@@ -210,9 +214,10 @@ is within the 78,000 that the size check allows (1.5 times the locked
 
 ## Open items
 
-The partition's seventh sign-off run (`runs/sixth_routing.rst`, section 5,
-run 27) ended in `SIGNOFF OPEN`: 24 checks passed, and routing, slack
-and electrical are open on their pending rows. The top's sign-off run
+The partition's eighth sign-off run (`runs/tenth_routing.rst`, section 5,
+run 43) ended in `SIGNOFF FAIL` with 25 checks passed: it failed only on
+the slew row, under which nothing fails any more (removed), and slack
+and routing are open on their rows, written again for run 43. The top's sign-off run
 on run 36 (`runs/ninth_routing.rst`, section 2) ended in
 `SIGNOFF FAIL` with 25 checks passed, DRC, LVS, the drop, electrical
 and clocks among them; it failed on the hold and clock-slew rows, under
@@ -233,8 +238,10 @@ which nothing fails any more (removed), and on its routing markers
   extracted parasitics (`flow/slew_pass.tcl`), tried on run 27's
   database only. Run 43's slew at sign-off is in `runs/tenth_routing.rst`.
 * Partition routing: 1 M6 spacing marker between `ring/macro_read[383]`
-  and a framer band's blockage (run 43); the partition's global route
-  does not yet run the band guide edit that cleared the top's.
+  and a framer band's blockage, 0.19 um inside the band's edge (run
+  43); the band guide edit that cleared the top's finds no in-band
+  guide in the partition, so this one lies in a gcell row across the
+  band's edge and is not read down.
 * Partition scan order: stitching the chains by clock leaf after the
   tree (run 44) cut the tree's hold buffers from 8,947 to 1,639, but
   its global route read hold -78.4 ps before repair and its setup
