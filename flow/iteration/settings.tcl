@@ -132,7 +132,12 @@ set hold_margin             10.0
 # (scan_reorder.tcl). On run 27's tree the scan hold pass would have put
 # 310 buffers on 291 scan inputs against 8,519 on 5,465 as stitched by
 # location, for 5,056 um more scan wire (half-perimeter).
-set scan_order_script       scan_reorder.tcl
+# Run 44, with the chains so ordered on run 43's placement, read hold
+# -78.4 ps and setup TNS -4.27 ns at global route before repair, and
+# its setup repair had not ended after an hour: the order is left out of
+# the partition's runs until those paths are read (trial runs beside
+# the main one set it again).
+# set scan_order_script       scan_reorder.tcl
 
 # Scan inputs get their hold buffers in one pass before the tool's hold
 # repair (15 ps a BUFx2 at the fast corner, about)
