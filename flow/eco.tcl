@@ -23,6 +23,25 @@ foreach {layer adjustment} $global_route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Signal nets named in a detailed router's report ('net:NAME' among a
+# marker's sources); a missing report stops the stage
+proc marker_nets {report} {
+  if {![file exists $report]} {
+    error "no detailed-routing report $report"
+  }
+  set names [dict create]
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    # The report gives each name as the database holds it, with the
+    # brackets of bus bits escaped
+    foreach token [regexp -all -inline {net:\S+} $line] {
+      dict set names [string range $token 4 end] 1
+    }
+  }
+  close $handle
+  return [dict keys $names]
+}
+
 # Cell name, master and place of every instance
 proc instance_places {block} {
   set places [dict create]
@@ -128,6 +147,34 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       odb::dbWire_destroy $wire
       incr wires
     }
+  }
+  # Nets that the last detailed route left with a marker are routed
+  # again with the touched ones, where the settings name that report
+  if {[info exists eco_marker_report] && $eco_marker_report ne ""} {
+    set marked 0
+    set markers [marker_nets $reports/$eco_marker_report]
+    foreach name $markers {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        # The database holds the escaped name, as the report gives it;
+        # run 46's round looked for the name unescaped and found none
+        set net [$block findNet [string map {\\[ [ \\] ]} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco.tcl: no net $name, named in $eco_marker_report"
+      }
+      set name [$net getName]
+      if {[$net isSpecial] || [dict exists $nets $name]} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr wires
+      }
+      dict set nets $name $net
+      incr marked
+    }
+    puts [format "ECO: round %d, %d of %d nets with a routing marker rerouted too" $round $marked [llength $markers]]
   }
   puts [format "ECO: round %d, %d cells added, %d nets rerouted (%d had wiring)" $round \
     [expr {[llength [$block getInsts]] - $count}] [dict size $nets] $wires]

@@ -212,7 +212,8 @@ set detail_route_passes     8
 # from -11.2 to -22.6 ps before the hold pass. The tool's setup repair
 # then changed nothing over its 1,280 endpoints in 20 minutes, and is
 # left out.
-set eco_rounds              1
+# Run 46 (run 43 built again) took no round: see eco_reroute_all below.
+set eco_rounds              0
 set eco_setup_margin        10
 set eco_hold_margin         5
 set eco_route_passes        8
@@ -228,10 +229,15 @@ set eco_repair_design       1
 set eco_slew_buffer         BUFx12f_ASAP7_75t_L
 set eco_setup_repair        0
 # The round's detailed route starts from the global router's guides for
-# every net, all wiring removed: with only the touched nets' wiring
-# removed, the top's round on run 28 read 488,669 violations in the
-# router's first pass. Run 27's own detailed route took 1 h 41 min.
+# every net, all wiring removed, which takes as long as the stage's own
+# (1 h 43 min on run 43). With only the touched nets' wiring removed
+# (1,160 nets, 277 cells added), run 46's round read 1,378,056
+# violations a third of the way through the router's first pass and was
+# stopped, as the top's round on run 28 had read 488,669.
 set eco_reroute_all         1
+# Nets that the stage's detailed route left a marker on lose their
+# wiring too
+set eco_marker_report       5_2_route_drc.rpt
 # The round stops before its detailed route where setup on the global
 # router's parasitics reads below this (ps): after the pads it read
 # -46.2 ps on the extracted ones
