@@ -418,11 +418,40 @@ HANDOFF_FILES = \
     $(level)/$(level).gds:$(BUILD)/$(level)/6_final.gds:$(BUILD)/$(level)/6_final.gds.sha \
     $(foreach kind,v spef def,$(level)/$(level).$(kind):$(BUILD)/$(level)/6_final.$(kind):$(BUILD)/$(level)/6_final.sha) \
     $(level)/$(level).synth.v:$(BUILD)/$(level)/1_synth.v:$(BUILD)/$(level)/1_synth.sha \
-    $(foreach mode,func shift,$(level)/$(level).$(mode).sdc:constraints/$(level).$(mode).sdc:-)) \
+    $(foreach mode,func shift,$(level)/$(level).$(mode).sdc:$(BUILD)/$(level)/$(level).$(mode).handoff.sdc:$(BUILD)/$(level)/$(level).$(mode).handoff.sha)) \
   fec_iteration/fec_iteration.lef:$(VIEWS)/fec_iteration.lef:$(VIEWS)/fec_iteration_views.sha \
   $(foreach corner,$(VIEW_CORNERS), \
     fec_iteration/fec_iteration_$(corner).lib:$(VIEWS)/fec_iteration_$(corner).lib:$(VIEWS)/fec_iteration_views.sha)
 HANDOFF_PINS = fec_decoder/fec_decoder.pins.csv:$(DECODER)/6_final.def:$(DECODER)/6_final.sha
+
+# Each level's SDC of each mode, written by write_sdc on the final
+# database with the port budgets' reference pin chosen, so that the
+# hand-off SDC reads without the sign-off tool's sdc.tcl
+# $(1) level, $(2) mode
+define handoff_sdc
+$(BUILD)/$(1)/$(1).$(2).handoff.sha: $(BUILD)/$(1)/6_final.odb FORCE
+	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef constraints/$(1).$(2).sdc \
+	  scripts/handoff_sdc.tcl $(BLOCK_LIBS_$(1))
+
+$(BUILD)/$(1)/$(1).$(2).handoff.sdc: $(BUILD)/$(1)/$(1).$(2).handoff.sha
+	@mkdir -p $(BUILD)/$(1)/logs
+	VARS_TCL=$(call orfs_dir,$(1),objects)/vars.tcl INPUT=$(BUILD)/$(1)/6_final.odb SPEF=$(BUILD)/$(1)/6_final.spef \
+	  SDC=constraints/$(1).$(2).sdc OUTPUT=$$@ BLOCK_LIB="$(BLOCK_LIBS_$(1))" \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/handoff_sdc.tcl > $(BUILD)/$(1)/logs/handoff_sdc_$(2).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/handoff_sdc_$(2).log; exit 1; }
+	CHECK=1 VARS_TCL=$(call orfs_dir,$(1),objects)/vars.tcl INPUT=$(BUILD)/$(1)/6_final.odb SPEF=$(BUILD)/$(1)/6_final.spef \
+	  SDC=constraints/$(1).$(2).sdc OUTPUT=$$@ BLOCK_LIB="$(BLOCK_LIBS_$(1))" \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/handoff_sdc.tcl > $(BUILD)/$(1)/logs/handoff_sdc_$(2)_check.log 2>&1 \
+	  || { rm -f $$@; tail -20 $(BUILD)/$(1)/logs/handoff_sdc_$(2)_check.log; exit 1; }
+	@grep -h "^Handoff SDC:" $(BUILD)/$(1)/logs/handoff_sdc_$(2).log
+	@written=$$$$(grep -h "^Handoff SDC slack:" $(BUILD)/$(1)/logs/handoff_sdc_$(2).log); \
+	read=$$$$(grep -h "^Handoff SDC slack:" $(BUILD)/$(1)/logs/handoff_sdc_$(2)_check.log); \
+	echo "$$$$written (source SDC)"; echo "$$$$read (written SDC)"; \
+	if [ -z "$$$$written" ] || [ "$$$$written" != "$$$$read" ]; then \
+	  echo "handoff_sdc: $$@ does not time the level as its source does"; rm -f $$@; exit 1; fi
+endef
+
+$(foreach level,fec_iteration fec_decoder,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode)))))
 
 # A final DEF deleted to save space is written again from the final
 # database, which final.tcl saves in the same state
@@ -436,7 +465,8 @@ $(BUILD)/%/6_final.def: | $(BUILD)/%/6_final.odb
 # uses it, and a manifest of them. Every step runs, and the target
 # fails at the end if any failed.
 handoff: $(ITERATION)/6_final.gds $(DECODER)/6_final.gds $(ITERATION)/6_final.def $(DECODER)/6_final.def \
-         $(VIEWS)/fec_iteration.lef
+         $(VIEWS)/fec_iteration.lef \
+         $(foreach level,fec_iteration fec_decoder,$(foreach mode,func shift,$(BUILD)/$(level)/$(level).$(mode).handoff.sdc))
 	rm -rf $(HANDOFF) $(HANDOFF_READBACK) && mkdir -p $(HANDOFF)/fec_iteration $(HANDOFF)/fec_decoder
 	for file in $(HANDOFF_FILES); do \
 	  IFS=: read name source stamp <<< "$$file"; \
