@@ -52,14 +52,19 @@ set_false_path -from [get_ports {scan_en scan_mode}]
 # come back here, from the port at its clock's mean arrival as in the
 # shift SDC, so that hold repair pads the reset net (the top's first
 # routed layout missed removal in shift by 153 ps at the core reset
-# synchronizer). Setup stays under the functional 900 ps bound, which is
-# tighter than the shift period. A min input delay alone would leave the
-# port without a max arrival and drop that bound, so max gets one too.
+# synchronizer). The min delay alone is set: OpenSTA keeps one input
+# delay a port and clock edge, so a max delay with no reference pin took
+# the reference from the min (hold -1,126 ps at the top's reset ports,
+# run 47), and one against the reference pin carries that pin's latency
+# into the functional 900 ps bound, which ignores clock latency (the
+# top's mean of 1,153 ps: -998 ps on the reset paths at run 47's global
+# route, which sign-off does not time so). With a min delay alone the
+# port has no max arrival and the flow does not time that bound; the
+# reset paths are short against it, and sign-off times it.
 if {[info exists ::clock_tree_built] && [info exists removal_resets]} {
   foreach {port clock} $removal_resets {
     unset_path_exceptions -hold -from [get_ports $port]
     set_input_delay -min 0.0 {*}[at_mean_arrival $clock] [get_ports $port]
-    set_input_delay -max 0.0 -add_delay {*}[at_mean_arrival $clock] [get_ports $port]
   }
 }
 
