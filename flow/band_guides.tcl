@@ -87,7 +87,17 @@ foreach net [$block getNets] {
     set stubs {}
     foreach guide [$net getGuides] {
       set other [$guide getBox]
-      if {[$other xMin] > $x1 || [$other xMax] < $x2 || [$other yMin] > $y1 || [$other yMax] < $y2} {
+      # An M7 guide joins the stack where it overlaps or abuts its
+      # gcell: the router's M7 guides are two gcells long and overlap by
+      # one, so the last one may end on the stack's edge (in run 47's
+      # top, reset_east_n's M7 ended at the stack's lower edge, the
+      # stack was taken for a stub, and the guides were left apart,
+      # DRT-0218)
+      if {[$guide getLayer] eq $band_m7} {
+        if {[$other xMin] > $x2 || [$other xMax] < $x1 || [$other yMin] > $y2 || [$other yMax] < $y1} {
+          continue
+        }
+      } elseif {[$other xMin] > $x1 || [$other xMax] < $x2 || [$other yMin] > $y1 || [$other yMax] < $y2} {
         continue
       }
       if {[$guide getLayer] eq $band_m5 && [$guide getViaLayer] eq $band_m6} {
