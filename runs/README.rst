@@ -130,6 +130,12 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 45   8148ef4  fec_decoder    groute    +17.4    0          +10.0     0        n/m   n/m        tenth_routing.rst
 45   8148ef4  fec_decoder    droute    n/m      n/m        n/m       n/m      0     n/m        tenth_routing.rst
 45   8148ef4  fec_decoder    final     +9.6     0          +5.6      n/m      0     196,099    tenth_routing.rst
+46   996809f  fec_iteration  placement +34.4    0          +11.6     n/m      n/m   n/m        eleventh_routing.rst
+46   996809f  fec_iteration  tree      -15.5    -46        +9.1      n/m      n/m   n/m        eleventh_routing.rst
+46   996809f  fec_iteration  groute    +16.6    0          +4.2      0        n/m   n/m        eleventh_routing.rst
+46   996809f  fec_iteration  droute    n/m      n/m        n/m       n/m      1     n/m        eleventh_routing.rst
+46   996809f  fec_iteration  eco       -42.4    -102       -5.8      n/m      1     n/m        eleventh_routing.rst
+46   13d77eb  fec_iteration  final     -42.4    -590       -1.6      n/m      1     24,723     eleventh_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take

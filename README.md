@@ -44,31 +44,50 @@ The scan shift simulation passes on every chain of both levels after
 global routing, whose connections the later stages keep (runs E and F
 of `runs/scan_shift.rst`).
 
-The build folder, which lives outside the repository, was lost twice
-when the machine was shut down: with runs 12 to 22 during run 19's
-detailed route (`runs/fifth_routing.rst`, section 4), and with runs 23
-to 26 before run 27. The figures of those runs below are the ones
-their records took while they ran; no database of them remains.
+The build folder, which lives outside the repository, was lost three
+times when the machine was shut down: with runs 12 to 22 during run 19's
+detailed route (`runs/fifth_routing.rst`, section 4), with runs 23
+to 26 before run 27, and with runs 27 and 36 to 45 (and an ECO round on
+run 43 that had been started) before run 46. The figures of those runs
+below are the ones their records took while they ran; no database of
+them remains. Run 46 rebuilt run 43 from the committed files with the
+same figures to the digit.
 
-The current partition is run 43 (commit 6fa81e7, `runs/tenth_routing.rst`),
-routed to GDS from synthesis without the ECO round. Against run 27 it
-registers the lane selects and rotation amounts once for each group of
-eight lanes, clones each clock gate of more than 64 sinks beside its
-registers and pads no leaf after the tree, and stands the SRAM rows one
-M4 track apart. Its tree has a mean register insertion of 416.2 ps
-(run 27: 497.0 ps); global route read setup +16.6 ps and hold +4.2 ps
-with no overflow; the detailed router left 1 M6 marker after 8 passes
-(run 27: 16 M4 markers at the SRAM seams); extracted it reads setup
--42.4 ps (TNS -0.59 ns) and hold -1.6 ps (TNS -2.5 ps). The worst path
-is now skew: the bank's registers under the gate clones capture 78 ps
-before the stream registers launch. Its outline is 48,372 um2. Run 44,
-the same placement with the chains stitched again by clock leaf after
-the tree, cut the tree stage's hold buffers from 8,947 to 1,639, but
-its global route read hold -78.4 ps before repair and was stopped in
-the setup repair; that change is in the flow and not yet judged. Its
-sign-off run (partition sign-off run 8) passed 25 checks, DRC, LVS,
-equivalence, gate simulation, the drop and the outline goal among them,
-with slack and routing open (`runs/tenth_routing.rst`, section 5).
+The current partition is run 46 (`runs/eleventh_routing.rst`): run 43
+(commit 6fa81e7's flow, `runs/tenth_routing.rst`) built again from
+synthesis on an empty build folder, which gave every figure of run 43
+to the digit, through the detailed route and the final stage, with no
+ECO round. Against run 27 it registers the lane selects and rotation
+amounts once for each group of eight lanes, clones each clock gate of
+more than 64 sinks beside its registers and pads no leaf after the
+tree, and stands the SRAM rows one M4 track apart. Its tree has a mean
+register insertion of 416.2 ps (run 27: 497.0 ps); global route read
+setup +16.6 ps and hold +4.2 ps with no overflow; the detailed router
+left 1 M6 marker after 8 passes (run 27: 16 M4 markers at the SRAM
+seams); extracted it reads setup -42.4 ps (TNS -0.59 ns) and hold
+-1.6 ps (TNS -2.5 ps). The worst path is skew: a lane-select copy below
+a clone of the stream's clock gate launches at 427.8 ps, and a bank
+register on the ungated register tree captures at 349.7 ps, the two
+clock paths parting 77 ps from the port. Its outline is 48,372 um2.
+Its sign-off run (partition sign-off run 9) ended in `SIGNOFF OPEN`
+with 26 checks passed, DRC, LVS, equivalence, gate simulation,
+electrical, the drop and the outline goal among them, and slack and
+routing open on their pending rows (`runs/eleventh_routing.rst`,
+section 5).
+
+An ECO round on run 46 (clock pads, hold and slew passes) took TNS from
+-0.59 to -0.10 ns before routing but not the worst path, whose leaf the
+pass leaves unpadded for its other registers; its detailed route with
+only the touched nets unrouted read 1,378,056 violations in the first
+pass and was stopped, so a round still reroutes every net (about the
+detailed route's 1 h 43 min). Stitching the scan chains by clock leaf
+after the tree (runs 44 and a trial with a higher wire cost) cuts the
+tree's hold buffers from 8,947 to 1,639 or 1,745, but the chains' extra
+wire makes the global router detour nets into the SRAMs' pin edges: a
+clock net feeding two SRAMs' clock buffers (283 um against 97 um, hold
+-78.4 ps) or a write-data net (setup -294.1 ps). The order is out of
+the flow until it keeps out of those channels (`runs/eleventh_routing.rst`,
+section 2).
 
 Run 27 (commit 7e39a6c, `runs/sixth_routing.rst`), the partition before
 it, was routed to GDS from synthesis. It differs from run 23 in its clock:
@@ -126,6 +145,15 @@ which nothing fails any more (hold and clock slew, now removed) and on
 the routing rows (3 M6 shorts and 1 M6 spacing marker, rows written
 again). Routing and the partition's level remain.
 
+Run 47 (`runs/eleventh_routing.rst`, section 7) is the top built from
+synthesis on run 46's routed views, with the band guide edit and the
+reset ports' flow constraints corrected (commits 2793914 and 3646111):
+no overflow at global route (+24.6 ps, hold +9.6 ps), 1 marker after 10
+detailed passes (M5 spacing at the `scan_out[3]` pin on the south
+edge, none in a band; `band_free.py` passes with 1,625 of 1,625 tracks
+free), and extracted setup +26.8 ps and hold -1.4 ps (TNS -1.6 ps,
+inside the output stage).
+
 Run 45 (`runs/tenth_routing.rst`, section 3) is the top from run 36's
 tree with the global route's guides moved out of the framer bands
 wherever they changed layer through M6 inside one: the detailed router
@@ -137,7 +165,7 @@ views and has no sign-off run.
 
 ![Routed top](runs/fec_decoder_routed.png)
 
-The routed top above (run 45, macros in blue, M6 bands in yellow): the four partitions from west to east,
+The routed top above (run 47, macros in blue, M6 bands in yellow): the four partitions from west to east,
 the ingress and receive FIFO at the west edge, the output stage at the
 east edge, the counters and the clock trunk along the south edge;
 signal and clock wiring only.
@@ -180,16 +208,16 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Deadline misses at the rated rate | 0 | 0 | partition bench, density run |
 | Line and branch coverage | at least 90% | partition 99.9% and 99.9%, top 99.8% and 99.8% | `signoff --only coverage`, commit 9059b80 (`tb/README.rst`) |
 | Partition setup slack at SS, placed, ideal clocks | within 5% (45 ps) | +16.7 ps (TNS 0) | run 5, commit 0014725 |
-| Partition setup slack at SS, global route, propagated clocks | 0 | +16.6 ps (TNS 0; run 27: -23.4 ps) | run 43, `5_1_route`, commit 6fa81e7 |
-| Partition hold slack at FF, global route | 0 | +4.2 ps (after one hold pass of 1,186 buffers) | run 43, `5_1_route` |
-| Partition setup and hold, routed and extracted | 0 | setup -42.4 ps (TNS -0.59 ns, 97 endpoints), hold -1.6 ps (TNS -2.5 ps, 2 endpoints), no ECO round (run 27: -70.1 ps, TNS -40.0 ns, hold -11.2 ps) | run 43, `6_final`, commit 6fa81e7; partition sign-off run 8 agrees |
-| Partition detailed-route markers | 0 | 1 (M6 spacing to a framer band's blockage; run 27's 16 M4 seam markers gone) | run 43, `5_2_route` |
-| Partition IR drop | at most 0.5% | passes | partition sign-off run 8, run 43 (0.37% in run 5, run 23) |
-| Partition power | report | 204.09 mW (run 27: 206.49 mW) | partition sign-off run 8, run 43 |
+| Partition setup slack at SS, global route, propagated clocks | 0 | +16.6 ps (TNS 0; run 27: -23.4 ps) | run 46 (= run 43), `5_1_route`, commit 996809f |
+| Partition hold slack at FF, global route | 0 | +4.2 ps (after one hold pass of 1,186 buffers) | run 46 (= run 43), `5_1_route` |
+| Partition setup and hold, routed and extracted | 0 | setup -42.4 ps (TNS -0.59 ns, 97 endpoints), hold -1.6 ps (TNS -2.5 ps, 2 endpoints), no ECO round (run 27: -70.1 ps, TNS -40.0 ns, hold -11.2 ps) | run 46 (= run 43), `6_final`, commit 13d77eb; partition sign-off run 9 agrees |
+| Partition detailed-route markers | 0 | 1 (M6 spacing to a framer band's blockage; run 27's 16 M4 seam markers gone) | run 46 (= run 43), `5_2_route` |
+| Partition IR drop | at most 0.5% | passes | partition sign-off run 9, run 46 (0.37% in run 5, run 23) |
+| Partition power | report | 204.09 mW (run 27: 206.49 mW) | partition sign-off run 9, run 46 |
 | Partition free M6 tracks | at least a third | 34.2% (1,654 of 4,834) in 13 bands | run 27 views, `make own-m6-free` |
-| Partition cells | about 26,000 | 65,356 at synthesis (with 224 lane-select and rotation copies), 74,995 after the tree with 8,947 hold buffers and no clock pads, 76,586 routed | run 43 (run 27: 80,912 routed) |
-| Partition outline | at most 49,000 um2 | 48,372 um2 (156.06 by 309.96 um) | run 43 |
-| Partition after the tree, propagated clocks | 0 | setup -15.5 ps (TNS -0.05 ns), hold +9.1 ps; mean register insertion 416.2 ps (run 27: 497.0 ps) | run 43, `4_cts`, commit 6fa81e7 |
+| Partition cells | about 26,000 | 65,356 at synthesis (with 224 lane-select and rotation copies), 74,995 after the tree with 8,947 hold buffers and no clock pads, 76,586 routed | run 46 (= run 43; run 27: 80,912 routed) |
+| Partition outline | at most 49,000 um2 | 48,372 um2 (156.06 by 309.96 um) | run 46; partition sign-off run 9 (goal passes) |
+| Partition after the tree, propagated clocks | 0 | setup -15.5 ps (TNS -0.05 ns), hold +9.1 ps; mean register insertion 416.2 ps (run 27: 497.0 ps) | run 46 (= run 43), `4_cts`, commit 996809f |
 | Top's own cells | about 14,000 | 12,176 placed, 16,483 after the tree (3,120 hold buffers), 18,023 routed | run 9, commit 9e7bc1d; run 12 |
 | Top setup slack, placed with partition views, ideal clocks | 0 | +119.3 ps (TNS 0) | run 9, commit e332589 |
 | Top setup and hold after the tree, placement parasitics | 0 | setup +47.1 ps, hold +9.9 ps | run 9, `4_cts` |
@@ -202,7 +230,7 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Flat timing, top with four routed partitions | 0 | setup -70.1 ps (func, SS; the partition's own miss); hold -26.1 ps (func, FF), -20.5 ps (shift, FF), +7.1 and +7.6 ps at SS | `scripts/flat_timing.py`, run 28 with run 27 (`runs/sixth_routing.rst`, section 6) |
 | SLVT share | at most 25% | partition 3.0% routed; top 0.4% after the tree | run 27 `6_final.v`, `make own-slvt-share`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
-| Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off run 8, run 43 |
+| Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off run 9, run 46 |
 | Top DRC, LVS, IR drop, power, sign-off timing | sign-off | run on run 36: `SIGNOFF FAIL`, 25 checks passed, DRC, LVS, IR drop, electrical, clocks and crossings among them; slack fails only on removed rows; 3 M6 shorts and 1 M6 spacing marker; the partition's level open | top sign-off run on run 36 (`runs/ninth_routing.rst`, section 2) |
 
 The partition is well over its estimate of 26,000 cells with
@@ -214,39 +242,44 @@ is within the 78,000 that the size check allows (1.5 times the locked
 
 ## Open items
 
-The partition's eighth sign-off run (`runs/tenth_routing.rst`, section 5,
-run 43) ended in `SIGNOFF FAIL` with 25 checks passed: it failed only on
-the slew row, under which nothing fails any more (removed), and slack
-and routing are open on their rows, written again for run 43. The top's sign-off run
+The partition's ninth sign-off run (`runs/eleventh_routing.rst`,
+section 5, run 46) ended in `SIGNOFF OPEN` with 26 checks passed:
+slack and routing are open on their pending rows. The top's sign-off run
 on run 36 (`runs/ninth_routing.rst`, section 2) ended in
 `SIGNOFF FAIL` with 25 checks passed, DRC, LVS, the drop, electrical
 and clocks among them; it failed on the hold and clock-slew rows, under
 which nothing fails any more (removed), and on its routing markers
 (rows written again). Known misses and weaknesses, each with its figure:
 
-* Partition setup: -42.4 ps extracted (TNS -0.59 ns, run 43, no ECO
-  round; run 27: -70.1 ps, TNS -40.0 ns). The worst path runs from a
-  lane-select copy into the bank and is now skew: the bank's registers
-  under the gate clones capture at 349.7 ps against a launch at
-  427.8 ps. The ECO round (clock pads from the extracted slack, hold
-  and slew passes, a whole reroute of about two hours) has not been run
-  on run 43.
-* Partition hold: -1.6 ps at the fast corner (TNS -2.5 ps, run 43),
+* Partition setup: -42.4 ps extracted (TNS -0.59 ns, run 46 = run 43,
+  no ECO round; run 27: -70.1 ps, TNS -40.0 ns). The worst path runs
+  from a lane-select copy below a clone of the stream's clock gate
+  (launch 427.8 ps) into a bank register on the ungated register tree
+  (capture 349.7 ps). Extracted register clock arrivals lie 33 ps
+  before the placement estimate on average, and 0.6 to 69.3 ps from one
+  register to the next, so the tree balanced on estimates is not
+  balanced once routed. The ECO round's clock pads leave this leaf
+  unpadded for its other registers (TNS to -0.10 ns before routing);
+  the round's reroute of every net takes about as long as the detailed
+  route, and with only the touched nets unrouted the router read
+  1,378,056 violations (run 46's round, stopped).
+* Partition hold: -1.6 ps at the fast corner (TNS -2.5 ps, run 46),
   into the stream's stage-2 word registers.
-* Partition signal slew: run 27 had 0.767 ns against 0.32 ns at 14
-  pins; the ECO round now buffers the 5 nets behind them from the
-  extracted parasitics (`flow/slew_pass.tcl`), tried on run 27's
-  database only. Run 43's slew at sign-off is in `runs/tenth_routing.rst`.
 * Partition routing: 1 M6 spacing marker between `ring/macro_read[383]`
-  and a framer band's blockage, 0.19 um inside the band's edge (run
-  43); the band guide edit that cleared the top's finds no in-band
+  and a framer band's blockage, 0.19 um inside the band's edge (runs 43
+  and 46); the band guide edit that cleared the top's finds no in-band
   guide in the partition, so this one lies in a gcell row across the
-  band's edge and is not read down.
+  band's edge and is not read down. The ECO round now reroutes the nets
+  named in the router's marker report.
 * Partition scan order: stitching the chains by clock leaf after the
-  tree (run 44) cut the tree's hold buffers from 8,947 to 1,639, but
-  its global route read hold -78.4 ps before repair and its setup
-  repair did not end within an hour; the change is in the flow and the
-  cause is not read down.
+  tree cuts the tree's hold buffers from 8,947 to 1,639, but the chains'
+  extra wire makes the global router detour clock and data nets at the
+  SRAMs' pin edges (run 44 read down, and a trial at a higher wire
+  cost); it is out of the flow.
+* Partition stages: run 46 ran with the flow constraints of commit
+  4e2ba71; commit 3646111 changed the reset ports' input delays after
+  it, so its stages are stale against the current flow by their stamps
+  and the next partition run rebuilds them.
 * Top: run 45 (band guides) has no markers but no sign-off run, and it
   is built on run 27's views; the top's sign-off run on record is on
   run 36.
