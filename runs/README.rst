@@ -136,6 +136,10 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 46   996809f  fec_iteration  droute    n/m      n/m        n/m       n/m      1     n/m        eleventh_routing.rst
 46   996809f  fec_iteration  eco       -42.4    -102       -5.8      n/m      1     n/m        eleventh_routing.rst
 46   13d77eb  fec_iteration  final     -42.4    -590       -1.6      n/m      1     24,723     eleventh_routing.rst
+47   3646111  fec_decoder    tree      +24.0    0          +9.7      n/m      n/m   n/m        eleventh_routing.rst
+47   3646111  fec_decoder    groute    +24.6    0          +9.6      0        n/m   n/m        eleventh_routing.rst
+47   3646111  fec_decoder    droute    n/m      n/m        n/m       n/m      1     n/m        eleventh_routing.rst
+47   3646111  fec_decoder    final     +26.8    0          -1.4      n/m      1     196,957    eleventh_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take

@@ -275,3 +275,51 @@ The hold miss (-1.4 ps, TNS -1.6 ps) is inside the top, from
 ``u_output/out_data[35]`` (launch 614.1 ps at the fast corner) into
 ``u_output/queue[2][35]`` (capture 697.2 ps). The area is 196,957 um2
 of cells, taps, macros and partitions.
+
+8. Flat timing of run 47 with run 46
+====================================
+
+``scripts/flat_timing.py`` timed the top's final netlist and SPEF with
+the four partitions' own netlist and SPEF in sta, beside the top's
+sign-off run. The whole set of modes and corners did not fit beside
+it, so the fast corner ran first, one mode a session (``--modes func
+--corners fast``, 23 minutes with the sign-off run loading the
+machine):
+
+.. code-block:: text
+
+   func   fast          146.8        -24.0
+   FAIL: func fast: hold slack -24.0 ps
+   Slack: setup 146.8 ps, hold -24.0 ps, setup TNS 0.0 ps, hold TNS -707.9 ps
+
+The misses are the partitions' output paths into the spine registers:
+
+.. code-block:: text
+
+    627.0  627.0   clock network delay (propagated)
+      0.0  627.0 ^ u_iteration1/departure/next_word[47]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+     33.2  660.2 ^ u_iteration1/departure/next_word[47]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+      8.7  668.9 v u_iteration1/departure/_1026_/Y (NOR2x1_ASAP7_75t_L)
+     14.4  683.2 v u_iteration1/output11472/Y (BUFx2_ASAP7_75t_L)
+      0.8  684.0 v u_spine1/out_data[47]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+    717.9  717.9   clock network delay (propagated)
+    -23.5  702.4   clock reconvergence pessimism
+      5.6  708.0   library hold time
+                   -24.0   slack (VIOLATED)
+
+The top's own final stage, timed with the partition's fast view, met
+hold on these paths with the 30 ps margin its global route gives block
+paths (its worst hold, -1.4 ps, is inside the output stage): the view
+and the flat netlist disagree by about 25 ps here, as run 28's flat
+timing with run 27 did (-26.1 ps). The views are written without the
+SDC's input driver, so that known cause is out; which part of the
+partition's clock and output path the view carries differently is not
+read down yet. Until it is, the top's hold margin on block paths
+(``block_hold_margin``) must cover the gap: 55 ps instead of 30 is the
+next top run's setting to judge.
+
+The shift mode at the fast corner was then timed alone (``--modes shift
+--corners fast``): setup +713.9 ps, hold +4.4 ps (run 28 with run 27:
+-20.5 ps). The slow corner of either mode was not run this session, so
+flat timing has no pass on record: the functional fast corner fails
+and two of the four runs are missing.

@@ -221,13 +221,13 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Top's own cells | about 14,000 | 12,176 placed, 16,483 after the tree (3,120 hold buffers), 18,023 routed | run 9, commit 9e7bc1d; run 12 |
 | Top setup slack, placed with partition views, ideal clocks | 0 | +119.3 ps (TNS 0) | run 9, commit e332589 |
 | Top setup and hold after the tree, placement parasitics | 0 | setup +47.1 ps, hold +9.9 ps | run 9, `4_cts` |
-| Top setup and hold at global route | 0 | setup +17.4 ps (TNS 0), hold +10.0 ps (input-port paths +35 ps, block and macro paths +30 ps), no overflow, on run 27's routed views | run 36, `5_1_route`, commit 624917c |
+| Top setup and hold at global route | 0 | setup +24.6 ps (TNS 0), hold +9.6 ps (input-port paths +35 ps, block and macro paths +30 ps), no overflow, on run 46's routed views | run 47, `5_1_route`, commit 3646111 |
 | Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +10.1 ps (TNS 0), hold +5.6 ps; sign-off reads setup +5.7 ps, hold +5.6 ps, no miss at any corner or mode | run 36, `6_final`, commit 624917c; top sign-off run on run 36 |
 | Top clock slew | at most 60 ps | no miss (run 31: 68.8 ps at 9 pins) | top sign-off run on run 36 |
-| Top detailed-route markers | 0 | 0 with the band guide edit (run 36: 3 M6 shorts in framer bands and 1 M6 spacing marker); `band_free.py` passes, 1,625 of 1,625 band tracks free | run 45, `5_2_route`, flow of commit 8148ef4; no sign-off run yet |
+| Top detailed-route markers | 0 | 1 (M5 spacing at the `scan_out[3]` pin on the south edge; none in a band, `band_free.py` passes with 1,625 of 1,625 band tracks free); run 45: 0; run 36: 3 M6 shorts in framer bands and 1 M6 spacing marker | run 47, `5_2_route`, commit 3646111 |
 | Top static IR drop | at most 1.5% (the top's share of 2%) | VDD 0.80% (5.61 mV), VSS 1.04% (7.27 mV), each partition at 206.5 mW | top sign-off run on run 36 |
 | Top power | report | 855.1 mW with the four partitions | top sign-off run on run 36 |
-| Flat timing, top with four routed partitions | 0 | setup -70.1 ps (func, SS; the partition's own miss); hold -26.1 ps (func, FF), -20.5 ps (shift, FF), +7.1 and +7.6 ps at SS | `scripts/flat_timing.py`, run 28 with run 27 (`runs/sixth_routing.rst`, section 6) |
+| Flat timing, top with four routed partitions | 0 | fast corner: hold -24.0 ps (func; TNS -0.71 ns, partition outputs into the spine registers), +4.4 ps (shift), setup +146.8 and +713.9 ps; slow corner not run (run 28 with run 27: setup -70.1 ps at SS, hold -26.1 and -20.5 ps at FF) | `scripts/flat_timing.py`, run 47 with run 46 (`runs/eleventh_routing.rst`, section 8) |
 | SLVT share | at most 25% | partition 3.0% routed; top 0.4% after the tree | run 27 `6_final.v`, `make own-slvt-share`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off run 9, run 46 |
@@ -280,17 +280,26 @@ which nothing fails any more (removed), and on its routing markers
   4e2ba71; commit 3646111 changed the reset ports' input delays after
   it, so its stages are stale against the current flow by their stamps
   and the next partition run rebuilds them.
-* Top: run 45 (band guides) has no markers but no sign-off run, and it
-  is built on run 27's views; the top's sign-off run on record is on
-  run 36.
-* The top (run 36) was built on run 27's views; it is to be built
-  again once the partition changes.
+* Top: run 47 is built on run 46's views. Its extracted hold misses by
+  1.4 ps at 2 endpoints inside the output stage
+  (`u_output/out_data[35]` into a scan input of `u_output/queue[2][35]`,
+  both modes at the fast corner), and its detailed route left 1 M5
+  spacing marker at the `scan_out[3]` pin on the south edge. Its
+  sign-off run is in `runs/eleventh_routing.rst`, section 9; the pending
+  rows of the top still describe run 36's markers until they are
+  written again for run 47.
 * Routing the top's clock nets on M4 to M6 instead of M4 to M7 (run 42)
   left 2 of the shorts and lost setup (-27.4 ps) and hold (-15.6 ps);
   it is not taken.
-* Flat timing of run 28's top with run 27's partition fails: setup
-  -70.1 ps (the partition's own miss) and hold -26.1 ps (func) and
-  -20.5 ps (shift) at the fast corner, worse than either level alone.
+* Flat timing of run 47's top with run 46's partition, fast corner:
+  hold -24.0 ps in func (TNS -0.71 ns, the partitions' output paths into
+  the spine registers, which the top's view-based timing meets with its
+  30 ps block margin) and +4.4 ps in shift; setup +146.8 and +713.9 ps.
+  The slow corner was not run this session, so flat timing has no pass.
+  The view and the flat netlist disagree by about 25 ps on those paths
+  (run 28 with run 27: -26.1 ps); the cause is not read down, and the
+  top's block hold margin is to be raised to cover it in the next top
+  run.
 * No antenna repair: the kit's technology LEF has no antenna rules and
   its library no diode cell, so `check_antennas` (run after detailed
   routing at both levels) has nothing to find, and sign-off's antenna
