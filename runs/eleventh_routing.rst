@@ -323,3 +323,35 @@ The shift mode at the fast corner was then timed alone (``--modes shift
 -20.5 ps). The slow corner of either mode was not run this session, so
 flat timing has no pass on record: the functional fast corner fails
 and two of the four runs are missing.
+
+9. Top sign-off run on run 47
+=============================
+
+``signoff run signoff/fec_decoder.toml -j 12 --record`` ran on run 47's
+files with run 46's views and sign-off results, in 60 minutes (the
+flat timing runs of section 8 beside it):
+
+.. code-block:: text
+
+   FAIL  slack        43 of 45 items passed, 1890 s
+           fail hold/func/FF: -0.001401 ns (at least 0), u_output/out_data[35]$_SDFF_PN0_/QN to u_output/queue[2][35]$_DFFE_PP_/SI; 2 of 6760 endpoints miss, by 0.001646 ns in all
+           fail hold/shift/FF: -0.001401 ns (at least 0), u_output/out_data[35]$_SDFF_PN0_/QN to u_output/queue[2][35]$_DFFE_PP_/SI; 2 of 6760 endpoints miss, by 0.001646 ns in all
+   PASS  drc          3 of 3 items passed, 3301 s
+   FAIL  routing      5 of 8 items passed, 3621 s
+           fail rules/Metal_Spacing/M5: 1 in .../routing/violations.txt: VDD and scan_out[3] at 661.524 0.573 um
+           fail pending/rules/Short/M6: nothing fails under the pending row fec_decoder:routing:rules/Short/M6: remove the row
+           fail pending/rules/Metal_Spacing/M6: nothing fails under the pending row fec_decoder:routing:rules/Metal_Spacing/M6: remove the row
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL fec_decoder (not signed off): 26 passed; failed: routing, slack; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup reads +28.8 ps, power 845.47 mW with the four partitions, the
+die 250,690 um2 against the 254,000 um2 goal (passes), 213,800 um of
+wire. DRC, LVS, the drop, electrical, clocks, crossings, equivalence
+and gate simulation pass. The run fails on the two run-36 routing rows,
+under which nothing fails any more (removed: run 36's M6 shorts and
+spacing marker are gone), on the new M5 marker and on the 1.4 ps hold
+miss, both now on pending rows with their figures, and it is open on
+the partition's level. ``runs/signoff.csv`` took the run's figures,
+the top bench's busy-share figures among them (26.42 to 26.83% per
+macro in partition 0 at the workload's error density).

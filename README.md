@@ -152,7 +152,14 @@ no overflow at global route (+24.6 ps, hold +9.6 ps), 1 marker after 10
 detailed passes (M5 spacing at the `scan_out[3]` pin on the south
 edge, none in a band; `band_free.py` passes with 1,625 of 1,625 tracks
 free), and extracted setup +26.8 ps and hold -1.4 ps (TNS -1.6 ps,
-inside the output stage).
+inside the output stage). Its sign-off run (top sign-off run on run 47,
+section 9) ended in `SIGNOFF FAIL` with 26 checks passed, DRC, LVS, the
+drop, electrical, clocks and the 254,000 um2 outline goal (250,690 um2)
+among them; it failed on that hold miss, the M5 marker and two stale
+run-36 routing rows, and the partition's level is open. Flat timing of
+run 47 with run 46 at the fast corner reads hold -24.0 ps in the
+functional mode at the partitions' outputs into the spine registers
+(section 8).
 
 Run 45 (`runs/tenth_routing.rst`, section 3) is the top from run 36's
 tree with the global route's guides moved out of the framer bands
@@ -222,16 +229,17 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Top setup slack, placed with partition views, ideal clocks | 0 | +119.3 ps (TNS 0) | run 9, commit e332589 |
 | Top setup and hold after the tree, placement parasitics | 0 | setup +47.1 ps, hold +9.9 ps | run 9, `4_cts` |
 | Top setup and hold at global route | 0 | setup +24.6 ps (TNS 0), hold +9.6 ps (input-port paths +35 ps, block and macro paths +30 ps), no overflow, on run 46's routed views | run 47, `5_1_route`, commit 3646111 |
-| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +10.1 ps (TNS 0), hold +5.6 ps; sign-off reads setup +5.7 ps, hold +5.6 ps, no miss at any corner or mode | run 36, `6_final`, commit 624917c; top sign-off run on run 36 |
-| Top clock slew | at most 60 ps | no miss (run 31: 68.8 ps at 9 pins) | top sign-off run on run 36 |
+| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +26.8 ps (TNS 0), hold -1.4 ps (TNS -1.6 ps, 2 endpoints in the output stage); sign-off reads setup +28.8 ps, hold -1.4 ps in both modes at FF | run 47, `6_final`, commit 3646111; top sign-off run on run 47 |
+| Top clock slew | at most 60 ps | no miss (run 31: 68.8 ps at 9 pins) | top sign-off run on run 47 (clocks passes) |
 | Top detailed-route markers | 0 | 1 (M5 spacing at the `scan_out[3]` pin on the south edge; none in a band, `band_free.py` passes with 1,625 of 1,625 band tracks free); run 45: 0; run 36: 3 M6 shorts in framer bands and 1 M6 spacing marker | run 47, `5_2_route`, commit 3646111 |
-| Top static IR drop | at most 1.5% (the top's share of 2%) | VDD 0.80% (5.61 mV), VSS 1.04% (7.27 mV), each partition at 206.5 mW | top sign-off run on run 36 |
-| Top power | report | 855.1 mW with the four partitions | top sign-off run on run 36 |
+| Top static IR drop | at most 1.5% (the top's share of 2%) | passes (run 36: VDD 0.80%, VSS 1.04%, each partition at 206.5 mW) | top sign-off run on run 47 |
+| Top power | report | 845.47 mW with the four partitions (run 36: 855.1 mW) | top sign-off run on run 47 |
+| Top outline | at most 254,000 um2 | 250,690 um2 | top sign-off run on run 47 (goal passes) |
 | Flat timing, top with four routed partitions | 0 | fast corner: hold -24.0 ps (func; TNS -0.71 ns, partition outputs into the spine registers), +4.4 ps (shift), setup +146.8 and +713.9 ps; slow corner not run (run 28 with run 27: setup -70.1 ps at SS, hold -26.1 and -20.5 ps at FF) | `scripts/flat_timing.py`, run 47 with run 46 (`runs/eleventh_routing.rst`, section 8) |
 | SLVT share | at most 25% | partition 3.0% routed; top 0.4% after the tree | run 27 `6_final.v`, `make own-slvt-share`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off run 9, run 46 |
-| Top DRC, LVS, IR drop, power, sign-off timing | sign-off | run on run 36: `SIGNOFF FAIL`, 25 checks passed, DRC, LVS, IR drop, electrical, clocks and crossings among them; slack fails only on removed rows; 3 M6 shorts and 1 M6 spacing marker; the partition's level open | top sign-off run on run 36 (`runs/ninth_routing.rst`, section 2) |
+| Top DRC, LVS, IR drop, power, sign-off timing | sign-off | run on run 47: `SIGNOFF FAIL`, 26 checks passed, DRC, LVS, IR drop, electrical, clocks, crossings and goals among them; slack fails on hold -1.4 ps, routing on 1 M5 marker and on two run-36 rows (removed since); the partition's level open | top sign-off run on run 47 (`runs/eleventh_routing.rst`, section 9) |
 
 The partition is well over its estimate of 26,000 cells with
 ROOT_ENGINES = 1, the smallest setting. The syndrome bank alone takes
@@ -247,9 +255,12 @@ section 5, run 46) ended in `SIGNOFF OPEN` with 26 checks passed:
 slack and routing are open on their pending rows. The top's sign-off run
 on run 36 (`runs/ninth_routing.rst`, section 2) ended in
 `SIGNOFF FAIL` with 25 checks passed, DRC, LVS, the drop, electrical
-and clocks among them; it failed on the hold and clock-slew rows, under
-which nothing fails any more (removed), and on its routing markers
-(rows written again). Known misses and weaknesses, each with its figure:
+and clocks among them. The top's sign-off run on run 47
+(`runs/eleventh_routing.rst`, section 9) ended in `SIGNOFF FAIL` with
+26 checks passed: slack failed on a hold miss of 1.4 ps, routing on one
+M5 marker and on two rows of run 36 under which nothing fails any more
+(removed); both misses are now on pending rows, and the partition's
+level is open. Known misses and weaknesses, each with its figure:
 
 * Partition setup: -42.4 ps extracted (TNS -0.59 ns, run 46 = run 43,
   no ECO round; run 27: -70.1 ps, TNS -40.0 ns). The worst path runs
@@ -284,10 +295,8 @@ which nothing fails any more (removed), and on its routing markers
   1.4 ps at 2 endpoints inside the output stage
   (`u_output/out_data[35]` into a scan input of `u_output/queue[2][35]`,
   both modes at the fast corner), and its detailed route left 1 M5
-  spacing marker at the `scan_out[3]` pin on the south edge. Its
-  sign-off run is in `runs/eleventh_routing.rst`, section 9; the pending
-  rows of the top still describe run 36's markers until they are
-  written again for run 47.
+  spacing marker at the `scan_out[3]` pin on the south edge; both are
+  on pending rows (top sign-off run on run 47).
 * Routing the top's clock nets on M4 to M6 instead of M4 to M7 (run 42)
   left 2 of the shorts and lost setup (-27.4 ps) and hold (-15.6 ps);
   it is not taken.
