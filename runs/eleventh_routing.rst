@@ -355,3 +355,23 @@ miss, both now on pending rows with their figures, and it is open on
 the partition's level. ``runs/signoff.csv`` took the run's figures,
 the top bench's busy-share figures among them (26.42 to 26.83% per
 macro in partition 0 at the workload's error density).
+
+Once the top's sign-off run had ended, the slow corner of both modes
+ran side by side on the idle machine (15 minutes):
+
+.. code-block:: text
+
+   shift  slow          540.6         19.8
+   FAIL: func slow: setup slack -42.4 ps
+   FAIL: func slow: hold slack -42.6 ps
+
+Setup at the slow corner is the partition's own miss (-42.4 ps, the
+same path in each copy). The hold miss at the slow corner is the same
+partition-output path as at the fast corner, larger: the departure
+register launches at 1,008.5 ps and the spine register captures at
+1,187.6 ps, 179 ps later, less 40.3 ps of reconvergence pessimism. The
+top's sign-off run, which times the partition by its slow and fast
+views, met hold at both corners on these paths, so the views hide about
+40 ps at the slow corner and 25 ps at the fast one. Flat timing of run
+47 with run 46 therefore fails in the functional mode at both corners
+and passes in shift at both.

@@ -157,9 +157,9 @@ section 9) ended in `SIGNOFF FAIL` with 26 checks passed, DRC, LVS, the
 drop, electrical, clocks and the 254,000 um2 outline goal (250,690 um2)
 among them; it failed on that hold miss, the M5 marker and two stale
 run-36 routing rows, and the partition's level is open. Flat timing of
-run 47 with run 46 at the fast corner reads hold -24.0 ps in the
-functional mode at the partitions' outputs into the spine registers
-(section 8).
+run 47 with run 46 reads hold -24.0 ps (fast) and -42.6 ps (slow) in
+the functional mode at the partitions' outputs into the spine
+registers, which the views hide, and passes in shift (section 8).
 
 Run 45 (`runs/tenth_routing.rst`, section 3) is the top from run 36's
 tree with the global route's guides moved out of the framer bands
@@ -235,7 +235,7 @@ figure names the run that made it; runs are listed in `runs/README.rst`.
 | Top static IR drop | at most 1.5% (the top's share of 2%) | passes (run 36: VDD 0.80%, VSS 1.04%, each partition at 206.5 mW) | top sign-off run on run 47 |
 | Top power | report | 845.47 mW with the four partitions (run 36: 855.1 mW) | top sign-off run on run 47 |
 | Top outline | at most 254,000 um2 | 250,690 um2 | top sign-off run on run 47 (goal passes) |
-| Flat timing, top with four routed partitions | 0 | fast corner: hold -24.0 ps (func; TNS -0.71 ns, partition outputs into the spine registers), +4.4 ps (shift), setup +146.8 and +713.9 ps; slow corner not run (run 28 with run 27: setup -70.1 ps at SS, hold -26.1 and -20.5 ps at FF) | `scripts/flat_timing.py`, run 47 with run 46 (`runs/eleventh_routing.rst`, section 8) |
+| Flat timing, top with four routed partitions | 0 | func: hold -24.0 ps at FF and -42.6 ps at SS (partition outputs into the spine registers, which the views hide), setup -42.4 ps at SS (the partition's own miss), +146.8 ps at FF; shift passes (hold +4.4 ps FF, +19.8 ps SS) (run 28 with run 27: setup -70.1 ps at SS, hold -26.1 and -20.5 ps at FF) | `scripts/flat_timing.py`, run 47 with run 46 (`runs/eleventh_routing.rst`, section 8) |
 | SLVT share | at most 25% | partition 3.0% routed; top 0.4% after the tree | run 27 `6_final.v`, `make own-slvt-share`; run 9 `4_cts` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 | Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off run 9, run 46 |
@@ -300,15 +300,15 @@ level is open. Known misses and weaknesses, each with its figure:
 * Routing the top's clock nets on M4 to M6 instead of M4 to M7 (run 42)
   left 2 of the shorts and lost setup (-27.4 ps) and hold (-15.6 ps);
   it is not taken.
-* Flat timing of run 47's top with run 46's partition, fast corner:
-  hold -24.0 ps in func (TNS -0.71 ns, the partitions' output paths into
-  the spine registers, which the top's view-based timing meets with its
-  30 ps block margin) and +4.4 ps in shift; setup +146.8 and +713.9 ps.
-  The slow corner was not run this session, so flat timing has no pass.
-  The view and the flat netlist disagree by about 25 ps on those paths
-  (run 28 with run 27: -26.1 ps); the cause is not read down, and the
-  top's block hold margin is to be raised to cover it in the next top
-  run.
+* Flat timing of run 47's top with run 46's partition fails in the
+  functional mode: hold -24.0 ps at the fast corner and -42.6 ps at the
+  slow one, on the partitions' output paths into the spine registers,
+  which the top's view-based timing and its sign-off meet; setup
+  -42.4 ps at the slow corner is the partition's own miss. Shift passes
+  at both corners. The views hide about 25 ps (fast) and 40 ps (slow) on
+  those paths (run 28 with run 27: -26.1 ps at the fast corner); the
+  cause is not read down, and the top's block hold margin is to cover
+  it in the next top run.
 * No antenna repair: the kit's technology LEF has no antenna rules and
   its library no diode cell, so `check_antennas` (run after detailed
   routing at both levels) has nothing to find, and sign-off's antenna
