@@ -17,11 +17,11 @@ set_clock_uncertainty -hold  8.0   [get_clocks {core_clk rx_clk}]
 # Mode
 # ==================================================================
 
-# Scan shift: every scan flop takes SI, so only chain paths are timed
+# Scan shift: every scan flop takes SI and every clock gate is held open
+# by its test enable, so only chain paths are timed
 set_case_analysis 1 [get_ports scan_en]
 
-# Test mode: the reset ports drive the synchronous resets directly and
-# the clock gates are held open
+# Test mode: the reset ports drive the synchronous resets directly
 set_case_analysis 1 [get_ports scan_mode]
 
 # ==================================================================

@@ -15,10 +15,11 @@ set_clock_uncertainty -hold  8.0  [get_clocks core_clk]
 # Mode
 # ==================================================================
 
-# Functional mode: scan shift off, so the scan multiplexers pass D
+# Functional mode: scan shift off, so the scan multiplexers pass D and
+# every clock gate follows its enable
 set_case_analysis 0 [get_ports scan_en]
 
-# Functional mode: test mode off, clock gates follow their enables
+# Test mode off. scan_mode has no load in the partition.
 set_case_analysis 0 [get_ports scan_mode]
 
 # ==================================================================

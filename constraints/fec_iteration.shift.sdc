@@ -15,10 +15,11 @@ set_clock_uncertainty -hold  8.0   [get_clocks core_clk]
 # Mode
 # ==================================================================
 
-# Scan shift: every scan flop takes SI, so only chain paths are timed
+# Scan shift: every scan flop takes SI and every clock gate is held open
+# by its test enable, so only chain paths are timed
 set_case_analysis 1 [get_ports scan_en]
 
-# Test mode: clock gates held open by their test enable
+# Test mode on. scan_mode has no load in the partition.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ==================================================================
