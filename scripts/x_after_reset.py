@@ -9,6 +9,8 @@ expressions, so Yosys elaborates it first (read_slang and proc, no
 optimization) into one plain Verilog module, with the SRAMs left as
 cells. Icarus then runs scripts/x_after_reset_tb.sv on it with the
 SRAM models of tb/models, every register and memory starting unknown.
+The models are built without their access monitor, which Icarus cannot
+read (FAKERAM_NO_MONITOR).
 After reset the bench sends five register reads and then --rows rows
 of zeros, which are codewords, and judges the outputs from the release
 of the resets to --cycles core cycles after the last row.
@@ -73,7 +75,7 @@ def main():
 
     steps = [
         ("yosys", ["yosys", "-q", "-s", script], "elaborate.log"),
-        ("iverilog", ["iverilog", "-g2012", "-s", "x_after_reset_tb", "-o", simulation, design, bench] + models,
+        ("iverilog", ["iverilog", "-g2012", "-DFAKERAM_NO_MONITOR", "-s", "x_after_reset_tb", "-o", simulation, design, bench] + models,
          "compile.log"),
         ("vvp", ["vvp", "-n", simulation, f"+check_cycles={options.cycles}", f"+rows={options.rows}"], "run.log"),
     ]

@@ -77,13 +77,19 @@ own-checks:
 # Planted faults
 # ==================================================================
 
-# Each check runs on a bad copy of its input, and must fail there. A
-# fault that cannot be planted stops the target.
+# Each check runs on a bad copy of its input, and must fail there on
+# the line that names its fault ($(3)): a check that stops on anything
+# else, a missing tool or a compile error, fails the target. A fault
+# that cannot be planted stops the target too.
+comma := ,
+
 define own_fault
 	@echo "== $(1)"
 	@if $(2) > $(OWN_FAULTS)/$(1).log 2>&1; then \
 	  tail -3 $(OWN_FAULTS)/$(1).log; echo "own-faults: $(1) passed with its fault"; exit 1; fi
-	@grep -E "^(FAIL|unknown output)" $(OWN_FAULTS)/$(1).log | head -2; tail -1 $(OWN_FAULTS)/$(1).log
+	@grep -m 1 -E "$(3)" $(OWN_FAULTS)/$(1).log \
+	  || { tail -3 $(OWN_FAULTS)/$(1).log; echo "own-faults: $(1) failed for another reason"; exit 1; }
+	@tail -1 $(OWN_FAULTS)/$(1).log
 endef
 
 own-faults:
@@ -98,16 +104,16 @@ own-faults:
 	$(PYTHON) scripts/plant_fault.py reset rtl/top/fec_decoder.sv $(OWN_FAULTS)/fec_decoder.sv
 	$(PYTHON) scripts/plant_fault.py period constraints/fec_decoder.func.sdc $(OWN_FAULTS)/fec_decoder.func.sdc
 	$(PYTHON) scripts/plant_fault.py band $(OWN_FAULT_DEF) $(OWN_FAULTS)/band.def
-	$(call own_fault,no_256x128,$(PYTHON) scripts/no_256x128.py $(OWN_FAULTS)/withdrawn.v)
-	$(call own_fault,no_256x128_def,$(PYTHON) scripts/no_256x128.py $(OWN_FAULTS)/withdrawn.def)
-	$(call own_fault,no_256x128_odb,$(PYTHON) scripts/no_256x128.py $(OWN_FAULTS)/withdrawn.odb)
-	$(call own_fault,no_256x128_gds,$(PYTHON) scripts/no_256x128.py $(OWN_FAULTS)/withdrawn.gds)
-	$(call own_fault,slvt_share,$(PYTHON) scripts/slvt_share.py $(OWN_FAULTS)/slvt.v)
-	$(call own_fault,m6_free,$(PYTHON) scripts/m6_free.py $(OWN_FAULTS)/m6.lef)
-	$(call own_fault,utilization,$(PYTHON) scripts/utilization.py $(OWN_FAULTS)/core.odb)
+	$(call own_fault,no_256x128,$(PYTHON) scripts/no_256x128.py $(OWN_FAULTS)/withdrawn.v,^no_256x128: FAIL$(comma) [1-9][0-9]* findings)
+	$(call own_fault,no_256x128_def,$(PYTHON) scripts/no_256x128.py $(OWN_FAULTS)/withdrawn.def,^no_256x128: FAIL$(comma) [1-9][0-9]* findings)
+	$(call own_fault,no_256x128_odb,$(PYTHON) scripts/no_256x128.py $(OWN_FAULTS)/withdrawn.odb,^no_256x128: FAIL$(comma) [1-9][0-9]* findings)
+	$(call own_fault,no_256x128_gds,$(PYTHON) scripts/no_256x128.py $(OWN_FAULTS)/withdrawn.gds,^no_256x128: FAIL$(comma) [1-9][0-9]* findings)
+	$(call own_fault,slvt_share,$(PYTHON) scripts/slvt_share.py $(OWN_FAULTS)/slvt.v,^slvt_share: FAIL$(comma) [1-9][0-9]* of)
+	$(call own_fault,m6_free,$(PYTHON) scripts/m6_free.py $(OWN_FAULTS)/m6.lef,^FAIL: .* fewer than a third)
+	$(call own_fault,utilization,$(PYTHON) scripts/utilization.py $(OWN_FAULTS)/core.odb,^utilization: FAIL$(comma) [1-9][0-9]* of)
 	$(call own_fault,x_after_reset,$(PYTHON) scripts/x_after_reset.py --rows 0 --out $(OWN_FAULTS)/x_after_reset \
-	  $(filter-out rtl/top/fec_decoder.sv,$(DECODER_RTL)) $(OWN_FAULTS)/fec_decoder.sv)
+	  $(filter-out rtl/top/fec_decoder.sv,$(DECODER_RTL)) $(OWN_FAULTS)/fec_decoder.sv,^x_after_reset: FAIL$(comma) outputs unknown in [1-9][0-9]* cycles)
 	$(call own_fault,flat_timing,$(PYTHON) scripts/flat_timing.py --modes func --corners slow \
-	  --sdc $(OWN_FAULTS)/fec_decoder.{mode}.sdc --out $(OWN_FAULTS)/flat $(OWN_FLAT_ARGS))
-	$(call own_fault,band_free,$(PYTHON) scripts/band_free.py --lef $(OWN_FAULT_LEF) $(OWN_FAULTS)/band.def)
+	  --sdc $(OWN_FAULTS)/fec_decoder.{mode}.sdc --out $(OWN_FAULTS)/flat $(OWN_FLAT_ARGS),^FAIL: func slow: setup slack)
+	$(call own_fault,band_free,$(PYTHON) scripts/band_free.py --lef $(OWN_FAULT_LEF) $(OWN_FAULTS)/band.def,^band_free: FAIL$(comma) [0-9]+ of)
 	@echo "own-faults: every check fails on its fault"

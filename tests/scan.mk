@@ -4,10 +4,12 @@
 
 .PHONY: scan-shift scan-shift-iteration scan-shift-decoder scan-shift-fault
 
-# Placed databases by default. The final run names the routed stage,
-# for example SCAN_STAGE=6_final. The top is simulated with the netlist
-# of the partition database whose views it was built with.
-SCAN_STAGE        ?= 3_place
+# The final databases by default, as make signoff runs it, since the
+# clock tree, hold repair and gate cloning rewire the chains after
+# placement. An earlier stage can be named, as SCAN_STAGE=3_place. The
+# top is simulated with the netlist of the partition database whose
+# views it was built with.
+SCAN_STAGE        ?= 6_final
 SCAN_ITERATION_DB ?= $(ITERATION)/$(SCAN_STAGE).odb
 SCAN_DECODER_DB   ?= $(DECODER)/$(SCAN_STAGE).odb
 SCAN_BLOCK_DB     ?= $(SCAN_ITERATION_DB)

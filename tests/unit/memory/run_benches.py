@@ -74,7 +74,8 @@ def main():
     else:
         failed += 1
 
-    # The same in four-state simulation, with the ring's content unknown
+    # The same in four-state simulation, with the ring's content unknown.
+    # Icarus cannot read the SRAM model's access monitor, so it is left out.
     ring_units = ["access_start_pkg", "access_table", "stream_registers", "sram_256x64", "sram_ring",
                   "flip_locator", "flip_queue", "recent_read_table", "write_back", "output_register"]
     rtl = os.path.join(REPOSITORY, "rtl")
@@ -82,7 +83,8 @@ def main():
     files += [os.path.join(rtl, "iteration", f"{unit}.sv") for unit in ring_units]
     files += [os.path.join(REPOSITORY, "tb", "models", "fakeram_256x64.sv"), os.path.join(HERE, "ring_tb.sv")]
     image = os.path.join(arguments.work, "ring_tb.vvp")
-    compiled = subprocess.run(["iverilog", "-g2012", "-gsupported-assertions", "-o", image, "-s", "ring_tb", *files],
+    compiled = subprocess.run(["iverilog", "-g2012", "-gsupported-assertions", "-DFAKERAM_NO_MONITOR", "-o", image,
+                           "-s", "ring_tb", *files],
                               capture_output=True, text=True)
     result = subprocess.run(["vvp", "-n", image, f"+table={table}"], capture_output=True, text=True)
     if compiled.returncode == 0 and report(result, "ring, Icarus four-state"):
