@@ -9,9 +9,12 @@ Spurrite-FEC integration notes
 1. Design
 =========
 
-``fec_decoder`` is the receive decoder of one OTU4 port. It takes the
-stream of the lane deskew block on ``rx_clk`` and hands the corrected
-stream, without its FEC parity, to the OTN deframer on ``core_clk``. It
+``fec_decoder`` is the receive decoder of one OTU4 port. It decodes the
+continuously interleaved BCH code of the CI-BCH thesis, not the staircase
+FEC of ITU-T G.709.2 (OTU4-SC), so the transmitter must encode that code.
+It takes the stream of the lane deskew block on ``rx_clk`` and hands the
+corrected stream, without its FEC parity, to the OTN deframer on
+``core_clk``. It
 is delivered as one hard block, with four ``fec_iteration`` partitions
 inside. The operation is given in the Spurrite-FEC receive decoder
 specification, and the ports, packets and registers in the Spurrite-FEC
@@ -70,10 +73,10 @@ respect.
 * A pulse of one cycle is enough, since the synchronizers hold the
   reset for two more edges. The benches apply pulses of one and two
   cycles of each clock.
-* The two resets may be released in either order. Beats at ``rx_*`` are
-  accepted from the first receive cycle after the handshake, at most 20
-  ``rx_clk`` cycles after the later release. Earlier beats are discarded
-  and not counted.
+* The two resets may be released in either order. Every beat sampled
+  at ``rx_*`` from the 20th rising edge of ``rx_clk`` after the later
+  release is accepted. Beats before the handshake completes are
+  discarded and not counted.
 * Configuration beats are accepted from that cycle on. Row data is
   accepted from the next start of row.
 * After a core reset the rows inside the block are lost. Every
@@ -90,8 +93,8 @@ Step  Action
 2     hold ``core_rst_n`` and ``rx_rst_n`` low, with ``scan_en`` and
       ``scan_mode`` at 0
 3     release both resets, in either order
-4     send configuration beats or rows from at most 20 ``rx_clk`` cycles
-      after the later release, rows starting with ``rx_sor`` = 1
+4     send configuration beats or rows from the 20th rising edge of
+      ``rx_clk`` after the later release, rows starting with ``rx_sor`` = 1
 ===== =======================================================================
 
 ``scan_en`` and ``scan_mode`` are not timed in functional mode and must
@@ -173,11 +176,12 @@ core reset (from its third edge)    0          0         0         0          0
 
 ``alarm_uncorrectable`` holds one value for all 239 beats of a row. It
 is 1 when the row may still hold errors: the fourth iteration found an
-uncorrectable codeword that holds bits of the row, or the row was not
-checked by all of its codewords (specification, section 4.5). The
-second case covers the first seven valid rows after a row that was not
-valid, after a framing break and after a core reset, so the framer must
-expect the alarm on those rows even on a clean line.
+uncorrectable codeword that holds bits of the row, or its own decode and
+that of a later row holding its bits were disabled by the row-valid rule
+(specification, section 4.5). The second case covers the first seven
+valid rows after a row that was not valid, after a framing break and
+after a core reset, so the framer must expect the alarm on those rows
+even on a clean line.
 
 7. Latency and rate
 ===================

@@ -86,6 +86,9 @@ which the top's ingress guarantees. After a reset the first beat must be a
 start of row. In every cycle with ``out_valid`` = 0, ``out_sor``,
 ``out_row_valid``, ``out_row_break`` and ``out_data`` are zero, and in
 every cycle with ``cnt_valid`` = 0 the ``cnt_*`` fields are zero.
+``out_row_break`` is free on a row with ``out_row_valid`` = 0, because the
+next partition's count rule ignores it there. The design passes the row's
+``in_row_break``, which is 0 on the first ten rows after a reset.
 
 3. Configuration packet and read response
 =========================================
@@ -132,7 +135,8 @@ cleared by a write of any value. The register map is below.
 Address   Name                     Access Reset        Function
 ========= ======================== ====== ============ ==================================
 0x00      IDENTITY                 RO     0x46454331   block identity ("FEC1")
-0x01      CONTROL                  RW     0x0000000F   [3:0] decode enable, iteration 0 to 3
+0x01      CONTROL                  RW     0x0000000F   [3:0] decode enable, iteration 0 to 3,
+                                                       [31:4] read as zero, writes ignored
 0x02      FRAMING_ERRORS           RC     0            framing errors (specification 4.3)
 0x03      DROPPED_READS            RC     0            reads discarded on a full queue
 0x04      PARAMETERS               RO     ROOT_ENGINES [1:0] root engines per partition
@@ -169,6 +173,11 @@ p mod 8 = 0)                                  The outcome equals a read after th
 Configuration write then read of one          One beat per cycle, so they never meet
 register                                      in a cycle. The read returns the written
                                               value.
+``CONTROL`` write while a decode starts       The decode uses the written value when
+                                              its enable is sampled (specification
+                                              5.6) at least 11 core cycles after the
+                                              write's beat is sampled at ``rx_*``, and
+                                              either value before that.
 Counter clear while a row report arrives      The clear applies first and the arriving
                                               count is added, so the counter holds the
                                               new report's count.
@@ -177,5 +186,9 @@ Read of a counter while a report arrives      The read returns the value before 
 Read response and row data on the output      Row data goes first. The response waits
                                               in the queue.
 Read request with the response queue full     The request is discarded and counted in
-                                              DROPPED_READS.
+                                              DROPPED_READS. A response waits until
+                                              the cycle in which it is at ``out_*``.
+                                              A read request reaches the queue at most
+                                              12 core cycles after its beat is sampled
+                                              at ``rx_*``.
 ============================================= ========================================

@@ -11,8 +11,10 @@ Spurrite-FEC receive decoder
 
 Spurrite-FEC is the receive decoder of the continuously interleaved BCH
 (CI-BCH) code for one OTU4 port. It sits between the lane deskew block and
-the OTN deframer and corrects the long-reach FEC of ITU-T G.709.2. The block
-is built in ASAP7 for a 1.1 GHz core clock. It is a top level,
+the OTN deframer. The code is the continuously interleaved BCH code of the
+CI-BCH thesis (section 2.1), not the staircase FEC of ITU-T G.709.2
+(OTU4-SC), so the block cannot decode the stream of a G.709.2 transmitter.
+The block is built in ASAP7 for a 1.1 GHz core clock. It is a top level,
 ``fec_decoder``, that holds four identical hardened iteration partitions,
 ``fec_iteration``, in a chain. Each partition runs one decoding iteration
 over every row. The top holds the receive dual-clock FIFO, the row ingress,
@@ -186,7 +188,9 @@ domain. Every other flop has a synchronous reset, because no ASAP7 scan
 flop has an asynchronous one. Inside the top, each domain's reset is also
 passed to the other domain through a synchronizer. A partition receives a
 synchronous ``core_rst_n`` from the top and registers it once before use,
-so a partition reset acts one cycle after ``core_rst_n`` is sampled low.
+so a partition reset acts one cycle after ``core_rst_n`` is sampled low
+and ends one cycle after it is sampled high. A beat may be sent from the
+first cycle in which ``core_rst_n`` is high.
 
 A core reset alone:
 
@@ -212,8 +216,9 @@ A receive reset alone:
 
 No port accepts a beat while the logic behind it is in reset. Beats at
 ``rx_*`` are accepted from the first receive cycle after the handshake has
-completed, which is at most 20 ``rx_clk`` cycles after the later of the two
-reset releases. Earlier beats are discarded and not counted.
+completed, and earlier beats are discarded and not counted. The handshake
+has completed by the 20th rising edge of ``rx_clk`` after the later of the
+two reset releases, so every beat sampled from that edge on is accepted.
 
 4. Top-level operation
 ======================
@@ -278,7 +283,8 @@ while idle, after a complete row  framing error is counted. The next row
 Start of row inside a row         The row in progress is cut. It is completed
 (early start of row)              with filler beats marked not valid. One
                                   framing error is counted. The new row is
-                                  discarded whole.
+                                  discarded whole and counts no further
+                                  error.
 Receive reset                     The row in progress, if any, is cut and
                                   counted as above. The next row delivered
                                   carries a break.
@@ -294,6 +300,14 @@ beat per core cycle with two or three root engines, and 9 beats in every 11
 core cycles with one. While filling, the ingress still reads and discards
 the FIFO, so configuration beats are still served.
 
+An early start of row that cuts a row at beat k (after its beats 0 to
+k - 1) is seen by the ingress at most 9 core cycles after it is sampled at
+``rx_*``. The filling then delivers 255 - k filler beats and ends 255 - k
+core cycles after the cut is seen with two or three root engines, and
+(255 - k) x 11/9 core cycles after it, to within 2 cycles, with one. A
+start of row sampled near the end of the filling may start a row or be
+discarded with it.
+
 The valid bit and the break bit travel with every beat of a row
 (``in_row_valid``, ``in_row_break`` at a partition). A row is valid only if
 all of its 255 beats are marked valid. A row carries a break when the
@@ -308,8 +322,10 @@ The output stage delivers beats 0 to 238 of every valid row that leaves
 the fourth partition, with ``out_type`` = 0 and ``out_sor`` = 1 on beat 0.
 Rows that are not valid are dropped whole. Parity beats are never
 delivered. Read responses (``out_type`` = 1) go out in cycles that carry no
-row data. The queue of pending responses holds 16 entries; a read request
+row data. The queue of pending responses holds 16 entries. A read request
 that finds it full is discarded and counted (register ``DROPPED_READS``).
+When a request reaches the queue and how long a response keeps its entry
+are given in the Spurrite-FEC interface, section 5.
 In every cycle with ``out_valid`` = 0, ``out_sor``, ``out_type``,
 ``out_data`` and ``alarm_uncorrectable`` are zero.
 
@@ -474,11 +490,11 @@ at it. A row that is not valid sets the count to 0, a valid row with a
 break sets it to 1, and any other valid row adds 1, up to 9. After a core
 reset the count is 0. The decode of row n is enabled when its count is 9,
 which means that row n and its eight predecessors are valid and contiguous,
-and ``cfg_decode_enable`` is 1 when the decode starts, in the cycle after
-the row's syndromes are taken into the holding copy. A decode that is not enabled flips nothing
-and counts nothing. Rows that are not valid still take their slot and
-leave every partition with ``out_row_valid`` = 0, so every ring stays
-aligned with the same rows.
+and ``cfg_decode_enable`` is 1 as sampled in cycle c + 5, where beat 254 of
+row n is accepted in cycle c (section 5.9). A decode that is not enabled
+flips nothing and counts nothing. Rows that are not valid still take their
+slot and leave every partition with ``out_row_valid`` = 0, so every ring
+stays aligned with the same rows.
 
 5.7 Row report
 --------------
@@ -487,7 +503,8 @@ Each partition reports every row once on its ``cnt_*`` port, in the second
 cycle after beat 254 of the following row is accepted. The report gives
 the corrected bits, the uncorrectable codewords, whether the decode-enable
 rule held (regardless of ``cfg_decode_enable``) and whether flips were
-dropped at the deadline.
+dropped at the deadline. No report follows beat 254 of the first row after
+a reset.
 
 5.8 Latency and rated rate
 --------------------------
