@@ -79,15 +79,17 @@ R11  moderate The units give about 6,000 cells Cells are counted per unit at    
 ================
 
 A second reading of the plan and the requirements found the cases below.
-They were settled in the specification before the RTL was written.
+They are settled in the specification.
 
 ==== ======== ================================ ================================ ===================================
 ID   Severity Failing case                     Fix                              Covered by
 ==== ======== ================================ ================================ ===================================
-S1   serious  Without lane rotation, codeword  The upper half takes bit (m, p,  model test of four errors in the
-              c of row n and codeword c of row c) into codeword (c + p div 8)   formerly shared group;
-              n - 1 share 64 bits, and four    mod 64, so two codewords share   fec_decoder:review
-              errors among them defeat every   at most one bit.
+S1   serious  Codeword c of row n shares 64    None. The interleave is the      model test of four errors in the
+              bits (63 for the oldest two      thesis's (CI-BCH thesis, section bits that two codewords share;
+              rows) with codeword c of each of 2.2), which the requirements     fec_decoder:review
+              rows n - 1 to n - 8, and four    take from the reference
+              errors among the bits that two   documents, so the weakness
+              codewords share defeat every     belongs to the reference code.
               iteration (about one row in 15
               at 4e-3).
 S2   serious  After a lost row, later rows are A break bit travels with the     model test with the rule switched

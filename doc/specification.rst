@@ -23,11 +23,13 @@ per-iteration counters and the output stage.
 
 A row of 32,640 bits arrives as 255 beats of 128 bits. Each row carries 64
 codewords of the three-error-correcting BCH(1020,988) code. Each codeword
-takes 510 bits from its own row and 510 bits from the eight rows before it,
-so a bit is checked by two codewords. In the reference model, four
-iterations bring an input bit error ratio of 4e-3 down to about 1e-6, and
-leave no error at 3.5e-3 over 420 rows. The thesis uses six iterations, so
-4e-3 is near the edge of what four can correct.
+takes 510 bits of one lane of its own row and 510 bits of the same lane of
+the eight rows before it, so a bit is checked by two codewords. Four errors
+among the bits that two codewords share stay after every iteration
+(section 2.3). With independent errors at an input bit error ratio of
+4e-3, about one row in 15 receives such a group, and about one row in 25
+at 3.5e-3. The thesis uses six iterations, so 4e-3 is near the edge of
+what four can correct.
 
 The table below gives the main figures.
 
@@ -83,32 +85,44 @@ c. Beats 239 to 254 (positions 478 to 509) hold the FEC parity.
 2.3 Codeword membership
 -----------------------
 
-The thesis (section 2.2) builds each codeword from the 510 bits of one
-lane of the current row as its lower half and 510 bits of the eight rows
-before it as its upper half, 64 bits from each of six rows and 63 bits from
-each of the oldest two. The thesis keeps every bit in its own lane in the
-later row as well. Then codeword c of row n and codeword c of row n - 1
-share 64 bits, and four errors among those 64 bits defeat every iteration.
-This design therefore rotates lanes in the upper half.
+The interleave is that of the CI-BCH thesis (section 2.2). Each codeword
+takes the 510 bits of one lane of the current row as its lower half, and
+510 bits of the same lane of the eight rows before it as its upper half,
+64 bits from each of the six newest of those rows and 63 bits from each of
+the oldest two. The order of the upper half is given by the section's
+equation (5), which is not legible in the reference copy. The order below
+is read from the section's text and its Figure 4 example. In that example
+bit 31 of frame 7 (lane 31, position 0) becomes the first bit of the upper
+half of codeword 31 of the next frame (bit position 512), and bit 95
+(lane 31, position 1) becomes bit position 576 of codeword 31 of the frame
+after that, 64 places later. The upper half is therefore ordered by
+source row.
 
-Bit (row m, position p, lane c) belongs to:
+With j = p mod 8 and q = p div 8, bit (row m, position p, lane c) belongs
+to:
 
 * codeword c of row m, at degree 509 - p (the lower half), and
-* codeword (c + p div 8) mod 64 of row m + 1 + (p mod 8), at degree
-  1019 - p (the upper half).
+* codeword c of row m + 1 + j, at degree 1019 - (64 j + q) for j = 0 to 6
+  and 1019 - (447 + q) for j = 7 (the upper half).
 
-Conversely, codeword c' of row n holds bit (n, p, c') at degree 509 - p for
-every p, and bit (n - j, p, (c' - p div 8) mod 64) at degree 1019 - p for
-every p, where j = 1 + (p mod 8). Row n - j supplies the positions with
-p mod 8 = j - 1: 64 bits for j = 1 to 6 and 63 bits for j = 7 and 8. Each
-upper-half bit of codeword c' of row n comes from a different lane of its
-row, so any two codewords share at most one bit. The parity of codeword c'
-of row n lies at degrees 0 to 31, which are positions 478 to 509 of lane c'
-of row n, in the parity beats.
+Conversely, the upper half of codeword c of row n holds the 64 bits of
+lane c of row n - 1 (j = 0) at degrees 1019 down to 956, q = 0 first, then
+the 64 bits of row n - 2 at degrees 955 down to 892, and so on to the 63
+bits of row n - 7 at degrees 635 down to 573 and the 63 bits of row n - 8
+at degrees 572 down to 510. The parity of codeword c of row n lies at
+degrees 0 to 31, which are positions 478 to 509 of lane c of row n, in the
+parity beats.
 
-A whole 64-bit half-beat word holds one position for all 64 lanes. For the
-upper half, that word is rotated by p div 8 lanes before it reaches the
-codewords of the later row, so the decoder still reads whole words.
+A 64-bit half-beat word holds one position for all 64 lanes, and each
+lane of it belongs to codewords of its own lane only, so the decoder reads
+and writes whole words without moving bits between lanes.
+
+Codeword c of row n and codeword c of row n - d (d = 1 to 8) share the
+bits of lane c of row n - d with p mod 8 = d - 1, which are 64 bits for
+d = 1 to 6 and 63 bits for d = 7 and 8. Four errors among the bits that two
+codewords share put both codewords beyond three errors, and no other
+codeword holds those bits, so no iteration corrects them. This is a
+property of the reference code, and section 1 gives how often it occurs.
 
 2.4 Decoding a codeword
 -----------------------
@@ -130,23 +144,26 @@ thesis (section 2.4.2.1) in three iterations:
   kappa' = kappa + 2;
 * result: lambda_i = delta_(3+i) for i = 0 to 3, so that
   lambda(x) = lambda_0 + lambda_1 x + lambda_2 x^2 + lambda_3 x^3 has
-  the roots alpha^-D of the error degrees D.
+  the roots alpha^-D of the error degrees D;
+* check: delta_7, the coefficient of x^4, is zero for every pattern of
+  three or fewer errors. When it is not zero the locator has a degree
+  above 3, which lambda_0 to lambda_3 alone do not show.
 
 The degree L of lambda is its highest non-zero coefficient, and 0 when
-lambda is zero. A codeword is
-decided as follows.
+lambda is zero. A codeword is decided by the first row of the table below
+whose condition holds.
 
-================================== ==============================================
-Condition                          Outcome
-================================== ==============================================
-S1 = S3 = S5 = 0 and P = 0         no error, nothing flipped
-S1 = S3 = S5 = 0 and P = 1         uncorrectable
-some syndrome non-zero and L = 0   uncorrectable
-L mod 2 not equal to P             uncorrectable
-L distinct roots alpha^-D with     correctable: the L bits at degrees D are
-D in 0 to 1019                     flipped
-fewer such roots                   uncorrectable
-================================== ==============================================
+============================================= ================================================
+Condition                                     Outcome
+============================================= ================================================
+S1 = S3 = S5 = 0 and P = 0                    no error, nothing flipped
+S1 = S3 = S5 = 0 and P = 1                    uncorrectable
+locator of degree above 3 (delta_7 not zero)  uncorrectable
+some syndrome non-zero and L = 0              uncorrectable
+L mod 2 not equal to P                        uncorrectable
+L distinct roots alpha^-D with D in 0 to 1019 correctable: the L bits at degrees D are flipped
+fewer such roots                              uncorrectable
+============================================= ================================================
 
 An uncorrectable codeword flips nothing and is counted. The root engines
 find the roots in closed form (section 5.5); the outcome is defined by the
@@ -373,7 +390,7 @@ stream registers     two input stages, beat and row counters, row-valid and
 access table         static plan of the upper-half reads for each beat
 sram_ring            20 ``sram_256x64`` wrappers, per-macro arbitration,
                      read registers
-codeword assembly    row select, lane rotation, 256 codeword bits per cycle
+codeword assembly    row select, position powers, 256 codeword bits per cycle
 syndrome bank        64 accumulators of S1, S3, S5 and P, holding copy,
                      patch port
 key-equation solver  one dual-processing pipelined SiBM, two codewords per
@@ -674,8 +691,7 @@ takes about 45 ps of a full-period path, which leaves about 835 ps for
 clock to output, logic, wire and setup. The tightest planned cycles are
 the SRAM read (about 300 ps with its 60 ps of early clock, leaving room
 for the wire to the channel register) and the accumulate cycle: read
-register, row select, lane rotation, shared position power, XOR into 31
-bits and patch.
+register, row select, shared position power, XOR into 31 bits and patch.
 
 8.3 Partition port budgets
 --------------------------
