@@ -11,15 +11,15 @@ Spurrite-FEC receive decoder
 
 Spurrite-FEC is the receive decoder of the continuously interleaved BCH
 (CI-BCH) code for one OTU4 port. It sits between the lane deskew block and
-the OTN deframer. The code is the continuously interleaved BCH code of the
-CI-BCH thesis (section 2.1), not the staircase FEC of ITU-T G.709.2
-(OTU4-SC), so the block cannot decode the stream of a G.709.2 transmitter.
-The block is built in ASAP7 for a 1.1 GHz core clock. It is a top level,
-``fec_decoder``, that holds four identical hardened iteration partitions,
-``fec_iteration``, in a chain. Each partition runs one decoding iteration
-over every row. The top holds the receive dual-clock FIFO, the row ingress,
-the registered spine between partitions, the configuration handler, the
-per-iteration counters and the output stage.
+the OTN deframer. The code is that of the CI-BCH thesis (section 2), not
+the staircase FEC of ITU-T G.709.2 (OTU4-SC), so the block cannot decode
+the stream of a G.709.2 transmitter. The block is built in ASAP7 for a
+1.1 GHz core clock. It is a top level, ``fec_decoder``, that holds four
+identical hardened iteration partitions, ``fec_iteration``, in a chain.
+Each partition runs one decoding iteration over every row. The top holds
+the receive dual-clock FIFO, the row ingress, the registered spine between
+partitions, the configuration handler, the per-iteration counters and the
+output stage.
 
 A row of 32,640 bits arrives as 255 beats of 128 bits. Each row carries 64
 codewords of the three-error-correcting BCH(1020,988) code. Each codeword
