@@ -49,25 +49,40 @@ def beats_to_row(beats):
 # Codeword membership
 # ------------------------------------------------------------------
 
+# Upper half, after the CI-BCH thesis (section 2.2 and its Figure 4
+# example). Codeword c of row n takes lane c of rows n - 1 to n - 8, row
+# n - 1 - j giving the positions p = 8q + j. The bits are ordered by
+# source row from degree 1019 down, and within a row by q: 64 bits from
+# each of rows n - 1 to n - 6, then 63 from each of rows n - 7 and n - 8.
+# So bit p is at degree 1019 - (64j + q) for j = 0 to 6 and at
+# 1019 - (447 + q) for j = 7.
+UPPER_COUNTS = [len(range(offset, POSITIONS, REACH)) for offset in range(REACH)]
+UPPER_STARTS = np.cumsum([0] + UPPER_COUNTS[:-1])
+
+
+def upper_degree(position):
+    """Degree of bit `position` in the upper half of its later codeword."""
+    position = np.asarray(position)
+    return gf.CODE_LENGTH - 1 - UPPER_STARTS[position % REACH] - position // REACH
+
+
 class Interleave:
     """Where each degree of each codeword of row n is stored.
 
     Codeword c of row n takes degree D from row n - age[c, D], position
-    position[c, D], lane lane[c, D].  With rotate=False the upper half keeps
-    its own lane, which is the thesis mapping without the lane rotation.
+    position[c, D], lane lane[c, D].  Every bit stays in its own lane.
     """
 
-    def __init__(self, rotate=True):
-        self.rotate = rotate
+    def __init__(self):
         degree = np.arange(gf.CODE_LENGTH)
         lower = degree < gf.HALF
-        position = np.where(lower, gf.HALF - 1 - degree, gf.CODE_LENGTH - 1 - degree)
+        upper_position = np.zeros(gf.HALF, dtype=np.int64)
+        upper_position[upper_degree(np.arange(POSITIONS)) - gf.HALF] = np.arange(POSITIONS)
+        position = np.where(lower, gf.HALF - 1 - degree, upper_position[np.maximum(degree - gf.HALF, 0)])
         age = np.where(lower, 0, 1 + position % REACH)
-        shift = np.where(lower, 0, position // REACH) if rotate else np.zeros_like(degree)
-        codeword = np.arange(LANES)[:, None]
         self.age = np.broadcast_to(age, (LANES, gf.CODE_LENGTH)).copy()
         self.position = np.broadcast_to(position, (LANES, gf.CODE_LENGTH)).copy()
-        self.lane = (codeword - shift[None, :]) % LANES
+        self.lane = np.broadcast_to(np.arange(LANES)[:, None], (LANES, gf.CODE_LENGTH)).copy()
         self.offset = self.position * LANES + self.lane
         self.indices = {}
 
@@ -80,13 +95,11 @@ class Interleave:
         return np.take(flat, self.indices[slots])
 
     def upper_codeword(self, position, lane):
-        """Age and codeword of the later row that holds bit (position, lane) in its upper half."""
-        age = 1 + position % REACH
-        shift = position // REACH if self.rotate else 0
-        return age, (lane + shift) % LANES
+        """Age, codeword and degree of the later codeword that holds bit (position, lane)."""
+        return 1 + position % REACH, lane, upper_degree(position)
 
 
-ROTATED = Interleave(rotate=True)
+INTERLEAVE = Interleave()
 
 # ------------------------------------------------------------------
 # Syndrome and parity tables
@@ -135,8 +148,7 @@ class Encoder:
     The stream starts from eight all-zero rows before its first row.
     """
 
-    def __init__(self, interleave=ROTATED):
-        self.interleave = interleave
+    def __init__(self):
         self.history = np.zeros((REACH + 1, POSITIONS, LANES), dtype=np.uint8)
 
     def encode(self, information):
@@ -145,7 +157,7 @@ class Encoder:
         row[:FIRST_PARITY_POSITION] = np.asarray(information, dtype=np.uint8)[:FIRST_PARITY_POSITION]
         self.history = np.roll(self.history, 1, axis=0)
         self.history[0] = row
-        parity = parity_bits(self.interleave.gather(self.history))
+        parity = parity_bits(INTERLEAVE.gather(self.history))
 
         # degree D is position 509 - D
         degree = np.arange(gf.PARITY_BITS, dtype=np.uint64)
@@ -155,10 +167,10 @@ class Encoder:
         return row
 
 
-def encode_rows(count, seed=0, interleave=ROTATED):
+def encode_rows(count, seed=0):
     """Encoded rows [row, position, lane] with random information bits."""
     generator = np.random.default_rng(seed)
-    encoder = Encoder(interleave)
+    encoder = Encoder()
     rows = np.zeros((count, POSITIONS, LANES), dtype=np.uint8)
     for index in range(count):
         information = generator.integers(0, 2, size=(FIRST_PARITY_POSITION, LANES), dtype=np.uint8)
@@ -166,13 +178,13 @@ def encode_rows(count, seed=0, interleave=ROTATED):
     return rows
 
 
-def stream_codewords(rows, index, interleave=ROTATED):
+def stream_codewords(rows, index):
     """Codeword bits of row `index` of a stream, with zero rows before the stream."""
     rows_by_age = np.zeros((REACH + 1, POSITIONS, LANES), dtype=np.uint8)
     for age in range(REACH + 1):
         if index - age >= 0:
             rows_by_age[age] = rows[index - age]
-    return interleave.gather(rows_by_age)
+    return INTERLEAVE.gather(rows_by_age)
 
 
 # ------------------------------------------------------------------

@@ -101,17 +101,16 @@ class Decoder:
     ROW = "row"
     FILL = "fill"
 
-    def __init__(self, root_engines=2, break_rule=True, interleave=bch.ROTATED):
+    def __init__(self, root_engines=2, break_rule=True):
         self.root_engines = root_engines
         self.break_rule = break_rule
-        self.interleave = interleave
         self.output = []
         self.rows = []
         self.responses = []
         self.delivered = 0
         self.row_entries = []
         self.entries = 0
-        self.iterations = [Iteration(break_rule, interleave, detail=False) for _ in range(ITERATIONS)]
+        self.iterations = [Iteration(break_rule, detail=False) for _ in range(ITERATIONS)]
         self.core_reset()
 
     # --------------------------------------------------------------

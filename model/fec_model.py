@@ -10,9 +10,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from bch import (  # noqa: E402
     BEATS,
     DATA_BEATS,
+    INTERLEAVE,
     LANES,
     POSITIONS,
-    ROTATED,
     CodewordResult,
     Encoder,
     Interleave,
@@ -26,6 +26,7 @@ from bch import (  # noqa: E402
     sibm,
     stream_codewords,
     syndromes,
+    upper_degree,
 )
 from channel import error_count, inject, inject_at  # noqa: E402
 from decoder import (  # noqa: E402

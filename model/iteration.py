@@ -48,9 +48,8 @@ def as_row_valid(valid):
 class Iteration:
     """Ring of ten rows, decoding each row as it arrives."""
 
-    def __init__(self, break_rule=True, interleave=bch.ROTATED, detail=True):
+    def __init__(self, break_rule=True, detail=True):
         self.break_rule = break_rule
-        self.interleave = interleave
         self.detail = detail
         self.reset()
 
@@ -107,7 +106,7 @@ class Iteration:
 
     def decode(self, number, report):
         slots = (number - np.arange(bch.REACH + 1)) % bch.RING_ROWS
-        bits = self.interleave.gather(self.ring, slots)
+        bits = bch.INTERLEAVE.gather(self.ring, slots)
         results = bch.decode_codewords(bits)
         if self.detail:
             report.codewords = results
@@ -117,9 +116,9 @@ class Iteration:
                 report.uncorrectable += 1
                 continue
             for degree in result.degrees:
-                age = self.interleave.age[codeword, degree]
-                position = self.interleave.position[codeword, degree]
-                lane = self.interleave.lane[codeword, degree]
+                age = bch.INTERLEAVE.age[codeword, degree]
+                position = bch.INTERLEAVE.position[codeword, degree]
+                lane = bch.INTERLEAVE.lane[codeword, degree]
                 self.ring[slots[age], position, lane] ^= 1
                 report.flips.append((self.index[slots[age]], int(position), int(lane)))
                 report.corrected += 1

@@ -101,6 +101,21 @@ def check_plan(entries, faults):
                               "breaks the rule that row n-1 is read at beats 191 to 254")
 
 
+def upper_degrees():
+    """Degree of each upper-half position, counted down from 1019.
+
+    Rows n - 1 to n - 8 follow each other, and each gives its positions
+    (p mod 8 = j for row n - 1 - j) in increasing order of p.
+    """
+    degrees = {}
+    degree = 1019
+    for offset in range(8):
+        for position in range(offset, POSITIONS, 8):
+            degrees[position] = degree
+            degree -= 1
+    return degrees
+
+
 def powers(degree):
     return ((gf.power(5 * degree) << 20)
             | (gf.power(3 * degree) << 10)
@@ -124,6 +139,7 @@ def check_rtl(entries, folder, faults):
     recent = {int(g): int(b) for g, b in re.findall(
         r"6'd(\d+)\s*: beat_offset = 6'd(\d+);", read("recent_read_table.sv"))}
 
+    degrees = upper_degrees()
     for beat in range(ROW_BEATS):
         plans = entries.get(beat, [])
         if len(plans) != 1:
@@ -134,7 +150,7 @@ def check_rtl(entries, folder, faults):
             faults.append(f"RTL beat {beat}: reads {reads.get(beat)}, table gives {expected}")
         if beat in starts and starts[beat] != expected:
             faults.append(f"RTL beat {beat}: reset reads {starts[beat]}, table gives {expected}")
-        expected = (powers(1019 - 2 * low_word), powers(1018 - 2 * high_word))
+        expected = (powers(degrees[2 * low_word]), powers(degrees[2 * high_word + 1]))
         if beat_powers.get(beat) != expected:
             faults.append(f"RTL beat {beat}: powers differ from the table's degrees")
         if low_row == 1 and recent.get(low_word // 4) != beat - RECENT_BEATS[0]:

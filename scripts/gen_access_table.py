@@ -10,6 +10,7 @@ import sys
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(REPOSITORY, "model"))
 
+import bch  # noqa: E402
 import gf  # noqa: E402
 
 ROW_BEATS = 255
@@ -127,7 +128,7 @@ def powers(degree):
 
 
 def upper_degree(word, side):
-    return 1019 - (2 * word + side)
+    return int(bch.upper_degree(2 * word + side))
 
 
 # ------------------------------------------------------------------

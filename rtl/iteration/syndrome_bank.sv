@@ -33,13 +33,15 @@ module syndrome_bank
   // Patch powers
   // ------------------------------------------------------------------
 
+  // Position 8q of the row before is the first source row's bit q, at
+  // degree 1019 - q
   typedef logic [LANES*30-1:0] patch_table_t;
 
   function automatic patch_table_t build_patch_table();
     patch_table_t table_entries;
     int degree;
     for (int group = 0; group < LANES; group++) begin
-      degree = LAST_DEGREE - 8 * group;
+      degree = LAST_DEGREE - group;
       table_entries[group*30 +: 30] = {gf_alpha_power(5 * degree), gf_alpha_power(3 * degree), gf_alpha_power(degree)};
     end
     return table_entries;

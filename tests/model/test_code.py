@@ -6,7 +6,7 @@ import numpy as np
 
 import bch
 import gf
-from fec_model import Interleave, beats_to_row, encode_rows, row_to_beats, stream_codewords, syndromes
+from fec_model import INTERLEAVE, beats_to_row, encode_rows, row_to_beats, stream_codewords, syndromes
 
 
 def evaluate_binary(polynomial, point):
@@ -32,50 +32,61 @@ def test_generator_roots():
 
 
 def test_membership_follows_the_formula():
-    interleave = Interleave()
+    interleave = INTERLEAVE
     for codeword in (0, 17, 63):
         for degree in range(gf.CODE_LENGTH):
             age = interleave.age[codeword, degree]
             position = interleave.position[codeword, degree]
             lane = interleave.lane[codeword, degree]
+            assert lane == codeword
             if age == 0:
-                assert (position, lane) == (509 - degree, codeword)
+                assert position == 509 - degree
             else:
-                assert degree == 1019 - position
-                assert age == 1 + position % 8
-                assert (lane + position // 8) % 64 == codeword
+                j, q = position % 8, position // 8
+                assert age == 1 + j
+                assert degree == 1019 - (64 * j + q if j < 7 else 447 + q)
+
+
+def test_figure_four_example():
+    # Bit 31 of row 7 opens the upper half of codeword 31 of row 8, and
+    # bit 95 lies 64 places further on in codeword 31 of row 9
+    rows = np.zeros((10, bch.POSITIONS, bch.LANES), dtype=np.uint8)
+    rows[7, 0, 31] = 1
+    rows[7, 1, 31] = 1
+    first = stream_codewords(rows, 8)
+    second = stream_codewords(rows, 9)
+    assert np.flatnonzero(first).tolist() == [31 * gf.CODE_LENGTH + 1019]
+    assert np.flatnonzero(second).tolist() == [31 * gf.CODE_LENGTH + 1019 - 64]
 
 
 def test_rows_reached_back():
-    age = Interleave().age[0]
+    age = INTERLEAVE.age[0]
     counts = [int((age == reach).sum()) for reach in range(9)]
     assert counts == [510, 64, 64, 64, 64, 64, 64, 63, 63]
 
 
-def codeword_pairs(interleave, rows):
+def codeword_pairs(rows):
     position = np.arange(bch.POSITIONS)[:, None]
     lane = np.arange(bch.LANES)[None, :]
     pairs = []
     for row in range(rows):
-        age, upper = interleave.upper_codeword(position, lane)
+        age, upper, _ = INTERLEAVE.upper_codeword(position, lane)
         lower_id = np.broadcast_to(row * 64 + lane, (bch.POSITIONS, bch.LANES))
         upper_id = (row + age) * 64 + np.broadcast_to(upper, (bch.POSITIONS, bch.LANES))
         pairs.append(lower_id.ravel().astype(np.int64) << 32 | upper_id.ravel())
     return np.concatenate(pairs)
 
 
-def test_two_codewords_share_at_most_one_bit():
-    pairs = codeword_pairs(Interleave(rotate=True), 20)
-    _, counts = np.unique(pairs, return_counts=True)
-    assert counts.max() == 1
-
-    unrotated = codeword_pairs(Interleave(rotate=False), 20)
-    _, counts = np.unique(unrotated, return_counts=True)
-    assert counts.max() == 64
+def test_codewords_of_one_lane_share_one_source_row():
+    pairs, counts = np.unique(codeword_pairs(20), return_counts=True)
+    lower, upper = pairs >> 32, pairs & 0xFFFFFFFF
+    assert (lower % 64 == upper % 64).all()
+    reach = upper // 64 - lower // 64
+    assert (counts == np.array([64, 64, 64, 64, 64, 64, 63, 63])[reach - 1]).all()
 
 
 def test_every_bit_in_two_codewords_of_the_gather():
-    interleave = Interleave()
+    interleave = INTERLEAVE
     seen = np.zeros((bch.REACH + 1, bch.POSITIONS, bch.LANES), dtype=int)
     np.add.at(seen, (interleave.age, interleave.position, interleave.lane), 1)
     assert (seen[0] == 1).all()

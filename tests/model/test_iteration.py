@@ -4,7 +4,7 @@
 
 import numpy as np
 
-from fec_model import Interleave, Iteration, encode_rows, inject_at
+from fec_model import Iteration, encode_rows, inject_at
 
 
 def run(iteration, rows, valid=None, row_break=None, decode_enable=True):
@@ -95,17 +95,16 @@ def test_row_report_details():
     assert report.codewords[4].status == "clean"
 
 
-def test_rotation_corrects_four_errors_common_to_unrotated_codewords():
-    # Under the thesis mapping codeword 21 of rows 17 and 18 would both hold
-    # these four bits of row 17 (positions with p mod 8 = 0).
+def test_errors_shared_by_two_codewords_of_one_lane():
+    # Codeword 21 of rows 17 and 18 both hold these bits of row 17
+    # (positions with p mod 8 = 0). Three are corrected, four defeat both.
     lane = 21
-    locations = [(17, 8 * step, lane) for step in (3, 11, 30, 52)]
-    for rotate, corrected in ((True, True), (False, False)):
-        interleave = Interleave(rotate=rotate)
-        rows = encode_rows(40, seed=37, interleave=interleave)
-        noisy = inject_at(rows, locations)
-        departing, reports = run(Iteration(interleave=interleave), noisy)
-        assert reports[17].codewords[lane].status == "uncorrectable"
+    rows = encode_rows(40, seed=37)
+    for steps, corrected in (((3, 11, 30), True), ((3, 11, 30, 52), False)):
+        noisy = inject_at(rows, [(17, 8 * step, lane) for step in steps])
+        departing, reports = run(Iteration(), noisy)
+        status = "corrected" if corrected else "uncorrectable"
+        assert reports[17].codewords[lane].status == status
         leaving = departing[27]
         assert leaving.index == 17
         assert np.array_equal(leaving.data, rows[17]) == corrected
