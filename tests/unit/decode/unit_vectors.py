@@ -114,7 +114,8 @@ def bank_make(path, rng):
 
 
 def bank_check(stimulus, results):
-    patch_table = [ref.powers(ref.LAST_DEGREE - 8 * group) for group in range(64)]
+    # Group q patches position 8q of the row before, at degree 1019 - q
+    patch_table = [ref.powers(ref.LAST_DEGREE - group) for group in range(64)]
     sums = [0] * LANES
     hold = [None] * LANES
     loaded_next = False
