@@ -189,10 +189,12 @@ def _multiply(a, b):
     return np.where((a == 0) | (b == 0), 0, product)
 
 
-def sibm(s1, s3, s5):
-    """Lambda coefficients [..., 4] from the SiBM recurrence of three iterations.
+def sibm(s1, s3, s5, terms=4):
+    """Lambda coefficients [..., terms] from the SiBM recurrence of three iterations.
 
-    Works on scalars or arrays of syndromes.
+    Works on scalars or arrays of syndromes.  With terms=5 the last entry is
+    delta_7, the x^4 coefficient, which is zero for every pattern of three or
+    fewer errors.
     """
     s1 = np.asarray(s1, dtype=np.int64)
     s3 = np.asarray(s3, dtype=np.int64)
@@ -228,7 +230,7 @@ def sibm(s1, s3, s5):
         kappa = np.where(swap, -kappa, kappa + 2)
         delta = updated
 
-    return delta[..., 3:7]
+    return delta[..., 3 : 3 + terms]
 
 
 # alpha^(-i D) for i = 0..3 and D = 0..1019
@@ -250,7 +252,7 @@ def lambda_degree(lambdas):
     """Highest non-zero coefficient index, -1 for a zero lambda."""
     lambdas = np.asarray(lambdas)
     nonzero = lambdas != 0
-    highest = 3 - np.argmax(nonzero[..., ::-1], axis=-1)
+    highest = lambdas.shape[-1] - 1 - np.argmax(nonzero[..., ::-1], axis=-1)
     return np.where(nonzero.any(axis=-1), highest, -1)
 
 
@@ -277,11 +279,13 @@ def decode_syndromes(s1, s3, s5, parity):
     s3 = np.atleast_1d(np.asarray(s3, dtype=np.int64))
     s5 = np.atleast_1d(np.asarray(s5, dtype=np.int64))
     parity = np.atleast_1d(np.asarray(parity, dtype=np.int64))
-    lambdas = sibm(s1, s3, s5)
-    degree = lambda_degree(lambdas)
+    # degree 4 stands for a locator of degree above 3 (delta_7 not zero)
+    coefficients = sibm(s1, s3, s5, terms=5)
+    lambdas = coefficients[..., :4]
+    degree = lambda_degree(coefficients)
 
     zero_syndrome = (s1 == 0) & (s3 == 0) & (s5 == 0)
-    candidate = ~zero_syndrome & (degree >= 1) & (degree % 2 == parity)
+    candidate = ~zero_syndrome & (degree >= 1) & (degree <= 3) & (degree % 2 == parity)
     roots = np.zeros((len(s1), gf.CODE_LENGTH), dtype=bool)
     if candidate.any():
         roots[candidate] = evaluate_at_roots(lambdas[candidate]) == 0

@@ -192,11 +192,19 @@ module key_equation_solver
   // Locator
   // ------------------------------------------------------------------
 
+  // delta_7 is the x^4 coefficient, zero for every pattern of up to three
+  // errors. A longer locator goes out as zero, which the root engine
+  // takes as uncorrectable, because its low terms alone can pass for a
+  // valid locator of lower degree.
+  logic beyond_cubic;
+
+  assign beyond_cubic = result_slot.delta_7 != '0;
+
   assign lambda_valid = result_valid && result_slot.iteration == 2'd3;
-  assign lambda[0] = result_slot.delta_0_3;
-  assign lambda[1] = result_slot.delta_4;
-  assign lambda[2] = result_slot.delta_5;
-  assign lambda[3] = result_slot.delta_6;
+  assign lambda[0] = beyond_cubic ? '0 : result_slot.delta_0_3;
+  assign lambda[1] = beyond_cubic ? '0 : result_slot.delta_4;
+  assign lambda[2] = beyond_cubic ? '0 : result_slot.delta_5;
+  assign lambda[3] = beyond_cubic ? '0 : result_slot.delta_6;
   assign lambda_parity = result_slot.parity;
   assign lambda_clean = result_slot.clean;
 

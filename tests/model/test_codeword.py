@@ -96,6 +96,28 @@ def test_decision_table():
     assert outside.status == "uncorrectable"
 
 
+def test_locator_above_degree_three_is_uncorrectable():
+    # five errors with S3 = S1^3 and odd parity truncate to 1 + S1 x
+    s1, s3, s5, parity = syndromes_of([56, 142, 307, 321, 397])
+    assert s3 == gf.mul(gf.mul(s1, s1), s1)
+    (five,) = decode_syndromes(s1, s3, s5, parity)
+    assert sibm(s1, s3, s5, terms=5)[4] != 0
+    assert five.degree == 4
+    assert five.status == "uncorrectable"
+    assert five.degrees == []
+
+    generator = random.Random(24)
+    s1 = np.array([generator.randrange(1, 1024) for _ in range(500)])
+    s3 = np.array([gf.mul(gf.mul(int(value), int(value)), int(value)) for value in s1])
+    s5 = np.array([gf.power(5 * gf.LOG[int(value)]) ^ generator.randrange(1, 1024) for value in s1])
+    results = decode_syndromes(s1, s3, s5, np.ones(500, dtype=np.int64))
+    assert all(result.degree == 4 and result.status == "uncorrectable" for result in results)
+
+    patterns = [generator.sample(range(gf.CODE_LENGTH), generator.randint(1, 3)) for _ in range(3000)]
+    columns = [np.array(column) for column in zip(*[syndromes_of(degrees) for degrees in patterns])]
+    assert not sibm(*columns[:3], terms=5)[:, 4].any()
+
+
 def test_four_errors_are_detected():
     generator = random.Random(23)
     patterns = [generator.sample(range(gf.CODE_LENGTH), 4) for _ in range(1000)]

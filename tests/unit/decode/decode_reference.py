@@ -84,6 +84,11 @@ def sibm(s1, s3, s5):
         else:
             kappa += 2
         delta = updated
+
+    # A non-zero delta_7 marks a locator of degree above 3, which the
+    # solver passes on as zero
+    if delta[7]:
+        return (0, 0, 0, 0)
     return tuple(delta[3:7])
 
 
