@@ -161,6 +161,7 @@ runs/fec_decoder_placed.png: $(DECODER)/3_place.odb flow/render.py
 ROUTE_THREADS_fec_iteration := 8
 ROUTE_THREADS_fec_decoder   := 6
 STAGE_THREADS_fec_iteration_4_cts := 4
+STAGE_THREADS_fec_iteration_5_2_route := 10
 # The top's detailed route runs on ten threads once the partition's has
 # ended
 STAGE_THREADS_fec_decoder_5_2_route := 10
