@@ -15,7 +15,6 @@ module config_handler (
 
   // Events
   input  logic             framing_error,
-  input  logic             dropped_read,
 
   // Iteration counters
   input  logic [3:0][31:0] corrected_bits,
@@ -33,7 +32,11 @@ module config_handler (
   output logic [7:0]       response_address,
   output logic             response_unmapped,
   output logic [15:0]      response_tag,
-  output logic [31:0]      response_value
+  output logic [31:0]      response_value,
+
+  // DROPPED_READS, kept at the response queue
+  output logic             response_dropped_reads,
+  output logic             clear_dropped_reads
 );
 
   // ================================================================
@@ -60,7 +63,6 @@ module config_handler (
 
   logic [3:0]  control;
   logic [31:0] framing_errors;
-  logic [31:0] dropped_reads;
   logic [3:0]  counter_select;
 
   logic [31:0] corrected_value;
@@ -109,17 +111,6 @@ module config_handler (
     .count   (framing_errors)
   );
 
-  saturating_counter #(
-    .STEP_BITS (1)
-  ) u_dropped_reads (
-    .clock   (core_clk),
-    .reset_n (core_reset_n),
-    .clear   (write_strobe && (address == ADDRESS_DROPPED)),
-    .add     (dropped_read),
-    .step    (1'b1),
-    .count   (dropped_reads)
-  );
-
   // ================================================================
   // Reads
   // ================================================================
@@ -139,7 +130,7 @@ module config_handler (
       ADDRESS_FRAMING:
         read_value = framing_errors;
       ADDRESS_DROPPED:
-        read_value = dropped_reads;
+        read_value = 32'd0;
       ADDRESS_PARAMETERS:
         read_value = PARAMETERS;
       default:
@@ -154,19 +145,26 @@ module config_handler (
     endcase
   end
 
+  // A read of DROPPED_READS gets its value where the drops are decided,
+  // after every earlier request has met the queue. The clear travels
+  // with the responses, so it too keeps the order of the requests.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n)
-      response_valid <= 1'b0;
-    else
-      response_valid <= read_strobe;
+    if (!core_reset_n) begin
+      response_valid      <= 1'b0;
+      clear_dropped_reads <= 1'b0;
+    end else begin
+      response_valid      <= read_strobe;
+      clear_dropped_reads <= write_strobe && (address == ADDRESS_DROPPED);
+    end
   end
 
   always_ff @(posedge core_clk) begin
     if (read_strobe) begin
-      response_address  <= address;
-      response_unmapped <= !mapped;
-      response_tag      <= request_tag;
-      response_value    <= read_value;
+      response_address       <= address;
+      response_unmapped      <= !mapped;
+      response_tag           <= request_tag;
+      response_value         <= read_value;
+      response_dropped_reads <= address == ADDRESS_DROPPED;
     end
   end
 

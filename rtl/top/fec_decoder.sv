@@ -71,7 +71,6 @@ module fec_decoder (
   logic [15:0]       request_tag;
   logic [3:0]        request_value;
   logic              framing_error;
-  logic              dropped_read;
   logic [3:0]        decode_enable;
   logic [3:0]        clear_corrected;
   logic [3:0]        clear_uncorrectable;
@@ -84,12 +83,15 @@ module fec_decoder (
   logic              response_unmapped;
   logic [15:0]       response_tag;
   logic [31:0]       response_value;
+  logic              response_dropped_reads;
+  logic              clear_dropped_reads;
   logic              staged_valid;
   logic [7:0]        staged_address;
   logic              staged_unmapped;
   logic [15:0]       staged_tag;
   logic [31:0]       staged_value;
-  logic              output_dropped_read;
+  logic              staged_dropped_reads;
+  logic              staged_clear_dropped;
 
   // ================================================================
   // Resets
@@ -359,27 +361,28 @@ module fec_decoder (
   // ================================================================
 
   config_handler u_config (
-    .core_clk            (core_clk),
-    .core_reset_n        (reset_south_n),
-    .request_valid       (request_valid),
-    .request_address     (request_address),
-    .request_write       (request_write),
-    .request_tag         (request_tag),
-    .request_value       (request_value),
-    .framing_error       (framing_error),
-    .dropped_read        (dropped_read),
-    .corrected_bits      (corrected_bits),
-    .uncorrectable       (uncorrectable),
-    .deadline_misses     (deadline_misses),
-    .clear_corrected     (clear_corrected),
-    .clear_uncorrectable (clear_uncorrectable),
-    .clear_misses        (clear_misses),
-    .decode_enable       (decode_enable),
-    .response_valid      (response_valid),
-    .response_address    (response_address),
-    .response_unmapped   (response_unmapped),
-    .response_tag        (response_tag),
-    .response_value      (response_value)
+    .core_clk               (core_clk),
+    .core_reset_n           (reset_south_n),
+    .request_valid          (request_valid),
+    .request_address        (request_address),
+    .request_write          (request_write),
+    .request_tag            (request_tag),
+    .request_value          (request_value),
+    .framing_error          (framing_error),
+    .corrected_bits         (corrected_bits),
+    .uncorrectable          (uncorrectable),
+    .deadline_misses        (deadline_misses),
+    .clear_corrected        (clear_corrected),
+    .clear_uncorrectable    (clear_uncorrectable),
+    .clear_misses           (clear_misses),
+    .decode_enable          (decode_enable),
+    .response_valid         (response_valid),
+    .response_address       (response_address),
+    .response_unmapped      (response_unmapped),
+    .response_tag           (response_tag),
+    .response_value         (response_value),
+    .response_dropped_reads (response_dropped_reads),
+    .clear_dropped_reads    (clear_dropped_reads)
   );
 
   iteration_counters u_counters (
@@ -403,23 +406,23 @@ module fec_decoder (
 
   // Read responses cross the die from the configuration handler to the
   // output stage, about 660 um, so they take one register stage on the
-  // way, and the drop indication takes one on its way back. Responses
-  // have no fixed latency.
+  // way. Responses have no fixed latency.
   always_ff @(posedge core_clk) begin
     if (!reset_south_n) begin
-      staged_valid <= 1'b0;
-      dropped_read <= 1'b0;
+      staged_valid         <= 1'b0;
+      staged_clear_dropped <= 1'b0;
     end else begin
-      staged_valid <= response_valid;
-      dropped_read <= output_dropped_read;
+      staged_valid         <= response_valid;
+      staged_clear_dropped <= clear_dropped_reads;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    staged_address  <= response_address;
-    staged_unmapped <= response_unmapped;
-    staged_tag      <= response_tag;
-    staged_value    <= response_value;
+    staged_address       <= response_address;
+    staged_unmapped      <= response_unmapped;
+    staged_tag           <= response_tag;
+    staged_value         <= response_value;
+    staged_dropped_reads <= response_dropped_reads;
   end
 
   // ================================================================
@@ -427,26 +430,27 @@ module fec_decoder (
   // ================================================================
 
   output_stage u_output (
-    .core_clk             (core_clk),
-    .core_reset_n         (output_stage_reset_n),
-    .stream_valid         (part_valid[3]),
-    .stream_sor           (part_sor[3]),
-    .stream_row_valid     (part_row_valid[3]),
-    .stream_data          (part_data[3]),
-    .report_valid         (cnt_valid[3]),
-    .report_uncorrectable (cnt_uncorrectable[3]),
-    .report_enabled       (cnt_enabled[3]),
-    .response_valid       (staged_valid),
-    .response_address     (staged_address),
-    .response_unmapped    (staged_unmapped),
-    .response_tag         (staged_tag),
-    .response_value       (staged_value),
-    .dropped_read         (output_dropped_read),
-    .out_valid            (out_valid),
-    .out_sor              (out_sor),
-    .out_type             (out_type),
-    .out_data             (out_data),
-    .alarm_uncorrectable  (alarm_uncorrectable)
+    .core_clk               (core_clk),
+    .core_reset_n           (output_stage_reset_n),
+    .stream_valid           (part_valid[3]),
+    .stream_sor             (part_sor[3]),
+    .stream_row_valid       (part_row_valid[3]),
+    .stream_data            (part_data[3]),
+    .report_valid           (cnt_valid[3]),
+    .report_uncorrectable   (cnt_uncorrectable[3]),
+    .report_enabled         (cnt_enabled[3]),
+    .response_valid         (staged_valid),
+    .response_address       (staged_address),
+    .response_unmapped      (staged_unmapped),
+    .response_tag           (staged_tag),
+    .response_value         (staged_value),
+    .response_dropped_reads (staged_dropped_reads),
+    .clear_dropped_reads    (staged_clear_dropped),
+    .out_valid              (out_valid),
+    .out_sor                (out_sor),
+    .out_type               (out_type),
+    .out_data               (out_data),
+    .alarm_uncorrectable    (alarm_uncorrectable)
   );
 
 endmodule

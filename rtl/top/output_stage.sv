@@ -21,7 +21,8 @@ module output_stage (
   input  logic         response_unmapped,
   input  logic [15:0]  response_tag,
   input  logic [31:0]  response_value,
-  output logic         dropped_read,
+  input  logic         response_dropped_reads,
+  input  logic         clear_dropped_reads,
 
   // East-edge ports
   output logic         out_valid,
@@ -64,6 +65,9 @@ module output_stage (
   logic                  pop;
   logic [ENTRY_BITS-1:0] head_entry;
   logic [63:0]           response_word;
+  logic                  dropped;
+  logic [31:0]           dropped_reads;
+  logic [31:0]           entry_value;
 
   // ================================================================
   // Input registers
@@ -143,13 +147,13 @@ module output_stage (
   assign queue_full = (queue_count == 5'(QUEUE_SIZE));
   assign push       = response_valid && !queue_full;
   assign pop        = (queue_count != 5'd0) && !row_beat;
+  assign dropped    = response_valid && queue_full;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      queue_head   <= 4'd0;
-      queue_tail   <= 4'd0;
-      queue_count  <= 5'd0;
-      dropped_read <= 1'b0;
+      queue_head  <= 4'd0;
+      queue_tail  <= 4'd0;
+      queue_count <= 5'd0;
     end else begin
       if (push)
         queue_tail <= queue_tail + 4'd1;
@@ -159,13 +163,26 @@ module output_stage (
         queue_count <= queue_count + 5'd1;
       else if (pop && !push)
         queue_count <= queue_count - 5'd1;
-      dropped_read <= response_valid && queue_full;
     end
   end
 
+  // DROPPED_READS
+  saturating_counter #(
+    .STEP_BITS (1)
+  ) u_dropped_reads (
+    .clock   (core_clk),
+    .reset_n (core_reset_n),
+    .clear   (clear_dropped_reads),
+    .add     (dropped),
+    .step    (1'b1),
+    .count   (dropped_reads)
+  );
+
+  assign entry_value = response_dropped_reads ? dropped_reads : response_value;
+
   always_ff @(posedge core_clk) begin
     if (push)
-      queue[queue_tail] <= {response_value, response_tag, response_unmapped, response_address};
+      queue[queue_tail] <= {entry_value, response_tag, response_unmapped, response_address};
   end
 
   assign head_entry    = queue[queue_head];

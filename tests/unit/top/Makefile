@@ -50,7 +50,7 @@ registers: | $(BUILD)
 	$(call run_bench,$(BUILD)/tb_registers.vvp,,$(BUILD)/registers.log)
 
 output: | $(BUILD)
-	$(IVERILOG) -s tb_output_stage -o $(BUILD)/tb_output_stage.vvp $(PKG) $(RTL)/output_stage.sv $(BENCH)/tb_output_stage.sv
+	$(IVERILOG) -s tb_output_stage -o $(BUILD)/tb_output_stage.vvp $(PKG) $(RTL)/saturating_counter.sv $(RTL)/output_stage.sv $(BENCH)/tb_output_stage.sv
 	$(call run_bench,$(BUILD)/tb_output_stage.vvp,,$(BUILD)/output.log)
 
 clean:

@@ -27,7 +27,8 @@ module tb_output_stage;
   logic         response_unmapped = 1'b0;
   logic [15:0]  response_tag = '0;
   logic [31:0]  response_value = '0;
-  logic         dropped_read;
+  logic         response_dropped_reads = 1'b0;
+  logic         clear_dropped_reads = 1'b0;
   logic         out_valid;
   logic         out_sor;
   logic         out_type;
@@ -41,26 +42,27 @@ module tb_output_stage;
   always #(PERIOD / 2) core_clk = ~core_clk;
 
   output_stage dut (
-    .core_clk             (core_clk),
-    .core_reset_n         (core_reset_n),
-    .stream_valid         (stream_valid),
-    .stream_sor           (stream_sor),
-    .stream_row_valid     (stream_row_valid),
-    .stream_data          (stream_data),
-    .report_valid         (report_valid),
-    .report_uncorrectable (report_uncorrectable),
-    .report_enabled       (report_enabled),
-    .response_valid       (response_valid),
-    .response_address     (response_address),
-    .response_unmapped    (response_unmapped),
-    .response_tag         (response_tag),
-    .response_value       (response_value),
-    .dropped_read         (dropped_read),
-    .out_valid            (out_valid),
-    .out_sor              (out_sor),
-    .out_type             (out_type),
-    .out_data             (out_data),
-    .alarm_uncorrectable  (alarm_uncorrectable)
+    .core_clk               (core_clk),
+    .core_reset_n           (core_reset_n),
+    .stream_valid           (stream_valid),
+    .stream_sor             (stream_sor),
+    .stream_row_valid       (stream_row_valid),
+    .stream_data            (stream_data),
+    .report_valid           (report_valid),
+    .report_uncorrectable   (report_uncorrectable),
+    .report_enabled         (report_enabled),
+    .response_valid         (response_valid),
+    .response_address       (response_address),
+    .response_unmapped      (response_unmapped),
+    .response_tag           (response_tag),
+    .response_value         (response_value),
+    .response_dropped_reads (response_dropped_reads),
+    .clear_dropped_reads    (clear_dropped_reads),
+    .out_valid              (out_valid),
+    .out_sor                (out_sor),
+    .out_type               (out_type),
+    .out_data               (out_data),
+    .alarm_uncorrectable    (alarm_uncorrectable)
   );
 
   function automatic int unsigned random_value();
@@ -151,11 +153,16 @@ module tb_output_stage;
   int          responses_sent = 0;
   int          responses_out = 0;
   int          responses_dropped = 0;
+  int          clears_sent = 0;
 
+  // A quarter of the reads are of DROPPED_READS, whose value the stage
+  // fills in. A clear stands for a write of DROPPED_READS and so never
+  // meets a read.
   initial begin
     @(posedge core_reset_n);
     forever begin
       @(negedge core_clk);
+      clear_dropped_reads = 1'b0;
       // Sparse requests, with a burst now and then to fill the queue
       if (((random_value() % 40) == 0) || ((($time / PERIOD) % 5000) < 60)) begin
         response_valid = 1'b1;
@@ -163,6 +170,7 @@ module tb_output_stage;
         response_unmapped = random_value() % 2;
         response_tag = 16'(responses_sent);
         response_value = random_value();
+        response_dropped_reads = (random_value() % 4) == 0;
         responses_sent++;
       end else begin
         response_valid = 1'b0;
@@ -170,6 +178,9 @@ module tb_output_stage;
         response_unmapped = 1'bx;
         response_tag = 'x;
         response_value = 'x;
+        response_dropped_reads = 1'bx;
+        clear_dropped_reads = (random_value() % 300) == 0;
+        clears_sent += clear_dropped_reads;
       end
     end
   end
@@ -188,7 +199,12 @@ module tb_output_stage;
   // entry it takes are seen in the cycle after it
   int          queue_count = 0;
   bit          request_before = 1'b0;
-  logic [63:0] request_word;
+  bit          clear_before = 1'b0;
+  bit          count_before = 1'b0;
+  logic [31:0] value_before;
+  logic [31:0] request_rest;
+  longint      dropped_count = 0;
+  int          counted_reads = 0;
 
   // Ports during the cycle that ends here
   always @(posedge core_clk) if (core_reset_n) begin
@@ -196,10 +212,6 @@ module tb_output_stage;
 
     // The full check uses the entries at the start of the request cycle
     drop = request_before && (queue_count == 16);
-    if (dropped_read !== drop) begin
-      $display("ERROR %0t: dropped flag %b with %0d queued", $time, dropped_read, queue_count);
-      errors++;
-    end
 
     if (!out_valid && (out_sor || out_type || alarm_uncorrectable || (out_data !== '0))) begin
       $display("ERROR %0t: outputs set without a beat", $time);
@@ -217,14 +229,23 @@ module tb_output_stage;
       queue_count--;
     end
 
-    if (drop)
+    // DROPPED_READS holds every drop of an earlier request since the
+    // last clear
+    if (clear_before)
+      dropped_count = 0;
+    if (drop) begin
       responses_dropped++;
-    else if (request_before) begin
-      sent.push_back(request_word);
+      dropped_count++;
+    end else if (request_before) begin
+      sent.push_back({count_before ? dropped_count[31:0] : value_before, request_rest});
+      counted_reads += count_before;
       queue_count++;
     end
     request_before = response_valid;
-    request_word = {response_value, response_tag, 6'd0, response_unmapped, 1'b0, response_address};
+    clear_before = clear_dropped_reads;
+    count_before = response_dropped_reads;
+    value_before = response_value;
+    request_rest = {response_tag, 6'd0, response_unmapped, 1'b0, response_address};
 
     if (out_valid && !out_type) begin
       // Skip rows that are not valid
@@ -266,8 +287,12 @@ module tb_output_stage;
                responses_dropped, sent.size());
       errors++;
     end
-    $display("output_stage: %0d rows delivered, %0d with alarm, %0d responses out, %0d dropped",
-             rows_out, alarms, responses_out, responses_dropped);
+    if ((counted_reads == 0) || (clears_sent == 0)) begin
+      $display("ERROR: %0d reads of DROPPED_READS and %0d clears", counted_reads, clears_sent);
+      errors++;
+    end
+    $display("output_stage: %0d rows delivered, %0d with alarm, %0d responses out, %0d dropped, %0d %s, %0d clears",
+             rows_out, alarms, responses_out, responses_dropped, counted_reads, "reads of DROPPED_READS", clears_sent);
     if (errors == 0)
       $display("PASS tb_output_stage");
     else

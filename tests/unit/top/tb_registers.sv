@@ -16,7 +16,6 @@ module tb_registers;
   logic [15:0]      request_tag = '0;
   logic [3:0]       request_value = '0;
   logic             framing_error = 1'b0;
-  logic             dropped_read = 1'b0;
   logic [3:0]       report_valid = '0;
   logic [3:0][7:0]  report_corrected = '0;
   logic [3:0][6:0]  report_uncorrectable = '0;
@@ -33,6 +32,8 @@ module tb_registers;
   logic             response_unmapped;
   logic [15:0]      response_tag;
   logic [31:0]      response_value;
+  logic             response_dropped_reads;
+  logic             clear_dropped_reads;
 
   int          errors = 0;
   int          reads = 0;
@@ -46,27 +47,28 @@ module tb_registers;
   always #(PERIOD / 2) core_clk = ~core_clk;
 
   config_handler u_config (
-    .core_clk            (core_clk),
-    .core_reset_n        (core_reset_n),
-    .request_valid       (request_valid),
-    .request_address     (request_address),
-    .request_write       (request_write),
-    .request_tag         (request_tag),
-    .request_value       (request_value),
-    .framing_error       (framing_error),
-    .dropped_read        (dropped_read),
-    .corrected_bits      (corrected_bits),
-    .uncorrectable       (uncorrectable),
-    .deadline_misses     (deadline_misses),
-    .clear_corrected     (clear_corrected),
-    .clear_uncorrectable (clear_uncorrectable),
-    .clear_misses        (clear_misses),
-    .decode_enable       (decode_enable),
-    .response_valid      (response_valid),
-    .response_address    (response_address),
-    .response_unmapped   (response_unmapped),
-    .response_tag        (response_tag),
-    .response_value      (response_value)
+    .core_clk               (core_clk),
+    .core_reset_n           (core_reset_n),
+    .request_valid          (request_valid),
+    .request_address        (request_address),
+    .request_write          (request_write),
+    .request_tag            (request_tag),
+    .request_value          (request_value),
+    .framing_error          (framing_error),
+    .corrected_bits         (corrected_bits),
+    .uncorrectable          (uncorrectable),
+    .deadline_misses        (deadline_misses),
+    .clear_corrected        (clear_corrected),
+    .clear_uncorrectable    (clear_uncorrectable),
+    .clear_misses           (clear_misses),
+    .decode_enable          (decode_enable),
+    .response_valid         (response_valid),
+    .response_address       (response_address),
+    .response_unmapped      (response_unmapped),
+    .response_tag           (response_tag),
+    .response_value         (response_value),
+    .response_dropped_reads (response_dropped_reads),
+    .clear_dropped_reads    (clear_dropped_reads)
   );
 
   iteration_counters u_counters (
@@ -94,14 +96,31 @@ module tb_registers;
   logic [31:0] expect_value [$];
   logic        expect_unmapped [$];
 
+  // DROPPED_READS is kept at the response queue. Its reads carry a flag
+  // and a zero value, and a write to it gives one clear in the next cycle.
+  logic        clear_due = 1'b0;
+  int          clears = 0;
+
+  always @(posedge core_clk)
+    clear_due <= request_valid && request_write && (request_address == 8'h03);
+
   always @(negedge core_clk) begin
+    if (clear_dropped_reads !== clear_due) begin
+      $display("ERROR %0t: clear of DROPPED_READS %b, expected %b", $time, clear_dropped_reads, clear_due);
+      errors++;
+    end
+    clears += clear_dropped_reads;
     if (response_valid) begin
       logic [31:0] value;
+      logic [7:0]  address;
       value = expect_value.pop_front();
-      if ((response_address !== expect_address.pop_front()) || (response_tag !== expect_tag.pop_front()) ||
-          (response_unmapped !== expect_unmapped.pop_front()) || (response_value !== value)) begin
-        $display("ERROR %0t: response address %h tag %h unmapped %b value %h, expected value %h",
-                 $time, response_address, response_tag, response_unmapped, response_value, value);
+      address = expect_address.pop_front();
+      if ((response_address !== address) || (response_tag !== expect_tag.pop_front()) ||
+          (response_unmapped !== expect_unmapped.pop_front()) || (response_value !== value) ||
+          (response_dropped_reads !== (address == 8'h03))) begin
+        $display("ERROR %0t: response address %h tag %h unmapped %b value %h drop flag %b, expected value %h",
+                 $time, response_address, response_tag, response_unmapped, response_value,
+                 response_dropped_reads, value);
         errors++;
       end
       reads++;
@@ -146,7 +165,6 @@ module tb_registers;
       clear_request();
       report_valid = '0;
       framing_error = 1'b0;
-      dropped_read = 1'b0;
     end
   endtask
 
@@ -219,7 +237,7 @@ module tb_registers;
     read_register(8'h01, 32'h3, 1'b0);
     idle(2);
 
-    // Counting: reports on every partition, framing errors and drops
+    // Counting: reports on every partition and framing errors
     for (int round = 0; round < 200; round++) begin
       @(negedge core_clk);
       clear_request();
@@ -228,9 +246,7 @@ module tb_registers;
         if (($urandom % 3) == 0)
           report(iteration, $urandom % 193, $urandom % 65, $urandom % 2);
       framing_error = ($urandom % 4) == 0;
-      dropped_read = ($urandom % 5) == 0;
       model[8'h02] += framing_error;
-      model[8'h03] += dropped_read;
     end
     idle(3);
     read_all_counters();
@@ -244,7 +260,6 @@ module tb_registers;
     write_register(8'h02, 4'h0);
     model[8'h02] = 0;
     write_register(8'h03, 4'hF);
-    model[8'h03] = 0;
     read_all_counters();
     idle(3);
 
@@ -321,6 +336,10 @@ module tb_registers;
     read_all_counters();
     idle(4);
 
+    if (clears != 1) begin
+      $display("ERROR: %0d clears of DROPPED_READS for one write", clears);
+      errors++;
+    end
     if (expect_value.size() != 0) begin
       $display("ERROR: %0d responses missing", expect_value.size());
       errors++;
