@@ -57,7 +57,9 @@
       "+test=patch",
       "+test=density",
       "+test=framing",
-      "+test=reset"
+      "+test=reset",
+      "+test=locator",
+      "+test=interleave"
     ]
   },
   "spec": "doc/specification.rst",

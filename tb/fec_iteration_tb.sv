@@ -87,6 +87,7 @@ module fec_iteration_tb;
   string vector_file;
   real   period_ns;
   int    gap_percent;
+  bit    full_rate;
   int    high_ps;
   int    low_ps;
 
@@ -96,11 +97,16 @@ module fec_iteration_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
     gap_percent = 0;
+    full_rate = 1'b0;
     case (test_name)
       "latency": vector_file = "stream";
       "gaps": begin
         vector_file = "stream";
         gap_percent = 30;
+      end
+      "interleave": begin
+        vector_file = "interleave";
+        full_rate = 1'b1;
       end
       default: vector_file = test_name;
     endcase
@@ -318,6 +324,8 @@ module fec_iteration_tb;
 
   // Beat pacing: every cycle, nine in eleven with one root engine, or random gaps
   function automatic bit may_send();
+    if (full_rate)
+      return 1'b1;
     if (gap_percent != 0)
       return next_random(100) >= gap_percent;
     if (ROOT_ENGINES == 1)
@@ -355,6 +363,8 @@ module fec_iteration_tb;
     cfg_decode_enable = start_enable;
     $display("run %s: %0d slots from iteration_%s.hex, gaps %0d%%, ROOT_ENGINES %0d",
              test_name, slots.size(), vector_file, gap_percent, ROOT_ENGINES);
+    if (full_rate)
+      $display("run %s: one beat in every cycle", test_name);
 
     repeat (4) next_cycle();
     epoch_slot = 0;

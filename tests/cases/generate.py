@@ -407,6 +407,194 @@ def add_deadline_rows(case, generator):
 
 
 # ==================================================================
+# Code cases
+# ==================================================================
+
+# Field and generator as specification 2.1 gives them, kept apart from the
+# model so that a fault of the model's code is not copied into the cases
+FIELD_ORDER = 1023
+FIELD_POLYNOMIAL = (1 << 10) | (1 << 3) | 1
+GENERATOR_TERMS = (32, 28, 25, 19, 18, 16, 14, 12, 10, 8, 6, 4, 3, 2, 1, 0)
+GENERATOR = sum(1 << term for term in GENERATOR_TERMS)
+PARITY_DEGREES = 32
+INFORMATION = POSITIONS - PARITY_DEGREES
+
+FIELD_EXP = [0] * FIELD_ORDER
+FIELD_LOG = [0] * (FIELD_ORDER + 1)
+for _power in range(FIELD_ORDER):
+    FIELD_EXP[_power] = 1 if _power == 0 else FIELD_EXP[_power - 1] << 1
+    if FIELD_EXP[_power] >> 10:
+        FIELD_EXP[_power] ^= FIELD_POLYNOMIAL
+    FIELD_LOG[FIELD_EXP[_power]] = _power
+
+
+def field_power(value, exponent):
+    return 0 if value == 0 else FIELD_EXP[FIELD_LOG[value] * exponent % FIELD_ORDER]
+
+
+def thesis_upper_degree(position):
+    """Degree of bit p of row n - 1 - p mod 8 in the upper half of its lane's codeword of row n."""
+    group, rank = position % 8, position // 8
+    return 1019 - (64 * group + rank) if group < 7 else 1019 - (447 + rank)
+
+
+def thesis_encode(information):
+    """Rows [row, position, lane] from positions 0 to 477 of each, with the thesis interleave.
+
+    The stream starts after eight zero rows.  Each lane runs a division by
+    g(x) over degrees 1019 down to 32, and the remainder gives the parity at
+    degrees 31 to 0, which are positions 478 to 509 of the lane.
+    """
+    count = len(information)
+    stream = np.zeros((count + 8, POSITIONS, LANES), dtype=np.uint8)
+    order = np.zeros((1020, 2), dtype=np.int64)
+    for position in range(POSITIONS):
+        order[509 - position] = (0, position)
+        order[thesis_upper_degree(position)] = (1 + position % 8, position)
+    assert sorted(thesis_upper_degree(position) for position in range(POSITIONS)) == list(range(510, 1020))
+
+    feedback = np.uint64(GENERATOR & 0xFFFFFFFF)
+    for row in range(count):
+        stream[row + 8, :INFORMATION] = information[row]
+        remainder = np.zeros(LANES, dtype=np.uint64)
+        for degree in range(1019, PARITY_DEGREES - 1, -1):
+            age, position = order[degree]
+            bit = stream[row + 8 - age, position].astype(np.uint64)
+            top = (remainder >> np.uint64(31)) ^ bit
+            remainder = ((remainder << np.uint64(1)) & np.uint64(0xFFFFFFFF)) ^ (top * feedback)
+        for degree in range(PARITY_DEGREES):
+            stream[row + 8, 509 - degree] = (remainder >> np.uint64(degree)) & np.uint64(1)
+    return stream[8:]
+
+
+def check_thesis_rows():
+    """The model's clean rows must be the thesis encoding of their own information bits."""
+    mine = thesis_encode(CLEAN[:, :INFORMATION])
+    wrong = [(row, int(np.any(mine[row] != CLEAN[row], axis=0).sum())) for row in range(CLEAN_ROWS)
+             if (mine[row] != CLEAN[row]).any()]
+    assert not wrong, (f"{len(wrong)} of {CLEAN_ROWS} clean rows of the model differ from the thesis interleave, "
+                       f"first row {wrong[0][0]} in {wrong[0][1]} lanes")
+
+
+def interleave_case():
+    """A clean stream at one beat per cycle, whose every codeword follows the thesis interleave.
+
+    With one root engine one beat per cycle is above the rated rate, so the
+    window of every decoded row closes before its 256 cycles of roots end
+    and the row must report late.  A clean row has nothing to flip, so the
+    late flag changes nothing else.
+    """
+    check_thesis_rows()
+    case = IterationCase("interleave")
+    for number in range(24):
+        case.add(number)
+
+    _, reports = run_iteration(case)
+    assert all(report.corrected == 0 and report.uncorrectable == 0 for report in reports.values())
+    if ENGINES == 1:
+        case.late = {number for number, report in reports.items() if report.enabled}
+    return case
+
+
+def lower_syndromes(positions):
+    """S1, S3, S5 and P of errors at the given lower-half positions of one codeword."""
+    s1 = s3 = s5 = 0
+    for position in positions:
+        degree = 509 - position
+        s1 ^= FIELD_EXP[degree % FIELD_ORDER]
+        s3 ^= FIELD_EXP[3 * degree % FIELD_ORDER]
+        s5 ^= FIELD_EXP[5 * degree % FIELD_ORDER]
+    return s1, s3, s5, len(positions) % 2
+
+
+def beyond_three(positions):
+    """True when only a locator of degree above three fits: S3 = S1^3, S5 not S1^5, P = 1."""
+    s1, s3, s5, parity = lower_syndromes(positions)
+    return parity == 1 and s3 == field_power(s1, 3) and s5 != field_power(s1, 5)
+
+
+def beyond_three_errors(generator, weight, zero_s1=False):
+    """Lower-half positions of a codeword beyond three errors, one per group p mod 8.
+
+    All but the last position are drawn, and the last is searched for.  One
+    error per group leaves each later codeword with one of these bits in its
+    upper half, so the later rows correct them all.
+    """
+    while True:
+        groups = [int(group) for group in generator.choice(8, weight, replace=False)]
+        drawn = [8 * int(generator.integers(0, 64 if group < 6 else 63)) + group for group in groups[:-1]]
+        candidates = range(groups[-1], POSITIONS, 8)
+        if zero_s1:
+            # S1 = 0 leaves one degree for the last error
+            s1 = lower_syndromes(drawn)[0]
+            candidates = [509 - FIELD_LOG[s1]] if s1 and 509 - FIELD_LOG[s1] in candidates else []
+        for position in candidates:
+            if beyond_three(drawn + [position]):
+                return sorted(drawn + [position])
+
+
+# Degrees 56, 142, 307, 321 and 397 give S1 = alpha^26, and a locator cut
+# to degree three reads as one error at degree 26
+BEYOND_THREE_CASE = [453, 367, 202, 188, 112]
+
+
+def locator_case():
+    """Codewords that no pattern of three or fewer errors explains, which must flip nothing.
+
+    Row 12 holds the five errors of BEYOND_THREE_CASE in one codeword alone.
+    Rows 14 to 24 hold drawn members of the same class, of weight 5 and 7,
+    one with S1 = 0, and three in the last codewords of a row, beside
+    codewords with one to three errors of their own.
+    """
+    generator = np.random.default_rng(41)
+    case = IterationCase("locator")
+    lanes = iter(lane for lane in generator.permutation(LANES).tolist() if lane not in (37, 61, 62, 63))
+    plans = {12: ([(37, BEYOND_THREE_CASE)], [])}
+    drawn = {14: [(5, False)], 16: [(7, False), (7, False)], 18: [(5, True)], 20: [(5, False)] * 3,
+             22: [(7, False), (5, False)], 24: [(5, False)]}
+    for number, kinds in drawn.items():
+        heavy = []
+        for index, (weight, zero_s1) in enumerate(kinds):
+            lane = 61 + index if number == 20 else next(lanes)
+            heavy.append((lane, beyond_three_errors(generator, weight, zero_s1)))
+        light = [(next(lanes), 1 + index % 3) for index in range(4)]
+        plans[number] = (heavy, light)
+
+    used = [lane for heavy, light in plans.values() for lane, _ in heavy + light]
+    assert len(used) == len(set(used)), "a lane is used twice"
+    assert beyond_three(BEYOND_THREE_CASE) and lower_syndromes(BEYOND_THREE_CASE)[0] == FIELD_EXP[26]
+
+    own = {}
+    for number in range(40):
+        errors = set()
+        heavy, light = plans.get(number, ([], []))
+        for lane, positions in heavy:
+            errors |= {(position, lane) for position in positions}
+        own[number] = set()
+        for lane, weight in light:
+            for position in generator.choice(POSITIONS, weight, replace=False):
+                own[number].add((int(position), lane))
+        case.add(number, errors | own[number])
+
+    # Each error beyond three is flipped by the later codeword of its lane alone
+    expected = {number: {(number, position, lane) for position, lane in own[number]} for number in own}
+    for number, (heavy, _) in plans.items():
+        for lane, positions in heavy:
+            for position in positions:
+                expected[number + 1 + position % 8].add((number, position, lane))
+
+    departed, reports = run_iteration(case)
+    for number, report in reports.items():
+        if report.enabled:
+            assert report.uncorrectable == len(plans.get(number, ([], []))[0]), (number, report.uncorrectable)
+            assert set(report.flips) == expected[number] and report.corrected == len(expected[number]), number
+    for number, row in departed.items():
+        if row.valid:
+            assert not (row.data ^ CLEAN[case.slots[number].source]).any(), number
+    return case
+
+
+# ==================================================================
 # Top-level cases
 # ==================================================================
 
@@ -1080,6 +1268,7 @@ def counter_clears(case):
 def main():
     write_clean()
     iteration_cases = [stream_case(), groups_case(), patch_case(), density_case(), framing_case(), reset_case()]
+    iteration_cases += [locator_case(), interleave_case()]
     for case in iteration_cases:
         departed, reports = write_iteration(case)
         enabled = sum(report.enabled for report in reports.values())
