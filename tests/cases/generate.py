@@ -203,22 +203,23 @@ def groups_case():
     """One error in every upper (j, q) group and every lower p mod 8 group.
 
     Row 7 is never decoded, since it is the eighth row after reset, so its
-    error at position p is left for the upper half of codeword
-    (lane + p div 8) of row 8 + p mod 8.  The lanes are chosen so that each
-    codeword of rows 8 to 15 receives exactly one error.  Row 16 then
-    carries one lower-half error per codeword, eight codewords per group.
+    error at position p is left for the upper half of the codeword of its
+    own lane in row 8 + p mod 8.  The lanes step by an odd amount with
+    p div 8, so that each codeword of rows 8 to 15 receives exactly one
+    error.  Row 16 then carries one lower-half error per codeword, eight
+    codewords per group.
     """
     generator = np.random.default_rng(12)
     case = IterationCase("groups")
     upper, plan = set(), []
     for offset in range(1, 9):
-        step = 2 * int(generator.integers(0, 32))
+        step = 2 * int(generator.integers(0, 32)) + 1
         start = int(generator.integers(0, LANES))
-        for rotation in range(64 if offset <= 6 else 63):
-            position = 8 * rotation + offset - 1
-            lane = (step * rotation + start) % LANES
+        for rank in range(64 if offset <= 6 else 63):
+            position = 8 * rank + offset - 1
+            lane = (step * rank + start) % LANES
             upper.add((position, lane))
-            plan.append((7 + offset, (lane + rotation) % LANES, position, lane))
+            plan.append((7 + offset, position, lane))
     lower = set()
     for group in range(8):
         for index in range(8):
@@ -233,7 +234,7 @@ def groups_case():
 
     # Every planned bit is flipped by the intended codeword and no other.
     _, reports = run_iteration(case)
-    for target, codeword, position, lane in plan:
+    for target, position, lane in plan:
         assert (7, position, lane) in reports[target].flips, (target, position, lane)
     for number in range(8, 16):
         expected = 64 if number < 14 else 63
@@ -308,7 +309,7 @@ def density_case():
                 if lane in heavy:
                     continue
                 positions = generator.choice(POSITIONS, 4, replace=False)
-                targets = {(number + 1 + int(p) % 8, (lane + int(p) // 8) % LANES) for p in positions}
+                targets = {(number + 1 + int(p) % 8, lane) for p in positions}
                 if len(targets) < 4 or any(target in budget for target in targets):
                     continue
                 heavy.add(lane)
@@ -988,12 +989,12 @@ def review_case():
     case.idle(40)
     lines.rows(12)
 
-    # Four errors in the bits that lane c of rows n - 1 and n would share without the rotation
+    # Four errors in the 64 bits that codeword c of this row and of the next share
     generator = np.random.default_rng(24)
     shared = set()
     for lane in (3, 17, 40, 58):
-        for rotation in generator.choice(64, 4, replace=False):
-            shared.add((8 * int(rotation), lane))
+        for rank in generator.choice(64, 4, replace=False):
+            shared.add((8 * int(rank), lane))
     shared_line = lines.row(errors=shared)
     lines.rows(9)
 
@@ -1019,9 +1020,16 @@ def review_case():
     case.idle(400)
     counter_reads(case)
 
+    # Both codewords see the four errors in every iteration, so the row
+    # must leave with them and with the alarm
     def verify(rows, responses):
-        fixed = [row for row in rows if row[0] == shared_line]
-        assert fixed and fixed[0][1] == tuple(CLEAN_BEATS[case.lines[shared_line]][:DATA_BEATS]), "shared bits left wrong"
+        delivered = [row for row in rows if row[0] == shared_line]
+        assert delivered, "row with the shared errors not delivered"
+        _, beats, alarm, _ = delivered[0]
+        left = set(differences(beats, CLEAN_BEATS[case.lines[shared_line]][:DATA_BEATS]))
+        assert left == {beat_bit(position, lane) for position, lane in shared if position < 2 * DATA_BEATS}, \
+            "shared errors not left as they came"
+        assert alarm, "row with the shared errors not alarmed"
     case.verify = verify
     return case
 
