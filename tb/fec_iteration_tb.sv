@@ -85,6 +85,7 @@ module fec_iteration_tb;
 
   string test_name;
   string vector_file;
+  string vector_folder;
   real   period_ns;
   int    gap_percent;
   int    high_ps;
@@ -92,8 +93,10 @@ module fec_iteration_tb;
 
   initial begin
     test_name = "latency";
+    vector_folder = "tests/cases";
     period_ns = 0.909;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", vector_folder));
     void'($value$plusargs("period_ns=%f", period_ns));
     gap_percent = 0;
     case (test_name)
@@ -199,7 +202,7 @@ module fec_iteration_tb;
     for (int i = 0; i < SCRIPT_WORDS; i++)
       script[i] = '0;
     $readmemh("tests/cases/rows.hex", clean);
-    $readmemh({"tests/cases/iteration_", vector_file, ".hex"}, script);
+    $readmemh({vector_folder, "/iteration_", vector_file, ".hex"}, script);
 
     index = 0;
     forever begin
@@ -353,8 +356,8 @@ module fec_iteration_tb;
       $finish;
     end
     cfg_decode_enable = start_enable;
-    $display("run %s: %0d slots from iteration_%s.hex, gaps %0d%%, ROOT_ENGINES %0d",
-             test_name, slots.size(), vector_file, gap_percent, ROOT_ENGINES);
+    $display("run %s: %0d slots from %s/iteration_%s.hex, gaps %0d%%, ROOT_ENGINES %0d",
+             test_name, slots.size(), vector_folder, vector_file, gap_percent, ROOT_ENGINES);
 
     repeat (4) next_cycle();
     epoch_slot = 0;

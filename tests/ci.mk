@@ -52,3 +52,47 @@ bench-faults:
 	$(call bench_fault,decoder_scan_en,design.json,fec_decoder_tb,FAULT_SCAN_EN_PULSE,+test=core_reset,scan_en changed to 1)
 	$(call bench_fault,decoder_scan_mode,design.json,fec_decoder_tb,FAULT_SCAN_MODE_EARLY,+test=core_reset,scan_mode changed to 1 while a reset)
 	@echo "bench-faults: every assertion fails on its fault"
+
+# ==================================================================
+# Partition at two and three root engines
+# ==================================================================
+
+# Sign-off builds the partition with ROOT_ENGINES of rtl/fec_pkg.sv. The
+# rate run goes at one beat per cycle with 2 and with 3 engines, each on a
+# copy of the package with that setting, because the bench may not
+# override the design's parameters.
+ENGINE_BENCHES := $(BUILD)/bench_engines
+ENGINE_SOURCES  = $(filter-out rtl/fec_pkg.sv,$(call bench_sources,designs/fec_iteration.json))
+
+# $(1) root engines
+define engine_bench
+	@mkdir -p $(ENGINE_BENCHES)/$(1)
+	@sed -E 's/(ROOT_ENGINES += +)[0-9]+/\1$(1)/' rtl/fec_pkg.sv > $(ENGINE_BENCHES)/$(1)/fec_pkg.sv
+	@$(VERILATE) --Mdir $(ENGINE_BENCHES)/$(1) --top-module fec_iteration_tb -o bench \
+	  $(ENGINE_BENCHES)/$(1)/fec_pkg.sv $(ENGINE_SOURCES) > $(ENGINE_BENCHES)/$(1)/build.log 2>&1 \
+	  || { tail -20 $(ENGINE_BENCHES)/$(1)/build.log; exit 1; }
+	@echo "== fec_iteration_tb with ROOT_ENGINES = $(1), +test=rate"
+	@$(ENGINE_BENCHES)/$(1)/bench +test=rate +cases=tests/cases/engines_$(1) > $(ENGINE_BENCHES)/$(1)/rate.log 2>&1; \
+	grep -E "^(MISS|run rate)|%Error" $(ENGINE_BENCHES)/$(1)/rate.log | head -16; tail -1 $(ENGINE_BENCHES)/$(1)/rate.log; \
+	if ! tail -1 $(ENGINE_BENCHES)/$(1)/rate.log | grep -q "^BENCH PASS" \
+	   || grep -q -E "BENCH FAIL|%Error" $(ENGINE_BENCHES)/$(1)/rate.log; then \
+	  echo "bench-engines: rate run failed with ROOT_ENGINES = $(1)"; exit 1; fi
+endef
+
+.PHONY: bench-engines bench-engines-2 bench-engines-3
+bench-engines-2:
+	$(call engine_bench,2)
+
+bench-engines-3:
+	$(call engine_bench,3)
+
+# Both settings run, and the target fails at the end if either failed
+bench-engines:
+	@failed=""; \
+	for engines in 2 3; do \
+	  $(MAKE) --no-print-directory -s bench-engines-$$engines || failed="$$failed $$engines"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-engines: FAIL with ROOT_ENGINES =$$failed"; exit 1; fi; \
+	echo "bench-engines: PASS with ROOT_ENGINES = 2 and 3"
+
+ci: bench-engines

@@ -73,8 +73,9 @@ def record(tag, value):
     return (tag << 60) | value
 
 
-def write_words(name, words):
-    with open(CASES / name, "w") as stream:
+def write_words(name, words, folder=CASES):
+    folder.mkdir(exist_ok=True)
+    with open(folder / name, "w") as stream:
         stream.write(HEADER + "\n")
         for value in words:
             stream.write(f"{value:016x}\n")
@@ -163,9 +164,9 @@ def run_iteration(case):
     return departed, reports
 
 
-def write_iteration(case):
+def write_iteration(case, engines=ENGINES, folder=CASES):
     departed, reports = run_iteration(case)
-    words = [record(START, int(case.enable) | (ENGINES << 8) | (CLEAN_ROWS << 16))]
+    words = [record(START, int(case.enable) | (engines << 8) | (CLEAN_ROWS << 16))]
     for slot in case.slots:
         words.append(record(SLOT, slot.source | (slot.valid_beats << 16) | (int(slot.row_break) << 25) | (slot.fed << 32)
                             | (slot.period << 41)))
@@ -186,7 +187,7 @@ def write_iteration(case):
         words.append(record(REPORT, number | (report.corrected << 16) | (report.uncorrectable << 24)
                             | (int(report.enabled) << 31) | (int(late) << 32)))
     words.append(record(END, 0))
-    write_words(f"iteration_{case.name}.hex", words)
+    write_words(f"iteration_{case.name}.hex", words, folder)
     return departed, reports
 
 
@@ -380,6 +381,38 @@ def reset_case():
     for _ in range(22):
         case.add(source, random_errors(generator, 1e-3))
         source += 1
+    return case
+
+
+# Rate run at one beat per cycle
+RATE_ROWS = range(9, 14)
+RATE_SLOTS = RATE_ROWS.stop + 10
+RATE_ENGINES = (2, 3)
+
+
+def rate_case():
+    """Three errors in every codeword of rows 9 to 13, each flip to a word of its own.
+
+    The errors of codeword c lie in lane c of its own row, at positions of
+    192 distinct beats, so no two flips of a row share a word and none can
+    merge.  Ten clean rows follow, so that every corrected row departs.
+    """
+    generator = np.random.default_rng(17)
+    case = IterationCase("rate")
+    for number in range(RATE_SLOTS):
+        errors = set()
+        if number in RATE_ROWS:
+            beats = generator.choice(BEATS, 3 * LANES, replace=False)
+            for index, beat in enumerate(beats):
+                errors.add((2 * int(beat) + int(generator.integers(0, 2)), index // 3))
+        case.add(number, errors)
+
+    departed, reports = run_iteration(case)
+    for number in RATE_ROWS:
+        report = reports[number]
+        assert report.corrected == 3 * LANES and report.uncorrectable == 0, number
+        assert len({(row, position // 2) for row, position, _ in report.flips}) == 3 * LANES, number
+        assert not (departed[number].data ^ CLEAN[number]).any(), number
     return case
 
 
@@ -1085,6 +1118,11 @@ def main():
         enabled = sum(report.enabled for report in reports.values())
         corrected = sum(report.corrected for report in reports.values())
         print(f"iteration_{case.name}: {len(case.slots)} slots, {enabled} decoded, {corrected} bits corrected")
+    case = rate_case()
+    for engines in RATE_ENGINES:
+        _, reports = write_iteration(case, engines, CASES / f"engines_{engines}")
+        corrected = sum(report.corrected for report in reports.values())
+        print(f"engines_{engines}/iteration_{case.name}: {len(case.slots)} slots, {corrected} bits corrected")
     top_cases = [workload_case(), framing_case_top(), review_case(), core_reset_case(), reset_config_case(),
                  registers_case()]
     for case in top_cases:
