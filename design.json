@@ -80,7 +80,8 @@
       "+test=review",
       "+test=core_reset",
       "+test=reset_config",
-      "+test=registers"
+      "+test=registers",
+      "+test=read_drops"
     ]
   },
   "spec": "doc/specification.rst",

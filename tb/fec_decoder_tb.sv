@@ -38,11 +38,13 @@ module fec_decoder_tb;
   localparam logic [3:0] START           = 4'hE;
   localparam logic [3:0] FINISH          = 4'hF;
 
-  localparam int EXACT         = 0;
-  localparam int EITHER        = 1;
-  localparam int SUFFIX        = 2;
-  localparam int DROPPABLE     = 3;
-  localparam int DROPPED_COUNT = 4;
+  localparam int EXACT           = 0;
+  localparam int EITHER          = 1;
+  localparam int SUFFIX          = 2;
+  localparam int DROPPABLE       = 3;
+  localparam int DROPPED_COUNT   = 4;
+  localparam int DROPPABLE_COUNT = 5;
+  localparam int DROP_RUN        = 4;
 
   // ================================================================
   // Design
@@ -249,6 +251,7 @@ module fec_decoder_tb;
   int           vector_rows;
   int           group_size [int];
   int           group_mode [int];
+  bit           drop_runs_expected;
 
   function automatic int line_key(int line, int beat);
     return line * 512 + beat;
@@ -323,6 +326,8 @@ module fec_decoder_tb;
           if (!group_size.exists(response.group))
             group_size[response.group] = 0;
           group_mode[response.group] = response.mode;
+          if (response.mode == DROPPABLE_COUNT)
+            drop_runs_expected = 1'b1;
           response.place = group_size[response.group];
           group_size[response.group]++;
           response.first = script[index][31:0];
@@ -425,6 +430,7 @@ module fec_decoder_tb;
     last_row_time = 0.0;
     vector_engines = 0;
     vector_rows = 0;
+    drop_runs_expected = 1'b0;
     junk = 32'h6C8E9CF5;
     #0.1;
     load_vectors();
@@ -562,6 +568,8 @@ module fec_decoder_tb;
   int  missing_in_group [int];
   int  answered_in_group [int];
   int  first_answer [int];
+  int  dropped_run [int];
+  int  drop_runs_checked;
 
   function automatic void miss(string text);
     misses++;
@@ -647,8 +655,10 @@ module fec_decoder_tb;
         if (answered_in_group.exists(response.group))
           miss($sformatf("read %0d after reset %0d missing, though an earlier read was answered", response.tag, response.group));
       end
-      DROPPABLE:
+      DROPPABLE, DROPPABLE_COUNT: begin
         missing_in_group[response.group]++;
+        dropped_run[response.group]++;
+      end
       default:
         miss($sformatf("read %0d (address %02h) never answered", response.tag, response.address));
     endcase
@@ -659,6 +669,7 @@ module fec_decoder_tb;
     int          found;
     response_t   response;
     logic [31:0] value;
+    logic [31:0] count;
     bit          good;
 
     responses_seen++;
@@ -693,6 +704,22 @@ module fec_decoder_tb;
         if (missing_in_group[response.group] == 0)
           miss($sformatf("read %0d: no read was dropped in group %0d", tag, response.group));
       end
+      DROPPABLE_COUNT: begin
+        if (!missing_in_group.exists(response.group))
+          missing_in_group[response.group] = 0;
+        if (!dropped_run.exists(response.group))
+          dropped_run[response.group] = 0;
+        count = response.first + missing_in_group[response.group];
+        if (value != count)
+          miss($sformatf("read %0d: DROPPED_READS %0d, expected %0d, with the %0d reads before it discarded",
+                         tag, value, count, dropped_run[response.group]));
+        if (dropped_run[response.group] >= DROP_RUN) begin
+          if (drop_runs_checked == 0)
+            $display("read %0d: DROPPED_READS %0d, expected %0d, with the %0d reads before it discarded",
+                     tag, value, count, dropped_run[response.group]);
+          drop_runs_checked++;
+        end
+      end
       SUFFIX: begin
         if (!answered_in_group.exists(response.group)) begin
           first_answer[response.group] = response.place;
@@ -705,6 +732,7 @@ module fec_decoder_tb;
       end
       default: good &= value == response.first;
     endcase
+    dropped_run[response.group] = 0;
     if (!good)
       miss($sformatf("read %0d: address %02h unmapped %b value %h, expected %02h %b %h%s", tag, out_data[7:0],
                      out_data[9], value, response.address, response.unmapped, response.first,
@@ -771,7 +799,8 @@ module fec_decoder_tb;
       if (!rows[index].optional)
         return 1'b0;
     for (int index = response_index; index < responses.size(); index++)
-      if (responses[index].mode != SUFFIX && responses[index].mode != DROPPABLE)
+      if (responses[index].mode != SUFFIX && responses[index].mode != DROPPABLE
+          && responses[index].mode != DROPPABLE_COUNT)
         return 1'b0;
     return 1'b1;
   endfunction
@@ -793,6 +822,7 @@ module fec_decoder_tb;
     beats_matched = 0;
     rows_delivered = 0;
     responses_seen = 0;
+    drop_runs_checked = 0;
     excess_cycles = 0.0;
     wait (stimulus_done);
 
@@ -817,6 +847,8 @@ module fec_decoder_tb;
     foreach (group_mode[group])
       if (group_mode[group] == SUFFIX && !answered_in_group.exists(group))
         miss($sformatf("no read after reset %0d was answered", group));
+    if (drop_runs_expected && drop_runs_checked == 0)
+      miss($sformatf("no read of DROPPED_READS was answered right after %0d discarded reads", DROP_RUN));
     lost = beats_expected - beats_matched;
 
     $display("run %s: %0d cycles, %0d rows delivered, %0d read responses, %0d beats lost", test_name, cycle,

@@ -447,6 +447,7 @@ T_ROW, T_IDLE, T_CONFIG, T_SCAN_MODE, T_RX_RESET, T_CORE_RESET, T_FLIP_IN = 1, 2
 T_EXPECT_ROW, T_EXPECT_FLIP, T_EXPECT_RESPONSE, T_EXPECT_DATA, T_EPOCH, T_START = 8, 9, 10, 11, 12, 14
 
 EXACT, EITHER, SUFFIX, DROPPABLE, DROPPED_COUNT = 0, 1, 2, 3, 4
+DROPPABLE_COUNT = 5
 
 IDENTITY = 0x00
 CONTROL = 0x01
@@ -1041,6 +1042,30 @@ def registers_case():
     return case
 
 
+def read_drops_case():
+    """Reads of DROPPED_READS in every receive cycle while the response queue is full.
+
+    The filler of a cut row pushes a delivered row out while only reads
+    arrive, so the queue fills and reads are discarded.  Every answered read
+    must count every discarded read before it.  The model discards no read
+    and gives 0, to which the bench adds the discarded reads that it sees.
+    The reads start 12 receive cycles after the cut, which at the timing
+    measured on the RTL makes the first discards four reads in a row, after
+    which a read finds room and must return 4.
+    """
+    case = TopCase("read_drops")
+    lines = Lines(case, 31, 1e-3)
+    case.idle(40)
+    lines.rows(PUSH_ROWS + 2)
+    lines.row(count=6)
+    lines.row(count=1)
+    case.idle(12)
+    case.reads(DROPPED_READS, 160, DROPPABLE_COUNT, 1)
+    case.idle(40)
+    case.read(DROPPED_READS, DROPPED_COUNT, 1)
+    return case
+
+
 def clean_syndrome_errors(generator):
     """Seven lower-half positions whose errors give one codeword S1 = S3 = S5 = 0 and odd parity.
 
@@ -1124,7 +1149,7 @@ def main():
         corrected = sum(report.corrected for report in reports.values())
         print(f"engines_{engines}/iteration_{case.name}: {len(case.slots)} slots, {corrected} bits corrected")
     top_cases = [workload_case(), framing_case_top(), review_case(), core_reset_case(), reset_config_case(),
-                 registers_case()]
+                 registers_case(), read_drops_case()]
     for case in top_cases:
         rows, responses = write_top(case)
         if case.verify:
