@@ -356,8 +356,8 @@ module fec_iteration_tb;
       $finish;
     end
     cfg_decode_enable = start_enable;
-    $display("run %s: %0d slots from %s/iteration_%s.hex, gaps %0d%%, ROOT_ENGINES %0d",
-             test_name, slots.size(), vector_folder, vector_file, gap_percent, ROOT_ENGINES);
+    $display("run %s: %0d slots from iteration_%s.hex, gaps %0d%%, ROOT_ENGINES %0d",
+             test_name, slots.size(), vector_file, gap_percent, ROOT_ENGINES);
 
     repeat (4) next_cycle();
     epoch_slot = 0;
