@@ -252,7 +252,13 @@ module fec_iteration #(
     .decode_done       (decode_done)
   );
 
-  write_back write (
+  // With two or three engines flips arrive about as fast as they can be
+  // issued. The deeper queue holds those that wait for a free macro, so
+  // the decoder is not stalled and the queue has more flips to choose
+  // from.
+  write_back #(
+    .QUEUE_ENTRIES (ROOT_ENGINES == 1 ? 6 : 10)
+  ) write (
     .core_clk           (core_clk),
     .core_rst_n         (reset_n),
     .hold_loaded        (hold_loaded),
