@@ -73,9 +73,9 @@ define engine_bench
 	  || { tail -20 $(ENGINE_BENCHES)/$(1)/build.log; exit 1; }
 	@echo "== fec_iteration_tb with ROOT_ENGINES = $(1), +test=rate"
 	@$(ENGINE_BENCHES)/$(1)/bench +test=rate +cases=tests/cases/engines_$(1) > $(ENGINE_BENCHES)/$(1)/rate.log 2>&1; \
-	grep -E "^(MISS|run rate)|%Error" $(ENGINE_BENCHES)/$(1)/rate.log | head -16; tail -1 $(ENGINE_BENCHES)/$(1)/rate.log; \
-	if ! tail -1 $(ENGINE_BENCHES)/$(1)/rate.log | grep -q "^BENCH PASS" \
-	   || grep -q -E "BENCH FAIL|%Error" $(ENGINE_BENCHES)/$(1)/rate.log; then \
+	grep -E "^(MISS|run rate)|%Error" $(ENGINE_BENCHES)/$(1)/rate.log | head -16; \
+	verdict=$$(grep -v "^- " $(ENGINE_BENCHES)/$(1)/rate.log | tail -1); echo "$$verdict"; \
+	if [ "$$verdict" != "BENCH PASS" ] || grep -q -E "BENCH FAIL|%Error" $(ENGINE_BENCHES)/$(1)/rate.log; then \
 	  echo "bench-engines: rate run failed with ROOT_ENGINES = $(1)"; exit 1; fi
 endef
 
