@@ -85,6 +85,7 @@ module fec_iteration_tb;
 
   string test_name;
   string vector_file;
+  string vector_folder;
   real   period_ns;
   int    gap_percent;
   bit    full_rate;
@@ -93,8 +94,10 @@ module fec_iteration_tb;
 
   initial begin
     test_name = "latency";
+    vector_folder = "tests/cases";
     period_ns = 0.909;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", vector_folder));
     void'($value$plusargs("period_ns=%f", period_ns));
     gap_percent = 0;
     full_rate = 1'b0;
@@ -205,7 +208,7 @@ module fec_iteration_tb;
     for (int i = 0; i < SCRIPT_WORDS; i++)
       script[i] = '0;
     $readmemh("tests/cases/rows.hex", clean);
-    $readmemh({"tests/cases/iteration_", vector_file, ".hex"}, script);
+    $readmemh({vector_folder, "/iteration_", vector_file, ".hex"}, script);
 
     index = 0;
     forever begin
