@@ -349,15 +349,14 @@ set unit_zones {
 # buffer chain ran from one channel to the next across partition 2 on
 # M6, which its abstract closes there (273 gcells of overflow, first
 # global route of the top on run 14's views).
-# The top's own register stage on the read responses and on the drop
-# indication stands at the middle of the south edge, so that each half
-# of the 660 um crossing takes one cycle. Left to the placer, in run 9,
+# The top's own register stage on the read responses stands at the
+# middle of the south edge, so that each half of the 660 um crossing
+# takes one cycle. Left to the placer, in run 9,
 # it sat beside the output stage, and the crossing from the
 # configuration handler read -599 ps at the first global route.
 set middle_width       60.0
 set pattern_zones {
   staged_*           middle
-  dropped_read*      middle
   reset_iteration_n* south
 }
 
