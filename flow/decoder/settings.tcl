@@ -317,8 +317,11 @@ set port_hold_margin        35
 # a larger margin too: run 31 read each at +10 ps or more at global
 # route and at -4.6 to -0.4 ps extracted at 10 endpoints (partition 1's
 # counter outputs into the counters' hold registers, the receive FIFO's
-# input registers into its register file)
-set block_hold_margin       30
+# input registers into its register file). Flat timing of run 47 with
+# run 46 read the partitions' outputs into the spine registers 24 ps
+# (fast) and 42.6 ps (slow) worse than the views at a 30 ps margin, so
+# the margin covers that too.
+set block_hold_margin       80
 
 # The leaves are padded again on the routed clock nets at global route,
 # and setup and hold repaired on its parasitics (global_route.tcl): run
