@@ -51,6 +51,51 @@ puts [format "Route: before repair, setup WNS %.1f ps, TNS %.1f ps (slow), hold 
 # full route in one session leaves routes that miss moved pins
 # (EST-0026).
 set incremental [expr {![info exists global_route_incremental] || $global_route_incremental}]
+
+# Where the settings ask for it, the repairs leave alone the nets that
+# span a hardened block from one side to the other. Their Steiner trees
+# run over the block, a buffer of theirs lands there, and the repair's
+# reroute then stopped in a gcell that the block closes on every layer
+# (GRT-0183, run 49 on staged_tag[0], from the middle of the south edge
+# to the output stage across partition 3).
+set spanning {}
+if {[info exists route_spanning_dont_touch] && $route_spanning_dont_touch} {
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set x1 [tcl::mathfunc::min {*}$xs]
+    set x2 [tcl::mathfunc::max {*}$xs]
+    set y1 [tcl::mathfunc::min {*}$ys]
+    set y2 [tcl::mathfunc::max {*}$ys]
+    foreach area $blocks {
+      lassign $area bx1 by1 bx2 by2
+      if {$x1 < $bx1 && $x2 > $bx2 && $y2 > $by1 && $y1 < $by2} {
+        lappend spanning [get_nets [$net getName]]
+        break
+      }
+    }
+  }
+  if {[llength $spanning]} {
+    set_dont_touch $spanning
+  }
+  puts "Route: [llength $spanning] nets spanning a block left out of the repairs"
+}
+
 if {$incremental} {
   global_route -start_incremental
 } else {
@@ -157,6 +202,9 @@ if {[info exists repair_slew_margin]} {
 }
 
 detailed_placement
+if {[llength $spanning]} {
+  unset_dont_touch $spanning
+}
 if {$incremental} {
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repaired.rpt
 } else {
