@@ -52,12 +52,15 @@ puts [format "Route: before repair, setup WNS %.1f ps, TNS %.1f ps (slow), hold 
 # (EST-0026).
 set incremental [expr {![info exists global_route_incremental] || $global_route_incremental}]
 
-# Where the settings ask for it, the repairs leave alone the nets that
-# span a hardened block from one side to the other. Their Steiner trees
-# run over the block, a buffer of theirs lands there, and the repair's
-# reroute then stopped in a gcell that the block closes on every layer
-# (GRT-0183, run 49 on staged_tag[0], from the middle of the south edge
-# to the output stage across partition 3).
+# Where the settings ask for it, the first slew repair leaves alone the
+# nets that span a hardened block from one side to the other. Their
+# Steiner trees run over the block, a buffer of theirs lands there
+# before any legalization, and the repair's reroute then stopped in a
+# gcell that the block closes on every layer (GRT-0183, run 49 on
+# staged_tag[0], from the middle of the south edge to the output stage
+# across partition 3). The later repairs take them again: left out of
+# all of them, the top read setup -44.0 ps at global route, and +19.2 ps
+# with only the first repair skipping them.
 set spanning {}
 if {[info exists route_spanning_dont_touch] && $route_spanning_dont_touch} {
   set blocks {}
@@ -107,6 +110,10 @@ if {$incremental} {
 # with a margin of 20% (run 17)
 set slew_margin [expr {[info exists repair_slew_margin] ? [list -slew_margin $repair_slew_margin] : {}}]
 repair_design {*}$slew_margin
+if {[llength $spanning]} {
+  unset_dont_touch $spanning
+  set spanning {}
+}
 
 # Where the settings name a script for it (the top), the leaves are
 # padded again on the routed clock nets before timing repair. The tree
@@ -202,9 +209,6 @@ if {[info exists repair_slew_margin]} {
 }
 
 detailed_placement
-if {[llength $spanning]} {
-  unset_dont_touch $spanning
-}
 if {$incremental} {
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repaired.rpt
 } else {

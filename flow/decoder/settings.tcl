@@ -242,8 +242,8 @@ set route_clock_ndr_off            1
 # 3 M6 shorts where such guides led the detailed router into a band
 set route_band_script              band_guides.tcl
 # Nets that span a partition from side to side are left out of the
-# global route's repairs (global_route.tcl): run 49's first global
-# route stopped in the repair reroute on one of them (GRT-0183)
+# global route's first slew repair (global_route.tcl): run 49's first
+# global route stopped in its reroute on one of them (GRT-0183)
 set route_spanning_dont_touch      1
 
 # ==================================================================
