@@ -341,6 +341,8 @@ Rows that are not valid are dropped whole. Parity beats are never
 delivered. Read responses (``out_type`` = 1) go out in cycles that carry no
 row data. The queue of pending responses holds 16 entries. A read request
 that finds it full is discarded and counted (register ``DROPPED_READS``).
+The count is kept beside the queue, so a read of ``DROPPED_READS``
+includes every request discarded before it.
 When a request reaches the queue and how long a response keeps its entry
 are given in the Spurrite-FEC interface, section 5.
 In every cycle with ``out_valid`` = 0, ``out_sor``, ``out_type``,
@@ -470,7 +472,9 @@ patch included.
 
 Flips that have not landed at the deadline are dropped, and the row's late
 flag is reported. At the rated rate no flip is dropped. A flip never
-targets the arriving or the departing row.
+targets the arriving or the departing row. The flip queue holds six
+words with one root engine and ten with two or three, where flips arrive
+about as fast as they can be issued and wait there for a free macro.
 
 A flip read is issued only when the arbitration, knowing the plan two
 cycles ahead from the two input stages, can give the same macro to the
