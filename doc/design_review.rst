@@ -91,7 +91,9 @@ S1   serious  Codeword c of row n shares 64    None. The interleave is the      
               errors among the bits that two   documents, so the weakness
               codewords share defeat every     belongs to the reference code.
               iteration (about one row in 15
-              at 4e-3).
+              at 4e-3; four iterations of the
+              reference model leave 5,225 of
+              28,758 errors there).
 S2   serious  After a lost row, later rows are A break bit travels with the     model test with the rule switched
               decoded against the wrong        first row after lost data or a   off and on; fec_decoder:review
               predecessors, and about 8% of    receive reset. It restarts the   (lost start of row, receive reset
