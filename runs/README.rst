@@ -140,6 +140,16 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 47   3646111  fec_decoder    groute    +24.6    0          +9.6      0        n/m   n/m        eleventh_routing.rst
 47   3646111  fec_decoder    droute    n/m      n/m        n/m       n/m      1     n/m        eleventh_routing.rst
 47   3646111  fec_decoder    final     +26.8    0          -1.4      n/m      1     196,957    eleventh_routing.rst
+48   fdea387  fec_iteration  placement +30.7    0          +10.9     n/m      n/m   n/m        twelfth_routing.rst
+48   fdea387  fec_iteration  tree      +30.1    0          +7.0      n/m      n/m   n/m        twelfth_routing.rst
+48   fdea387  fec_iteration  groute    +38.4    0          +3.1      0        n/m   n/m        twelfth_routing.rst
+48   fdea387  fec_iteration  droute    n/m      n/m        n/m       n/m      0     n/m        twelfth_routing.rst
+48   fdea387  fec_iteration  final     -15.8    -18        -0.4      n/m      0     24,578     twelfth_routing.rst
+49   fd79b37  fec_decoder    placement -115.4   -17,994    +12.2     n/m      n/m   n/m        twelfth_routing.rst
+49   fd79b37  fec_decoder    tree      -110.6   -16,555    +9.6      n/m      n/m   n/m        twelfth_routing.rst
+49   c3602d0  fec_decoder    groute    +19.2    0          +10.0     0        n/m   n/m        twelfth_routing.rst
+49   c3602d0  fec_decoder    droute    n/m      n/m        n/m       n/m      0     n/m        twelfth_routing.rst
+49   c3602d0  fec_decoder    final     -47.2    -727       +3.1      n/m      0     194,495    twelfth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take

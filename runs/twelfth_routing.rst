@@ -156,8 +156,10 @@ registers and on one clock pin of the stream, in both modes; the flow's
 repairs end at global route, and no ECO round was run on the routed
 database. The pending list now has one row for each item that fails
 (mode and corner named), and the routing row is gone. Run 11 is the
-same run with ``--record``, which writes run 48's figures to
-``signoff.csv``.
+same run with ``--record``, which wrote run 48's figures to
+``signoff.csv``; with the pending rows rewritten it ended in
+``SIGNOFF OPEN`` with 25 checks passed, open on slack, clocks and
+electrical.
 
 4. Scan shift on the final partition
 ====================================
@@ -239,3 +241,45 @@ partition's abstract closes those gcells on every layer. A 1 um
 placement keep-out along the blocks' edges, tried first, changed
 nothing. The nets that span a block from side to side (65) are now
 left out of the global route's repairs (``route_spanning_dont_touch``).
+
+The global route with that change was run by hand in a folder of its
+own, from run 49's tree with the committed script at the stage's six
+threads, and its database, log and reports were put in the build folder
+in place of the stopped stage's; the stamp was written from the
+committed inputs. The stages read:
+
+.. code-block:: text
+
+   Placement: 12625 cells, 177 SLVT (1.4%)
+   Timing: setup WNS -115.4 ps, TNS -17993.9 ps, hold WNS 12.2 ps (ideal clocks)
+   Timing: setup WNS -110.6 ps, TNS -16555.1 ps (slow), hold WNS 9.6 ps (fast)
+   Route: 65 nets spanning a block left out of the repairs
+   Route: 2252 hold buffers on 1015 endpoints of block and macro paths in one pass (margin 80.0 ps)
+   Timing: setup WNS 19.2 ps, TNS 0.0 ps (slow), hold WNS 10.0 ps (fast)
+   Final: setup WNS -47.2 ps, TNS -726.8 ps (slow), hold WNS 3.1 ps, TNS 0.0 ps (fast)
+
+The placement and tree figures are the flow's reading of the 900 ps
+reset bound through the scan bypass: ``core_rst_n`` runs across the die
+to the east reset synchronizer's bypass and through the output stage's
+reset logic into its data registers (-108.9 ps at the tree). The flow
+leaves ``scan_mode`` free, and sign-off's functional mode holds it at
+0, which cuts that path; after the tree the flow no longer times the
+bound. The detailed route read 6,213, 794, 752, 27, 4, 4 and 0
+violations in 7 passes.
+
+Extracted, the top misses setup by 47.2 ps. The worst path runs from
+``staged_valid`` (the response stage at the middle of the south edge)
+across 330 um into the enable of the output stage's clock gate
+``u_output/_5811_``: launched at 1,209.7 ps, it is checked against the
+gate's clock at 899.1 ps, some 311 ps earlier, since the gate stands
+ahead of its registers' tree. At global route the same path met by
++19.2 ps on the router's parasitics. No ECO round was run on the top.
+
+8. Not run, or not finished, at this record
+===========================================
+
+The top's sign-off run on run 49 (``signoff run
+signoff/fec_decoder.toml --record``), the scan shift simulation of the
+top on its final netlist (about two hours on one thread), and flat
+timing of run 49 with run 48 were started after run 49's final stage
+and have no result in this record.
