@@ -275,11 +275,28 @@ gate's clock at 899.1 ps, some 311 ps earlier, since the gate stands
 ahead of its registers' tree. At global route the same path met by
 +19.2 ps on the router's parasitics. No ECO round was run on the top.
 
-8. Not run, or not finished, at this record
-===========================================
+8. Flat timing of run 49 with run 48
+====================================
+
+``scripts/flat_timing.py`` in one session a mode and corner (the
+functional mode at both corners below):
+
+.. code-block:: text
+
+   func   slow          -47.2        -22.2
+   func   fast          182.1        -22.5
+
+The setup miss is the top's own (section 7). The hold misses run from
+the partitions' departure registers (``u_iteration1/departure/next_word[93]``,
+launched at 995.3 ps at the slow corner) into the spine registers
+(captured at 1,201.6 ps, 41.0 ps of pessimism removed). Run 47 with
+run 46 read -42.6 and -24.0 ps on the same paths with a 30 ps margin.
+The check's miss stands on the pending list under ``flat_timing``.
+
+9. Not finished at this record
+==============================
 
 The top's sign-off run on run 49 (``signoff run
 signoff/fec_decoder.toml --record``), the scan shift simulation of the
-top on its final netlist (about two hours on one thread), and flat
-timing of run 49 with run 48 were started after run 49's final stage
-and have no result in this record.
+top on its final netlist (about two hours on one thread) and flat
+timing in the shift mode were under way when this record was written.

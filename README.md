@@ -24,7 +24,7 @@ clock trunk along the south edge; signal and clock wiring only.
 
 ## Status
 
-The design is not signed off. The partition's sign-off run on run 48 (partition sign-off run 11) ended in `SIGNOFF OPEN` with 25 checks passed, DRC, LVS, equivalence, gate simulation, the drop and the outline goal among them; slack, clocks and electrical are open, each failing item on its own pending row. The top's sign-off run on run 49 was started and has no verdict in this record; run 49's own final stage reads setup -47.2 ps. Flat timing of run 49 with run 48 and the scan shift simulation of the top on its final netlist are not yet run.
+The design is not signed off. The partition's sign-off run on run 48 (partition sign-off run 11) ended in `SIGNOFF OPEN` with 25 checks passed, DRC, LVS, equivalence, gate simulation, the drop and the outline goal among them; slack, clocks and electrical are open, each failing item on its own pending row. The top's sign-off run on run 49 was started and has no verdict in this record; run 49's own final stage reads setup -47.2 ps. Flat timing of run 49 with run 48 fails in the functional mode (setup -47.2 ps, hold -22.5 ps), and the scan shift simulation of the top on its final netlist has not finished.
 
 The RTL is that of commit 9758e41, unchanged since. It decodes the thesis's
 interleave (every bit keeps its lane, and the upper half of a codeword
@@ -79,7 +79,7 @@ figure names the run that made it.
 | Top static IR drop | at most 1.5% (the top's share of 2%) | not yet measured | top sign-off run on run 49 |
 | Top power | report | not yet measured | top sign-off run on run 49 |
 | Top DRC, LVS, sign-off timing | sign-off | no verdict yet | top sign-off run on run 49 |
-| Flat timing, top with four routed partitions | 0 | not yet run on runs 48 and 49 (run 47 with run 46: func hold -24.0 ps FF, -42.6 ps SS) | `scripts/flat_timing.py`, run 49 with run 48 |
+| Flat timing, top with four routed partitions | 0 | func: setup -47.2 ps at SS (the top's own miss), +182.1 ps at FF; hold -22.2 ps at SS and -22.5 ps at FF, from the partitions' departure registers into the spine registers, which the views hide (run 47 with run 46: -42.6 and -24.0 ps); shift: «SHIFT» | `scripts/flat_timing.py`, run 49 with run 48 |
 | SLVT share | at most 25% | partition 0.9% routed (662 of 75,268 cells) | run 48 `6_final.v`, `make own-slvt-share` |
 | Partition free M6 tracks | at least a third | 34.5% (1,658 of 4,809) in 13 bands | run 48 views, `make own-m6-free` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
@@ -122,6 +122,12 @@ Known misses and weaknesses, each with its figure:
   reroutes every net (about the detailed route's 1 h 52 min) and was not
   run.
 * Top setup: -47.2 ps extracted (TNS -726.8 ps, run 49), against +19.2 ps at global route. The worst path runs from `staged_valid`, the response register stage at the middle of the south edge, into the enable of a clock gate of the output stage, 330 um east, whose clock pin is reached 311 ps before the launch register's. No ECO round was run on the top.
+* Flat timing of run 49 with run 48 (`scripts/flat_timing.py`, on its
+  pending row): hold -22.2 ps (slow) and -22.5 ps (fast) from the
+  partitions' departure registers into the spine registers. The top's
+  80 ps margin at those pins halved the miss of run 47 with run 46
+  (-42.6 ps); the gap between the views and flat timing is not read
+  down.
 * Top global route: the nets that span a partition (65 in run 49) are left out of the first slew repair, whose buffers over a partition stopped the router (GRT-0183); the later repairs take them.
 * The partition layout (run 48) was built from the RTL of commit
   fdea387. The RTL at the later commits synthesizes to the same netlist
