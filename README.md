@@ -79,7 +79,7 @@ figure names the run that made it.
 | Top static IR drop | at most 1.5% (the top's share of 2%) | not yet measured | top sign-off run on run 49 |
 | Top power | report | not yet measured | top sign-off run on run 49 |
 | Top DRC, LVS, sign-off timing | sign-off | no verdict yet | top sign-off run on run 49 |
-| Flat timing, top with four routed partitions | 0 | func: setup -47.2 ps at SS (the top's own miss), +182.1 ps at FF; hold -22.2 ps at SS and -22.5 ps at FF, from the partitions' departure registers into the spine registers, which the views hide (run 47 with run 46: -42.6 and -24.0 ps); shift: «SHIFT» | `scripts/flat_timing.py`, run 49 with run 48 |
+| Flat timing, top with four routed partitions | 0 | func: setup -47.2 ps at SS (the top's own miss), +182.1 ps at FF; hold -22.2 ps at SS and -22.5 ps at FF, from the partitions' departure registers into the spine registers, which the views hide (run 47 with run 46: -42.6 and -24.0 ps); shift: not finished at this commit | `scripts/flat_timing.py`, run 49 with run 48 |
 | SLVT share | at most 25% | partition 0.9% routed (662 of 75,268 cells) | run 48 `6_final.v`, `make own-slvt-share` |
 | Partition free M6 tracks | at least a third | 34.5% (1,658 of 4,809) in 13 bands | run 48 views, `make own-m6-free` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
