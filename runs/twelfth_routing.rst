@@ -293,10 +293,45 @@ launched at 995.3 ps at the slow corner) into the spine registers
 run 46 read -42.6 and -24.0 ps on the same paths with a 30 ps margin.
 The check's miss stands on the pending list under ``flat_timing``.
 
-9. Not finished at this record
-==============================
+In shift mode flat timing passes: setup +536.9 ps and hold +19.5 ps at
+the slow corner, +711.6 ps and +5.7 ps at the fast one.
 
-The top's sign-off run on run 49 (``signoff run
-signoff/fec_decoder.toml --record``), the scan shift simulation of the
-top on its final netlist (about two hours on one thread) and flat
-timing in the shift mode were under way when this record was written.
+9. Top sign-off run on run 49
+=============================
+
+``signoff run signoff/fec_decoder.toml --record`` on run 49 took about
+an hour at its default parallelism:
+
+.. code-block:: text
+
+   FAIL  slack        44 of 46 items passed
+         fail setup/func/SS: -0.047236 ns, staged_valid$_SDFF_PN0_/QN to u_output/_5811_/ENA; 30 of 6778 endpoints miss, by 0.7268 ns in all
+         fail pending/hold/*: nothing fails under the pending row fec_decoder:slack:hold/*: remove the row
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   ERROR ir           1 of 2 items passed
+         error drop/VDD: power.sources: ['M9', 20.66, 337.16] lies on no wire of VDD
+         note: static, with ideal supplies: VSS at the 4608 points of power.sources
+   FAIL  routing      6 of 7 items passed
+         fail pending/rules/Metal_Spacing/M5: nothing fails under the pending row fec_decoder:routing:rules/Metal_Spacing/M5: remove the row
+   OPEN  levels       0 of 1 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF FAIL fec_decoder (not signed off): 25 passed; failed: routing, ir, slack; open: levels
+   figures: die_area_um2=2.4764e+05 power_mw=844.28 setup_slack_ns=-0.047236 hold_slack_ns=0.003121
+
+The two stale rows (run 47's hold and M5 marker) are removed and the
+setup miss has its row. The partition outline is smaller than run 46's
+(47,703 against 48,372 um2), so the top's die is too, and the committed
+feed points of the drop analysis, written from run 36's grid, put a row
+of VDD points above the new die's last M9 strap. ``make decoder-bumps``
+wrote them again from run 49's grid (5,040 VDD and 4,608 VSS points);
+the drop check on them was started after this section was written.
+
+10. Not finished at this record
+===============================
+
+The scan shift simulation of the top on its final netlist (about two
+hours on one thread, started after run 49's final stage) and the drop
+check on the new feed points were under way when this record was
+written.

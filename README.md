@@ -24,7 +24,7 @@ clock trunk along the south edge; signal and clock wiring only.
 
 ## Status
 
-The design is not signed off. The partition's sign-off run on run 48 (partition sign-off run 11) ended in `SIGNOFF OPEN` with 25 checks passed, DRC, LVS, equivalence, gate simulation, the drop and the outline goal among them; slack, clocks and electrical are open, each failing item on its own pending row. The top's sign-off run on run 49 was started and has no verdict in this record; run 49's own final stage reads setup -47.2 ps. Flat timing of run 49 with run 48 fails in the functional mode (setup -47.2 ps, hold -22.5 ps), and the scan shift simulation of the top on its final netlist has not finished.
+The design is not signed off. The partition's sign-off run on run 48 (partition sign-off run 11) ended in `SIGNOFF OPEN` with 25 checks passed, DRC, LVS, equivalence, gate simulation, the drop and the outline goal among them; slack, clocks and electrical are open, each failing item on its own pending row. The top's sign-off run on run 49 ended in `SIGNOFF FAIL` with 25 checks passed, DRC, LVS, electrical, clocks, crossings and the outline goal among them. It failed on setup (-47.2 ps, now on a pending row), on two pending rows of run 47 under which nothing fails any more (removed), and on the drop check, which stopped on a feed point that the new die's size left off the M9 straps; the feed points were written again from run 49's grid (`make decoder-bumps`), and the drop check is to be run again on them. The partition's level is open. Flat timing of run 49 with run 48 fails in the functional mode (setup -47.2 ps, hold -22.5 ps) and passes in shift. The scan shift simulation of the top on its final netlist had not finished at this commit.
 
 The RTL is that of commit 9758e41, unchanged since. It decodes the thesis's
 interleave (every bit keeps its lane, and the upper half of a codeword
@@ -75,11 +75,11 @@ figure names the run that made it.
 | Top detailed-route markers | 0 | 0 after 7 passes | run 49, `5_2_route` |
 | Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup -47.2 ps (TNS -726.8 ps), hold +3.1 ps; worst path `staged_valid` (middle of the south edge) into the enable of an output-stage clock gate, whose clock arrives 311 ps before the launch | run 49, `6_final` |
 | Top's own cells | about 14,000 | 12,625 placed, 16,858 after the tree | run 49 |
-| Top outline | at most 254,000 um2 | not yet measured (run 49's sign-off run is under way) | top sign-off run on run 49 |
-| Top static IR drop | at most 1.5% (the top's share of 2%) | not yet measured | top sign-off run on run 49 |
-| Top power | report | not yet measured | top sign-off run on run 49 |
-| Top DRC, LVS, sign-off timing | sign-off | no verdict yet | top sign-off run on run 49 |
-| Flat timing, top with four routed partitions | 0 | func: setup -47.2 ps at SS (the top's own miss), +182.1 ps at FF; hold -22.2 ps at SS and -22.5 ps at FF, from the partitions' departure registers into the spine registers, which the views hide (run 47 with run 46: -42.6 and -24.0 ps); shift: not finished at this commit | `scripts/flat_timing.py`, run 49 with run 48 |
+| Top outline | at most 254,000 um2 | 247,640 um2 | top sign-off run on run 49 (goal passes) |
+| Top static IR drop | at most 1.5% (the top's share of 2%) | VSS passes at its 4,608 feed points; VDD not judged: the committed feed points lay partly off run 49's smaller die (check stopped), written again since and not yet run | top sign-off run on run 49 |
+| Top power | report | 844.28 mW with the four partitions | top sign-off run on run 49 |
+| Top DRC, LVS, sign-off timing | sign-off | `SIGNOFF FAIL`, 25 checks passed (DRC, LVS, electrical, clocks, crossings, goals); setup -47.2 ps at 30 endpoints, hold +3.1 ps; the partition's level open | top sign-off run on run 49 |
+| Flat timing, top with four routed partitions | 0 | func: setup -47.2 ps at SS (the top's own miss), +182.1 ps at FF; hold -22.2 ps at SS and -22.5 ps at FF, from the partitions' departure registers into the spine registers, which the views hide (run 47 with run 46: -42.6 and -24.0 ps); shift: setup +536.9 ps (SS) and +711.6 ps (FF), hold +19.5 ps (SS) and +5.7 ps (FF) | `scripts/flat_timing.py`, run 49 with run 48 |
 | SLVT share | at most 25% | partition 0.9% routed (662 of 75,268 cells) | run 48 `6_final.v`, `make own-slvt-share` |
 | Partition free M6 tracks | at least a third | 34.5% (1,658 of 4,809) in 13 bands | run 48 views, `make own-m6-free` |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
