@@ -325,13 +325,22 @@ setup miss has its row. The partition outline is smaller than run 46's
 (47,703 against 48,372 um2), so the top's die is too, and the committed
 feed points of the drop analysis, written from run 36's grid, put a row
 of VDD points above the new die's last M9 strap. ``make decoder-bumps``
-wrote them again from run 49's grid (5,040 VDD and 4,608 VSS points);
-the drop check on them was started after this section was written.
+wrote them again from run 49's grid (5,040 VDD and 4,608 VSS points).
+``signoff run signoff/fec_decoder.toml --only ir`` on them passed, with
+no M7 strap over the partitions:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1148 s
+   drop/VDD: 0.82271 % (at most 1.5), 5.76 mV at clkbuf_4_9__f_clktrunknet_28 (365.904, 207.63)
+   drop/VSS: 1.0496 % (at most 1.5), 7.35 mV at u_rx_fifo/u_regfile_high/u_macro (6.34, 186.096)
+
+Run 36, with the straps, read 0.80% and 1.04%. A whole sign-off run on
+the new feed points was not made.
 
 10. Not finished at this record
 ===============================
 
 The scan shift simulation of the top on its final netlist (about two
-hours on one thread, started after run 49's final stage) and the drop
-check on the new feed points were under way when this record was
-written.
+hours on one thread, started after run 49's final stage) was under way
+when this record was written.

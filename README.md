@@ -24,7 +24,7 @@ clock trunk along the south edge; signal and clock wiring only.
 
 ## Status
 
-The design is not signed off. The partition's sign-off run on run 48 (partition sign-off run 11) ended in `SIGNOFF OPEN` with 25 checks passed, DRC, LVS, equivalence, gate simulation, the drop and the outline goal among them; slack, clocks and electrical are open, each failing item on its own pending row. The top's sign-off run on run 49 ended in `SIGNOFF FAIL` with 25 checks passed, DRC, LVS, electrical, clocks, crossings and the outline goal among them. It failed on setup (-47.2 ps, now on a pending row), on two pending rows of run 47 under which nothing fails any more (removed), and on the drop check, which stopped on a feed point that the new die's size left off the M9 straps; the feed points were written again from run 49's grid (`make decoder-bumps`), and the drop check is to be run again on them. The partition's level is open. Flat timing of run 49 with run 48 fails in the functional mode (setup -47.2 ps, hold -22.5 ps) and passes in shift. The scan shift simulation of the top on its final netlist had not finished at this commit.
+The design is not signed off. The partition's sign-off run on run 48 (partition sign-off run 11) ended in `SIGNOFF OPEN` with 25 checks passed, DRC, LVS, equivalence, gate simulation, the drop and the outline goal among them; slack, clocks and electrical are open, each failing item on its own pending row. The top's sign-off run on run 49 ended in `SIGNOFF FAIL` with 25 checks passed, DRC, LVS, electrical, clocks, crossings and the outline goal among them. It failed on setup (-47.2 ps, now on a pending row), on two pending rows of run 47 under which nothing fails any more (removed), and on the drop check, which stopped on a feed point that the new die's size left off the M9 straps; the feed points were written again from run 49's grid (`make decoder-bumps`), and the drop check on them passes (VDD 0.82%, VSS 1.05%, `--only ir`). The partition's level is open. Flat timing of run 49 with run 48 fails in the functional mode (setup -47.2 ps, hold -22.5 ps) and passes in shift. The scan shift simulation of the top on its final netlist had not finished at this commit.
 
 The RTL is that of commit 9758e41, unchanged since. It decodes the thesis's
 interleave (every bit keeps its lane, and the upper half of a codeword
@@ -76,7 +76,7 @@ figure names the run that made it.
 | Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup -47.2 ps (TNS -726.8 ps), hold +3.1 ps; worst path `staged_valid` (middle of the south edge) into the enable of an output-stage clock gate, whose clock arrives 311 ps before the launch | run 49, `6_final` |
 | Top's own cells | about 14,000 | 12,625 placed, 16,858 after the tree | run 49 |
 | Top outline | at most 254,000 um2 | 247,640 um2 | top sign-off run on run 49 (goal passes) |
-| Top static IR drop | at most 1.5% (the top's share of 2%) | VSS passes at its 4,608 feed points; VDD not judged: the committed feed points lay partly off run 49's smaller die (check stopped), written again since and not yet run | top sign-off run on run 49 |
+| Top static IR drop | at most 1.5% (the top's share of 2%) | passes: VDD 0.82% (at a clock buffer of the trunk at (365.9, 207.6) um), VSS 1.05% (at the west edge's register file), with no M7 strap over the partitions | `signoff run --only ir` on run 49 with the feed points written again from its grid |
 | Top power | report | 844.28 mW with the four partitions | top sign-off run on run 49 |
 | Top DRC, LVS, sign-off timing | sign-off | `SIGNOFF FAIL`, 25 checks passed (DRC, LVS, electrical, clocks, crossings, goals); setup -47.2 ps at 30 endpoints, hold +3.1 ps; the partition's level open | top sign-off run on run 49 |
 | Flat timing, top with four routed partitions | 0 | func: setup -47.2 ps at SS (the top's own miss), +182.1 ps at FF; hold -22.2 ps at SS and -22.5 ps at FF, from the partitions' departure registers into the spine registers, which the views hide (run 47 with run 46: -42.6 and -24.0 ps); shift: setup +536.9 ps (SS) and +711.6 ps (FF), hold +19.5 ps (SS) and +5.7 ps (FF) | `scripts/flat_timing.py`, run 49 with run 48 |
