@@ -12,8 +12,9 @@ memory_collect
 memory_map {t:$mem_v2} r:WR_PORTS>0 %i
 
 # Register copies
-# The assembly's row selects are registered once for each lane group
-# (stream_registers), so that each copy drives only its own lanes. Yosys
-# would merge the identical flops back into one; keep on the flop cells
-# stops it.
-setattr -set keep 1 w:accumulate_low_select w:accumulate_high_select %u %ci1:+\[Q\] w:* %d
+# The assembly's row selects and rotation amounts are registered once
+# for each lane group (stream_registers), so that each copy drives only
+# its own lanes. Yosys would merge the identical flops back into one;
+# keep on the flop cells stops it.
+setattr -set keep 1 w:accumulate_low_select w:accumulate_high_select \
+  w:accumulate_low_group w:accumulate_high_group %u %u %u %ci1:+\[Q\] w:* %d

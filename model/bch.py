@@ -50,12 +50,13 @@ def beats_to_row(beats):
 # ------------------------------------------------------------------
 
 # Upper half, after the CI-BCH thesis (section 2.2 and its Figure 4
-# example). Codeword c of row n takes lane c of rows n - 1 to n - 8, row
-# n - 1 - j giving the positions p = 8q + j. The bits are ordered by
-# source row from degree 1019 down, and within a row by q: 64 bits from
-# each of rows n - 1 to n - 6, then 63 from each of rows n - 7 and n - 8.
-# So bit p is at degree 1019 - (64j + q) for j = 0 to 6 and at
-# 1019 - (447 + q) for j = 7.
+# example). Codeword c of row n takes from row n - 1 - j the positions
+# p = 8q + j, each from lane (c - q) mod 64, so the bits of one source
+# codeword go to distinct later codewords. The bits are ordered by source
+# row from degree 1019 down, and within a row by q: 64 bits from each of
+# rows n - 1 to n - 6, then 63 from each of rows n - 7 and n - 8. So bit
+# (p, lane c) of row m is in codeword (c + q) mod 64 of row m + 1 + j at
+# degree 1019 - (64j + q) for j = 0 to 6 and 1019 - (447 + q) for j = 7.
 UPPER_COUNTS = [len(range(offset, POSITIONS, REACH)) for offset in range(REACH)]
 UPPER_STARTS = np.cumsum([0] + UPPER_COUNTS[:-1])
 
@@ -70,7 +71,8 @@ class Interleave:
     """Where each degree of each codeword of row n is stored.
 
     Codeword c of row n takes degree D from row n - age[c, D], position
-    position[c, D], lane lane[c, D].  Every bit stays in its own lane.
+    position[c, D], lane lane[c, D].  In the upper half the lane is
+    (c - position // 8) mod 64.
     """
 
     def __init__(self):
@@ -82,7 +84,8 @@ class Interleave:
         age = np.where(lower, 0, 1 + position % REACH)
         self.age = np.broadcast_to(age, (LANES, gf.CODE_LENGTH)).copy()
         self.position = np.broadcast_to(position, (LANES, gf.CODE_LENGTH)).copy()
-        self.lane = np.broadcast_to(np.arange(LANES)[:, None], (LANES, gf.CODE_LENGTH)).copy()
+        shift = np.where(lower, 0, position // REACH)
+        self.lane = (np.arange(LANES)[:, None] - shift[None, :]) % LANES
         self.offset = self.position * LANES + self.lane
         self.indices = {}
 
@@ -96,7 +99,7 @@ class Interleave:
 
     def upper_codeword(self, position, lane):
         """Age, codeword and degree of the later codeword that holds bit (position, lane)."""
-        return 1 + position % REACH, lane, upper_degree(position)
+        return 1 + position % REACH, (lane + position // REACH) % LANES, upper_degree(position)
 
 
 INTERLEAVE = Interleave()

@@ -18,9 +18,9 @@ package fec_pkg;
   localparam int RING_ROWS    = 10;
   localparam int REACH_ROWS   = 8;
 
-  // Codeword assembly: the row selects of the upper half are registered
-  // once for each group of LANES / ASSEMBLY_GROUPS lanes, each copy
-  // driving only its own lanes
+  // Codeword assembly: the row selects and rotation amounts of the
+  // upper half are registered once for each group of LANES /
+  // ASSEMBLY_GROUPS lanes, each copy driving only its own lanes
   localparam int ASSEMBLY_GROUPS = 8;
 
   // Scan chains

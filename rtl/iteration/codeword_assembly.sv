@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// codeword_assembly.sv  row select and position powers
+// codeword_assembly.sv  row select, lane rotation and position powers
 // ------------------------------------------------------------------
 
 module codeword_assembly
@@ -18,6 +18,8 @@ module codeword_assembly
   input  logic         accumulate_last,
   input  logic [ASSEMBLY_GROUPS-1:0][9:0] accumulate_low_select,
   input  logic [ASSEMBLY_GROUPS-1:0][9:0] accumulate_high_select,
+  input  logic [ASSEMBLY_GROUPS-1:0][5:0] accumulate_low_group,
+  input  logic [ASSEMBLY_GROUPS-1:0][5:0] accumulate_high_group,
 
   // Arriving beat and read registers
   input  logic [127:0] write_data,
@@ -100,13 +102,30 @@ module codeword_assembly
   end
 
   // ------------------------------------------------------------------
-  // Upper half: row select
+  // Upper half: row select and lane rotation
   // ------------------------------------------------------------------
 
-  // Each lane group's row selects come from its own copy of the
-  // registers, so a select bit drives only the gates of its group's
-  // lanes, not all 64. Lane c of the word goes to codeword c.
+  // Each lane group's row selects and rotation amounts come from its own
+  // copy of the registers, so a select or rotation bit drives only the
+  // gates of its group's lanes, not all 64
   localparam int GROUP_LANES = LANES / ASSEMBLY_GROUPS;
+
+  // Codeword c of the arriving row takes lane (c - q) mod 64 of the word.
+  // Level l of the rotation moves each lane by 2^l where bit l of the
+  // amount is set; output lane c of every level takes the amount of
+  // c's group.
+  function automatic logic [63:0] rotate(logic [63:0] word, logic [ASSEMBLY_GROUPS-1:0][5:0] amount);
+    logic [63:0] rotated;
+    logic [63:0] moved;
+    rotated = word;
+    for (int level = 0; level < 6; level++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        moved[lane] = amount[lane / GROUP_LANES][level] ? rotated[(lane - (1 << level)) & (LANES - 1)] : rotated[lane];
+      end
+      rotated = moved;
+    end
+    return rotated;
+  endfunction
 
   logic [63:0] low_word;
   logic [63:0] high_word;
@@ -127,8 +146,8 @@ module codeword_assembly
   assign acc_last = accumulate_last;
   assign acc_bits[0] = accumulate_data[63:0];
   assign acc_bits[1] = accumulate_data[127:64];
-  assign acc_bits[2] = low_word;
-  assign acc_bits[3] = high_word;
+  assign acc_bits[2] = rotate(low_word, accumulate_low_group);
+  assign acc_bits[3] = rotate(high_word, accumulate_high_group);
   assign acc_powers[0] = even_powers;
   assign acc_powers[1] = odd_powers;
   assign acc_powers[2] = upper_low_powers;

@@ -85,6 +85,8 @@ module fec_iteration #(
   logic [fec_pkg::ASSEMBLY_GROUPS-1:0][9:0] accumulate_low_select;
   logic [fec_pkg::ASSEMBLY_GROUPS-1:0][9:0] accumulate_high_select;
   logic [9:0]   accumulate_depart_select;
+  logic [fec_pkg::ASSEMBLY_GROUPS-1:0][5:0] accumulate_low_group;
+  logic [fec_pkg::ASSEMBLY_GROUPS-1:0][5:0] accumulate_high_group;
   logic         row_report;
   logic         row_rule;
   logic [3:0]   row_slot;
@@ -123,6 +125,8 @@ module fec_iteration #(
     .accumulate_low_select    (accumulate_low_select),
     .accumulate_high_select   (accumulate_high_select),
     .accumulate_depart_select (accumulate_depart_select),
+    .accumulate_low_group     (accumulate_low_group),
+    .accumulate_high_group    (accumulate_high_group),
     .row_report               (row_report),
     .row_rule                 (row_rule),
     .row_slot                 (row_slot)
@@ -190,6 +194,8 @@ module fec_iteration #(
     .accumulate_last        (accumulate_last),
     .accumulate_low_select  (accumulate_low_select),
     .accumulate_high_select (accumulate_high_select),
+    .accumulate_low_group   (accumulate_low_group),
+    .accumulate_high_group  (accumulate_high_group),
     .write_data             (write_data),
     .low_read               (low_read),
     .high_read              (high_read),

@@ -21,7 +21,7 @@ module flip_locator (
 
   // Lower half: row m at position 509 - D. Upper half: bit 1019 - D in
   // source-row order, which is 64j + q for j = 0 to 6 and 447 + q for
-  // j = 7, of position 8q + j of row m - 1 - j. Every bit keeps its lane.
+  // j = 7, of position 8q + j of row m - 1 - j, in lane (c - q) mod 64.
   // Counting the upper half from 1020 - D for j = 7 puts that row's bits
   // at 448 + q, so j and q are the fields of order in both cases.
   assign upper = degree >= 10'd510;
@@ -31,7 +31,7 @@ module flip_locator (
   assign step = order[5:0];
   assign position = upper ? {step, source} : 9'(10'd509 - degree);
   assign age = upper ? {1'b0, source} + 4'd1 : 4'd0;
-  assign lane = codeword;
+  assign lane = upper ? codeword - step : codeword;
   assign word = position[8:1];
   assign half = position[0];
   assign recent = ~upper & (position[2:0] == 3'd0);

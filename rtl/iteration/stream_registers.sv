@@ -52,6 +52,8 @@ module stream_registers
   output logic [ASSEMBLY_GROUPS-1:0][9:0] accumulate_low_select,
   output logic [ASSEMBLY_GROUPS-1:0][9:0] accumulate_high_select,
   output logic [9:0]   accumulate_depart_select,
+  output logic [ASSEMBLY_GROUPS-1:0][5:0] accumulate_low_group,
+  output logic [ASSEMBLY_GROUPS-1:0][5:0] accumulate_high_group,
 
   // Rows
   output logic         row_report,
@@ -342,11 +344,15 @@ module stream_registers
   logic [3:0] access_low_pair;
   logic [3:0] access_high_pair;
   logic [3:0] access_depart_pair;
+  logic [5:0] access_low_group;
+  logic [5:0] access_high_group;
   logic       access_depart_valid;
   logic       access_depart_break;
   logic [3:0] return_low_pair;
   logic [3:0] return_high_pair;
   logic [3:0] return_depart_pair;
+  logic [5:0] return_low_group;
+  logic [5:0] return_high_group;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -375,6 +381,8 @@ module stream_registers
       access_low_pair <= stage2_plan.low_pair;
       access_high_pair <= stage2_plan.high_pair;
       access_depart_pair <= stage2_plan.depart_pair;
+      access_low_group <= stage2_plan.low_word[7:2];
+      access_high_group <= stage2_plan.high_word[7:2];
       access_depart_valid <= stage2_depart_valid;
       access_depart_break <= stage2_depart_break;
     end
@@ -386,6 +394,8 @@ module stream_registers
       return_low_pair <= access_low_pair;
       return_high_pair <= access_high_pair;
       return_depart_pair <= access_depart_pair;
+      return_low_group <= access_low_group;
+      return_high_group <= access_high_group;
       return_depart_valid <= access_depart_valid;
       return_depart_break <= access_depart_break;
     end
@@ -399,10 +409,12 @@ module stream_registers
       accumulate_last <= return_beat == LAST_BEAT;
       accumulate_depart_select <= pair_select(return_depart_pair);
       // One copy for each lane group of the assembly, each driving only
-      // its own group's row-select gates
+      // its own group's row-select and rotation gates
       for (int group = 0; group < ASSEMBLY_GROUPS; group++) begin
         accumulate_low_select[group] <= pair_select(return_low_pair);
         accumulate_high_select[group] <= pair_select(return_high_pair);
+        accumulate_low_group[group] <= return_low_group;
+        accumulate_high_group[group] <= return_high_group;
       end
     end
   end

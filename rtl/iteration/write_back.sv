@@ -59,6 +59,17 @@ module write_back #(
     return (pair == 4'd9) ? 4'd0 : pair + 4'd1;
   endfunction
 
+  function automatic logic [63:0] rotate(logic [63:0] word, logic [5:0] amount);
+    logic [63:0] rotated;
+    rotated = word;
+    for (int level = 0; level < 6; level++) begin
+      if (amount[level]) begin
+        rotated = (rotated << (1 << level)) | (rotated >> (64 - (1 << level)));
+      end
+    end
+    return rotated;
+  endfunction
+
   // ------------------------------------------------------------------
   // Decode window
   // ------------------------------------------------------------------
@@ -367,10 +378,10 @@ module write_back #(
   // Patch of the following row
   // ------------------------------------------------------------------
 
-  // A flip of row m word 4q, lane c, is patched into codeword c of row
-  // m+1 when row m+1 read that word in a cycle before the write. The
-  // patch is decided in the write cycle (stage 3), because the table read
-  // may fall between the read and the write.
+  // A flip of row m word 4q is patched into row m+1's syndromes when row
+  // m+1 read that word in a cycle before the write. The patch is decided
+  // in the write cycle (stage 3), because the table read may fall between
+  // the read and the write.
   logic [7:0] latest_beat;
   logic [3:0] latest_slot;
   logic [5:0] recent_offset;
@@ -401,7 +412,7 @@ module write_back #(
   always_ff @(posedge core_clk) begin
     if (rmw_valid[3] && rmw_recent[3]) begin
       patch_group <= rmw_word[3][7:2];
-      patch_mask <= rmw_mask[3];
+      patch_mask <= rotate(rmw_mask[3], rmw_word[3][7:2]);
     end
   end
 
