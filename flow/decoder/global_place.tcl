@@ -22,8 +22,8 @@ set zones [dict create \
   west  [list [$core xMin] [$core yMin] $west [$core yMax]] \
   east  [list $east [$core yMin] [$core xMax] [$core yMax]] \
   south [list $west [$core yMin] $east [expr {[$core yMin] + round($south_height * $dbu)}]] \
-  middle [list [expr {([$core xMin] + [$core xMax]) / 2 - round($middle_width / 2 * $dbu)}] [$core yMin] \
-               [expr {([$core xMin] + [$core xMax]) / 2 + round($middle_width / 2 * $dbu)}] \
+  middle [list [expr {([$core xMin] + [$core xMax]) / 2 + round(($middle_offset - $middle_width / 2) * $dbu)}] [$core yMin] \
+               [expr {([$core xMin] + [$core xMax]) / 2 + round(($middle_offset + $middle_width / 2) * $dbu)}] \
                [expr {[$core yMin] + round($south_height * $dbu)}]]]
 
 set groups {}

@@ -356,12 +356,20 @@ set unit_zones {
 # buffer chain ran from one channel to the next across partition 2 on
 # M6, which its abstract closes there (273 gcells of overflow, first
 # global route of the top on run 14's views).
-# The top's own register stage on the read responses stands at the
-# middle of the south edge, so that each half of the 660 um crossing
-# takes one cycle. Left to the placer, in run 9,
-# it sat beside the output stage, and the crossing from the
+# The top's own register stage on the read responses stands on the
+# south edge between the configuration handler and the output stage, so
+# that the 660 um crossing takes two cycles. Left to the placer, in run
+# 9, it sat beside the output stage, and the crossing from the
 # configuration handler read -599 ps at the first global route.
 set middle_width       60.0
+
+# It stands 120 um east of the middle, since the output stage's side is
+# the harder half. Run 49 had it at the middle (x = 335 um): the
+# configuration handler into the stage kept +363 ps, the stage into the
+# output queue's clock gate enables and the drop counter missed by up to
+# 47.2 ps, since the gates take their clock about 300 ps ahead of their
+# registers. Both halves cost about 1.3 ps a um there.
+set middle_offset      120.0
 set pattern_zones {
   staged_*           middle
   reset_iteration_n* south
