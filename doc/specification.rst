@@ -23,13 +23,12 @@ output stage.
 
 A row of 32,640 bits arrives as 255 beats of 128 bits. Each row carries 64
 codewords of the three-error-correcting BCH(1020,988) code. Each codeword
-takes 510 bits of one lane of its own row and 510 bits of the same lane of
-the eight rows before it, so a bit is checked by two codewords. Four errors
-among the bits that two codewords share stay after every iteration
-(section 2.3). With independent errors at an input bit error ratio of
-4e-3, about one row in 15 receives such a group, and about one row in 25
-at 3.5e-3. The thesis uses six iterations, so 4e-3 is near the edge of
-what four can correct.
+takes 510 bits of one lane of its own row and 510 bits of the eight rows
+before it, at most one from each lane of each of those rows. A bit is
+therefore checked by two codewords, and two codewords share at most one
+bit (section 2.3). In the reference model, with independent errors at an
+input bit error ratio of 4e-3, four iterations leave 8 of the 28,758
+errors of rows 40 to 259.
 
 The table below gives the main figures.
 
@@ -87,42 +86,48 @@ c. Beats 239 to 254 (positions 478 to 509) hold the FEC parity.
 
 The interleave is that of the CI-BCH thesis (section 2.2). Each codeword
 takes the 510 bits of one lane of the current row as its lower half, and
-510 bits of the same lane of the eight rows before it as its upper half,
-64 bits from each of the six newest of those rows and 63 bits from each of
-the oldest two. The order of the upper half is given by the section's
-equation (5), which is not legible in the reference copy. The order below
-is read from the section's text and its Figure 4 example. In that example
-bit 31 of frame 7 (lane 31, position 0) becomes the first bit of the upper
-half of codeword 31 of the next frame (bit position 512), and bit 95
-(lane 31, position 1) becomes bit position 576 of codeword 31 of the frame
-after that, 64 places later. The upper half is therefore ordered by
-source row.
+510 bits of the eight rows before it as its upper half, 64 bits from each
+of the six newest of those rows and 63 bits from each of the oldest two.
+The section's text states that the bits taken from each earlier row are
+given to the codewords one bit at a time, not as groups of 63 or 64 bits,
+to spread burst errors. The exact rule is the section's equation (5),
+which is not legible in the reference copy. The mapping below is the
+reading of equation (5) that agrees with that text and with the
+section's Figure 4 example. In the example, bit 31 of frame 7 (lane 31,
+position 0) becomes bit position 512 of codeword 31 of the next frame,
+the first bit of its upper half, and bit 95 (lane 31, position 1) becomes
+bit position 576 of codeword 31 of the frame after that, 64 places later.
+The upper half is therefore ordered by source row. In the mapping below
+both bits have q = 0, so they stay in lane 31.
 
 With j = p mod 8 and q = p div 8, bit (row m, position p, lane c) belongs
 to:
 
 * codeword c of row m, at degree 509 - p (the lower half), and
-* codeword c of row m + 1 + j, at degree 1019 - (64 j + q) for j = 0 to 6
-  and 1019 - (447 + q) for j = 7 (the upper half).
+* codeword (c + q) mod 64 of row m + 1 + j, at degree 1019 - (64 j + q)
+  for j = 0 to 6 and 1019 - (447 + q) for j = 7 (the upper half).
 
-Conversely, the upper half of codeword c of row n holds the 64 bits of
-lane c of row n - 1 (j = 0) at degrees 1019 down to 956, q = 0 first, then
-the 64 bits of row n - 2 at degrees 955 down to 892, and so on to the 63
-bits of row n - 7 at degrees 635 down to 573 and the 63 bits of row n - 8
-at degrees 572 down to 510. The parity of codeword c of row n lies at
-degrees 0 to 31, which are positions 478 to 509 of lane c of row n, in the
-parity beats.
+Conversely, the upper half of codeword c of row n takes, from row
+n - 1 - j, position p = 8q + j of lane (c - q) mod 64. The 64 bits of row
+n - 1 (j = 0) lie at degrees 1019 down to 956, q = 0 first, the 64 bits
+of row n - 2 at degrees 955 down to 892, and so on to the 63 bits of row
+n - 7 at degrees 635 down to 573 and the 63 bits of row n - 8 at degrees
+572 down to 510. The parity of codeword c of row n lies at degrees 0 to
+31, which are positions 478 to 509 of lane c of row n, in the parity
+beats.
 
-A 64-bit half-beat word holds one position for all 64 lanes, and each
-lane of it belongs to codewords of its own lane only, so the decoder reads
-and writes whole words without moving bits between lanes.
+Any two codewords share at most one bit. Each bit lies in the upper half
+of one codeword only, so two codewords share a bit only where it is in
+the lower half of one of them. Codeword c' of row n - 1 - j and codeword
+c of row n share just the bit at position 8q + j of lane c', with
+q = (c - c') mod 64, and none where that position is above 509.
+Codewords of the same row share no bit.
 
-Codeword c of row n and codeword c of row n - d (d = 1 to 8) share the
-bits of lane c of row n - d with p mod 8 = d - 1, which are 64 bits for
-d = 1 to 6 and 63 bits for d = 7 and 8. Four errors among the bits that two
-codewords share put both codewords beyond three errors, and no other
-codeword holds those bits, so no iteration corrects them. This is a
-property of the reference code, and section 1 gives how often it occurs.
+A 64-bit half-beat word holds one position for all 64 lanes. Lane c of
+the word goes to codeword c of its own row. For the upper half, the word
+of position 8q + j is rotated by q lanes, so that lane c goes to codeword
+(c + q) mod 64 of row m + 1 + j, and the decoder still reads and writes
+whole words.
 
 2.4 Decoding a codeword
 -----------------------
@@ -392,7 +397,8 @@ stream registers     two input stages, beat and row counters, row-valid and
 access table         static plan of the upper-half reads for each beat
 sram_ring            20 ``sram_256x64`` wrappers, per-macro arbitration,
                      read registers
-codeword assembly    row select, position powers, 256 codeword bits per cycle
+codeword assembly    row select, lane rotation, position powers, 256
+                     codeword bits per cycle
 syndrome bank        64 accumulators of S1, S3, S5 and P, holding copy,
                      patch port
 key-equation solver  one dual-processing pipelined SiBM, two codewords per
@@ -695,7 +701,8 @@ takes about 45 ps of a full-period path, which leaves about 835 ps for
 clock to output, logic, wire and setup. The tightest planned cycles are
 the SRAM read (about 300 ps with its 60 ps of early clock, leaving room
 for the wire to the channel register) and the accumulate cycle: read
-register, row select, shared position power, XOR into 31 bits and patch.
+register, row select, lane rotation, shared position power, XOR into 31
+bits and patch.
 
 8.3 Partition port budgets
 --------------------------
