@@ -79,21 +79,19 @@ R11  moderate The units give about 6,000 cells Cells are counted per unit at    
 ================
 
 A second reading of the plan and the requirements found the cases below.
-They are settled in the specification.
+They were settled in the specification before the RTL was written.
 
 ==== ======== ================================ ================================ ===================================
 ID   Severity Failing case                     Fix                              Covered by
 ==== ======== ================================ ================================ ===================================
-S1   serious  Codeword c of row n shares 64    None. The interleave is the      model test of four errors in the
-              bits (63 for the oldest two      thesis's (CI-BCH thesis, section bits that two codewords share;
-              rows) with codeword c of each of 2.2), which the requirements     fec_decoder:review
-              rows n - 1 to n - 8, and four    take from the reference
-              errors among the bits that two   documents, so the weakness
-              codewords share defeat every     belongs to the reference code.
-              iteration (about one row in 15
-              at 4e-3; four iterations of the
-              reference model leave 5,225 of
-              28,758 errors there).
+S1   serious  Without lane rotation, codeword  The upper half takes bit (m, p,  model test that two codewords
+              c of row n shares 64 bits (63    c) into codeword (c + p div 8)   share at most one bit;
+              for the oldest two rows) with    mod 64, so two codewords share   fec_iteration:rotation (four
+              codeword c of each of rows n - 1 at most one bit (specification   errors in one lane at positions 8q,
+              to n - 8, and four errors among  2.3).                            corrected by the next row); model
+              the bits that two codewords                                       performance test at 4e-3
+              share defeat every iteration
+              (about one row in 15 at 4e-3).
 S2   serious  After a lost row, later rows are A break bit travels with the     model test with the rule switched
               decoded against the wrong        first row after lost data or a   off and on; fec_decoder:review
               predecessors, and about 8% of    receive reset. It restarts the   (lost start of row, receive reset
