@@ -664,8 +664,23 @@ edge. Top signals route on M1 to M7 and cross the partitions only on M7.
 The M6 bands continue at the same heights across the channels and both
 ends of the top as routing blockages for signals and supplies, so a
 framer bus finds the same free tracks over the whole width of the decoder.
-The top grid is M8 and M9, joined to the partitions' M6 pins by stacked
-vias.
+
+The top's supply grid (``flow/decoder/grid.tcl``) has M1 and M2 rails, an
+M5 and M6 core ring, M5 and M6 straps that end on the ring, vertical M7
+straps, and M8 and M9 straps across the whole die, with the supply pins on
+M9. The register files at the west end get M5 and M7 straps of their own
+at a finer pitch. Over the partitions the top's supply runs on M8 and M9
+and on short M7 stubs, and M7 is left to the signals that cross them. Each
+M7 strap that lies within a partition's width is cut at the partition's
+south and north edges. In every other strap column a stub of the strap
+stays from each via onto a partition M6 supply pin to the nearest via up
+to an M8 strap of the same net, and stubs that overlap are merged. The
+strap's other vias over the partition are removed. M6 and M8 both run east
+to west, so a pin that lies under an M8 strap of the other net reaches its
+own through a stub. The columns in between keep no M7 supply metal over a
+partition, because stubs in all columns would close each column's tracks
+as a whole strap does. On a trial grid on a placed partition abstract the
+stubs were 2.0 to 3.8 um long (``runs/twelfth_routing.rst``, section 5).
 
 7.3 Power and drop
 ------------------
