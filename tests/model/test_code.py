@@ -38,13 +38,13 @@ def test_membership_follows_the_formula():
             age = interleave.age[codeword, degree]
             position = interleave.position[codeword, degree]
             lane = interleave.lane[codeword, degree]
-            assert lane == codeword
             if age == 0:
-                assert position == 509 - degree
+                assert (position, lane) == (509 - degree, codeword)
             else:
                 j, q = position % 8, position // 8
                 assert age == 1 + j
                 assert degree == 1019 - (64 * j + q if j < 7 else 447 + q)
+                assert (lane + q) % 64 == codeword
 
 
 def test_figure_four_example():
@@ -77,12 +77,9 @@ def codeword_pairs(rows):
     return np.concatenate(pairs)
 
 
-def test_codewords_of_one_lane_share_one_source_row():
-    pairs, counts = np.unique(codeword_pairs(20), return_counts=True)
-    lower, upper = pairs >> 32, pairs & 0xFFFFFFFF
-    assert (lower % 64 == upper % 64).all()
-    reach = upper // 64 - lower // 64
-    assert (counts == np.array([64, 64, 64, 64, 64, 64, 63, 63])[reach - 1]).all()
+def test_two_codewords_share_at_most_one_bit():
+    _, counts = np.unique(codeword_pairs(20), return_counts=True)
+    assert counts.max() == 1
 
 
 def test_every_bit_in_two_codewords_of_the_gather():

@@ -73,10 +73,6 @@ def test_clean_stream_through_the_decoder():
     assert decoder.register(model.FRAMING_ERRORS) == 0
 
 
-# Listed miss: with the thesis's interleave a stream at 2e-3 keeps
-# errors and alarms in rows that this test expects clean. The test still
-# runs and must fail.
-@pytest.mark.xfail(strict=True, reason="listed miss: the thesis interleave leaves errors and alarms at 2e-3")
 def test_noisy_stream_is_corrected():
     rows = encode_rows(70, seed=42)
     noisy = inject(rows, 2e-3, seed=43)

@@ -95,16 +95,20 @@ def test_row_report_details():
     assert report.codewords[4].status == "clean"
 
 
-def test_errors_shared_by_two_codewords_of_one_lane():
-    # Codeword 21 of rows 17 and 18 both hold these bits of row 17
-    # (positions with p mod 8 = 0). Three are corrected, four defeat both.
+def test_four_errors_of_one_lane_are_corrected_by_the_next_row():
+    # Four errors of lane 21, row 17, at positions 8q defeat codeword 21 of
+    # row 17, and each lies alone in codeword 21 + q of row 18
     lane = 21
+    steps = (3, 11, 30, 52)
     rows = encode_rows(40, seed=37)
-    for steps, corrected in (((3, 11, 30), True), ((3, 11, 30, 52), False)):
-        noisy = inject_at(rows, [(17, 8 * step, lane) for step in steps])
-        departing, reports = run(Iteration(), noisy)
-        status = "corrected" if corrected else "uncorrectable"
-        assert reports[17].codewords[lane].status == status
-        leaving = departing[27]
-        assert leaving.index == 17
-        assert np.array_equal(leaving.data, rows[17]) == corrected
+    noisy = inject_at(rows, [(17, 8 * step, lane) for step in steps])
+    departing, reports = run(Iteration(), noisy)
+    assert reports[17].codewords[lane].status == "uncorrectable"
+    assert reports[17].corrected == 0
+    assert sorted(reports[18].flips) == [(17, 8 * step, lane) for step in steps]
+    for codeword, result in enumerate(reports[18].codewords):
+        expected = "corrected" if (codeword - lane) % 64 in steps else "clean"
+        assert result.status == expected
+    leaving = departing[27]
+    assert leaving.index == 17
+    assert np.array_equal(leaving.data, rows[17])

@@ -3,7 +3,6 @@
 # ------------------------------------------------------------------
 
 import numpy as np
-import pytest
 
 from fec_model import Iteration, encode_rows, inject
 
@@ -14,10 +13,6 @@ LATENCY = 40
 BER = 4e-3
 
 
-# Listed miss: with the thesis's interleave four iterations leave
-# thousands of errors at 4e-3, where this bar was set for the
-# lane-rotated interleave. The test still runs and must fail.
-@pytest.mark.xfail(strict=True, reason="listed miss: the thesis interleave leaves thousands of errors at 4e-3")
 def test_four_iterations_at_four_per_mille(capsys):
     clean = encode_rows(ROWS, seed=61)
     noisy = inject(clean, BER, seed=62)
