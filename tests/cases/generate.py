@@ -204,23 +204,23 @@ def groups_case():
     """One error in every upper (j, q) group and every lower p mod 8 group.
 
     Row 7 is never decoded, since it is the eighth row after reset, so its
-    error at position p is left for the upper half of the codeword of its
-    own lane in row 8 + p mod 8.  The lanes step by an odd amount with
-    p div 8, so that each codeword of rows 8 to 15 receives exactly one
-    error.  Row 16 then carries one lower-half error per codeword, eight
-    codewords per group.
+    error at position p is left for the upper half of codeword
+    (lane + p div 8) of row 8 + p mod 8.  The lanes step by an even amount
+    with p div 8, so that each codeword of rows 8 to 15 receives exactly
+    one error.  Row 16 then carries one lower-half error per codeword,
+    eight codewords per group.
     """
     generator = np.random.default_rng(12)
     case = IterationCase("groups")
     upper, plan = set(), []
     for offset in range(1, 9):
-        step = 2 * int(generator.integers(0, 32)) + 1
+        step = 2 * int(generator.integers(0, 32))
         start = int(generator.integers(0, LANES))
         for rank in range(64 if offset <= 6 else 63):
             position = 8 * rank + offset - 1
             lane = (step * rank + start) % LANES
             upper.add((position, lane))
-            plan.append((7 + offset, position, lane))
+            plan.append((7 + offset, (lane + rank) % LANES, position, lane))
     lower = set()
     for group in range(8):
         for index in range(8):
@@ -235,8 +235,9 @@ def groups_case():
 
     # Every planned bit is flipped by the intended codeword and no other.
     _, reports = run_iteration(case)
-    for target, position, lane in plan:
+    for target, codeword, position, lane in plan:
         assert (7, position, lane) in reports[target].flips, (target, position, lane)
+        assert reports[target].codewords[codeword].status == "corrected", (target, codeword)
     for number in range(8, 16):
         expected = 64 if number < 14 else 63
         assert reports[number].corrected == expected and reports[number].uncorrectable == 0, number
@@ -310,7 +311,7 @@ def density_case():
                 if lane in heavy:
                     continue
                 positions = generator.choice(POSITIONS, 4, replace=False)
-                targets = {(number + 1 + int(p) % 8, lane) for p in positions}
+                targets = {(number + 1 + int(p) % 8, (lane + int(p) // 8) % LANES) for p in positions}
                 if len(targets) < 4 or any(target in budget for target in targets):
                     continue
                 heavy.add(lane)
@@ -467,24 +468,25 @@ def field_power(value, exponent):
 
 
 def thesis_upper_degree(position):
-    """Degree of bit p of row n - 1 - p mod 8 in the upper half of its lane's codeword of row n."""
+    """Degree of bit p of row n - 1 - p mod 8 in the upper half of its codeword of row n."""
     group, rank = position % 8, position // 8
     return 1019 - (64 * group + rank) if group < 7 else 1019 - (447 + rank)
 
 
 def thesis_encode(information):
-    """Rows [row, position, lane] from positions 0 to 477 of each, with the thesis interleave.
+    """Rows [row, position, lane] from positions 0 to 477 of each, with the rotated interleave.
 
-    The stream starts after eight zero rows.  Each lane runs a division by
+    The stream starts after eight zero rows.  Codeword c runs a division by
     g(x) over degrees 1019 down to 32, and the remainder gives the parity at
-    degrees 31 to 0, which are positions 478 to 509 of the lane.
+    degrees 31 to 0, which are positions 478 to 509 of lane c.  Its upper
+    half takes bit p from lane (c - p div 8) mod 64.
     """
     count = len(information)
     stream = np.zeros((count + 8, POSITIONS, LANES), dtype=np.uint8)
-    order = np.zeros((1020, 2), dtype=np.int64)
+    order = np.zeros((1020, 3), dtype=np.int64)
     for position in range(POSITIONS):
-        order[509 - position] = (0, position)
-        order[thesis_upper_degree(position)] = (1 + position % 8, position)
+        order[509 - position] = (0, position, 0)
+        order[thesis_upper_degree(position)] = (1 + position % 8, position, position // 8)
     assert sorted(thesis_upper_degree(position) for position in range(POSITIONS)) == list(range(510, 1020))
 
     feedback = np.uint64(GENERATOR & 0xFFFFFFFF)
@@ -492,8 +494,8 @@ def thesis_encode(information):
         stream[row + 8, :INFORMATION] = information[row]
         remainder = np.zeros(LANES, dtype=np.uint64)
         for degree in range(1019, PARITY_DEGREES - 1, -1):
-            age, position = order[degree]
-            bit = stream[row + 8 - age, position].astype(np.uint64)
+            age, position, shift = order[degree]
+            bit = np.roll(stream[row + 8 - age, position], shift).astype(np.uint64)
             top = (remainder >> np.uint64(31)) ^ bit
             remainder = ((remainder << np.uint64(1)) & np.uint64(0xFFFFFFFF)) ^ (top * feedback)
         for degree in range(PARITY_DEGREES):
@@ -502,16 +504,16 @@ def thesis_encode(information):
 
 
 def check_thesis_rows():
-    """The model's clean rows must be the thesis encoding of their own information bits."""
+    """The model's clean rows must be the generator's encoding of their own information bits."""
     mine = thesis_encode(CLEAN[:, :INFORMATION])
     wrong = [(row, int(np.any(mine[row] != CLEAN[row], axis=0).sum())) for row in range(CLEAN_ROWS)
              if (mine[row] != CLEAN[row]).any()]
-    assert not wrong, (f"{len(wrong)} of {CLEAN_ROWS} clean rows of the model differ from the thesis interleave, "
+    assert not wrong, (f"{len(wrong)} of {CLEAN_ROWS} clean rows of the model differ from the rotated interleave, "
                        f"first row {wrong[0][0]} in {wrong[0][1]} lanes")
 
 
 def interleave_case():
-    """A clean stream at one beat per cycle, whose every codeword follows the thesis interleave.
+    """A clean stream at one beat per cycle, whose every codeword follows the rotated interleave.
 
     With one root engine one beat per cycle is above the rated rate, so the
     window of every decoded row closes before its 256 cycles of roots end
@@ -610,7 +612,7 @@ def locator_case():
                 own[number].add((int(position), lane))
         case.add(number, errors | own[number])
 
-    # Each error beyond three is flipped by the later codeword of its lane alone
+    # Each error beyond three is flipped by one later codeword alone
     expected = {number: {(number, position, lane) for position, lane in own[number]} for number in own}
     for number, (heavy, _) in plans.items():
         for lane, positions in heavy:
@@ -1023,7 +1025,8 @@ def review_case():
     case.idle(40)
     lines.rows(12)
 
-    # Four errors in the 64 bits that codeword c of this row and of the next share
+    # Four errors of lane c at positions 8q, each corrected alone by
+    # codeword c + q of the next row
     generator = np.random.default_rng(24)
     shared = set()
     for lane in (3, 17, 40, 58):
@@ -1054,16 +1057,10 @@ def review_case():
     case.idle(400)
     counter_reads(case)
 
-    # Both codewords see the four errors in every iteration, so the row
-    # must leave with them and with the alarm
     def verify(rows, responses):
-        delivered = [row for row in rows if row[0] == shared_line]
-        assert delivered, "row with the shared errors not delivered"
-        _, beats, alarm, _ = delivered[0]
-        left = set(differences(beats, CLEAN_BEATS[case.lines[shared_line]][:DATA_BEATS]))
-        assert left == {beat_bit(position, lane) for position, lane in shared if position < 2 * DATA_BEATS}, \
-            "shared errors not left as they came"
-        assert alarm, "row with the shared errors not alarmed"
+        fixed = [row for row in rows if row[0] == shared_line]
+        assert fixed and fixed[0][1] == tuple(CLEAN_BEATS[case.lines[shared_line]][:DATA_BEATS]), "shared bits left wrong"
+        assert not fixed[0][2], "row with the corrected errors alarmed"
     case.verify = verify
     return case
 
