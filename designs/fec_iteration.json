@@ -59,7 +59,8 @@
       "+test=framing",
       "+test=reset",
       "+test=locator",
-      "+test=interleave"
+      "+test=interleave",
+      "+test=rotation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -107,8 +107,8 @@ module fec_iteration_tb;
         vector_file = "stream";
         gap_percent = 30;
       end
-      "interleave": begin
-        vector_file = "interleave";
+      "interleave", "rotation": begin
+        vector_file = test_name;
         full_rate = 1'b1;
       end
       default: vector_file = test_name;

@@ -532,6 +532,49 @@ def interleave_case():
     return case
 
 
+# Row, lane and steps q of the rotation run
+ROTATION_ROW = 12
+ROTATION_LANE = 46
+ROTATION_STEPS = (2, 21, 37, 50)
+
+
+def rotation_case():
+    """Four errors of one lane at positions 8q, which only the lane rotation separates.
+
+    Codeword 46 of row 12 holds all four and cannot correct them.  Each lies
+    alone in codeword 46 + q of row 13 (48, 3, 19 and 32), whose decode
+    corrects it.  Without the rotation all four would meet again in
+    codeword 46 of row 13.  The stream goes at one beat per cycle, as in the
+    interleave run, and the codewords of row 13 are early in the decode
+    order, so their flips land before the window closes.
+    """
+    case = IterationCase("rotation")
+    errors = {(8 * step, ROTATION_LANE) for step in ROTATION_STEPS}
+    for number in range(26):
+        case.add(number, errors if number == ROTATION_ROW else ())
+
+    departed, reports = run_iteration(case)
+    targets = {(ROTATION_LANE + step) % LANES for step in ROTATION_STEPS}
+    assert len(targets) == len(ROTATION_STEPS)
+    first, second = reports[ROTATION_ROW], reports[ROTATION_ROW + 1]
+    assert first.uncorrectable == 1 and first.corrected == 0
+    assert first.codewords[ROTATION_LANE].status == "uncorrectable"
+    assert second.uncorrectable == 0 and second.corrected == len(ROTATION_STEPS)
+    assert sorted(second.flips) == sorted((ROTATION_ROW, position, lane) for position, lane in errors)
+    for codeword, result in enumerate(second.codewords):
+        assert result.status == ("corrected" if codeword in targets else "clean"), codeword
+    for number, report in reports.items():
+        if number not in (ROTATION_ROW, ROTATION_ROW + 1):
+            assert report.corrected == 0 and report.uncorrectable == 0, number
+    for number, row in departed.items():
+        if row.valid:
+            assert not (row.data ^ CLEAN[number]).any(), number
+    assert ROTATION_ROW in departed and departed[ROTATION_ROW].valid
+    if ENGINES == 1:
+        case.late = {number for number, report in reports.items() if report.enabled}
+    return case
+
+
 def lower_syndromes(positions):
     """S1, S3, S5 and P of errors at the given lower-half positions of one codeword."""
     s1 = s3 = s5 = 0
@@ -1331,7 +1374,7 @@ def counter_clears(case):
 def main():
     write_clean()
     iteration_cases = [stream_case(), groups_case(), patch_case(), density_case(), framing_case(), reset_case()]
-    iteration_cases += [locator_case(), interleave_case()]
+    iteration_cases += [locator_case(), interleave_case(), rotation_case()]
     for case in iteration_cases:
         departed, reports = write_iteration(case)
         enabled = sum(report.enabled for report in reports.values())
