@@ -53,6 +53,8 @@ module ring_tb;
   logic [fec_pkg::ASSEMBLY_GROUPS-1:0][9:0] accumulate_low_select;
   logic [fec_pkg::ASSEMBLY_GROUPS-1:0][9:0] accumulate_high_select;
   logic [9:0]   accumulate_depart_select;
+  logic [fec_pkg::ASSEMBLY_GROUPS-1:0][5:0] accumulate_low_group;
+  logic [fec_pkg::ASSEMBLY_GROUPS-1:0][5:0] accumulate_high_group;
   logic         row_report;
   logic         row_rule;
   logic [3:0]   row_slot;
@@ -121,6 +123,8 @@ module ring_tb;
     .accumulate_low_select    (accumulate_low_select),
     .accumulate_high_select   (accumulate_high_select),
     .accumulate_depart_select (accumulate_depart_select),
+    .accumulate_low_group     (accumulate_low_group),
+    .accumulate_high_group    (accumulate_high_group),
     .row_report               (row_report),
     .row_rule                 (row_rule),
     .row_slot                 (row_slot)
@@ -574,7 +578,7 @@ module ring_tb;
         if (read != accepted_at[follow][table_beat] + 2) begin
           fault($sformatf("row 10 case: flip read in cycle %0d, table read in cycle %0d", read, accepted_at[follow][table_beat] + 3));
         end
-        if (patch_cycle.size() != 1 || patch_group_seen[0] != group || patch_mask_seen[0] != (64'b1 << lane)) begin
+        if (patch_cycle.size() != 1 || patch_group_seen[0] != group || patch_mask_seen[0] != (64'b1 << ((lane + group) % 64))) begin
           fault($sformatf("row 10 case: %0d patches, expected one for group %0d", patch_cycle.size(), group));
         end
       end
@@ -616,7 +620,7 @@ module ring_tb;
         if (count_writes(macro, word) != 2 || find_read(macro, word, first + 1) <= first + 2) begin
           fault("row 11 case: the second flip was not read after the first write");
         end
-        if (patch_cycle.size() != 3 || patch_mask_seen[1] != (64'b1 << 20) || patch_mask_seen[2] != (64'b1 << 21)) begin
+        if (patch_cycle.size() != 3 || patch_mask_seen[1] != (64'b1 << ((20 + group) % 64)) || patch_mask_seen[2] != (64'b1 << ((21 + group) % 64))) begin
           fault("row 11 case: expected one patch per flip");
         end
       end
