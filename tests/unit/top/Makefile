@@ -9,7 +9,7 @@ BENCH := $(ROOT)/tests/unit/top
 RTL   := $(ROOT)/rtl/top
 PKG   := $(ROOT)/rtl/fec_pkg.sv
 
-IVERILOG := iverilog -g2012
+IVERILOG := iverilog -g2012 -gsupported-assertions
 VVP      := vvp -n
 
 FIFO_RTL := $(RTL)/reset_sync.sv $(RTL)/regfile_128x64.sv $(RTL)/rx_fifo.sv \
