@@ -467,6 +467,10 @@ def field_power(value, exponent):
     return 0 if value == 0 else FIELD_EXP[FIELD_LOG[value] * exponent % FIELD_ORDER]
 
 
+def field_multiply(left, right):
+    return 0 if left == 0 or right == 0 else FIELD_EXP[(FIELD_LOG[left] + FIELD_LOG[right]) % FIELD_ORDER]
+
+
 def thesis_upper_degree(position):
     """Degree of bit p of row n - 1 - p mod 8 in the upper half of its codeword of row n."""
     group, rank = position % 8, position // 8
@@ -1252,11 +1256,14 @@ def registers_case():
     case.write(DROPPED_READS, 0)
     case.read(DROPPED_READS)
     case.idle(60)
-    lines.rows(PUSH_ROWS)
+    lines.rows(PUSH_ROWS - 8)
+
+    # Clean, since the codewords of the cubic table rows reach back to them
+    lines.rows(8, ratio=0)
     case.idle(400)
     before = counter_reads(case)
     case.read(CONTROL)
-    clean_syndrome_line, after = single_iterations(case, lines)
+    clean_syndrome_line, cubic_lines, after = single_iterations(case, lines)
     counter_clears(case)
 
     # The clean-syndrome codeword alarms the rows before it that leave, and
@@ -1272,6 +1279,15 @@ def registers_case():
         alarmed = [alarms[line] for line in range(clean_syndrome_line - 8, clean_syndrome_line + 1) if line in alarms]
         assert alarmed and all(alarmed), "rows before the clean-syndrome codeword are not alarmed"
         assert exact(after[CORRECTED_BITS + 2]) >= exact(before[CORRECTED_BITS + 2]) + len(LANDING_GROUPS)
+
+        # The cubic table rows, and the eight rows that their codewords
+        # reach back to, leave clean, so iteration 3 corrected every one of
+        # those codewords on its own
+        delivered = {row[0]: row[1] for row in rows}
+        for line in range(cubic_lines[0] - 8, cubic_lines[-1] + 1):
+            assert delivered[line] == tuple(CLEAN_BEATS[case.lines[line]][:DATA_BEATS]), f"line {line} left wrong"
+        planted = sum(len(case.errors[line]) for line in cubic_lines)
+        assert exact(after[CORRECTED_BITS + 3]) >= exact(before[CORRECTED_BITS + 3]) + planted
         for address in (CORRECTED_BITS + 2, CORRECTED_BITS + 3, UNCORRECTABLE + 3):
             assert exact(after[address]) > 0, f"counter {address:02x} is zero before the clears"
     case.verify = verify
@@ -1300,6 +1316,50 @@ def read_drops_case():
     case.idle(40)
     case.read(DROPPED_READS, DROPPED_COUNT, 1)
     return case
+
+
+def cubic_constant(degrees):
+    """c of the reduced cubic w^3 + w = c for errors at three degrees, or None when A = 0.
+
+    With lambda = (1 + x1 z)(1 + x2 z)(1 + x3 z), A = l1^2 + l2 and
+    E = l1 l2 + l3, and c = E A^(-3/2), which no scaling of lambda changes.
+    """
+    x1, x2, x3 = (FIELD_EXP[degree] for degree in degrees)
+    l1 = x1 ^ x2 ^ x3
+    l2 = field_multiply(x1, x2) ^ field_multiply(x1, x3) ^ field_multiply(x2, x3)
+    l3 = field_multiply(field_multiply(x1, x2), x3)
+    a_term = field_multiply(l1, l1) ^ l2
+    e_term = field_multiply(l1, l2) ^ l3
+    if a_term == 0:
+        return None
+    return field_multiply(e_term, field_power(a_term, -3 * (FIELD_ORDER + 1) // 2))
+
+
+def cubic_table_errors(generator, rows):
+    """Errors of `rows` rows that give one codeword for each c with three roots of w^3 + w = c.
+
+    Each codeword has three errors among its information positions, so a
+    row that leaves with any of them shows it.
+    """
+    found = {}
+    for w in range(1 << 10):
+        value = field_multiply(field_multiply(w, w), w) ^ w
+        found[value] = found.get(value, 0) + 1
+    targets = {value for value, count in found.items() if count == 3}
+    plans = {}
+    while len(plans) < len(targets):
+        degrees = [int(degree) for degree in generator.choice(range(PARITY_DEGREES, POSITIONS), 3, replace=False)]
+        value = cubic_constant(degrees)
+        if value in targets and value not in plans:
+            plans[value] = degrees
+    codewords = [plans[value] for value in sorted(plans)]
+    errors = [set() for _ in range(rows)]
+    for row in range(rows):
+        share = codewords[row::rows]
+        assert len(share) <= LANES
+        for lane, degrees in zip(generator.permutation(LANES).tolist(), share):
+            errors[row] |= {(509 - degree, lane) for degree in degrees}
+    return errors
 
 
 def clean_syndrome_errors(generator):
@@ -1335,8 +1395,10 @@ LANDING_GROUPS = {52: 3, 53: 5, 54: 62, 55: 51, 57: 48, 58: 46, 59: 47, 60: 44, 
 def single_iterations(case, lines):
     """One iteration decoding at a time, each on a pattern that only it sees.
 
-    With only iteration 3 enabled, one codeword of row N gets seven errors
-    with zero syndromes and odd parity, which is uncorrectable.  With only
+    With only iteration 3 enabled, six of the eight rows before row N carry
+    one codeword with three errors for each entry of the cubic root table, and
+    one codeword of row N gets seven errors with zero syndromes and odd
+    parity, which is uncorrectable.  With only
     iteration 2 enabled, each late codeword of row M has one error in a word
     of p mod 8 = 0, placed so that its flip lands within a few beats of row
     M + 1's read of that word, where the patch decision depends on the exact
@@ -1346,7 +1408,8 @@ def single_iterations(case, lines):
     generator = np.random.default_rng(29)
     case.write(CONTROL, 0x8)
     case.idle(40)
-    lines.rows(8, ratio=0)
+    cubic_lines = [lines.row(errors=errors) for errors in cubic_table_errors(np.random.default_rng(30), 6)]
+    lines.rows(2, ratio=0)
     lane = int(generator.integers(0, LANES))
     clean_syndrome_line = lines.row(errors={(position, lane) for position in clean_syndrome_errors(generator)})
     lines.rows(11, ratio=0)
@@ -1355,7 +1418,7 @@ def single_iterations(case, lines):
     lines.row(ratio=0, inserts=at(128, insert_write(CONTROL, 0x4)))
     lines.rows(6, ratio=0)
     case.idle(400)
-    return clean_syndrome_line, counter_reads(case)
+    return clean_syndrome_line, cubic_lines, counter_reads(case)
 
 
 def counter_clears(case):
