@@ -204,23 +204,23 @@ def groups_case():
     """One error in every upper (j, q) group and every lower p mod 8 group.
 
     Row 7 is never decoded, since it is the eighth row after reset, so its
-    error at position p is left for the upper half of the codeword of its
-    own lane in row 8 + p mod 8.  The lanes step by an odd amount with
-    p div 8, so that each codeword of rows 8 to 15 receives exactly one
-    error.  Row 16 then carries one lower-half error per codeword, eight
-    codewords per group.
+    error at position p is left for the upper half of codeword
+    (lane + p div 8) of row 8 + p mod 8.  The lanes step by an even amount
+    with p div 8, so that each codeword of rows 8 to 15 receives exactly
+    one error.  Row 16 then carries one lower-half error per codeword,
+    eight codewords per group.
     """
     generator = np.random.default_rng(12)
     case = IterationCase("groups")
     upper, plan = set(), []
     for offset in range(1, 9):
-        step = 2 * int(generator.integers(0, 32)) + 1
+        step = 2 * int(generator.integers(0, 32))
         start = int(generator.integers(0, LANES))
         for rank in range(64 if offset <= 6 else 63):
             position = 8 * rank + offset - 1
             lane = (step * rank + start) % LANES
             upper.add((position, lane))
-            plan.append((7 + offset, position, lane))
+            plan.append((7 + offset, (lane + rank) % LANES, position, lane))
     lower = set()
     for group in range(8):
         for index in range(8):
@@ -235,8 +235,9 @@ def groups_case():
 
     # Every planned bit is flipped by the intended codeword and no other.
     _, reports = run_iteration(case)
-    for target, position, lane in plan:
+    for target, codeword, position, lane in plan:
         assert (7, position, lane) in reports[target].flips, (target, position, lane)
+        assert reports[target].codewords[codeword].status == "corrected", (target, codeword)
     for number in range(8, 16):
         expected = 64 if number < 14 else 63
         assert reports[number].corrected == expected and reports[number].uncorrectable == 0, number
@@ -310,7 +311,7 @@ def density_case():
                 if lane in heavy:
                     continue
                 positions = generator.choice(POSITIONS, 4, replace=False)
-                targets = {(number + 1 + int(p) % 8, lane) for p in positions}
+                targets = {(number + 1 + int(p) % 8, (lane + int(p) // 8) % LANES) for p in positions}
                 if len(targets) < 4 or any(target in budget for target in targets):
                     continue
                 heavy.add(lane)
@@ -466,25 +467,30 @@ def field_power(value, exponent):
     return 0 if value == 0 else FIELD_EXP[FIELD_LOG[value] * exponent % FIELD_ORDER]
 
 
+def field_multiply(left, right):
+    return 0 if left == 0 or right == 0 else FIELD_EXP[(FIELD_LOG[left] + FIELD_LOG[right]) % FIELD_ORDER]
+
+
 def thesis_upper_degree(position):
-    """Degree of bit p of row n - 1 - p mod 8 in the upper half of its lane's codeword of row n."""
+    """Degree of bit p of row n - 1 - p mod 8 in the upper half of its codeword of row n."""
     group, rank = position % 8, position // 8
     return 1019 - (64 * group + rank) if group < 7 else 1019 - (447 + rank)
 
 
 def thesis_encode(information):
-    """Rows [row, position, lane] from positions 0 to 477 of each, with the thesis interleave.
+    """Rows [row, position, lane] from positions 0 to 477 of each, with the rotated interleave.
 
-    The stream starts after eight zero rows.  Each lane runs a division by
+    The stream starts after eight zero rows.  Codeword c runs a division by
     g(x) over degrees 1019 down to 32, and the remainder gives the parity at
-    degrees 31 to 0, which are positions 478 to 509 of the lane.
+    degrees 31 to 0, which are positions 478 to 509 of lane c.  Its upper
+    half takes bit p from lane (c - p div 8) mod 64.
     """
     count = len(information)
     stream = np.zeros((count + 8, POSITIONS, LANES), dtype=np.uint8)
-    order = np.zeros((1020, 2), dtype=np.int64)
+    order = np.zeros((1020, 3), dtype=np.int64)
     for position in range(POSITIONS):
-        order[509 - position] = (0, position)
-        order[thesis_upper_degree(position)] = (1 + position % 8, position)
+        order[509 - position] = (0, position, 0)
+        order[thesis_upper_degree(position)] = (1 + position % 8, position, position // 8)
     assert sorted(thesis_upper_degree(position) for position in range(POSITIONS)) == list(range(510, 1020))
 
     feedback = np.uint64(GENERATOR & 0xFFFFFFFF)
@@ -492,8 +498,8 @@ def thesis_encode(information):
         stream[row + 8, :INFORMATION] = information[row]
         remainder = np.zeros(LANES, dtype=np.uint64)
         for degree in range(1019, PARITY_DEGREES - 1, -1):
-            age, position = order[degree]
-            bit = stream[row + 8 - age, position].astype(np.uint64)
+            age, position, shift = order[degree]
+            bit = np.roll(stream[row + 8 - age, position], shift).astype(np.uint64)
             top = (remainder >> np.uint64(31)) ^ bit
             remainder = ((remainder << np.uint64(1)) & np.uint64(0xFFFFFFFF)) ^ (top * feedback)
         for degree in range(PARITY_DEGREES):
@@ -502,16 +508,16 @@ def thesis_encode(information):
 
 
 def check_thesis_rows():
-    """The model's clean rows must be the thesis encoding of their own information bits."""
+    """The model's clean rows must be the generator's encoding of their own information bits."""
     mine = thesis_encode(CLEAN[:, :INFORMATION])
     wrong = [(row, int(np.any(mine[row] != CLEAN[row], axis=0).sum())) for row in range(CLEAN_ROWS)
              if (mine[row] != CLEAN[row]).any()]
-    assert not wrong, (f"{len(wrong)} of {CLEAN_ROWS} clean rows of the model differ from the thesis interleave, "
+    assert not wrong, (f"{len(wrong)} of {CLEAN_ROWS} clean rows of the model differ from the rotated interleave, "
                        f"first row {wrong[0][0]} in {wrong[0][1]} lanes")
 
 
 def interleave_case():
-    """A clean stream at one beat per cycle, whose every codeword follows the thesis interleave.
+    """A clean stream at one beat per cycle, whose every codeword follows the rotated interleave.
 
     With one root engine one beat per cycle is above the rated rate, so the
     window of every decoded row closes before its 256 cycles of roots end
@@ -525,6 +531,49 @@ def interleave_case():
 
     _, reports = run_iteration(case)
     assert all(report.corrected == 0 and report.uncorrectable == 0 for report in reports.values())
+    if ENGINES == 1:
+        case.late = {number for number, report in reports.items() if report.enabled}
+    return case
+
+
+# Row, lane and steps q of the rotation run
+ROTATION_ROW = 12
+ROTATION_LANE = 46
+ROTATION_STEPS = (2, 21, 37, 50)
+
+
+def rotation_case():
+    """Four errors of one lane at positions 8q, which only the lane rotation separates.
+
+    Codeword 46 of row 12 holds all four and cannot correct them.  Each lies
+    alone in codeword 46 + q of row 13 (48, 3, 19 and 32), whose decode
+    corrects it.  Without the rotation all four would meet again in
+    codeword 46 of row 13.  The stream goes at one beat per cycle, as in the
+    interleave run, and the codewords of row 13 are early in the decode
+    order, so their flips land before the window closes.
+    """
+    case = IterationCase("rotation")
+    errors = {(8 * step, ROTATION_LANE) for step in ROTATION_STEPS}
+    for number in range(26):
+        case.add(number, errors if number == ROTATION_ROW else ())
+
+    departed, reports = run_iteration(case)
+    targets = {(ROTATION_LANE + step) % LANES for step in ROTATION_STEPS}
+    assert len(targets) == len(ROTATION_STEPS)
+    first, second = reports[ROTATION_ROW], reports[ROTATION_ROW + 1]
+    assert first.uncorrectable == 1 and first.corrected == 0
+    assert first.codewords[ROTATION_LANE].status == "uncorrectable"
+    assert second.uncorrectable == 0 and second.corrected == len(ROTATION_STEPS)
+    assert sorted(second.flips) == sorted((ROTATION_ROW, position, lane) for position, lane in errors)
+    for codeword, result in enumerate(second.codewords):
+        assert result.status == ("corrected" if codeword in targets else "clean"), codeword
+    for number, report in reports.items():
+        if number not in (ROTATION_ROW, ROTATION_ROW + 1):
+            assert report.corrected == 0 and report.uncorrectable == 0, number
+    for number, row in departed.items():
+        if row.valid:
+            assert not (row.data ^ CLEAN[number]).any(), number
+    assert ROTATION_ROW in departed and departed[ROTATION_ROW].valid
     if ENGINES == 1:
         case.late = {number for number, report in reports.items() if report.enabled}
     return case
@@ -610,7 +659,7 @@ def locator_case():
                 own[number].add((int(position), lane))
         case.add(number, errors | own[number])
 
-    # Each error beyond three is flipped by the later codeword of its lane alone
+    # Each error beyond three is flipped by one later codeword alone
     expected = {number: {(number, position, lane) for position, lane in own[number]} for number in own}
     for number, (heavy, _) in plans.items():
         for lane, positions in heavy:
@@ -1023,7 +1072,8 @@ def review_case():
     case.idle(40)
     lines.rows(12)
 
-    # Four errors in the 64 bits that codeword c of this row and of the next share
+    # Four errors of lane c at positions 8q, each corrected alone by
+    # codeword c + q of the next row
     generator = np.random.default_rng(24)
     shared = set()
     for lane in (3, 17, 40, 58):
@@ -1054,16 +1104,10 @@ def review_case():
     case.idle(400)
     counter_reads(case)
 
-    # Both codewords see the four errors in every iteration, so the row
-    # must leave with them and with the alarm
     def verify(rows, responses):
-        delivered = [row for row in rows if row[0] == shared_line]
-        assert delivered, "row with the shared errors not delivered"
-        _, beats, alarm, _ = delivered[0]
-        left = set(differences(beats, CLEAN_BEATS[case.lines[shared_line]][:DATA_BEATS]))
-        assert left == {beat_bit(position, lane) for position, lane in shared if position < 2 * DATA_BEATS}, \
-            "shared errors not left as they came"
-        assert alarm, "row with the shared errors not alarmed"
+        fixed = [row for row in rows if row[0] == shared_line]
+        assert fixed and fixed[0][1] == tuple(CLEAN_BEATS[case.lines[shared_line]][:DATA_BEATS]), "shared bits left wrong"
+        assert not fixed[0][2], "row with the corrected errors alarmed"
     case.verify = verify
     return case
 
@@ -1212,11 +1256,14 @@ def registers_case():
     case.write(DROPPED_READS, 0)
     case.read(DROPPED_READS)
     case.idle(60)
-    lines.rows(PUSH_ROWS)
+    lines.rows(PUSH_ROWS - 8)
+
+    # Clean, since the codewords of the cubic table rows reach back to them
+    lines.rows(8, ratio=0)
     case.idle(400)
     before = counter_reads(case)
     case.read(CONTROL)
-    clean_syndrome_line, after = single_iterations(case, lines)
+    clean_syndrome_line, cubic_lines, after = single_iterations(case, lines)
     counter_clears(case)
 
     # The clean-syndrome codeword alarms the rows before it that leave, and
@@ -1232,6 +1279,15 @@ def registers_case():
         alarmed = [alarms[line] for line in range(clean_syndrome_line - 8, clean_syndrome_line + 1) if line in alarms]
         assert alarmed and all(alarmed), "rows before the clean-syndrome codeword are not alarmed"
         assert exact(after[CORRECTED_BITS + 2]) >= exact(before[CORRECTED_BITS + 2]) + len(LANDING_GROUPS)
+
+        # The cubic table rows, and the eight rows that their codewords
+        # reach back to, leave clean, so iteration 3 corrected every one of
+        # those codewords on its own
+        delivered = {row[0]: row[1] for row in rows}
+        for line in range(cubic_lines[0] - 8, cubic_lines[-1] + 1):
+            assert delivered[line] == tuple(CLEAN_BEATS[case.lines[line]][:DATA_BEATS]), f"line {line} left wrong"
+        planted = sum(len(case.errors[line]) for line in cubic_lines)
+        assert exact(after[CORRECTED_BITS + 3]) >= exact(before[CORRECTED_BITS + 3]) + planted
         for address in (CORRECTED_BITS + 2, CORRECTED_BITS + 3, UNCORRECTABLE + 3):
             assert exact(after[address]) > 0, f"counter {address:02x} is zero before the clears"
     case.verify = verify
@@ -1260,6 +1316,50 @@ def read_drops_case():
     case.idle(40)
     case.read(DROPPED_READS, DROPPED_COUNT, 1)
     return case
+
+
+def cubic_constant(degrees):
+    """c of the reduced cubic w^3 + w = c for errors at three degrees, or None when A = 0.
+
+    With lambda = (1 + x1 z)(1 + x2 z)(1 + x3 z), A = l1^2 + l2 and
+    E = l1 l2 + l3, and c = E A^(-3/2), which no scaling of lambda changes.
+    """
+    x1, x2, x3 = (FIELD_EXP[degree] for degree in degrees)
+    l1 = x1 ^ x2 ^ x3
+    l2 = field_multiply(x1, x2) ^ field_multiply(x1, x3) ^ field_multiply(x2, x3)
+    l3 = field_multiply(field_multiply(x1, x2), x3)
+    a_term = field_multiply(l1, l1) ^ l2
+    e_term = field_multiply(l1, l2) ^ l3
+    if a_term == 0:
+        return None
+    return field_multiply(e_term, field_power(a_term, -3 * (FIELD_ORDER + 1) // 2))
+
+
+def cubic_table_errors(generator, rows):
+    """Errors of `rows` rows that give one codeword for each c with three roots of w^3 + w = c.
+
+    Each codeword has three errors among its information positions, so a
+    row that leaves with any of them shows it.
+    """
+    found = {}
+    for w in range(1 << 10):
+        value = field_multiply(field_multiply(w, w), w) ^ w
+        found[value] = found.get(value, 0) + 1
+    targets = {value for value, count in found.items() if count == 3}
+    plans = {}
+    while len(plans) < len(targets):
+        degrees = [int(degree) for degree in generator.choice(range(PARITY_DEGREES, POSITIONS), 3, replace=False)]
+        value = cubic_constant(degrees)
+        if value in targets and value not in plans:
+            plans[value] = degrees
+    codewords = [plans[value] for value in sorted(plans)]
+    errors = [set() for _ in range(rows)]
+    for row in range(rows):
+        share = codewords[row::rows]
+        assert len(share) <= LANES
+        for lane, degrees in zip(generator.permutation(LANES).tolist(), share):
+            errors[row] |= {(509 - degree, lane) for degree in degrees}
+    return errors
 
 
 def clean_syndrome_errors(generator):
@@ -1295,8 +1395,10 @@ LANDING_GROUPS = {52: 3, 53: 5, 54: 62, 55: 51, 57: 48, 58: 46, 59: 47, 60: 44, 
 def single_iterations(case, lines):
     """One iteration decoding at a time, each on a pattern that only it sees.
 
-    With only iteration 3 enabled, one codeword of row N gets seven errors
-    with zero syndromes and odd parity, which is uncorrectable.  With only
+    With only iteration 3 enabled, six of the eight rows before row N carry
+    one codeword with three errors for each entry of the cubic root table, and
+    one codeword of row N gets seven errors with zero syndromes and odd
+    parity, which is uncorrectable.  With only
     iteration 2 enabled, each late codeword of row M has one error in a word
     of p mod 8 = 0, placed so that its flip lands within a few beats of row
     M + 1's read of that word, where the patch decision depends on the exact
@@ -1306,7 +1408,8 @@ def single_iterations(case, lines):
     generator = np.random.default_rng(29)
     case.write(CONTROL, 0x8)
     case.idle(40)
-    lines.rows(8, ratio=0)
+    cubic_lines = [lines.row(errors=errors) for errors in cubic_table_errors(np.random.default_rng(30), 6)]
+    lines.rows(2, ratio=0)
     lane = int(generator.integers(0, LANES))
     clean_syndrome_line = lines.row(errors={(position, lane) for position in clean_syndrome_errors(generator)})
     lines.rows(11, ratio=0)
@@ -1315,7 +1418,7 @@ def single_iterations(case, lines):
     lines.row(ratio=0, inserts=at(128, insert_write(CONTROL, 0x4)))
     lines.rows(6, ratio=0)
     case.idle(400)
-    return clean_syndrome_line, counter_reads(case)
+    return clean_syndrome_line, cubic_lines, counter_reads(case)
 
 
 def counter_clears(case):
@@ -1334,7 +1437,7 @@ def counter_clears(case):
 def main():
     write_clean()
     iteration_cases = [stream_case(), groups_case(), patch_case(), density_case(), framing_case(), reset_case()]
-    iteration_cases += [locator_case(), interleave_case()]
+    iteration_cases += [locator_case(), interleave_case(), rotation_case()]
     for case in iteration_cases:
         departed, reports = write_iteration(case)
         enabled = sum(report.enabled for report in reports.values())
