@@ -47,6 +47,9 @@ VIEWS := $(BUILD)/views
 BLOCK_LEFS_fec_decoder      := $(VIEWS)/fec_iteration.lef
 BLOCK_LIBS_fec_decoder      := $(VIEWS)/fec_iteration_SS.lib
 BLOCK_LIBS_FAST_fec_decoder := $(VIEWS)/fec_iteration_FF.lib
+# Each partition output's gap between its latest and earliest arrival,
+# which the top's hold pass adds to its margin (flow/views.tcl)
+BLOCK_GAPS_fec_decoder      := $(VIEWS)/fec_iteration_FF.gap
 
 # ==================================================================
 # Synthesis (ORFS)
@@ -186,9 +189,9 @@ stage_threads = $(or $(STAGE_THREADS_$(1)_$(2)),$(ROUTE_THREADS_$(1)))
 define backend
 STAGES_$(1) += $(2)
 
-$(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(BLOCK_LIBS_FAST_$(1)) FORCE
+$(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(BLOCK_LIBS_FAST_$(1)) $(BLOCK_GAPS_$(1)) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/$(3) $(4) $(EXTRA_$(1)_$(2)) flow/corners.tcl constraints/$(1).func.sdc \
-	  $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(BLOCK_LIBS_FAST_$(1)) \
+	  $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(BLOCK_LIBS_FAST_$(1)) $(BLOCK_GAPS_$(1)) \
 	  $(foreach section,Constraints $(5),$(SETTINGS_$(1)):$(section)) "THREADS=$(call stage_threads,$(1),$(2))" \
 	  "DONT_USE=$(PLACE_DONT_USE)"
 
@@ -200,6 +203,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	FLOW_DIR=flow SETTINGS=$(SETTINGS_$(1)) SDC=constraints/$(1).func.sdc THREADS=$(call stage_threads,$(1),$(2)) \
 	  DONT_USE="$(PLACE_DONT_USE)" VARS_TCL=$(call orfs_dir,$(1),objects)/vars.tcl REPORTS=$(BUILD)/$(1)/reports \
 	  BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" BLOCK_LIBS_FAST="$(BLOCK_LIBS_FAST_$(1))" \
+	  BLOCK_GAPS="$(BLOCK_GAPS_$(1))" \
 	  $(if $(filter 4_cts,$(2)),,CLOCK_TREE_BUILT=1) INPUT=$(BUILD)/$(1)/$(3) OUTPUT=$$@ \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(call stage_threads,$(1),$(2)) $(BUILD)/$(1)/logs/$(2).tcl \
 	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
@@ -261,12 +265,13 @@ $(2)/$(3)_views.sha: $(ITERATION)/$(1).odb FORCE
 # the stage that writes them: a make-time wildcard missed them in the
 # run that built them, and the next make rebuilt the views.
 # Each corner in a session of its own
-$(2)/$(3).lef $(foreach corner,$(VIEW_CORNERS),$(2)/$(3)_$(corner).lib) &: $(2)/$(3)_views.sha
+$(2)/$(3).lef $(foreach corner,$(VIEW_CORNERS),$(2)/$(3)_$(corner).lib $(2)/$(3)_$(corner).gap) &: $(2)/$(3)_views.sha
 	@mkdir -p $(ITERATION)/logs
 	for corner in $(VIEW_CORNERS); do \
 	  env FLOW_DIR=flow SETTINGS=$(SETTINGS_fec_iteration) SDC=constraints/fec_iteration.func.sdc \
 	    THREADS=$(THREADS_fec_iteration) VARS_TCL=$(call orfs_dir,fec_iteration,objects)/vars.tcl \
 	    INPUT=$(ITERATION)/$(1).odb VIEW_CORNER=$$$$corner OUTPUT_LIB=$(2)/$(3)_$$$$corner.lib \
+	    OUTPUT_GAP=$(2)/$(3)_$$$$corner.gap \
 	    $$$$( [ $$$$corner = SS ] && echo OUTPUT_LEF=$(2)/$(3).lef ) \
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS_fec_iteration) flow/views.tcl \
 	    > $(ITERATION)/logs/$(1)_views_$$$$corner.log 2>&1 || { tail -40 $(ITERATION)/logs/$(1)_views_$$$$corner.log; exit 1; }; \

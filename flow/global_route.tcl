@@ -164,15 +164,54 @@ if {[info exists route_hold_pass] && $route_hold_pass} {
   # settings give them (top, see its settings)
   set port_margin  [expr {[info exists port_hold_margin] ? max($hold_margin, $port_hold_margin) : $hold_margin}]
   set block_margin [expr {[info exists block_hold_margin] ? max($hold_margin, $block_hold_margin) : $hold_margin}]
-  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max [expr {max($port_margin, $block_margin)}]]
   proc block_pin {pin} {
     set iterm [sta::sta_to_db_pin $pin]
     return [expr {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]}]
   }
+  # A path from a partition's output takes that output's gap between its
+  # latest and earliest arrival on top, since the view times hold on the
+  # latest (flow/views.tcl)
+  set gaps [dict create]
+  if {[info exists ::env(BLOCK_GAPS)] && [info exists block_output_hold_margin]} {
+    foreach file $::env(BLOCK_GAPS) {
+      set handle [open $file]
+      foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+) (-?[0-9.]+)$} $line -> port gap]} {
+          dict set gaps $port $gap
+        } elseif {$line ne "" && ![string match "#*" $line]} {
+          error "global_route: unread line in $file: $line"
+        }
+      }
+      close $handle
+    }
+    if {[dict size $gaps] == 0} {
+      error "global_route: no output gap in $::env(BLOCK_GAPS)"
+    }
+  }
+  set reach [expr {max($port_margin, $block_margin)}]
+  if {[dict size $gaps]} {
+    set reach [expr {max($reach, $block_output_hold_margin + [tcl::mathfunc::max {*}[dict values $gaps]])}]
+  }
+  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $reach]
+  set output_margins [dict create]
+  foreach end $ends {
+    set start [get_property $end startpoint]
+    if {[dict size $gaps] && [block_pin $start]} {
+      set port [lindex [split [get_full_name $start] /] end]
+      if {[dict exists $gaps $port]} {
+        set margin [expr {max($block_margin, $block_output_hold_margin + [dict get $gaps $port])}]
+        set margin [expr {$scan_hold_step * ceil($margin / $scan_hold_step)}]
+        set endpoint [get_full_name [get_property $end endpoint]]
+        if {![dict exists $output_margins $endpoint] || [dict get $output_margins $endpoint] < $margin} {
+          dict set output_margins $endpoint $margin
+        }
+      }
+    }
+  }
   set pins {}
   set port_pins {}
   set block_pins {}
+  set output_pins [dict create]
   foreach end $ends {
     set endpoint [get_property $end endpoint]
     set start    [get_property $end startpoint]
@@ -180,6 +219,11 @@ if {[info exists route_hold_pass] && $route_hold_pass} {
     if {[info exists port_hold_margin] && [get_property $start is_port]} {
       if {$slack < $port_margin} {
         lappend port_pins $endpoint
+      }
+    } elseif {[dict exists $output_margins [get_full_name $endpoint]]} {
+      set margin [dict get $output_margins [get_full_name $endpoint]]
+      if {$slack < $margin} {
+        dict lappend output_pins $margin $endpoint
       }
     } elseif {[info exists block_hold_margin] && ([block_pin $start] || [block_pin $endpoint])} {
       if {$slack < $block_margin} {
@@ -202,6 +246,12 @@ if {[info exists route_hold_pass] && $route_hold_pass} {
     lassign [hold_pass $block_pins $block_margin $scan_hold_buffer $scan_hold_step route_block_hold] misses buffers
     puts [format "Route: %d hold buffers on %d endpoints of block and macro paths in one pass (margin %.1f ps)" \
       $buffers $misses $block_margin]
+  }
+  dict for {margin output_ends} $output_pins {
+    lassign [hold_pass $output_ends $margin $scan_hold_buffer $scan_hold_step \
+               route_output_hold_[expr {int($margin)}]] misses buffers
+    puts [format "Route: %d hold buffers on %d endpoints of partition-output paths in one pass (margin %.1f ps)" \
+      $buffers $misses $margin]
   }
 }
 if {[info exists repair_slew_margin]} {

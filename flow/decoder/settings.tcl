@@ -326,6 +326,12 @@ set port_hold_margin        35
 # (fast) and 42.6 ps (slow) worse than the views at a 30 ps margin, so
 # the margin covers that too.
 set block_hold_margin       80
+# A path from a partition's output takes this margin on top of that
+# output's gap between its latest and earliest arrival in the partition
+# (flow/views.tcl), since the view's one arc is the latest. Run 49 met
+# 80 ps on the views at out_data[62] of partition 1, whose gap is
+# 130.1 ps at FF, and flat timing read that path at -22.5 ps.
+set block_output_hold_margin 30
 
 # The leaves are padded again on the routed clock nets at global route,
 # and setup and hold repaired on its parasitics (global_route.tcl): run
