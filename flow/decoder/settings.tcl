@@ -304,8 +304,12 @@ set route_hold_repair       1
 # 250, 225 and 247 ps at staged_value[16]/D, place1814/A and
 # staged_value[7]/D (M2 wires of 60 to 124 um), under the 80% that a
 # margin of 20 repairs; extracted they read 392, 334 and 321 ps against
-# 320 ps (1.30 to 1.57 times the estimate)
-set repair_slew_margin      40
+# 320 ps (1.30 to 1.57 times the estimate). With the response stage
+# moved east, a trial on run 48's views read 180.5 ps at global route
+# and 340.8 ps extracted (1.89 times) at the input of staged_value[15]'s
+# inverter in the output stage, a 195 um wire from a BUFx3 round
+# partition 3's south-east corner: half the limit now.
+set repair_slew_margin      50
 # The tool's repair stopped short of the margin at run 28's global route
 # (RSZ-0064; hold -14.3 ps there, -12.5 ps once extracted, most of it
 # along the counters' scan chain): what it leaves gets buffers in one
