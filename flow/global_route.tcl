@@ -196,7 +196,7 @@ if {[info exists route_hold_pass] && $route_hold_pass} {
   set output_margins [dict create]
   foreach end $ends {
     set start [get_property $end startpoint]
-    if {[dict size $gaps] && [block_pin $start]} {
+    if {[dict size $gaps] && [block_pin $start] && ![get_property [get_property $end endpoint] is_port]} {
       set port [lindex [split [get_full_name $start] /] end]
       if {[dict exists $gaps $port]} {
         set margin [expr {max($block_margin, $block_output_hold_margin + [dict get $gaps $port])}]
