@@ -150,6 +150,16 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 49   c3602d0  fec_decoder    groute    +19.2    0          +10.0     0        n/m   n/m        twelfth_routing.rst
 49   c3602d0  fec_decoder    droute    n/m      n/m        n/m       n/m      0     n/m        twelfth_routing.rst
 49   c3602d0  fec_decoder    final     -47.2    -727       +3.1      n/m      0     194,495    twelfth_routing.rst
+50   c891197  fec_iteration  placement -2.2     -2         +11.0     n/m      n/m   n/m        thirteenth_routing.rst
+50   c891197  fec_iteration  tree      -41.7    -7,265     +8.7      n/m      n/m   n/m        thirteenth_routing.rst
+50   c891197  fec_iteration  groute    +16.2    0          +5.6      0        n/m   n/m        thirteenth_routing.rst
+50   c891197  fec_iteration  droute    n/m      n/m        n/m       n/m      0     n/m        thirteenth_routing.rst
+50   c891197  fec_iteration  final     -22.6    -622       -11.2     n/m      0     24,864     thirteenth_routing.rst
+51   3c653fa  fec_decoder    placement -120.0   -18,499    +12.4     n/m      n/m   n/m        thirteenth_routing.rst
+51   3c653fa  fec_decoder    tree      -116.0   -17,199    +10.0     n/m      n/m   n/m        thirteenth_routing.rst
+51   3c653fa  fec_decoder    groute    +26.9    0          +9.7      n/m      n/m   n/m        thirteenth_routing.rst
+51   3c653fa  fec_decoder    droute    n/m      n/m        n/m       n/m      0     n/m        thirteenth_routing.rst
+51   3c653fa  fec_decoder    final     +37.7    0          +3.0      n/m      0     194,492    thirteenth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take

@@ -42,20 +42,20 @@ fec_decoder,timed_endpoints,13841
 fec_decoder,wire_length_um,215215
 fec_iteration,bench_cycles,9381
 fec_iteration,bench_flip_rmw_max_cycles,2
-fec_iteration,bench_flip_writes,1220
-fec_iteration,bench_macro_busy_max_pct,26.34
-fec_iteration,bench_macro_busy_mean_pct,25.85
+fec_iteration,bench_flip_writes,1255
+fec_iteration,bench_macro_busy_max_pct,26.39
+fec_iteration,bench_macro_busy_mean_pct,25.89
 fec_iteration,bench_macro_busy_min_pct,25.44
 fec_iteration,bench_ring_beats_per_cycle,0.8182
-fec_iteration,cell_area_um2,10322.6
-fec_iteration,core_area_um2,46707.9
-fec_iteration,die_area_um2,47702.8
+fec_iteration,cell_area_um2,10606.5
+fec_iteration,core_area_um2,47486.8
+fec_iteration,die_area_um2,48490.2
 fec_iteration,excepted_endpoints,0
 fec_iteration,exceptions,4
-fec_iteration,hold_slack_ns,-0.000442
+fec_iteration,hold_slack_ns,-0.005351
 fec_iteration,period_ns,0.909
-fec_iteration,power_mw,203.545
-fec_iteration,setup_slack_ns,-0.015809
-fec_iteration,synth_cells,62532
-fec_iteration,timed_endpoints,38892
-fec_iteration,wire_length_um,769504
+fec_iteration,power_mw,204.485
+fec_iteration,setup_slack_ns,-0.022635
+fec_iteration,synth_cells,65451
+fec_iteration,timed_endpoints,39376
+fec_iteration,wire_length_um,807987

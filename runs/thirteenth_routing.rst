@@ -1,0 +1,163 @@
+.. ------------------------------------------------------------------
+.. thirteenth_routing.rst  rotation back, partition run 50, top runs 51 and 52
+.. ------------------------------------------------------------------
+
+======================================================================
+Interleave rotation laid out: partition run 50, top runs 51 and 52
+======================================================================
+
+The upper half's lane rotation is back in the interleave, with the
+source-row order kept (commit c891197). Bit (row m, position p = 8q + j,
+lane c) lies in codeword c of row m at degree 509 - p and in codeword
+(c + q) mod 64 of row m + 1 + j at degree 1019 - (64j + q), or
+1019 - (447 + q) for j = 7. The partition was laid out again from
+synthesis, and the top on its views, with the response stage moved
+east and the hold margin at the partitions' outputs raised by each
+output's arrival gap.
+
+1. Function
+===========
+
+The model tests, unit benches and the test gate of ``make ci`` without
+its flow part were run on commit ead20f8, whose RTL is that of c891197:
+
+.. code-block:: text
+
+   43 passed in 7.18s                                  (tests/model, access table)
+   14 passed, 0 failed                                 (memory unit benches)
+   bench-faults: every assertion fails on its fault
+   bench-engines: PASS with ROOT_ENGINES = 2 and 3
+   PASS  bench        13 of 13 items passed, 27 s       (fec_iteration)
+   PASS  coverage     3 of 3 items passed, 29 s
+   PASS  mutants      2 of 2 items passed, 306 s
+   PASS  bench        11 of 11 items passed, 46 s       (fec_decoder)
+   PASS  coverage     3 of 3 items passed, 55 s
+   PASS  mutants      2 of 2 items passed, 672 s
+
+========================= =============== ===============
+Figure                    fec_iteration   fec_decoder
+========================= =============== ===============
+Lines covered             99.92%          99.79%
+Branches covered          99.90%          99.78%
+Mutants killed            90.0%           96.7%
+Control mutants killed    80.0%           85.0%
+Line rate (workload)      n/a             115.21 Gb/s
+Lost beats                n/a             0
+Latency beyond 40 rows    n/a             33 cycles
+========================= =============== ===============
+
+The reference model leaves 8 of 28,758 errors at 4e-3 after four
+iterations (rows 40 to 259; 13,866, 5,540, 868 and 8 after each), where
+the lane-kept interleave of commit 8fe36b9 left 5,225. The model's 4e-3
+performance test and its 2e-3 clean-stream test are plain tests again
+and pass, and the test that any two codewords share at most one bit is
+back.
+
+The partition bench's new run ``rotation`` puts four errors in lane 46
+of row 12 at positions 8q (q = 2, 21, 37, 50), at one beat per cycle in
+an otherwise clean stream. Codeword 46 of row 12 must report
+uncorrectable with nothing flipped, and row 13's decode must correct
+the four, one in each of codewords 48, 3, 19 and 32. On the RTL of
+8fe36b9, with that commit's own clean rows, it fails; on c891197 it
+passes:
+
+.. code-block:: text
+
+   8fe36b9:  MISS cycle 3830: report of slot 13: corrected 0 uncorrectable 1 enabled 1 late 1, expected 4 0 1 1
+             run rotation: misses 5 (timing 0, data 4, flags 0, reports 1), late reports 17
+             BENCH FAIL run rotation
+   c891197:  run rotation: misses 0 (timing 0, data 0, flags 0, reports 0), late reports 17
+             BENCH PASS
+
+With c891197's RTL but 8fe36b9's ``flip_locator.sv`` (upper-half flips
+in lane c instead of c - q) the run fails too, while the interleave run
+passes. A mutant of iteration 3's cubic root table (entry 52) survived
+the first top gate; the top's ``registers`` run now gives iteration 3
+one three-error codeword for each of the table's 170 entries, and the
+mutant is killed.
+
+2. Partition run 50
+===================
+
+``make build/fec_iteration/6_final.gds build/views/fec_iteration.lef``
+on commit c891197 rebuilt the partition from synthesis with the run-48
+cache present (every stage's stamp changed with the RTL). The per-group
+copies of the rotation amounts are kept in synthesis again.
+
+======================== ==================== ====================
+Figure                   Run 48               Run 50
+======================== ==================== ====================
+Cells at synthesis       62,532               65,451
+Placement (ideal clocks) +30.7 / +10.9 ps     -2.2 / +11.0 ps
+After the tree           +30.1 / +7.0 ps      -41.7 / +8.7 ps
+Mean insertion           390.9 ps             415.3 ps
+Global route             +38.4 / +3.1 ps      +16.2 / +5.6 ps
+Overflow                 0                    0
+Detailed-route markers   0 (8 passes)         0 (8 passes)
+Final, extracted         -15.8 / -0.4 ps      -22.6 / -11.2 ps
+Final TNS (setup)        -18.1 ps             -621.6 ps
+Design area              24,578 um2           24,864 um2
+======================== ==================== ====================
+
+After the tree the setup repair stopped at -41.7 ps (RSZ-0062, 1,949
+endpoints); global route's repair took it to +16.2 ps. The worst setup path is again clock skew on the assembly's path into
+the syndrome bank: ``ring/read_data[19][5]`` launches at 424.5 ps and
+``bank/gen_lane[36].accumulator/sum[12]`` captures at 342.8 ps, through
+the rotation's mux levels (AOI22, AND3, AOI221, OR4) and a 31-load
+buffer in the lane, for -22.6 ps. At global route the worst path was
+the write-back into a ring clock gate's enable (+16.2 ps). No ECO round
+was run: with every net routed again it takes about the detailed
+route's time (1 h 50 min at ten threads), and the top had to follow
+on these views in the same session.
+
+3. Partition sign-off run 12, on run 50
+=======================================
+
+``signoff run signoff/fec_iteration.toml --record`` ended in
+``SIGNOFF FAIL`` with 25 checks passed, DRC, LVS, equivalence, gate
+simulation, the drop and the outline goal among them:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 13 pins over; worst load_slew3199/A 0.3407 ns (at most 0.32), ring/read_data[19][33]$_DFFE_PP_/SE 0.3405 ns (at most 0.32)
+         fail slew/func/FF: 25 pins over; worst load_slew3199/A 0.3602 ns (at most 0.32), ring/read_data[19][33]$_DFFE_PP_/SE 0.36 ns (at most 0.32)
+   FAIL  slack        29 of 36 items passed
+         fail setup/func/SS: -0.022635 ns (at least 0), ring/read_data[19][5]$_DFFE_PP_/QN to bank/gen_lane[36].accumulator/sum[12]$_DFF_P_/D; 86 of 19534 endpoints miss, by 0.6216 ns in all
+         fail hold/func/SS: -0.003287 ns (at least 0), scan_in[3] to bank/gen_lane[47].accumulator/sum[3]$_DFF_P_/SI; 1 of 19534 endpoints miss
+         fail hold/func/FF: -0.005351 ns (at least 0), scan_in[3] to bank/gen_lane[47].accumulator/sum[3]$_DFF_P_/SI; 2 of 19534 endpoints miss
+   FAIL  clocks       10 of 12 items passed
+         fail pending/slew/func/TT: nothing fails under the pending row fec_iteration:clocks:slew/func/TT: remove the row
+   PASS  goals        1 of 1 items passed
+   figures: synth_cells=65451 die_area_um2=48490 core_area_um2=47487 cell_area_um2=10606 wire_length_um=8.0799e+05 power_mw=204.48 setup_slack_ns=-0.022635 hold_slack_ns=-0.005351
+
+The clock-slew miss of run 48 is gone, and its two pending rows are
+removed. The slew misses lie on the scan enable's buffer chain
+(``load_slew3199`` to ``load_slew3232``, BUFx24 and BUFx16f cells each
+driving 11 to 37 pins) and at the SE pins at its ends, in both modes;
+the repair at global route left them under its 20% margin on the
+router's estimates. The hold misses are one shift path from the scan
+input port ``scan_in[3]`` (-3.3 ps slow, -3.9 ps typical, -5.4 ps fast).
+Each failing item has its pending row with the figure. The outline is
+48,490 um2 against 49,000 (the partition's die grew with the rotation's
+registers from run 48's 47,703 um2).
+
+4. Scan shift on the final partition
+====================================
+
+``make scan-shift-iteration scan-shift-fault`` on run 50's ``6_final.odb``:
+
+.. code-block:: text
+
+   scan_shift: 4 chains, 8954 of 8954 scan flops
+   Shift: chain 0 on core_clk, length 2238, measured 2238, 257 of 257 bits right, 0 unknown: pass
+   Shift: chain 1 on core_clk, length 2239, measured 2239, 256 of 256 bits right, 0 unknown: pass
+   Shift: chain 2 on core_clk, length 2238, measured 2238, 257 of 257 bits right, 0 unknown: pass
+   Shift: chain 3 on core_clk, length 2239, measured 2239, 256 of 256 bits right, 0 unknown: pass
+   scan_shift: fec_iteration shifts through 4 chains, 343 s
+
+The planted faults each fail as required: the cut link on chain 1
+(``measured none, 0 of 256 bits right, 256 unknown``), the swapped pair
+on chain 1 (``scan_out 1, expected 0`` at cycle 2239), and the scan
+enable and reset pulses on the bench's assertion
+(``scan_shift_tb.sv:97: ... changed during shift``).
