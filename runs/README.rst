@@ -160,6 +160,11 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 51   3c653fa  fec_decoder    groute    +26.9    0          +9.7      n/m      n/m   n/m        thirteenth_routing.rst
 51   3c653fa  fec_decoder    droute    n/m      n/m        n/m       n/m      0     n/m        thirteenth_routing.rst
 51   3c653fa  fec_decoder    final     +37.7    0          +3.0      n/m      0     194,492    thirteenth_routing.rst
+52   cb8b002  fec_decoder    placement -6.2     -61        +12.0     n/m      n/m   n/m        thirteenth_routing.rst
+52   cb8b002  fec_decoder    tree      -0.8     -2         +9.7      n/m      n/m   n/m        thirteenth_routing.rst
+52   cb8b002  fec_decoder    groute    +15.2    0          +9.4      0        n/m   n/m        thirteenth_routing.rst
+52   cb8b002  fec_decoder    droute    n/m      n/m        n/m       n/m      13    n/m        thirteenth_routing.rst
+52   cb8b002  fec_decoder    final     +47.9    0          +3.1      n/m      13    197,821    thirteenth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take

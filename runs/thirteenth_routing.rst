@@ -161,3 +161,91 @@ The planted faults each fail as required: the cut link on chain 1
 on chain 1 (``scan_out 1, expected 0`` at cycle 2239), and the scan
 enable and reset pulses on the bench's assertion
 (``scan_shift_tb.sv:97: ... changed during shift``).
+
+5. Top run 51, a trial on run 48's views
+========================================
+
+Run 49's setup miss ran from ``staged_valid``, the response stage at the
+middle of the south edge (x = 335 um), 372 um east into the enables of
+the output queue's sixteen clock gates, which take their clock about
+300 ps ahead of their 57 registers each (-47.2 ps), and into the drop
+counter (-18.9 ps). The first half of the crossing, from the
+configuration handler, kept +363 ps (top sign-off on run 49). The stage
+now stands 120 um east of the middle (``middle_offset``, commit
+3c653fa). Built on run 48's views while run 50 routed, the top read, on
+the router's parasitics, +100.4 ps at the worst gate enable and
++259.5 ps into the stage, and extracted:
+
+.. code-block:: text
+
+   Route: after padding on routed clocks, setup WNS 28.4 ps, TNS 0.0 ps (slow), hold WNS -89.9 ps (fast)
+   Timing: setup WNS 26.9 ps, TNS 0.0 ps (slow), hold WNS 9.7 ps (fast)
+   Route: 0 violations after 10 passes
+   Final: setup WNS 37.7 ps, TNS 0.0 ps (slow), hold WNS 3.0 ps, TNS 0.0 ps (fast)
+
+It left one slew miss, 340.8 ps extracted against 320 ps at the input
+of ``staged_value[15]``'s inverter in the output stage (a 195 um wire
+from a BUFx3 round partition 3's south-east corner), which global route
+had estimated at 180.5 ps. The top's slew repair margin went from 40 to
+50% (commit bbc368f).
+
+6. The views' hold gap at the partition outputs
+===============================================
+
+Flat timing of run 49 with run 48 read the partitions' outputs into the
+spine 22.5 ps short at the fast corner (``u_iteration1/departure/next_word[62]``
+into ``u_spine1/out_data[62]``), where the views had met the top's 80 ps
+margin. The partition's timing model gives each output one arc, the
+latest path from the clock, and the top times hold on it too. On run
+48 at FF, ``out_data[62]`` arrives at 384.7 ps by its latest path and
+at 254.5 ps by its earliest; over the 154 outputs the gap is 33 to
+163 ps (median 117 ps), and 180 ps at SS. ``flow/views.tcl`` now writes
+each output's gap in each corner's session (``fec_iteration_FF.gap``),
+and the top's one-pass hold repair at global route gives an endpoint
+whose worst hold path starts at a partition output a margin of
+``block_output_hold_margin`` (30 ps) plus that output's gap, at least
+the 80 ps of ``block_hold_margin`` (commit c702ada). Run 52's first
+global route stopped where such a path ended at the top's output port
+``scan_out[3]``, which the pass cannot buffer (STA-0363); those keep the
+block margin (commit cb8b002).
+
+7. Top run 52, on run 50's views
+================================
+
+``make build/fec_decoder/6_final.gds`` with the partition's stages
+taken as built (``-o``), on run 50's views and gap file:
+
+.. code-block:: text
+
+   Timing: setup WNS -6.2 ps, TNS -60.5 ps, hold WNS 12.0 ps (ideal clocks)                (3_place)
+   Clock: insertion mean 1036.6 ps, min 285.8, max 1208.4 ps
+   Timing: setup WNS -0.8 ps, TNS -2.3 ps (slow), hold WNS 9.7 ps (fast)                  (4_cts)
+   Route: 1921 hold buffers on 742 endpoints of block and macro paths in one pass (margin 80.0 ps)
+   Route: 232 hold buffers on 53 endpoints of partition-output paths in one pass (margin 90.0 ps)
+   ...
+   Route: 515 hold buffers on 96 endpoints of partition-output paths in one pass (margin 195.0 ps)
+   Timing: setup WNS 15.2 ps, TNS 0.0 ps (slow), hold WNS 9.4 ps (fast)                   (5_1_route)
+   Route: 13 violations after 10 passes
+   Final: setup WNS 47.9 ps, TNS 0.0 ps (slow), hold WNS 3.1 ps, TNS 0.0 ps (fast)
+
+The partition-output margins took 2,938 hold buffers on 565 endpoints
+(90 to 195 ps), on top of the 1,921 of the block margin. Global route
+had no overflow. The output queue's clock gate enables now read
++61.4 ps extracted, and the worst setup path is a scan input into the
+receive FIFO's synchronizer (+47.9 ps). Design area 197,821 um2.
+
+Three findings of run 52 are open:
+
+* The detailed router left 13 markers after its 10 passes: 12 in the
+  output stage at (709.9 to 711.5, 124.2 to 126.6) um on M3, M4 and V4
+  (metal spacing, shorts, end-of-line and cut spacing), beside the
+  output queue's clock gates, and one on M5 at (137.6, 0.6) um at the
+  south edge. No marker ECO was run.
+* 81 pins over the 0.32 ns slew limit in the final report: the D pins of
+  ``u_output/queue[*][18]`` to ``queue[*][22]`` (16 each, up to 0.440 ns)
+  and one buffer input. These five nets run from the response stage
+  round partition 3 to the output queue, among the nets that span a
+  partition and skip the first slew repair; the later repair did not
+  take them below the limit on the router's estimates.
+* The views' arcs and the gap file come from run 50; the top was not
+  built on any other views.
