@@ -17,71 +17,85 @@ the review findings in `doc/design_review.rst`.
 
 ![Routed top](runs/fec_decoder_routed.png)
 
-The routed top above (run 49, macros in blue, M6 bands in yellow):
+The routed top above (run 52, macros in blue, M6 bands in yellow):
 the four partitions from west to east, the ingress and receive FIFO at
-the west edge, the output stage at the east edge, the counters and the
-clock trunk along the south edge; signal and clock wiring only.
+the west edge, the output stage at the east edge, the counters, the
+response stage and the clock trunk along the south edge; signal and
+clock wiring only.
 
 ## Status
 
-The design is not signed off. The partition's sign-off run on run 48 (partition sign-off run 11) ended in `SIGNOFF OPEN` with 25 checks passed, DRC, LVS, equivalence, gate simulation, the drop and the outline goal among them; slack, clocks and electrical are open, each failing item on its own pending row. The top's sign-off run on run 49 ended in `SIGNOFF FAIL` with 25 checks passed, DRC, LVS, electrical, clocks, crossings and the outline goal among them. It failed on setup (-47.2 ps, now on a pending row), on two pending rows of run 47 under which nothing fails any more (removed), and on the drop check, which stopped on a feed point that the new die's size left off the M9 straps; the feed points were written again from run 49's grid (`make decoder-bumps`), and the drop check on them passes (VDD 0.82%, VSS 1.05%, `--only ir`). The partition's level is open. Flat timing of run 49 with run 48 fails in the functional mode (setup -47.2 ps, hold -22.5 ps) and passes in shift. The scan shift simulation of the top on its final netlist had not finished at this commit.
+The design is not signed off. The current layout is partition run 50
+and top run 52 (`runs/thirteenth_routing.rst`). The partition's
+sign-off run on run 50 (partition sign-off run 12) ended in
+`SIGNOFF FAIL` with 25 checks passed, DRC, LVS, equivalence, gate
+simulation, clocks, the drop and the outline goal among them. It fails
+on setup (-22.6 ps), on hold at one scan input (-3.3 to -5.4 ps) and on
+slew along the scan enable's buffer chain (up to 0.360 ns against
+0.32 ns), each failing item on its own pending row, and on the two
+clock-slew pending rows of run 48 under which nothing fails any more
+(removed since). The top's sign-off run on run 52 had not ended at this commit; run 52's own final report reads setup +47.9 ps and hold +3.1 ps extracted, 13 routing markers and 81 slew misses. The partition's level is open.
+Flat timing of run 52 with run 50 fails in the functional mode on the
+partition's own misses (setup -22.6 ps, hold -3.2 ps slow and -1.0 ps
+fast); the partitions' outputs into the spine, which missed by 22.5 ps
+on runs 49 and 48, no longer show. The scan shift simulation passes at
+the partition on run 50's final netlist; the top's on run 52 had not ended at this commit.
 
-The RTL is that of commit 9758e41, unchanged since. It decodes the thesis's
-interleave (every bit keeps its lane, and the upper half of a codeword
-is ordered by source row), counts a codeword whose locator has a
-degree above 3 as uncorrectable, gives the write-back a flip queue of
-10 entries with two or three root engines, and keeps DROPPED_READS at
-the response queue. Both benches, the coverage bar and the mutant bars
-pass under `signoff` at both levels, and the partition bench passes
-with two and with three root engines (`make bench-engines`).
+The RTL is that of commit c891197. It decodes the CI-BCH thesis's
+interleave with the upper half in source-row order and each of its bits
+rotated to codeword (c + p div 8) mod 64, so that any two codewords
+share at most one bit; it counts a codeword whose locator has a degree
+above 3 as uncorrectable, gives the write-back a flip queue of 10
+entries with two or three root engines, and keeps DROPPED_READS at the
+response queue. The model tests, both benches (the partition's new
+`rotation` run among them, which fails on the lane-kept RTL of commit
+8fe36b9), the coverage bar and the mutant bars pass under `signoff` at
+both levels on commit ead20f8, and the partition bench passes with two
+and with three root engines (`make bench-engines`).
 
-The current layout is partition run 48 and top run 49
-(`runs/twelfth_routing.rst`). Run 48 was built from the RTL and flow of
-commit fdea387. The RTL since then changes the partition only in the
-write-back's queue depth with two or three engines, so at the
-ROOT_ENGINES = 1 of the layout its synthesized netlist differs from run
-48's in eight source-line attributes alone; `make` at a later commit
-builds the partition again from synthesis. Run 49 was built from commit
-c3602d0 on run 48's views. Earlier runs and their records are listed
-in `runs/README.rst`.
+Run 50 was built from commit c891197. Run 52 was built from commit
+cb8b002 on run 50's views; the partition's stages were taken as built
+(`make -o`), since later flow commits change `flow/global_route.tcl`
+and `flow/views.tcl`, which the partition's stamps read, in ways that
+do nothing at the partition, so `make` at a later commit builds the
+partition again from global route. Earlier runs and their records are
+listed in `runs/README.rst`.
 
 The table below gives the targets against the measured results. Each
 figure names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained line rate at maximum receive rate | at least 111.8 Gb/s | 115.21 Gb/s | top bench, workload, commit 9758e41 |
-| Lost beats | 0 | 0 | top bench, workload, commit 9758e41 |
-| Latency beyond 40 row periods | at most 64 cycles | 33 cycles | top bench, workload, commit 9758e41 |
-| Iteration latency | 10 row periods + d | d = 5 cycles, every beat | partition bench, latency and gaps runs, commit 9758e41 |
-| Deadline misses at the rated rate | 0 | 0 with one engine (density run); 0 with two and three engines at one beat per cycle, 192 flips a row (rate run) | partition bench, `make bench-engines`, commit 9758e41 |
-| Line and branch coverage | at least 90% | partition 99.9% and 99.9%, top 99.8% and 99.8% | `signoff --only coverage`, commit 9758e41 |
-| Mutants killed | sign-off bars | partition 90.0% (control 80.0%), top 93.3% (control 85.0%), both pass | `signoff --only mutants`, commit 9758e41 |
-| No control output unknown after reset | four-state run | passes (14,815 cycles, 956 row beats, 5 reads) | `make own-x-after-reset`, commit 9758e41 |
-| Partition setup slack at SS, placed, ideal clocks | within 5% (45 ps) | +30.7 ps (TNS 0) | run 48, `3_place` |
-| Partition setup and hold after the tree | 0 | setup +30.1 ps, hold +7.0 ps; mean insertion 390.9 ps | run 48, `4_cts` |
-| Partition setup and hold at global route | 0 | setup +38.4 ps, hold +3.1 ps (1,676 hold buffers), no overflow | run 48, `5_1_route` |
-| Partition detailed-route markers | 0 | 0 after 8 passes | run 48, `5_2_route` |
-| Partition setup and hold, routed and extracted | 0 | setup -15.8 ps (TNS -18.1 ps, 3 endpoints), hold -0.4 ps (1 endpoint), no ECO round | run 48, `6_final`; partition sign-off run 11 agrees |
-| Partition slew and clock slew | 0.32 ns, 60 ps | 35 scan enable pins up to 0.333 ns (SS) and 0.348 ns (FF); one clock pin at 67.7 ps (TT) | partition sign-off run 11 |
-| Partition IR drop | at most 0.5% | passes | partition sign-off run 11 |
-| Partition power | report | 203.55 mW | partition sign-off run 11 |
-| Partition cells | about 26,000 | 62,532 at synthesis, 73,209 after the tree with 9,912 hold buffers, 75,268 routed (netlist of `6_final`) | run 48 |
-| Partition outline | at most 49,000 um2 | 47,703 um2 | partition sign-off run 11 (goal passes) |
-| Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off run 11 |
-| Scan shift through every chain | pass | partition: 4 chains, 8,834 flops, pass on `6_final`; top: started on run 49, no result yet | `make scan-shift`, runs 48 and 49 |
-| Top setup and hold after the tree, placement parasitics | 0 | setup -110.6 ps, hold +9.6 ps; the setup figure is the flow's own reading of the 900 ps reset bound through the scan bypass (core_rst_n into the output stage's registers), which the flow times with scan_mode left free and sign-off's functional mode, with scan_mode held at 0, does not | run 49, `4_cts` |
-| Top setup and hold at global route | 0 | setup +19.2 ps (TNS 0), hold +10.0 ps (input-port paths 35 ps, partition and macro paths 80 ps of margin), no overflow | run 49, `5_1_route`, commit c3602d0 |
-| Top detailed-route markers | 0 | 0 after 7 passes | run 49, `5_2_route` |
-| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup -47.2 ps (TNS -726.8 ps), hold +3.1 ps; worst path `staged_valid` (middle of the south edge) into the enable of an output-stage clock gate, whose clock arrives 311 ps before the launch | run 49, `6_final` |
-| Top's own cells | about 14,000 | 12,625 placed, 16,858 after the tree | run 49 |
-| Top outline | at most 254,000 um2 | 247,640 um2 | top sign-off run on run 49 (goal passes) |
-| Top static IR drop | at most 1.5% (the top's share of 2%) | passes: VDD 0.82% (at a clock buffer of the trunk at (365.9, 207.6) um), VSS 1.05% (at the west edge's register file), with no M7 strap over the partitions | `signoff run --only ir` on run 49 with the feed points written again from its grid |
-| Top power | report | 844.28 mW with the four partitions | top sign-off run on run 49 |
-| Top DRC, LVS, sign-off timing | sign-off | `SIGNOFF FAIL`, 25 checks passed (DRC, LVS, electrical, clocks, crossings, goals); setup -47.2 ps at 30 endpoints, hold +3.1 ps; the partition's level open | top sign-off run on run 49 |
-| Flat timing, top with four routed partitions | 0 | func: setup -47.2 ps at SS (the top's own miss), +182.1 ps at FF; hold -22.2 ps at SS and -22.5 ps at FF, from the partitions' departure registers into the spine registers, which the views hide (run 47 with run 46: -42.6 and -24.0 ps); shift: setup +536.9 ps (SS) and +711.6 ps (FF), hold +19.5 ps (SS) and +5.7 ps (FF) | `scripts/flat_timing.py`, run 49 with run 48 |
-| SLVT share | at most 25% | partition 0.9% routed (662 of 75,268 cells) | run 48 `6_final.v`, `make own-slvt-share` |
-| Partition free M6 tracks | at least a third | 34.5% (1,658 of 4,809) in 13 bands | run 48 views, `make own-m6-free` |
+| Sustained line rate at maximum receive rate | at least 111.8 Gb/s | 115.21 Gb/s | top bench, workload, commit ead20f8 |
+| Lost beats | 0 | 0 | top bench, workload, commit ead20f8 |
+| Latency beyond 40 row periods | at most 64 cycles | 33 cycles | top bench, workload, commit ead20f8 |
+| Correction at a bit error ratio of 4e-3 | reference model | 8 of 28,758 errors left after four iterations (rows 40 to 259) | `tests/model`, commit ead20f8 |
+| Deadline misses at the rated rate | 0 | 0 with one engine (density run); 0 with two and three engines at one beat per cycle, 192 flips a row (rate run) | partition bench, `make bench-engines`, commit ead20f8 |
+| Line and branch coverage | at least 90% | partition 99.92% and 99.90%, top 99.79% and 99.78% | `signoff --only coverage`, commit ead20f8 |
+| Mutants killed | sign-off bars | partition 90.0% (control 80.0%), top 96.7% (control 85.0%), both pass | `signoff --only mutants`, commit ead20f8 |
+| No control output unknown after reset | four-state run | passes (14,815 cycles, 956 row beats, 5 reads) | `make own-x-after-reset`, commit c891197 |
+| Partition setup slack at SS, placed, ideal clocks | within 5% (45 ps) | -2.2 ps | run 50, `3_place` |
+| Partition setup and hold after the tree | 0 | setup -41.7 ps (repair stopped, RSZ-0062), hold +8.7 ps; mean insertion 415.3 ps | run 50, `4_cts` |
+| Partition setup and hold at global route | 0 | setup +16.2 ps, hold +5.6 ps, no overflow | run 50, `5_1_route` |
+| Partition detailed-route markers | 0 | 0 after 8 passes | run 50, `5_2_route` |
+| Partition setup and hold, routed and extracted | 0 | setup -22.6 ps (TNS -0.62 ns, 86 endpoints, clock skew into the syndrome bank), hold -5.4 ps at FF (scan_in[3] into a scan input), no ECO round | partition sign-off run 12 on run 50 |
+| Partition slew and clock slew | 0.32 ns, 60 ps | 13 to 25 pins on the scan enable's buffer chain up to 0.341 ns (SS) and 0.360 ns (FF); clock slew passes | partition sign-off run 12 |
+| Partition IR drop | at most 0.5% | passes | partition sign-off run 12 |
+| Partition power | report | 204.48 mW | partition sign-off run 12 |
+| Partition cells | about 26,000 | 65,451 at synthesis, 76,797 placed | partition sign-off run 12 |
+| Partition outline | at most 49,000 um2 | 48,490 um2 | partition sign-off run 12 (goal passes) |
+| Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off run 12 |
+| Scan shift through every chain | pass | partition: 4 chains, 8,954 flops, pass on `6_final`, planted faults fail; top: on run 52, not ended at this commit | `make scan-shift`, runs 50 and 52 |
+| Top setup and hold after the tree, placement parasitics | 0 | setup -0.8 ps, hold +9.7 ps | run 52, `4_cts` |
+| Top setup and hold at global route | 0 | setup +15.2 ps (TNS 0), hold +9.4 ps (input-port paths 35 ps, partition-output paths 30 ps plus each output's gap, other partition and macro paths 80 ps), no overflow | run 52, `5_1_route` |
+| Top detailed-route markers | 0 | 13 after 10 passes (12 in the output stage by its clock gates, 1 at the south edge) | run 52, `5_2_route` |
+| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +47.9 ps, hold +3.1 ps | run 52, `6_final` |
+| Top slew | 0.32 ns | 81 pins over, up to 0.440 ns, at the output queue's data inputs of bits 18 to 22 | run 52, `6_final` report |
+| Top outline | at most 254,000 um2 | not yet measured on run 52 | top sign-off on run 52 |
+| Top static IR drop | at most 1.5% (the top's share of 2%) | not yet measured on run 52 (feed points written again from run 52's grid) | top sign-off on run 52 |
+| Top power | report | not yet measured on run 52 | top sign-off on run 52 |
+| Top DRC, LVS, sign-off timing | sign-off | not yet run on run 52 | top sign-off on run 52 |
+| Flat timing, top with four routed partitions | 0 | func: setup -22.6 ps (SS, partition 1's own miss), +187.5 ps (FF); hold -3.2 ps (SS, scan_in[0] into partition 0) and -1.0 ps (FF, inside partition 0); shift not run on these runs | `scripts/flat_timing.py`, run 52 with run 50 |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 
 The partition is well over its estimate of 26,000 cells with
@@ -95,52 +109,40 @@ the locked 52,000). Nothing was padded or cut.
 
 Known misses and weaknesses, each with its figure:
 
-* Correction with the thesis's interleave: codeword c of rows n and
-  n - j (j = 1 to 8) share 64 bits, and four errors among them stall
-  both. In the reference model four iterations leave 5,225 of 28,758
-  errors at 4e-3 (rows 40 to 259), 1,394 at 3.5e-3, 281 at 3e-3 and 14
-  at 2e-3; with the lane rotation of earlier releases they left 8 at
-  4e-3. The model's 4e-3 performance test and its 2e-3 clean-stream test
-  stay in as listed misses (strict expected failures), and the top's
-  workload run now alarms every row. The design review's S1 row gives
-  the code's weakness.
+* Partition setup: -22.6 ps extracted (TNS -0.62 ns, 86 endpoints, run
+  50, no ECO round). `ring/read_data[19][5]` launches at 424.5 ps and
+  `bank/gen_lane[36].accumulator/sum[12]` captures at 342.8 ps, through
+  the assembly's rotation: clock skew, as in earlier runs. Hold: -3.3 ps
+  (SS) to -5.4 ps (FF) at the scan input path from `scan_in[3]`, in both
+  modes.
+* Partition slew: the scan enable's buffer chain (`load_slew3199` to
+  `load_slew3232`, each driving 11 to 37 pins) leaves 13 to 25 pins
+  over 0.32 ns (up to 0.360 ns at FF), in both modes. The flow repairs
+  slew up to global route, whose estimates left these under its margin;
+  an ECO round on the routed database reroutes every net (about the
+  detailed route's 1 h 50 min) and was not run.
+* Top markers: run 52's detailed route left 13 markers after 10 passes,
+  12 of them in the output stage beside its clock gates. No marker ECO
+  was run.
+* Top slew: five output-queue data nets (bits 18 to 22, 16 D pins each)
+  read up to 0.440 ns extracted. They run from the response stage round
+  partition 3 and are among the nets that span a partition and skip the
+  first slew repair at global route.
 * With two or three root engines, 192 flips a row land by the deadline
-  in every rate run (`make bench-engines`, and 300 random rows a setting
-  in a probe), but not by construction: a pattern that crowds its flips
-  onto a few macros can still run late, since one macro takes about one
-  flip every two cycles.
-* Partition setup: -15.8 ps extracted (TNS -18.1 ps, 3 endpoints, run
-  48, no ECO round). `stream/return_beat[5]` launches at 418.4 ps and
-  `assembly/upper_low_powers[3]` captures at 334.9 ps: clock skew, as in
-  earlier runs. Hold: -0.4 ps at 1 endpoint (`decoder/solver/result_slot[16]`
-  into the scan input of `departure/out_sor`), both modes at FF.
-* Partition slew: the scan enable's net into `ring/gen_macro[17].address`
-  leaves 35 SE pins up to 0.333 ns at SS (0.348 ns at FF) against
-  0.32 ns, and one clock pin (`stream/stage2_plan[14]`) reads 67.7 ps at
-  TT against 60 ps, in both modes. The flow repairs slew up to global
-  route; an ECO round on the routed database, which would take them,
-  reroutes every net (about the detailed route's 1 h 52 min) and was not
-  run.
-* Top setup: -47.2 ps extracted (TNS -726.8 ps, run 49), against +19.2 ps at global route. The worst path runs from `staged_valid`, the response register stage at the middle of the south edge, into the enable of a clock gate of the output stage, 330 um east, whose clock pin is reached 311 ps before the launch register's. No ECO round was run on the top.
-* Flat timing of run 49 with run 48 (`scripts/flat_timing.py`, on its
-  pending row): hold -22.2 ps (slow) and -22.5 ps (fast) from the
-  partitions' departure registers into the spine registers. The top's
-  80 ps margin at those pins halved the miss of run 47 with run 46
-  (-42.6 ps); the gap between the views and flat timing is not read
-  down.
-* Top global route: the nets that span a partition (65 in run 49) are left out of the first slew repair, whose buffers over a partition stopped the router (GRT-0183); the later repairs take them.
-* The partition layout (run 48) was built from the RTL of commit
-  fdea387. The RTL at the later commits synthesizes to the same netlist
-  at ROOT_ENGINES = 1 but for eight source-line attributes, which the
-  stage stamps count, so `make` rebuilds the partition from synthesis.
+  in every rate run (`make bench-engines`), but not by construction: a
+  pattern that crowds its flips onto a few macros can still run late,
+  since one macro takes about one flip every two cycles.
+* The partition's timing views give each output only its latest arc,
+  so the top's sign-off times hold at the partitions' outputs on those.
+  The top's hold repair adds each output's gap from `flow/views.tcl`,
+  and flat timing (`scripts/flat_timing.py`) is the check of those
+  paths.
 * No antenna repair: the kit's technology LEF has no antenna rules and
   its library no diode cell, so `check_antennas` (run after detailed
   routing at both levels) has nothing to find, and sign-off's antenna
   check states the same of ASAP7.
-* The scan shift simulation of the top takes about two hours on one
+* The scan shift simulation of the top takes about 80 minutes on one
   thread, so it runs outside CI.
-* The integration notes' and release notes' figures are still those of
-  runs 27 and 36.
 
 ## Using it
 
