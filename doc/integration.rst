@@ -10,18 +10,31 @@ Spurrite-FEC integration notes
 =========
 
 ``fec_decoder`` is the receive decoder of one OTU4 port. It decodes the
-continuously interleaved BCH code of the CI-BCH thesis, not the staircase
-FEC of ITU-T G.709.2 (OTU4-SC), so the transmitter must encode that code.
-It takes the stream of the lane deskew block on ``rx_clk`` and hands the
-corrected stream, without its FEC parity, to the OTN deframer on
-``core_clk``. It
-is delivered as one hard block, with four ``fec_iteration`` partitions
-inside. The operation is given in the Spurrite-FEC receive decoder
-specification, and the ports, packets and registers in the Spurrite-FEC
-interface. This document gives what the framer around the block must
-provide, and what it can rely on. Each measured figure names the run
-that made it. The runs are those of ``runs/README.rst``: run 27 is the
-partition and run 36 the top on record.
+continuously interleaved BCH code of the CI-BCH thesis, not the
+staircase FEC of ITU-T G.709.2 (OTU4-SC), so the transmitter must encode
+that code. It takes the stream of the lane deskew block on ``rx_clk``
+and hands the corrected stream, without its FEC parity, to the OTN
+deframer on ``core_clk``. It is delivered as one hard block, with four
+``fec_iteration`` partitions inside. The operation is given in the
+Spurrite-FEC receive decoder specification, and the ports, packets and
+registers in the Spurrite-FEC interface. This document gives what the
+framer around the block must provide, and what it can rely on. Each
+measured figure names the run that made it. The runs are those of
+``runs/README.rst``. The layout on record is partition run 50 (commit
+c891197) and top run 52, which was built on run 50's views. Partition
+sign-off run 12 is the partition's sign-off run on run 50.
+
+The block is not signed off. Partition sign-off run 12 ended in
+``SIGNOFF FAIL`` on the partition's setup (-22.6 ps), its hold (-5.4 ps,
+on one path from the scan input ``scan_in[3]``) and the slew of its scan
+enable's nets (up to 0.360 ns against 0.32 ns). The top's sign-off run
+on run 52 is not yet in. Run 52's own final stage reads setup +47.9 ps
+and hold +3.1 ps, extracted. Its detailed route left 13 markers after 10
+passes, and the flow's final report has 81 pins over the 320 ps slew
+limit, 80 of them the D pins of bits 18 to 22 of the output stage's
+response queue (worst 439.7 ps). Flat timing across the hierarchy and
+the scan shift simulation of the top were not run on these runs. The
+release notes list each open item with its figure.
 
 2. Clocks
 =========
@@ -46,18 +59,19 @@ at 100 MHz (``constraints/fec_decoder.shift.sdc``).
 The port budgets of section 4 are referred to the clock at the block's
 port registers, at the register nearest their mean arrival. The
 framer's registers on these ports must be clocked in step with that
-arrival, which the top's sign-off run on run 36 read as below.
+arrival. The top's sign-off run on run 52, which reads that arrival, is
+not yet in, so it was not measured on the current runs.
 
 ========= ============ ============ ============
 Clock     SS (ns)      TT (ns)      FF (ns)
 ========= ============ ============ ============
-core_clk  1.093        0.816        0.662
-rx_clk    0.263        0.196        0.158
+core_clk  not measured not measured not measured
+rx_clk    not measured not measured not measured
 ========= ============ ============ ============
 
-The port registers of each clock stand within 16.7 ps (``core_clk``) and
-13.6 ps (``rx_clk``) of that mean at the slow corner, against the
-sign-off limit of 5% of the period (same run).
+The spread of each clock's port registers about that mean was not
+measured on the current runs either. Its sign-off limit is 5% of the
+period.
 
 3. Resets
 =========
@@ -105,37 +119,32 @@ not change while the clocks run.
 
 The budgets come from ``constraints/fec_decoder.func.sdc``. Every input
 is taken as driven by a ``BUFx4_ASAP7_75t_L`` and every output as loaded
-with 5 fF. The table below gives the budget of each interface and the
-worst slack that it met on run 36, extracted, in functional mode (setup
-at SS, hold at FF).
+with 5 fF. The table below gives the budget of each interface. The worst
+slack that each met on run 52 is read by the top's sign-off run, which
+is not yet in, so the slack columns were not measured on the current
+runs.
 
 =================== ============== ============================= ============ ============
 Interface           Clock          Budget (outside the block)    Setup slack  Hold slack
 =================== ============== ============================= ============ ============
-``rx_valid``,       ``rx_clk``     input delay 500 ps max, 0 min 345.4 ps     30.6 ps
+``rx_valid``,       ``rx_clk``     input delay 500 ps max, 0 min not measured not measured
 ``rx_sor``,
 ``rx_type``,
 ``rx_data``
-``out_valid``,      ``core_clk``   output delay 365 ps max,      312.4 ps     45.2 ps
+``out_valid``,      ``core_clk``   output delay 365 ps max,      not measured not measured
 ``out_sor``,                       0 min
 ``out_type``,
 ``out_data``
-``alarm_``          ``core_clk``   output delay 455 ps max,      210.3 ps     93.8 ps
+``alarm_``          ``core_clk``   output delay 455 ps max,      not measured not measured
 ``uncorrectable``                  0 min
-``core_rst_n``,     none           at most 900 ps to the         328.0 ps     not timed
+``core_rst_n``,     none           at most 900 ps to the         not measured not timed
 ``rx_rst_n``                       synchronizers, no hold
-``scan_*``          clock of its   half the period each way      5.7 ps       met
+``scan_*``          clock of its   half the period each way      not measured not measured
                     chain
 =================== ============== ============================= ============ ============
 
-The stream and alarm figures were read in OpenSTA on the extracted
-database and parasitics of the top's sign-off run on run 36, with the
-functional SDC. They agree with that run's own worst input and output
-paths (345.3 ps into ``rx_data[19]``, 92.7 ps and 45.2 ps of hold at
-``out_data[33]`` at SS and FF). The reset and scan figures are the
-sign-off run's own: ``scan_out[0]`` is the worst output of the block,
-and no hold path of the run fails. The framer keeps the full budget
-above, and the slack is margin inside the block.
+The framer keeps the full budget above, and the slack is margin inside
+the block.
 
 5. Configuration packets and read responses
 ===========================================
@@ -192,7 +201,9 @@ stream. A row leaves only as later rows arrive, so a stream that stops
 holds its last 40 rows inside. The framer must keep sending rows to push
 them out. The figures measured by the top-level bench's ``workload`` run
 (60 rows at an input bit error ratio of 4e-3, one beat in every receive
-cycle, RTL of commit 6fa81e7) are listed below.
+cycle, RTL of commit c891197) are listed below. They come from the bench
+gate run on commit ead20f8, whose RTL is that of c891197
+(``runs/thirteenth_routing.rst``, section 1).
 
 ========================================== ============ ============
 Figure                                     Limit        Measured
@@ -208,14 +219,15 @@ lost beats                                 0            0
 8.1 Outline and pins
 --------------------
 
-The top on record (run 36) is 732.834 um by 340.740 um. The four
-partitions stand in a row at y = 23.808 um, from x = 42.144 um in steps
-of 167.616 um. The stream input pins are on the west edge and the stream
-output and alarm pins on the east edge, all on M4 and spread over the
-height of the row of partitions. The clock and reset pins are on the
-west edge, and the scan pins on the south edge on M5. The block uses
-M1 to M7 for signals, M8 and M9 for its supply grid, and has its supply
-pins on M9.
+The top on record (run 52) is 734.994 um by 341.820 um. The four
+partitions, each 156.168 um by 310.500 um (run 50's LEF), stand in a row
+at y = 23.808 um, from x = 42.144 um in steps of 168.144 um, so the
+channels between them are 11.976 um wide. The stream input pins are on
+the west edge and the stream output and alarm pins on the east edge, all
+on M4 and spread over the height of the row of partitions. The clock and
+reset pins are on the west edge, and the scan pins on the south edge on
+M5. The block uses M1 to M7 for signals, M8 and M9 for its supply grid,
+and has its supply pins on M9.
 
 8.2 Bands
 ---------
@@ -226,8 +238,8 @@ tall, one in every 24.0 um, starting 1.08 um above each partition's
 south edge (``flow/iteration/settings.tcl``). The top blocks the same
 heights on M6 across the whole die for its own signals and supplies
 (``flow/decoder/settings.tcl`` and ``flow/decoder/macros.tcl``). The
-table below gives the bands of run 36 in die coordinates. Each runs
-from x = 0 to x = 732.834 um.
+table below gives the bands of run 52 in die coordinates. Each runs
+from x = 0 to x = 734.994 um.
 
 ===== ==================== ===== ====================
 Band  y (um)               Band  y (um)
@@ -242,39 +254,38 @@ Band  y (um)               Band  y (um)
 ===== ==================== ===== ====================
 
 The M6 tracks of the block are horizontal, 64 nm apart, from y = 16 nm,
-so 125 whole tracks lie inside each band, 1,625 in all. That is 33.6% of
-the 4,834 tracks over a partition's height. The free tracks counted are
+so 125 whole tracks lie inside each band, 1,625 in all. That is 33.5% of
+the 4,851 tracks over a partition's height. The free tracks counted are
 listed below. A track counts as free where no shape on M6 comes within
 its half width and spacing (48 nm from its centre).
 
 ========================================= ================ =====================
 Count                                     Free tracks      Run
 ========================================= ================ =====================
-over one partition, its LEF alone         1,654 of 4,834   run 27
-                                          (34.2%)
-across the full width, the top's routed   1,622 of 1,625   run 36, with run 27's
+over one partition, its LEF alone         1,638 of 4,851   run 50
+                                          (33.8%)
+across the full width, the top's routed   1,625 of 1,625   run 52, with run 50's
 layout with the partitions' LEF                            LEF
 ========================================= ================ =====================
 
 The first count is that of ``scripts/m6_free.py`` on the partition's
-LEF, in 13 bands. The second was made on the routed DEF of run 36, with
-the M6 wires and vias of every top-level net and of the supply grid,
-and each partition's M6 shapes from run 27's LEF.
-Over a partition alone band 0 reaches down to its south edge, which is
-why the LEF count is higher. The three tracks lost across the full
-width are those of the three M6 shorts that run 36 left inside the
-bands (two tracks of band 4 near x = 713 um, one of band 6 at
-x = 30.2 um), which are open items of the release.
+LEF, in 13 bands. The second is that of ``scripts/band_free.py`` on the
+routed DEF of run 52, with the M6 wires and vias of every top-level net
+and of the supply grid, and each partition's M6 shapes from run 50's
+LEF. The abstract alone is counted on tracks from half a pitch above
+its south edge, on which 126 fit in each band, which is why the LEF
+count is higher. No track of the bands is lost across the full width.
 
 8.3 What a framer bus may use
 -----------------------------
 
 A framer bus may use the tracks inside the bands on M6, as straight
 wires of the layer's minimum width (32 nm) across the whole block. It
-must place no via inside the block's outline: M5 below the bands
+must place no via inside the block's outline, because M5 below the bands
 carries the partitions' supply straps and the block's signals, and M7
-above carries the top's signals and supply straps. Nothing else of the
-block is kept free for the framer, and no north-south track is kept.
+above carries the top's signals, its supply straps outside the
+partitions and the supply stubs over them. Nothing else of the block is
+kept free for the framer, and no north-south track is kept.
 
 9. Supply grid and drop
 =======================
@@ -286,7 +297,7 @@ The top's grid is listed below (``flow/decoder/grid.tcl`` with the
 settings of ``flow/decoder/settings.tcl``). Each partition has its own
 M1 and M2 rails, vertical M5 straps that cross its bands, and M6 straps
 between the bands, with its supply pins on M6, which the top's M7
-straps meet.
+stubs meet.
 
 ======= =========== ============ ====================================================
 Layer   Width (um)  Pitch (um)   Extent
@@ -294,7 +305,8 @@ Layer   Width (um)  Pitch (um)   Extent
 M1, M2  0.018       0.54         rails on the rows
 M5      0.12        5.4          straps, end on the core ring, stop at the bands
 M6      0.288       5.4          straps, end on the core ring, stop at the bands
-M7      0.544       10.8         straps across the whole die, over the partitions
+M7      0.544       10.8         straps, cut at each partition's south and north
+                                 edges, with stubs over the partitions (below)
 M8      2.0         5.4          straps across the whole die
 M9      2.0         5.0          straps across the whole die, supply pins
 ======= =========== ============ ====================================================
@@ -302,15 +314,28 @@ M9      2.0         5.0          straps across the whole die, supply pins
 Over the two register files at the west edge, M5 straps of 0.216 um at
 1.8 um and M7 straps of 0.544 um at 2.7 um are added.
 
+Over the partitions the top's supply runs on M8 and M9, and M7 is left
+to the top's signals that cross them (specification, section 7.2). In
+every other M7 column a stub stays from each via onto a partition's M6
+supply pin to the nearest via up to an M8 strap of the same net, and
+the other vias of the strap over the partition are removed. The columns
+in between keep no M7 supply metal over a partition. Run 52's grid
+stage cut 114 straps and kept 2,128 stubs:
+
+.. code-block:: text
+
+   Grid: M7 over the partitions: 114 straps cut, 2128 stubs, 4256 vias kept, 6555 removed
+
 9.2 Bumps and drop
 ------------------
 
 The drop figures assume one bump of each rail every 40 um in both
 directions, each with a 16 um pad that joins every M9 strap of its net
 under it. ``signoff/fec_decoder.bumps.toml`` holds the feed points,
-which ``flow/decoder/bumps.tcl`` writes from the grid: 5,112 on VDD and
-4,608 on VSS for run 36. The chip's bump plan must feed the block at
-least this densely, or the drop below does not hold.
+which ``flow/decoder/bumps.tcl`` writes from the grid. Written from run
+52's grid, it holds 5,254 points on VDD and 4,608 on VSS. The chip's
+bump plan must feed the block at least this densely, or the drop below
+does not hold.
 
 The limit of 2% per rail is shared out between the levels, since their
 drops add: 0.5% to the partition and 1.5% to the top (specification,
@@ -320,18 +345,19 @@ sign-off.
 ======= ======================= ======================= ============ ========================
 Rail    Partition (0.5%)        Top (1.5%)              Sum (2%)     Runs
 ======= ======================= ======================= ============ ========================
-VDD     0.38% (2.66 mV)         0.80% (5.61 mV)         1.18%        partition sign-off on
-                                                                     run 27, top sign-off on
-                                                                     run 36
-VSS     0.37% (2.60 mV)         1.04% (7.27 mV)         1.41%        the same
+VDD     0.36% (2.54 mV)         not measured            not measured partition sign-off run
+                                                                     12 on run 50, top's
+                                                                     sign-off run on run 52
+                                                                     not yet in
+VSS     0.35% (2.48 mV)         not measured            not measured the same
 ======= ======================= ======================= ============ ========================
 
-The top's worst point is at the high register file,
-``u_rx_fifo/u_regfile_high`` at (6.34, 187.3) um. The partition's worst
-points are a hold buffer near (19.1, 181.7) um on VDD and macro
-``ring/gen_macro[17]`` on VSS. The sum is an upper bound, since the two
-levels' worst points lie in different places. Both rest on the SRAMs'
-abstract, typical-only views, so they are estimates.
+The top's drop on run 52 is read by its sign-off run, which is not yet
+in. The partition's worst points are both at macro
+``ring/gen_macro[11]``, near (146.7, 288.6) um on VDD and (146.7, 288.2)
+um on VSS. The sum is an upper bound, since the two levels' worst
+points lie in different places. Both rest on the SRAMs' abstract,
+typical-only views, so they are estimates.
 
 10. Macros and power
 ====================
@@ -347,23 +373,26 @@ Macro                  Count  Size (um)     Stated power  Place
 ====================== ====== ============= ============= ==========================
 
 ``scripts/no_256x128.py`` found the withdrawn ``fakeram_256x128`` in no
-netlist or DEF of runs 10 and 12, where it was last run.
-The power measured at sign-off is broken down below. The top's figure
-is for the ``workload`` run's activity at the typical corner, with each
-partition at its own run's figure, which is for the partition bench's
-``latency`` run.
+netlist or DEF of run 50 (``1_synth.v``, ``6_final.v`` and
+``6_final.def``), nor in run 52's (``1_synth.v``, ``6_final.v`` and
+``6_final.def``). The power measured at sign-off is broken down below.
+The top's figure is for the ``workload`` run's activity at the typical
+corner, with each partition at its own run's figure, which is for the
+partition bench's ``latency`` run.
 
 ======================================== ============ ==============================
 Part                                     Power (mW)   Run
 ======================================== ============ ==============================
-one partition                            206.5        partition sign-off on run 27
+one partition                            204.5        partition sign-off run 12 on
+                                                      run 50
   20 macros, stated                      100.0
-  20 macros, Liberty                     63.3
-  standard cells                         43.2
-four partitions                          826.0        top sign-off on run 36
-two register files, stated and Liberty   19.1         top sign-off on run 36
-top's own standard cells                 10.0         top sign-off on run 36
-whole block                              855.1        top sign-off on run 36
+  20 macros, Liberty                     63.2
+  standard cells                         41.2
+four partitions                          not measured top's sign-off run on run
+                                                      52, not yet in
+two register files, stated and Liberty   not measured the same
+top's own standard cells                 not measured the same
+whole block                              not measured the same
 ======================================== ============ ==============================
 
 The macro figures rest on abstract, typical-only views, so the power

@@ -19,13 +19,19 @@ from synthesis to GDS, the sign-off configurations, the run records,
 and the hand-off views that ``make handoff`` writes (GDS, LEF and
 Liberty of the partition, both levels' netlists, SPEF and SDC).
 
-The block is not signed off. The partition was built again as run 43
-on the changed RTL (commits 3a828d5 and 6fa81e7) and reads setup
--42.4 ps and hold -1.6 ps extracted, with one routing marker, before
-any ECO round. The top (run 36, and run 45 with no routing marker) is
-still built on run 27's views. The figures below are as of runs 27 and
-36, whose sign-off runs they come from, and will be replaced by those
-of the released runs.
+The block is not signed off. The layout of the release is partition run
+50, built from synthesis on commit c891197, and top run 52, built on run
+50's views. Partition sign-off run 12, the partition's sign-off run on
+run 50, ended in ``SIGNOFF FAIL`` with 25 checks passed, DRC, LVS,
+equivalence, gate simulation, the drop and the outline goal among them.
+The partition's setup, hold and signal slew are open. The top's sign-off
+run on run 52 is not yet in. Run 52's own final stage reads setup +47.9
+ps and hold +3.1 ps, extracted. Its detailed route left 13 markers after
+10 passes, and the flow's final report has 81 pins over the 320 ps slew
+limit, 80 of them the D pins of bits 18 to 22 of the output stage's
+response queue (worst 439.7 ps). Each figure below names the run that it
+comes from. A figure that was not measured on runs 50 and 52 is marked
+so, and no figure of an earlier run is given in its place.
 
 The documents of the release are the Spurrite-FEC receive decoder
 specification (with the rebank and port arbitration in its section 10),
@@ -42,47 +48,62 @@ met yet.
 ========================================= ========================= ================================ ===================================
 Target                                    Limit                     Measured                         Run
 ========================================= ========================= ================================ ===================================
-core clock, partition setup               0 ps at 0.909 ns          -70.1 ps (TNS -40.0 ns), open    run 27 extracted, partition
-                                                                                                     sign-off on run 27
-core clock, partition hold                0 ps                      -11.2 ps at 4 endpoints, open    the same
-core clock, top setup and hold            0 ps                      +5.7 ps and +5.6 ps              top sign-off on run 36
-receive clock 900 MHz, crossings          met                       met, crossings check passes      top sign-off on run 36
-scan shift at 100 MHz                     0 ps                      top met (shift setup +545.5 ps,  top sign-off on run 36; partition
-                                                                    hold +5.6 ps); partition open    sign-off on run 27
-                                                                    under its setup and hold rows
-input stream delay                        500 ps                    slack 345.4 ps, hold 30.6 ps     run 36 extracted
-output stream delay                       365 ps                    slack 312.4 ps, hold 45.2 ps     run 36 extracted
-uncorrectable alarm delay                 455 ps                    slack 210.3 ps, hold 93.8 ps     run 36 extracted
+core clock, partition setup               0 ps at 0.909 ns          -22.6 ps (TNS -0.62 ns, 86       partition sign-off run 12 on run
+                                                                    endpoints), open                 50
+core clock, partition hold                0 ps                      -5.4 ps at 2 endpoints, from     the same
+                                                                    ``scan_in[3]``, open
+core clock, top setup and hold            0 ps                      setup +47.9 ps, hold +3.1 ps     run 52's ``6_final.log``; top's
+                                                                    (flow); sign-off not measured    sign-off run not yet in
+receive clock 900 MHz, crossings          met                       not measured on run 52           run 52's ``6_final.log``; top's
+                                                                                                     sign-off run not yet in
+scan shift at 100 MHz                     0 ps                      top not measured;                run 52's ``6_final.log``; top's
+                                                                    partition open (setup            sign-off run not yet in
+                                                                    +4,323.3 ps, hold -5.4 ps from   partition sign-off run 12 on run
+                                                                    ``scan_in[3]``)                  50
+input stream delay                        500 ps                    not measured on run 52           run 52's ``6_final.log``; top's
+                                                                                                     sign-off run not yet in
+output stream delay                       365 ps                    not measured on run 52           run 52's ``6_final.log``; top's
+                                                                                                     sign-off run not yet in
+uncorrectable alarm delay                 455 ps                    not measured on run 52           run 52's ``6_final.log``; top's
+                                                                                                     sign-off run not yet in
 latency port to port                      40 row periods + 64       40 row periods + 33 cycles       top bench ``workload``, RTL of
-                                          cycles                                                     commit 6fa81e7
+                                          cycles                                                     commit c891197 (bench gate on
+                                                                                                     commit ead20f8)
 latency per iteration                     as specified              10 row periods + 5 cycles on     partition bench ``latency`` and
-                                                                    every beat                       ``gaps``
+                                                                    every beat (no timing miss)      ``gaps``, partition sign-off run
+                                                                                                     12 on run 50
 sustained workload, first-iteration       OTU4 rate, no lost beat   115.21 Gb/s (111.8 needed),      top bench ``workload``, RTL of
-error density                                                       0 lost beats                     commit 6fa81e7
-partition outline                         near 2:1, 48% start       155.628 x 309.420 um (1:1.99)    run 27
-partition routing layers                  M1 to M6, one third of    34.2% of M6 tracks free          run 27 LEF
-                                          M6 kept                   (1,654 of 4,834)
-top outline and layers                    rectangle, signals to     732.834 x 340.740 um, signals    run 36
+error density                                                       0 lost beats                     commit c891197 (bench gate on
+                                                                                                     commit ead20f8)
+partition outline                         near 2:1, 48% start       156.168 x 310.500 um (1:1.99),   run 50 LEF, partition sign-off
+                                                                    48,490 um2 (at most 49,000)      run 12 on run 50
+partition routing layers                  M1 to M6, one third of    no net above M6, 33.8% of M6     partition sign-off run 12; run 50
+                                          M6 kept                   tracks free (1,638 of 4,851)     LEF (``scripts/m6_free.py``)
+top outline and layers                    rectangle, signals to     734.994 x 341.820 um, signals    run 52 (``6_final.def``)
                                           M7, power on M8 and M9    M1 to M7, grid on M8 and M9
-channels between partitions               at most 12 um             11.988 um                        run 36
-M6 tracks free across the top             one third over each       1,622 of the 4,834 over a        run 36 with run 27's LEF
-                                          partition                 partition's height (33.6%)
-SLVT cells                                at most 25%               partition 3.0%, top 0.4%         run 27 routed; run 9 after the
-                                                                                                     tree
-static IR drop per rail                   2%, 0.5% partition and    VDD 0.38% + 0.80% = 1.18%,       partition sign-off on run 27,
-                                          1.5% top                  VSS 0.37% + 1.04% = 1.41%        top sign-off on run 36
-withdrawn macro in netlists and DEF       none                      none                             own checks on runs 10 and 12
-                                                                                                     (``runs/own_checks.rst``)
-partition routing                         no marker                 16 M4 spacing markers, open      run 27
-top routing                               no marker                 3 M6 shorts and 1 M6 spacing     run 36
-                                                                    marker, open
-flat timing across the hierarchy          0 ps                      setup -70.1 ps, hold -26.1 ps    ``scripts/flat_timing.py``, run 28
-                                                                    (func, FF), open                 with run 27
+channels between partitions               at most 12 um             11.976 um                        run 52 (``6_final.def``)
+M6 tracks free across the top             one third over each       1,625 of 1,625 band tracks free, run 52 with run 50's LEF
+                                          partition                 33.5% of the 4,851 over a        (``scripts/band_free.py``)
+                                                                    partition's height
+SLVT cells                                at most 25%               partition 3.1% (2,350 of         ``scripts/slvt_share.py`` on the
+                                                                    76,797), top 1.6% (356 of        ``6_final.v`` of runs 50 and 52
+                                                                    22,002)
+static IR drop per rail                   2%, 0.5% partition and    VDD 0.36% + top not measured,    partition sign-off run 12 on run
+                                          1.5% top                  VSS 0.35% + top not measured     50, top not yet in
+withdrawn macro in netlists and DEF       none                      none                             ``scripts/no_256x128.py`` on runs
+                                                                                                     50 and 52
+partition routing                         no marker                 0 markers, DRC clean             run 50, partition sign-off run 12
+top routing                               no marker                 13 markers after 10 passes (3    run 52 ``5_2_route``
+                                                                    shorts), open
+flat timing across the hierarchy          0 ps                      not measured on runs 50 and 52,  ``scripts/flat_timing.py`` not run
+                                                                    open                             on them
 ========================================= ========================= ================================ ===================================
 
-The top's timing, drop and power figures rest on run 27's partition
-views, and every figure that involves the SRAMs rests on their
-abstract, typical-only views, so it is an estimate.
+The top's timing, drop and power figures rest on run 50's partition
+views, and every figure that involves the SRAMs rests on their abstract,
+typical-only views, so it is an estimate. The top's sign-off figures of
+run 52 are not yet in, so the top's timing in this table is the flow's
+own reading at the end of run 52.
 
 3. Open items
 =============
@@ -93,26 +114,37 @@ and is listed below with its cause as far as it is known.
 ==================================== ===================================================================
 Item                                 Figure and cause
 ==================================== ===================================================================
-partition setup                      -70.1 ps at the slow corner, 2,009 endpoints (run 27). The lane
-                                     selects fan out to 64 gates across the syndrome bank's lanes,
-                                     and on paths whose clocks part at the root the 5% derate takes
-                                     about a tenth of the insertion delay. The register copies of
-                                     commit 3a828d5 and the cloned clock gates of commit 6fa81e7 are
-                                     in the partition run now in progress.
-partition hold                       -11.2 ps at the fast corner at 4 endpoints, worst into an SRAM's
-                                     address pin (run 27)
-partition signal slew                0.767 ns against 0.32 ns at 14 pins (run 27)
-partition routing                    16 M4 spacing markers, each between an SRAM and a net on its
-                                     read-data pins (run 27). Commit 6fa81e7 stands the SRAM rows one
-                                     M4 track apart, which took the markers at those seams from 2 to 0
-                                     in a routing test.
-top routing                          3 M6 shorts of clock nets inside the framer bands, where a via
-                                     between M5 and M7 lands in a band, and 1 M6 spacing marker at
-                                     partition 0's pin ``clear_uncorrectable[3]`` (run 36)
-levels                               the top's sign-off reads the partition's run as open
-flat timing                          the partition's own setup miss, and hold -26.1 ps (func) and
-                                     -20.5 ps (shift) at the fast corner across the partition edge
-                                     (run 28 with run 27)
+partition setup                      -22.6 ps at the slow corner, 86 of 19,534 endpoints (TNS -0.62 ns),
+                                     run 50 in partition sign-off run 12. ``ring/read_data[19][5]``
+                                     launches at 424.5 ps and ``bank/gen_lane[36].accumulator/sum[12]``
+                                     captures at 342.8 ps, through the lane rotation's mux levels and a
+                                     31-load buffer in the lane, so clock skew decides it as in earlier
+                                     runs. No ECO round was run.
+partition hold                       -5.4 ps at the fast corner at 2 endpoints (-3.3 ps at the slow
+                                     corner at 1), in both modes, on the shift path from the scan input
+                                     ``scan_in[3]`` into the scan input of
+                                     ``bank/gen_lane[47].accumulator/sum[3]`` (the same run)
+partition signal slew                13 pins (SS), 14 (TT) and 25 (FF) over 0.32 ns, worst 0.341, 0.346
+                                     and 0.360 ns at ``load_slew3199/A`` and at the scan enable pins of
+                                     ``ring/read_data[*]`` and ``stream/accumulate_low_select[*]``, on
+                                     the scan enable's buffer chain. Global route's repair left these
+                                     nets under its margin on the router's estimates (the same run).
+top sign-off                         not yet in for run 52. The flow's own final stage reads setup +47.9
+                                     ps and hold +3.1 ps, extracted, with no ECO round.
+top routing                          13 markers after 10 passes of the detailed route on run 52 (3
+                                     shorts, 8 spacing and 2 end-of-line markers on M3 to M5, 1
+                                     cut-spacing marker on V4). Eleven lie at the output stage near
+                                     (710, 125) um, where its nets meet the supply straps, and two at
+                                     ``scan_in[0]`` near (137.6, 0.6) um against a VDD strap on M5.
+top signal slew                      81 pins over 0.32 ns in the flow's final report of run 52, worst
+                                     0.440 ns. Eighty are the D pins of bits 18 to 22 of the 16 entries
+                                     of the output stage's response queue, and one is the input of a
+                                     repeater (``wire11619``).
+levels                               the top's sign-off reads the partition's level, whose own run is
+                                     not PASS
+flat timing                          not measured on runs 50 and 52. ``scripts/flat_timing.py`` was not
+                                     run on them, so the timing across the partition edge, which the
+                                     views hide, is not known for this layout.
 ==================================== ===================================================================
 
 4. What was run
@@ -123,22 +155,29 @@ The checks that were run for this release are listed below.
 ==================================== ===================================================================
 Check                                Scope and result
 ==================================== ===================================================================
-benches, coverage and mutants        both levels, in CI on every landing; the benches pass on the RTL
-                                     of commit 6fa81e7
-full sign-off, partition             run 27: ``SIGNOFF OPEN``, 24 checks passed, routing, slack and
-                                     electrical open
-full sign-off, top                   run 36: ``SIGNOFF FAIL``, 25 checks passed, among them DRC, LVS,
-                                     drop, gate simulation, crossings, electrical and clocks; routing
-                                     failed, levels open
+benches, coverage and mutants        both levels, in CI on every landing. On the RTL of commit c891197
+                                     the partition bench passes its 10 runs, with 99.92% of lines and
+                                     99.90% of branches covered and 90.0% of mutants killed (control
+                                     80.0%), in partition sign-off run 12. The top bench passes on the
+                                     same RTL in the bench gate on commit ead20f8
+                                     (``runs/thirteenth_routing.rst``, section 1).
+full sign-off, partition             partition sign-off run 12 on run 50: ``SIGNOFF FAIL``, 25 checks
+                                     passed, among them DRC, LVS, equivalence, gate simulation, drop and
+                                     the outline goal. Slack and clocks failed, electrical open. The
+                                     clocks check failed only on two pending rows of run 48 under which
+                                     nothing failed, and they have been removed.
+full sign-off, top                   the top's sign-off run on run 52 was started, and is not yet in
 flow through global placement        partition, in CI, with the floorplan, scan and constraint checks
 early sign-off                       both levels, in CI
 access table checker                 good and bad tables, in CI
 ring protocol model                  ``make model``, outside CI
-own checks                           ``make own-checks``, on runs 10 and 12, with flat timing on run
-                                     28 with run 27
-scan shift simulation                every chain of both levels, on the partition of run 8 and the top
-                                     of run 9 after global routing (``runs/scan_shift.rst``, runs E
-                                     and F)
+own checks                           ``scripts/m6_free.py`` on run 50's LEF, ``scripts/slvt_share.py``
+                                     on the ``6_final.v`` of runs 50 and 52, ``scripts/no_256x128.py``
+                                     on run 50's ``1_synth.v``, ``6_final.v`` and ``6_final.def`` and on
+                                     run 52's, ``scripts/band_free.py`` on run 52's ``6_final.def`` with
+                                     run 50's LEF, each passing
+scan shift simulation                every chain of the partition on run 50's ``6_final.odb`` (4 chains,
+                                     8,954 scan flops, pass, ``runs/thirteenth_routing.rst``, section 4)
 ==================================== ===================================================================
 
 5. What was not run
@@ -147,17 +186,19 @@ scan shift simulation                every chain of both levels, on the partitio
 The checks below were not run on the databases on record, or not at
 all.
 
-* The scan shift simulation was not run on run 27 or run 36. It takes
-  about two and a half hours for the top on one thread, so it runs
-  outside CI. Runs E and F after global routing are the latest.
-* The own checks were not run again on runs 27 and 36 as a whole.
-  ``m6_free`` was run on run 27's LEF.
+* The top's sign-off figures of run 52 are not yet in. Its timing in
+  these notes is the flow's own final reading.
+* The scan shift simulation was not run on run 52. It takes about two
+  hours for the top on one thread, so it runs outside CI.
+* Flat timing across the hierarchy (``scripts/flat_timing.py``) was not
+  run on run 52 with run 50.
+* ``make own-checks`` was not run as a whole on runs 50 and 52. Only the
+  checks listed in section 4 were.
 * The four-state simulation in which no control output is unknown after
   reset runs on the RTL only, not on the netlists.
-* DRC at the top was drawn on 518 of the die's 2,590 windows. LVS traces
-  metal only, since the kit has no LVS deck, and the kit has no antenna
-  rules.
+* DRC at the partition was drawn on 103 of the die's 512 windows. LVS
+  traces metal only, since the kit has no LVS deck, and the kit has no
+  antenna rules.
+* No ECO round was run at either level.
 * No bench run holds the OTU4 rate of one row per 321 cycles. The
   sustained workload runs at the maximum receive rate, which is faster.
-* The partition run on the RTL of commit 6fa81e7, and the top on its
-  views, have not been routed yet.
