@@ -28,13 +28,16 @@ The block is not signed off. Partition sign-off run 12 ended in
 ``SIGNOFF FAIL`` on the partition's setup (-22.6 ps), its hold (-5.4 ps,
 on one path from the scan input ``scan_in[3]``) and the slew of its scan
 enable's nets (up to 0.360 ns against 0.32 ns). The top's sign-off run
-on run 52 is not yet in. Run 52's own final stage reads setup +47.9 ps
-and hold +3.1 ps, extracted. Its detailed route left 13 markers after 10
-passes, and the flow's final report has 81 pins over the 320 ps slew
-limit, 80 of them the D pins of bits 18 to 22 of the output stage's
-response queue (worst 439.7 ps). Flat timing across the hierarchy and
-the scan shift simulation of the top were not run on these runs. The
-release notes list each open item with its figure.
+on run 52 ended in ``SIGNOFF FAIL`` with 23 checks passed. Its timing
+passes in both modes (setup +32.8 ps, hold +3.1 ps), and crossings,
+clocks, the drop and the outline goal pass. It failed on 13 routing
+markers, 11 of them at the output stage near (710, 125) um and 2 at
+``scan_in[0]``, with 3 shorts to VDD that LVS also finds, on 5 DRC
+markers at the output stage, on 81 pins over the slew limit (worst 0.440
+ns at bits 18 to 22 of the output stage's response queue), and on the
+partition's level. Flat timing across the hierarchy and the scan shift
+simulation of the top were not run on these runs. The release notes list
+each open item with its figure.
 
 2. Clocks
 =========
@@ -59,19 +62,18 @@ at 100 MHz (``constraints/fec_decoder.shift.sdc``).
 The port budgets of section 4 are referred to the clock at the block's
 port registers, at the register nearest their mean arrival. The
 framer's registers on these ports must be clocked in step with that
-arrival. The top's sign-off run on run 52, which reads that arrival, is
-not yet in, so it was not measured on the current runs.
+arrival, which the top's sign-off run on run 52 read as below.
 
 ========= ============ ============ ============
 Clock     SS (ns)      TT (ns)      FF (ns)
 ========= ============ ============ ============
-core_clk  not measured not measured not measured
-rx_clk    not measured not measured not measured
+core_clk  1.104        0.823        0.666
+rx_clk    0.261        0.195        0.157
 ========= ============ ============ ============
 
-The spread of each clock's port registers about that mean was not
-measured on the current runs either. Its sign-off limit is 5% of the
-period.
+The port registers of each clock stand within 16.5 ps (``core_clk``) and
+16.4 ps (``rx_clk``) of that mean at the slow corner, against the
+sign-off limit of 5% of the period (same run).
 
 3. Resets
 =========
@@ -119,32 +121,35 @@ not change while the clocks run.
 
 The budgets come from ``constraints/fec_decoder.func.sdc``. Every input
 is taken as driven by a ``BUFx4_ASAP7_75t_L`` and every output as loaded
-with 5 fF. The table below gives the budget of each interface. The worst
-slack that each met on run 52 is read by the top's sign-off run, which
-is not yet in, so the slack columns were not measured on the current
-runs.
+with 5 fF. The table below gives the budget of each interface and the
+worst slack that it met in the top's sign-off run on run 52, extracted,
+in functional mode (setup at SS, hold at FF).
 
 =================== ============== ============================= ============ ============
 Interface           Clock          Budget (outside the block)    Setup slack  Hold slack
 =================== ============== ============================= ============ ============
-``rx_valid``,       ``rx_clk``     input delay 500 ps max, 0 min not measured not measured
+``rx_valid``,       ``rx_clk``     input delay 500 ps max, 0 min 353.0 ps     28.1 ps
 ``rx_sor``,
 ``rx_type``,
 ``rx_data``
-``out_valid``,      ``core_clk``   output delay 365 ps max,      not measured not measured
+``out_valid``,      ``core_clk``   output delay 365 ps max,      319.7 ps     39.8 ps
 ``out_sor``,                       0 min
 ``out_type``,
 ``out_data``
-``alarm_``          ``core_clk``   output delay 455 ps max,      not measured not measured
+``alarm_``          ``core_clk``   output delay 455 ps max,      121.3 ps     142.3 ps
 ``uncorrectable``                  0 min
-``core_rst_n``,     none           at most 900 ps to the         not measured not timed
+``core_rst_n``,     none           at most 900 ps to the         375.0 ps     not timed
 ``rx_rst_n``                       synchronizers, no hold
-``scan_*``          clock of its   half the period each way      not measured not measured
+``scan_*``          clock of its   half the period each way      32.8 ps      14.8 ps
                     chain
 =================== ============== ============================= ============ ============
 
-The framer keeps the full budget above, and the slack is margin inside
-the block.
+Each figure is the worst over the sign-off run's own timing of every
+endpoint (its ``sta.tsv`` tables of the functional mode) among the paths
+that start at an input of the interface or end at one of its outputs.
+The reset figure is the worst slack under the 900 ps bound from the
+reset ports, whose hold is not timed. The framer keeps the full budget
+above, and the slack is margin inside the block.
 
 5. Configuration packets and read responses
 ===========================================
@@ -201,9 +206,8 @@ stream. A row leaves only as later rows arrive, so a stream that stops
 holds its last 40 rows inside. The framer must keep sending rows to push
 them out. The figures measured by the top-level bench's ``workload`` run
 (60 rows at an input bit error ratio of 4e-3, one beat in every receive
-cycle, RTL of commit c891197) are listed below. They come from the bench
-gate run on commit ead20f8, whose RTL is that of c891197
-(``runs/thirteenth_routing.rst``, section 1).
+cycle, RTL of commit c891197) in the top's sign-off run on run 52 are
+listed below.
 
 ========================================== ============ ============
 Figure                                     Limit        Measured
@@ -345,19 +349,19 @@ sign-off.
 ======= ======================= ======================= ============ ========================
 Rail    Partition (0.5%)        Top (1.5%)              Sum (2%)     Runs
 ======= ======================= ======================= ============ ========================
-VDD     0.36% (2.54 mV)         not measured            not measured partition sign-off run
+VDD     0.36% (2.54 mV)         0.79% (5.54 mV)         1.15%        partition sign-off run
                                                                      12 on run 50, top's
                                                                      sign-off run on run 52
-                                                                     not yet in
-VSS     0.35% (2.48 mV)         not measured            not measured the same
+VSS     0.35% (2.48 mV)         1.04% (7.25 mV)         1.39%        the same
 ======= ======================= ======================= ============ ========================
 
-The top's drop on run 52 is read by its sign-off run, which is not yet
-in. The partition's worst points are both at macro
-``ring/gen_macro[11]``, near (146.7, 288.6) um on VDD and (146.7, 288.2)
-um on VSS. The sum is an upper bound, since the two levels' worst
-points lie in different places. Both rest on the SRAMs' abstract,
-typical-only views, so they are estimates.
+The top's worst point is at the high register file,
+``u_rx_fifo/u_regfile_high`` at (6.34, 187.8) um, on both rails. The
+partition's worst points are both at macro ``ring/gen_macro[11]``, near
+(146.7, 288.6) um on VDD and (146.7, 288.2) um on VSS. The sum is an
+upper bound, since the two levels' worst points lie in different places.
+Both rest on the SRAMs' abstract, typical-only views, so they are
+estimates.
 
 10. Macros and power
 ====================
@@ -388,11 +392,11 @@ one partition                            204.5        partition sign-off run 12 
   20 macros, stated                      100.0
   20 macros, Liberty                     63.2
   standard cells                         41.2
-four partitions                          not measured top's sign-off run on run
-                                                      52, not yet in
-two register files, stated and Liberty   not measured the same
-top's own standard cells                 not measured the same
-whole block                              not measured the same
+four partitions                          818.0        top's sign-off run on run
+                                                      52
+two register files, stated and Liberty   19.1         the same
+top's own standard cells                 11.4         the same
+whole block                              848.5        the same
 ======================================== ============ ==============================
 
 The macro figures rest on abstract, typical-only views, so the power

@@ -25,13 +25,16 @@ The block is not signed off. The layout of the release is partition run
 run 50, ended in ``SIGNOFF FAIL`` with 25 checks passed, DRC, LVS,
 equivalence, gate simulation, the drop and the outline goal among them.
 The partition's setup, hold and signal slew are open. The top's sign-off
-run on run 52 is not yet in. Run 52's own final stage reads setup +47.9
-ps and hold +3.1 ps, extracted. Its detailed route left 13 markers after
-10 passes, and the flow's final report has 81 pins over the 320 ps slew
-limit, 80 of them the D pins of bits 18 to 22 of the output stage's
-response queue (worst 439.7 ps). Each figure below names the run that it
-comes from. A figure that was not measured on runs 50 and 52 is marked
-so, and no figure of an earlier run is given in its place.
+run on run 52 ended in ``SIGNOFF FAIL`` with 23 checks passed. Its
+timing passes in both modes (setup +32.8 ps, hold +3.1 ps), and
+crossings, clocks, the drop and the outline goal pass. It failed on 13
+routing markers, 11 of them at the output stage near (710, 125) um and 2
+at ``scan_in[0]``, with 3 shorts to VDD that LVS also finds, on 5 DRC
+markers at the output stage, on 81 pins over the slew limit (worst 0.440
+ns at bits 18 to 22 of the output stage's response queue), and on the
+partition's level. Each figure below names the run that it comes from. A
+figure that was not measured on runs 50 and 52 is marked so, and no
+figure of an earlier run is given in its place.
 
 The documents of the release are the Spurrite-FEC receive decoder
 specification (with the rebank and port arbitration in its section 10),
@@ -52,35 +55,30 @@ core clock, partition setup               0 ps at 0.909 ns          -22.6 ps (TN
                                                                     endpoints), open                 50
 core clock, partition hold                0 ps                      -5.4 ps at 2 endpoints, from     the same
                                                                     ``scan_in[3]``, open
-core clock, top setup and hold            0 ps                      setup +47.9 ps, hold +3.1 ps     run 52's ``6_final.log``; top's
-                                                                    (flow); sign-off not measured    sign-off run not yet in
-receive clock 900 MHz, crossings          met                       not measured on run 52           run 52's ``6_final.log``; top's
-                                                                                                     sign-off run not yet in
-scan shift at 100 MHz                     0 ps                      top not measured;                run 52's ``6_final.log``; top's
-                                                                    partition open (setup            sign-off run not yet in
-                                                                    +4,323.3 ps, hold -5.4 ps from   partition sign-off run 12 on run
-                                                                    ``scan_in[3]``)                  50
-input stream delay                        500 ps                    not measured on run 52           run 52's ``6_final.log``; top's
-                                                                                                     sign-off run not yet in
-output stream delay                       365 ps                    not measured on run 52           run 52's ``6_final.log``; top's
-                                                                                                     sign-off run not yet in
-uncorrectable alarm delay                 455 ps                    not measured on run 52           run 52's ``6_final.log``; top's
-                                                                                                     sign-off run not yet in
-latency port to port                      40 row periods + 64       40 row periods + 33 cycles       top bench ``workload``, RTL of
-                                          cycles                                                     commit c891197 (bench gate on
-                                                                                                     commit ead20f8)
+core clock, top setup and hold            0 ps                      setup +32.8 ps, hold +3.1 ps     top's sign-off run on run 52
+receive clock 900 MHz, crossings          met                       met, crossings check passes      top's sign-off run on run 52
+scan shift at 100 MHz                     0 ps                      top met (shift setup             top's sign-off run on run 52
+                                                                    +542.0 ps, hold +3.1 ps);        partition sign-off run 12 on run
+                                                                    partition open (setup            50
+                                                                    +4,323.3 ps, hold -5.4 ps from
+                                                                    ``scan_in[3]``)
+input stream delay                        500 ps                    slack 353.0 ps, hold 28.1 ps     top's sign-off run on run 52
+output stream delay                       365 ps                    slack 319.7 ps, hold 39.8 ps     top's sign-off run on run 52
+uncorrectable alarm delay                 455 ps                    slack 121.3 ps, hold 142.3 ps    top's sign-off run on run 52
+latency port to port                      40 row periods + 64       40 row periods + 33 cycles       top bench ``workload`` in the
+                                          cycles                                                     top's sign-off run on run 52
 latency per iteration                     as specified              10 row periods + 5 cycles on     partition bench ``latency`` and
                                                                     every beat (no timing miss)      ``gaps``, partition sign-off run
                                                                                                      12 on run 50
-sustained workload, first-iteration       OTU4 rate, no lost beat   115.21 Gb/s (111.8 needed),      top bench ``workload``, RTL of
-error density                                                       0 lost beats                     commit c891197 (bench gate on
-                                                                                                     commit ead20f8)
+sustained workload, first-iteration       OTU4 rate, no lost beat   115.21 Gb/s (111.8 needed),      top bench ``workload`` in the
+error density                                                       0 lost beats                     top's sign-off run on run 52
 partition outline                         near 2:1, 48% start       156.168 x 310.500 um (1:1.99),   run 50 LEF, partition sign-off
                                                                     48,490 um2 (at most 49,000)      run 12 on run 50
 partition routing layers                  M1 to M6, one third of    no net above M6, 33.8% of M6     partition sign-off run 12; run 50
                                           M6 kept                   tracks free (1,638 of 4,851)     LEF (``scripts/m6_free.py``)
-top outline and layers                    rectangle, signals to     734.994 x 341.820 um, signals    run 52 (``6_final.def``)
-                                          M7, power on M8 and M9    M1 to M7, grid on M8 and M9
+top outline and layers                    rectangle, signals to     734.994 x 341.820 um             run 52, outline goal in the
+                                          M7, power on M8 and M9    (251,236 um2), signals M1 to M7, top's sign-off run on run 52
+                                                                    grid on M8 and M9
 channels between partitions               at most 12 um             11.976 um                        run 52 (``6_final.def``)
 M6 tracks free across the top             one third over each       1,625 of 1,625 band tracks free, run 52 with run 50's LEF
                                           partition                 33.5% of the 4,851 over a        (``scripts/band_free.py``)
@@ -88,28 +86,27 @@ M6 tracks free across the top             one third over each       1,625 of 1,6
 SLVT cells                                at most 25%               partition 3.1% (2,350 of         ``scripts/slvt_share.py`` on the
                                                                     76,797), top 1.6% (356 of        ``6_final.v`` of runs 50 and 52
                                                                     22,002)
-static IR drop per rail                   2%, 0.5% partition and    VDD 0.36% + top not measured,    partition sign-off run 12 on run
-                                          1.5% top                  VSS 0.35% + top not measured     50, top not yet in
+static IR drop per rail                   2%, 0.5% partition and    VDD 0.36% + 0.79% = 1.15%,       partition sign-off run 12 on run
+                                          1.5% top                  VSS 0.35% + 1.04% = 1.39%        50, top's sign-off run on run 52
 withdrawn macro in netlists and DEF       none                      none                             ``scripts/no_256x128.py`` on runs
                                                                                                      50 and 52
 partition routing                         no marker                 0 markers, DRC clean             run 50, partition sign-off run 12
-top routing                               no marker                 13 markers after 10 passes (3    run 52 ``5_2_route``
-                                                                    shorts), open
+top routing                               no marker                 13 markers (3 shorts), 5 DRC     top's sign-off run on run 52
+                                                                    markers, 1 LVS short, open
 flat timing across the hierarchy          0 ps                      not measured on runs 50 and 52,  ``scripts/flat_timing.py`` not run
                                                                     open                             on them
 ========================================= ========================= ================================ ===================================
 
 The top's timing, drop and power figures rest on run 50's partition
 views, and every figure that involves the SRAMs rests on their abstract,
-typical-only views, so it is an estimate. The top's sign-off figures of
-run 52 are not yet in, so the top's timing in this table is the flow's
-own reading at the end of run 52.
+typical-only views, so it is an estimate.
 
 3. Open items
 =============
 
-Each item that is not met stands in ``signoff/pending`` with its figure,
-and is listed below with its cause as far as it is known.
+Each item that is not met is listed below with its figure, and with its
+cause as far as it is known. Those that a sign-off run failed stand in
+``signoff/pending`` with their figures.
 
 ==================================== ===================================================================
 Item                                 Figure and cause
@@ -129,19 +126,19 @@ partition signal slew                13 pins (SS), 14 (TT) and 25 (FF) over 0.32
                                      ``ring/read_data[*]`` and ``stream/accumulate_low_select[*]``, on
                                      the scan enable's buffer chain. Global route's repair left these
                                      nets under its margin on the router's estimates (the same run).
-top sign-off                         not yet in for run 52. The flow's own final stage reads setup +47.9
-                                     ps and hold +3.1 ps, extracted, with no ECO round.
-top routing                          13 markers after 10 passes of the detailed route on run 52 (3
-                                     shorts, 8 spacing and 2 end-of-line markers on M3 to M5, 1
-                                     cut-spacing marker on V4). Eleven lie at the output stage near
-                                     (710, 125) um, where its nets meet the supply straps, and two at
-                                     ``scan_in[0]`` near (137.6, 0.6) um against a VDD strap on M5.
-top signal slew                      81 pins over 0.32 ns in the flow's final report of run 52, worst
-                                     0.440 ns. Eighty are the D pins of bits 18 to 22 of the 16 entries
-                                     of the output stage's response queue, and one is the input of a
-                                     repeater (``wire11619``).
-levels                               the top's sign-off reads the partition's level, whose own run is
-                                     not PASS
+top routing                          13 markers after 10 passes of the detailed route (3 shorts, 7
+                                     spacing and 2 end-of-line markers on M3 to M5, and 1 cut-spacing
+                                     marker on V4). Eleven lie at the output stage near (710, 125) um,
+                                     where its nets meet a VDD strap, and two at ``scan_in[0]`` near
+                                     (137.6, 0.6) um against a VDD strap on M5. DRC finds 5 markers at
+                                     the output stage and LVS one short of VDD to three nets there
+                                     (top's sign-off run on run 52).
+top signal slew                      81 pins over 0.32 ns in every corner, worst 0.426 ns (SS), 0.430 ns
+                                     (TT) and 0.440 ns (FF) at the D pins of bits 18 to 22 of the 16
+                                     entries of the output stage's response queue, and one repeater
+                                     input (the same run)
+levels                               the top's sign-off reads the partition's level, whose own run ended
+                                     in FAIL
 flat timing                          not measured on runs 50 and 52. ``scripts/flat_timing.py`` was not
                                      run on them, so the timing across the partition edge, which the
                                      views hide, is not known for this layout.
@@ -158,15 +155,20 @@ Check                                Scope and result
 benches, coverage and mutants        both levels, in CI on every landing. On the RTL of commit c891197
                                      the partition bench passes its 10 runs, with 99.92% of lines and
                                      99.90% of branches covered and 90.0% of mutants killed (control
-                                     80.0%), in partition sign-off run 12. The top bench passes on the
-                                     same RTL in the bench gate on commit ead20f8
-                                     (``runs/thirteenth_routing.rst``, section 1).
+                                     80.0%), in partition sign-off run 12. The top bench passes 7 of its
+                                     7 runs on the same RTL, with 99.79% of lines and 99.78% of branches
+                                     covered and 96.7% of mutants killed (control 85.0%), in the top's
+                                     sign-off run on run 52.
 full sign-off, partition             partition sign-off run 12 on run 50: ``SIGNOFF FAIL``, 25 checks
                                      passed, among them DRC, LVS, equivalence, gate simulation, drop and
                                      the outline goal. Slack and clocks failed, electrical open. The
                                      clocks check failed only on two pending rows of run 48 under which
                                      nothing failed, and they have been removed.
-full sign-off, top                   the top's sign-off run on run 52 was started, and is not yet in
+full sign-off, top                   top's sign-off run on run 52: ``SIGNOFF FAIL``, 23 checks passed,
+                                     among them timing, crossings, clocks, drop, power, gate simulation
+                                     and the goals. Routing, DRC, LVS and electrical failed, levels
+                                     open. Slack and record failed only on rows and figures recorded for
+                                     run 49.
 flow through global placement        partition, in CI, with the floorplan, scan and constraint checks
 early sign-off                       both levels, in CI
 access table checker                 good and bad tables, in CI
@@ -186,8 +188,6 @@ scan shift simulation                every chain of the partition on run 50's ``
 The checks below were not run on the databases on record, or not at
 all.
 
-* The top's sign-off figures of run 52 are not yet in. Its timing in
-  these notes is the flow's own final reading.
 * The scan shift simulation was not run on run 52. It takes about two
   hours for the top on one thread, so it runs outside CI.
 * Flat timing across the hierarchy (``scripts/flat_timing.py``) was not
@@ -196,9 +196,9 @@ all.
   checks listed in section 4 were.
 * The four-state simulation in which no control output is unknown after
   reset runs on the RTL only, not on the netlists.
-* DRC at the partition was drawn on 103 of the die's 512 windows. LVS
-  traces metal only, since the kit has no LVS deck, and the kit has no
-  antenna rules.
 * No ECO round was run at either level.
 * No bench run holds the OTU4 rate of one row per 321 cycles. The
   sustained workload runs at the maximum receive rate, which is faster.
+* DRC was drawn on 518 of the top's 2590 windows and on 103 of the
+  partition's 512. LVS traces metal only, since the kit has no LVS
+  deck, and the kit has no antenna rules.
