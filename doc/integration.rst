@@ -35,9 +35,10 @@ markers, 11 of them at the output stage near (710, 125) um and 2 at
 ``scan_in[0]``, with 3 shorts to VDD that LVS also finds, on 5 DRC
 markers at the output stage, on 81 pins over the slew limit (worst 0.440
 ns at bits 18 to 22 of the output stage's response queue), and on the
-partition's level. Flat timing across the hierarchy and the scan shift
-simulation of the top were not run on these runs. The release notes list
-each open item with its figure.
+partition's level. Flat timing of run 52 with run 50 in the functional
+mode reads the partitions' own misses (setup -22.6 ps, hold -3.2 ps slow
+and -1.0 ps fast); the shift mode was not run on these runs. The release
+notes list each open item with its figure.
 
 2. Clocks
 =========

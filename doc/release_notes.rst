@@ -93,8 +93,9 @@ withdrawn macro in netlists and DEF       none                      none        
 partition routing                         no marker                 0 markers, DRC clean             run 50, partition sign-off run 12
 top routing                               no marker                 13 markers (3 shorts), 5 DRC     top's sign-off run on run 52
                                                                     markers, 1 LVS short, open
-flat timing across the hierarchy          0 ps                      not measured on runs 50 and 52,  ``scripts/flat_timing.py`` not run
-                                                                    open                             on them
+flat timing across the hierarchy          0 ps                      func: setup -22.6 ps, hold       ``scripts/flat_timing.py``, run 52
+                                                                    -3.2 ps (slow), -1.0 ps (fast),  with run 50, functional mode
+                                                                    open
 ========================================= ========================= ================================ ===================================
 
 The top's timing, drop and power figures rest on run 50's partition
@@ -139,9 +140,9 @@ top signal slew                      81 pins over 0.32 ns in every corner, worst
                                      input (the same run)
 levels                               the top's sign-off reads the partition's level, whose own run ended
                                      in FAIL
-flat timing                          not measured on runs 50 and 52. ``scripts/flat_timing.py`` was not
-                                     run on them, so the timing across the partition edge, which the
-                                     views hide, is not known for this layout.
+flat timing                          functional mode, run 52 with run 50: setup -22.6 ps (slow) and hold
+                                     -3.2 ps (slow) and -1.0 ps (fast), each a partition's own miss; the
+                                     shift mode was not run on these runs
 ==================================== ===================================================================
 
 4. What was run
@@ -188,10 +189,10 @@ scan shift simulation                every chain of the partition on run 50's ``
 The checks below were not run on the databases on record, or not at
 all.
 
-* The scan shift simulation was not run on run 52. It takes about two
-  hours for the top on one thread, so it runs outside CI.
-* Flat timing across the hierarchy (``scripts/flat_timing.py``) was not
-  run on run 52 with run 50.
+* The scan shift simulation of the top on run 52 had not ended at this
+  commit. It takes about 80 minutes on one thread, so it runs outside CI.
+* Flat timing across the hierarchy (``scripts/flat_timing.py``) was run
+  on run 52 with run 50 in the functional mode only, not in shift.
 * ``make own-checks`` was not run as a whole on runs 50 and 52. Only the
   checks listed in section 4 were.
 * The four-state simulation in which no control output is unknown after

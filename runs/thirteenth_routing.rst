@@ -249,3 +249,62 @@ Three findings of run 52 are open:
   take them below the limit on the router's estimates.
 * The views' arcs and the gap file come from run 50; the top was not
   built on any other views.
+
+8. Top sign-off on run 52
+=========================
+
+``signoff run signoff/fec_decoder.toml`` on run 52, with the feed points
+written again from run 52's grid (``make decoder-bumps``: 5,254 VDD and
+4,608 VSS points, the die having grown with the partition):
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed
+         fail shorts: 1 shorts: VDD to net1422 to u_output/_0558_ to u_output/net1474
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 81 pins over; worst u_output/queue[5][21]$_DFFE_PP_/D 0.4257 ns (at most 0.32)
+         fail slew/func/FF: 81 pins over; worst u_output/queue[5][21]$_DFFE_PP_/D 0.4397 ns (at most 0.32)
+   FAIL  slack        45 of 46 items passed
+         fail pending/setup/func/SS: nothing fails under the pending row fec_decoder:slack:setup/func/SS: remove the row
+   FAIL  drc          3 of 6 items passed
+         fail rule/M4.AUX.3: 2 of 'M4 may not bend' at (710.00, 124.46) in fec_decoder, (710.10, 124.46) in fec_decoder
+         fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm' at (710.05, 124.44) in fec_decoder, (710.05, 124.46) in fec_decoder
+         fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (711.44, 124.67) in fec_decoder
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  routing      4 of 13 items passed
+         fail shorts: 3 shorts: VDD to net1422 on M3 at 710.009 124.470 um, VDD to u_output/net1474 on M3 at 710.009 125.010 um, VDD to u_output/_0558_ on M4 at 710.052 124.473 um
+   OPEN  levels       0 of 1 items passed
+   PASS  goals        4 of 4 items passed
+   FAIL  record       38 of 43 items passed
+   SIGNOFF FAIL fec_decoder (not signed off): 23 passed; failed: routing, drc, lvs, slack, electrical, record; open: levels
+   figures: synth_cells=12390 die_area_um2=2.5124e+05 cell_area_um2=2880.9 power_mw=848.48 setup_slack_ns=0.0328 hold_slack_ns=0.003118
+
+Timing meets in both modes at every corner (setup +32.8 ps, hold
++3.1 ps), and run 49's setup row is removed. The drop is 0.79% on VDD
+and 1.04% on VSS. The markers, the DRC errors and the LVS short are the
+detailed route's 13 markers: 12 in the output stage at x = 710 um beside
+its clock gates, against VDD, and one at ``scan_in[0]`` on the south
+edge. The 81 slew pins are the D pins of the response queue's bits 18
+to 22. Each failing item has its pending row. The record check fails
+because run 52's figures differ from run 49's recorded ones (setup
+slack, the top's cell area, and the flip writes of the workload, which
+the rotated interleave changes); no ``--record`` run was made.
+
+9. Flat timing of run 52 with run 50
+====================================
+
+``scripts/flat_timing.py`` in one session a corner, functional mode:
+
+.. code-block:: text
+
+   func   fast          187.5         -1.0
+   func   slow          -22.6         -3.2
+
+The setup miss is partition 1's own (section 3). The hold misses are
+the partition's too: ``scan_in[0]`` into partition 0's scan input at
+``bank/hold[31][24]`` (slow) and ``ring/gen_macro[3].flip_select`` into
+``ring/gen_macro[3].address[2]`` inside partition 0 (fast). The
+partitions' outputs into the spine, which read -22.5 ps on runs 49 and
+48, no longer appear among the misses. The shift mode was not run on
+these runs. The check's misses stand on the pending row ``flat_timing``.

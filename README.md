@@ -34,7 +34,7 @@ on setup (-22.6 ps), on hold at one scan input (-3.3 to -5.4 ps) and on
 slew along the scan enable's buffer chain (up to 0.360 ns against
 0.32 ns), each failing item on its own pending row, and on the two
 clock-slew pending rows of run 48 under which nothing fails any more
-(removed since). The top's sign-off run on run 52 had not ended at this commit; run 52's own final report reads setup +47.9 ps and hold +3.1 ps extracted, 13 routing markers and 81 slew misses. The partition's level is open.
+(removed since). The top's sign-off run on run 52 ended in `SIGNOFF FAIL` with 23 checks passed, slack (setup +32.8 ps, hold +3.1 ps in both modes at every corner), clocks, crossings, the drop and the outline goal among them. It fails on the detailed route's 13 markers (3 of them shorts of VDD in the output stage, which LVS and DRC find too), on slew at five output-queue data nets (81 pins, up to 0.440 ns), each on its pending row, on the setup row of run 49 under which nothing fails any more (removed since), and on the record check, since run 52's figures were not recorded (no `--record` run was made). The partition's level is open.
 Flat timing of run 52 with run 50 fails in the functional mode on the
 partition's own misses (setup -22.6 ps, hold -3.2 ps slow and -1.0 ps
 fast); the partitions' outputs into the spine, which missed by 22.5 ps
@@ -89,12 +89,12 @@ figure names the run that made it.
 | Top setup and hold after the tree, placement parasitics | 0 | setup -0.8 ps, hold +9.7 ps | run 52, `4_cts` |
 | Top setup and hold at global route | 0 | setup +15.2 ps (TNS 0), hold +9.4 ps (input-port paths 35 ps, partition-output paths 30 ps plus each output's gap, other partition and macro paths 80 ps), no overflow | run 52, `5_1_route` |
 | Top detailed-route markers | 0 | 13 after 10 passes (12 in the output stage by its clock gates, 1 at the south edge) | run 52, `5_2_route` |
-| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +47.9 ps, hold +3.1 ps | run 52, `6_final` |
+| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +47.9 ps, hold +3.1 ps (flow report); sign-off reads setup +32.8 ps, hold +3.1 ps | run 52, `6_final`; top sign-off on run 52 |
 | Top slew | 0.32 ns | 81 pins over, up to 0.440 ns, at the output queue's data inputs of bits 18 to 22 | run 52, `6_final` report |
-| Top outline | at most 254,000 um2 | not yet measured on run 52 | top sign-off on run 52 |
-| Top static IR drop | at most 1.5% (the top's share of 2%) | not yet measured on run 52 (feed points written again from run 52's grid) | top sign-off on run 52 |
-| Top power | report | not yet measured on run 52 | top sign-off on run 52 |
-| Top DRC, LVS, sign-off timing | sign-off | not yet run on run 52 | top sign-off on run 52 |
+| Top outline | at most 254,000 um2 | 251,236 um2 (734.994 by 341.820 um) | top sign-off on run 52 |
+| Top static IR drop | at most 1.5% (the top's share of 2%) | passes: VDD 0.79%, VSS 1.04%, at the 5,254 and 4,608 feed points written from run 52's grid | top sign-off on run 52 |
+| Top power | report | 848.48 mW with the four partitions | top sign-off on run 52 |
+| Top DRC, LVS, sign-off timing | sign-off | `SIGNOFF FAIL`, 23 checks passed (slack, clocks, crossings, ir, goals among them); routing (13 markers), DRC (5 errors at the same markers), LVS (1 short of VDD) and electrical (81 slew pins) fail, each on a pending row; the partition's level open | top sign-off on run 52 |
 | Flat timing, top with four routed partitions | 0 | func: setup -22.6 ps (SS, partition 1's own miss), +187.5 ps (FF); hold -3.2 ps (SS, scan_in[0] into partition 0) and -1.0 ps (FF, inside partition 0); shift not run on these runs | `scripts/flat_timing.py`, run 52 with run 50 |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 
