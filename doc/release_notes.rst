@@ -181,6 +181,7 @@ own checks                           ``scripts/m6_free.py`` on run 50's LEF, ``s
                                      run 50's LEF, each passing
 scan shift simulation                every chain of the partition on run 50's ``6_final.odb`` (4 chains,
                                      8,954 scan flops, pass, ``runs/thirteenth_routing.rst``, section 4)
+                                     and of the top on run 52's (6 chains, pass, section 10)
 ==================================== ===================================================================
 
 5. What was not run
@@ -189,8 +190,8 @@ scan shift simulation                every chain of the partition on run 50's ``
 The checks below were not run on the databases on record, or not at
 all.
 
-* The scan shift simulation of the top on run 52 had not ended at this
-  commit. It takes about 80 minutes on one thread, so it runs outside CI.
+* CI does not run the scan shift simulation: the top's on run 52 took
+  5,495 s on one thread.
 * Flat timing across the hierarchy (``scripts/flat_timing.py``) was run
   on run 52 with run 50 in the functional mode only, not in shift.
 * ``make own-checks`` was not run as a whole on runs 50 and 52. Only the

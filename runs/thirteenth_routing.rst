@@ -308,3 +308,19 @@ the partition's too: ``scan_in[0]`` into partition 0's scan input at
 partitions' outputs into the spine, which read -22.5 ps on runs 49 and
 48, no longer appear among the misses. The shift mode was not run on
 these runs. The check's misses stand on the pending row ``flat_timing``.
+
+10. Scan shift on the final top
+===============================
+
+``make scan-shift-decoder`` on run 52's ``6_final.odb`` with run 50's
+partition netlist (compiled in 141 s, 9,212 cycles on each clock):
+
+.. code-block:: text
+
+   Shift: chain 0 on core_clk, length 8952, measured 8952, 260 of 260 bits right, 0 unknown: pass
+   Shift: chain 1 on core_clk, length 8956, measured 8956, 256 of 256 bits right, 0 unknown: pass
+   Shift: chain 2 on core_clk, length 8952, measured 8952, 260 of 260 bits right, 0 unknown: pass
+   Shift: chain 3 on core_clk, length 8956, measured 8956, 256 of 256 bits right, 0 unknown: pass
+   Shift: chain 4 on core_clk, length 2612, measured 2612, 6600 of 6600 bits right, 0 unknown: pass
+   Shift: chain 5 on rx_clk, length 409, measured 409, 8803 of 8803 bits right, 0 unknown: pass
+   scan_shift: fec_decoder shifts through 6 chains, 5495 s

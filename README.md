@@ -39,7 +39,7 @@ Flat timing of run 52 with run 50 fails in the functional mode on the
 partition's own misses (setup -22.6 ps, hold -3.2 ps slow and -1.0 ps
 fast); the partitions' outputs into the spine, which missed by 22.5 ps
 on runs 49 and 48, no longer show. The scan shift simulation passes at
-the partition on run 50's final netlist; the top's on run 52 had not ended at this commit.
+the partition on run 50's final netlist and at the top on run 52's, through all six chains.
 
 The RTL is that of commit c891197. It decodes the CI-BCH thesis's
 interleave with the upper half in source-row order and each of its bits
@@ -85,7 +85,7 @@ figure names the run that made it.
 | Partition cells | about 26,000 | 65,451 at synthesis, 76,797 placed | partition sign-off run 12 |
 | Partition outline | at most 49,000 um2 | 48,490 um2 | partition sign-off run 12 (goal passes) |
 | Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off run 12 |
-| Scan shift through every chain | pass | partition: 4 chains, 8,954 flops, pass on `6_final`, planted faults fail; top: on run 52, not ended at this commit | `make scan-shift`, runs 50 and 52 |
+| Scan shift through every chain | pass | partition: 4 chains, 8,954 flops, pass on `6_final`, planted faults fail; top: 6 chains (four through the partitions, 8,952 to 8,956 long), pass on run 52's `6_final` (5,495 s) | `make scan-shift`, runs 50 and 52 |
 | Top setup and hold after the tree, placement parasitics | 0 | setup -0.8 ps, hold +9.7 ps | run 52, `4_cts` |
 | Top setup and hold at global route | 0 | setup +15.2 ps (TNS 0), hold +9.4 ps (input-port paths 35 ps, partition-output paths 30 ps plus each output's gap, other partition and macro paths 80 ps), no overflow | run 52, `5_1_route` |
 | Top detailed-route markers | 0 | 13 after 10 passes (12 in the output stage by its clock gates, 1 at the south edge) | run 52, `5_2_route` |
@@ -141,7 +141,7 @@ Known misses and weaknesses, each with its figure:
   its library no diode cell, so `check_antennas` (run after detailed
   routing at both levels) has nothing to find, and sign-off's antenna
   check states the same of ASAP7.
-* The scan shift simulation of the top takes about 80 minutes on one
+* The scan shift simulation of the top takes about 90 minutes on one
   thread, so it runs outside CI.
 
 ## Using it
