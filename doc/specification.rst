@@ -477,7 +477,11 @@ into the holding copy after its beat 254 has been accumulated, with every
 patch included.
 
 Flips that have not landed at the deadline are dropped, and the row's late
-flag is reported. At the rated rate no flip is dropped. A flip never
+flag is reported. At the rated rate the flips of errors at random
+positions land by the deadline, up to 192 a row. Flips crowded into the
+words of one macro late in a decode can be dropped with any number of
+engines, for example 2 to 4 of the 12 flips of three errors in each of the
+last four codewords of a row, all in words of one macro. A flip never
 targets the arriving or the departing row. The flip queue holds six
 words with one root engine and ten with two or three, where flips arrive
 about as fast as they can be issued and wait there for a free macro.

@@ -70,7 +70,7 @@ figure names the run that made it.
 | Lost beats | 0 | 0 | top bench, workload, commit ead20f8 |
 | Latency beyond 40 row periods | at most 64 cycles | 33 cycles | top bench, workload, commit ead20f8 |
 | Correction at a bit error ratio of 4e-3 | reference model | 8 of 28,758 errors left after four iterations (rows 40 to 259) | `tests/model`, commit ead20f8 |
-| Deadline misses at the rated rate | 0 | 0 with one engine (density run); 0 with two and three engines at one beat per cycle, 192 flips a row (rate run) | partition bench, `make bench-engines`, commit ead20f8 |
+| Deadline misses at the rated rate | 0 | 0 with one engine (density run); 0 with two and three engines at one beat per cycle, 192 flips a row at random positions (rate run) | partition bench, `make bench-engines`, commit ead20f8 |
 | Line and branch coverage | at least 90% | partition 99.92% and 99.90%, top 99.79% and 99.78% | `signoff --only coverage`, commit ead20f8 |
 | Mutants killed | sign-off bars | partition 90.0% (control 80.0%), top 96.7% (control 85.0%), both pass | `signoff --only mutants`, commit ead20f8 |
 | No control output unknown after reset | four-state run | passes (14,815 cycles, 956 row beats, 5 reads) | `make own-x-after-reset`, commit c891197 |
@@ -128,10 +128,18 @@ Known misses and weaknesses, each with its figure:
   read up to 0.440 ns extracted. They run from the response stage round
   partition 3 and are among the nets that span a partition and skip the
   first slew repair at global route.
-* With two or three root engines, 192 flips a row land by the deadline
-  in every rate run (`make bench-engines`), but not by construction: a
-  pattern that crowds its flips onto a few macros can still run late,
-  since one macro takes about one flip every two cycles.
+* Flips of errors at random positions land by the deadline at the
+  rated rate, up to 192 a row, with one, two and three root engines
+  (`make bench-engines`, density run). Flips crowded into the words of
+  one macro late in a decode can be dropped with any number of engines
+  and in rows with few errors: of three errors in each of a row's last
+  four codewords, all in words of one macro, 2 to 4 of the 12 flips are
+  dropped and the row's late flag is set. A macro takes a flip only
+  about every two or three cycles between its stream accesses, and the
+  last codeword's locator comes at most 209 cycles (two or three
+  engines) or 274 cycles (one engine) after the load of the holding
+  copy. The dropped bits are decoded again by later codewords and
+  iterations.
 * The partition's timing views give each output only its latest arc,
   so the top's sign-off times hold at the partitions' outputs on those.
   The top's hold repair adds each output's gap from `flow/views.tcl`,
