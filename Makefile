@@ -132,7 +132,7 @@ $(eval $(call stage,fec_iteration,3_place,3_1_global.odb,flow/place.tcl,Placemen
 
 $(eval $(call stage,fec_decoder,2_1_floorplan,1_synth.v,flow/decoder/floorplan.tcl,Floorplan))
 $(eval $(call stage,fec_decoder,2_2_macros,2_1_floorplan.odb,flow/decoder/macros.tcl,Floorplan Macros))
-$(eval $(call stage,fec_decoder,2_3_pins,2_2_macros.odb,flow/decoder/pins.tcl,Floorplan Macros Pins))
+$(eval $(call stage,fec_decoder,2_3_pins,2_2_macros.odb,flow/decoder/pins.tcl,Floorplan Macros Pins Grid))
 $(eval $(call stage,fec_decoder,2_4_grid,2_3_pins.odb,flow/decoder/grid.tcl,Macros Grid))
 $(eval $(call stage,fec_decoder,2_5_taps,2_4_grid.odb,flow/taps.tcl,Taps))
 $(eval $(call stage,fec_decoder,2_6_scan,2_5_taps.odb,flow/scan.tcl,Scan))
@@ -165,6 +165,7 @@ ROUTE_THREADS_fec_iteration := 8
 ROUTE_THREADS_fec_decoder   := 6
 STAGE_THREADS_fec_iteration_4_cts := 4
 STAGE_THREADS_fec_iteration_5_2_route := 10
+STAGE_THREADS_fec_iteration_5_4_eco := 10
 # The top's detailed route runs on ten threads once the partition's has
 # ended
 STAGE_THREADS_fec_decoder_5_2_route := 10
@@ -173,7 +174,7 @@ STAGE_THREADS_fec_decoder_5_2_route := 10
 EXTRA_fec_iteration_4_cts := flow/clock_arrival.tcl flow/clock_report.tcl flow/clock_gates.tcl flow/scan_reorder.tcl flow/hold_pass.tcl flow/clock_balance.tcl
 EXTRA_fec_decoder_4_cts := flow/clock_arrival.tcl flow/clock_report.tcl flow/clock_gates.tcl flow/hold_pass.tcl flow/clock_trunk.tcl flow/clock_balance.tcl
 EXTRA_fec_iteration_5_1_route := flow/clock_arrival.tcl flow/clock_balance.tcl flow/hold_pass.tcl
-EXTRA_fec_decoder_5_1_route := flow/clock_arrival.tcl flow/clock_balance.tcl flow/hold_pass.tcl flow/band_guides.tcl
+EXTRA_fec_decoder_5_1_route := flow/clock_arrival.tcl flow/clock_balance.tcl flow/hold_pass.tcl flow/band_guides.tcl flow/slew_sinks.tcl
 EXTRA_fec_iteration_5_2_route := flow/route_util.tcl
 EXTRA_fec_decoder_5_2_route := flow/route_util.tcl
 EXTRA_fec_iteration_5_3_fill := flow/route_util.tcl

@@ -266,6 +266,23 @@ if {$incremental} {
     -congestion_report_file $reports/5_1_congestion_repaired.rpt -resistance_aware
 }
 
+# Where the settings give a buffer for it (the top), each net still over
+# the slew limit on the router's parasitics gets one more buffer, at its
+# sinks where they stand far from the driver (slew_sinks.tcl), and the
+# router follows
+if {[info exists route_slew_sink_buffer]} {
+  if {!$incremental} {
+    error "global_route.tcl: route_slew_sink_buffer needs global_route_incremental 1"
+  }
+  source $::env(FLOW_DIR)/slew_sinks.tcl
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  if {[slew_sink_pass $route_slew_sink_buffer $route_slew_sink_reach route_slew] > 0} {
+    detailed_placement
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_sinks.rpt
+}
+
 # Where the settings name a script for it (the top), no guide changes
 # layer through M6 inside a framer band
 if {[info exists route_band_script]} {

@@ -31,15 +31,41 @@ proc place_on_edge {name layer edge position} {
   place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
 }
 
-# Track of a layer nearest to a coordinate in um, not yet taken
+# The grid's M5 strap pairs reach down to the south edge, so a south
+# pin must not stand beside one: run 52 put scan_in[0] between the two
+# straps of a pair, and the router left a spacing marker there against
+# VDD. Spans in dbu, with 0.2 um of clearance on each side.
+set strap_spans {}
+set strap_clearance [expr {round(0.2 * $dbu)}]
+set pair_width [expr {round((2 * $m5_width + $m5_spacing) * $dbu)}]
+for {set centre [expr {[$core xMin] + round($m5_offset * $dbu)}]} {$centre < [$core xMax]} \
+    {incr centre [expr {round($m5_pitch * $dbu)}]} {
+  set low [expr {$centre - round($m5_width / 2 * $dbu)}]
+  lappend strap_spans [list [expr {$low - $strap_clearance}] [expr {$low + $pair_width + $strap_clearance}]]
+}
+
+# Track of a layer nearest to a coordinate in um, not yet taken and,
+# on M5, clear of the straps
 proc free_track {layer axis position} {
-  global block tech dbu taken
+  global block tech dbu taken strap_spans
   set grid [$block findTrackGrid [$tech findLayer $layer]]
   set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
   set best ""
   foreach track $tracks {
     if {[dict exists $taken $layer $track]} {
       continue
+    }
+    if {$layer eq "M5" && $axis eq "x"} {
+      set blocked 0
+      foreach span $strap_spans {
+        if {$track >= [lindex $span 0] && $track <= [lindex $span 1]} {
+          set blocked 1
+          break
+        }
+      }
+      if {$blocked} {
+        continue
+      }
     }
     set distance [expr {abs($track - $position * $dbu)}]
     if {$best eq "" || $distance < $best_distance} {

@@ -310,6 +310,12 @@ set route_hold_repair       1
 # inverter in the output stage, a 195 um wire from a BUFx3 round
 # partition 3's south-east corner: half the limit now.
 set repair_slew_margin      50
+# Nets still over the limit once routed globally get a buffer at their
+# sinks 30 um or more from the driver (slew_sinks.tcl): run 52's five
+# output-queue data nets read up to 0.40 ns on the router's parasitics
+# after every repair, from a BUFx24 170 um away on M2 and M3
+set route_slew_sink_buffer  BUFx8_ASAP7_75t_L
+set route_slew_sink_reach   30
 # The tool's repair stopped short of the margin at run 28's global route
 # (RSZ-0064; hold -14.3 ps there, -12.5 ps once extracted, most of it
 # along the counters' scan chain): what it leaves gets buffers in one
@@ -387,7 +393,15 @@ set pattern_zones {
 
 set signal_layers      M2-M7
 set clock_layers       M4-M7
-set place_density      0.60
+
+# The output stage packs at the target density, beside its clock gates,
+# and takes its tree, leaf pads and scan hold buffers on top. At 0.60,
+# run 52's stage filled 0.63 of the 10 x 20 um tile at (710, 120) um
+# after placement, 0.85 after the tree and 0.92 at global route, with
+# its rows full at x = 709 to 712 um, where the router left 12 markers
+# after 10 passes, among them 3 shorts to VDD. A placement trial at
+# 0.45 read 0.45 in that tile, and the east zone has room.
+set place_density      0.45
 
 # The configuration responses cross the die to the output queue in one
 # cycle. Repair to zero left them 29 ps short, so it aims 40 ps past.

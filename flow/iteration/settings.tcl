@@ -210,12 +210,16 @@ set detail_route_passes     8
 # (stopped) padded 169 leaves with 234 pads: setup went from -70.1 to
 # -48.4 ps (TNS -40.0 to -7.3 ns, worst at clock-gate enables) and hold
 # from -11.2 to -22.6 ps before the hold pass. The tool's setup repair
-# then changed nothing over its 1,280 endpoints in 20 minutes, and is
-# left out.
+# then changed nothing over its 1,280 endpoints in 20 minutes.
 # Run 46 (run 43 built again) took no round: see eco_reroute_all below.
-set eco_rounds              0
+# Run 50's sign-off missed setup by 22.6 ps (clock skew into the bank),
+# hold by 5.4 ps at FF (scan_in[3]) and slew on the scan enable's
+# buffer chain, which one round takes up. Hold is repaired 10 ps past
+# zero, since hold inside a partition reads a few ps worse in flat
+# timing than alone.
+set eco_rounds              1
 set eco_setup_margin        10
-set eco_hold_margin         5
+set eco_hold_margin         10
 set eco_route_passes        8
 set eco_skew_pass           1
 set eco_skew_buffer         BUFx8_ASAP7_75t_L
@@ -227,7 +231,13 @@ set eco_repair_design       1
 # On run 27's extracted parasitics 5 nets drove the 14 pins over the
 # slew limit, which the resizer's estimates did not see (slew_pass.tcl)
 set eco_slew_buffer         BUFx12f_ASAP7_75t_L
-set eco_setup_repair        0
+# The tool's setup repair follows the pads, on every endpoint under the
+# margin. On run 50, after 24 pads, 172 endpoints stood under it (worst
+# -9.1 ps, the bank's holding copy of lane 36), and a trial of the
+# repair on them resized 20 gates in two minutes and left the worst at
+# +9.7 ps
+set eco_setup_repair        1
+set eco_repair_tns          100
 # The round's detailed route starts from the global router's guides for
 # every net, all wiring removed, which takes as long as the stage's own
 # (1 h 43 min on run 43). With only the touched nets' wiring removed
