@@ -165,6 +165,14 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 52   cb8b002  fec_decoder    groute    +15.2    0          +9.4      0        n/m   n/m        thirteenth_routing.rst
 52   cb8b002  fec_decoder    droute    n/m      n/m        n/m       n/m      13    n/m        thirteenth_routing.rst
 52   cb8b002  fec_decoder    final     +47.9    0          +3.1      n/m      13    197,821    thirteenth_routing.rst
+53   01fc1e0  fec_iteration  eco       -9.1     -74        -11.2     n/m      n/m   n/m        fourteenth_routing.rst
+53   01fc1e0  fec_iteration  droute    n/m      n/m        n/m       n/m      0     n/m        fourteenth_routing.rst
+53   01fc1e0  fec_iteration  final     -68.0    -1,159     -0.7      n/m      0     24,940     fourteenth_routing.rst
+54   01fc1e0  fec_decoder    placement +4.2     0          +11.8     n/m      n/m   n/m        fourteenth_routing.rst
+54   01fc1e0  fec_decoder    tree      +11.7    0          +9.6      n/m      n/m   n/m        fourteenth_routing.rst
+54   01fc1e0  fec_decoder    groute    +9.3     0          +9.8      0        n/m   n/m        fourteenth_routing.rst
+54   01fc1e0  fec_decoder    droute    n/m      n/m        n/m       n/m      0     n/m        fourteenth_routing.rst
+54   01fc1e0  fec_decoder    final     +14.9    0          +2.9      n/m      0     197,867    fourteenth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take

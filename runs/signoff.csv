@@ -1,45 +1,45 @@
 name,figure,value
 fec_decoder,bench_cycles,19487
 fec_decoder,bench_iteration0_flip_rmw_max_cycles,2
-fec_decoder,bench_iteration0_flip_writes,3912
-fec_decoder,bench_iteration0_macro_busy_max_pct,26.83
-fec_decoder,bench_iteration0_macro_busy_mean_pct,26.63
-fec_decoder,bench_iteration0_macro_busy_min_pct,26.27
+fec_decoder,bench_iteration0_flip_writes,3858
+fec_decoder,bench_iteration0_macro_busy_max_pct,26.87
+fec_decoder,bench_iteration0_macro_busy_mean_pct,26.6
+fec_decoder,bench_iteration0_macro_busy_min_pct,26.43
 fec_decoder,bench_iteration0_ring_beats_per_cycle,0.8182
 fec_decoder,bench_iteration1_flip_rmw_max_cycles,2
-fec_decoder,bench_iteration1_flip_writes,1241
-fec_decoder,bench_iteration1_macro_busy_max_pct,25.39
-fec_decoder,bench_iteration1_macro_busy_mean_pct,25.2
-fec_decoder,bench_iteration1_macro_busy_min_pct,25.04
+fec_decoder,bench_iteration1_flip_writes,1767
+fec_decoder,bench_iteration1_macro_busy_max_pct,25.69
+fec_decoder,bench_iteration1_macro_busy_mean_pct,25.48
+fec_decoder,bench_iteration1_macro_busy_min_pct,25.23
 fec_decoder,bench_iteration1_ring_beats_per_cycle,0.8182
 fec_decoder,bench_iteration2_flip_rmw_max_cycles,2
-fec_decoder,bench_iteration2_flip_writes,464
-fec_decoder,bench_iteration2_macro_busy_max_pct,24.94
-fec_decoder,bench_iteration2_macro_busy_mean_pct,24.79
-fec_decoder,bench_iteration2_macro_busy_min_pct,24.68
+fec_decoder,bench_iteration2_flip_writes,818
+fec_decoder,bench_iteration2_macro_busy_max_pct,25.09
+fec_decoder,bench_iteration2_macro_busy_mean_pct,24.98
+fec_decoder,bench_iteration2_macro_busy_min_pct,24.82
 fec_decoder,bench_iteration2_ring_beats_per_cycle,0.8182
 fec_decoder,bench_iteration3_flip_rmw_max_cycles,2
-fec_decoder,bench_iteration3_flip_writes,232
-fec_decoder,bench_iteration3_macro_busy_max_pct,24.75
-fec_decoder,bench_iteration3_macro_busy_mean_pct,24.67
-fec_decoder,bench_iteration3_macro_busy_min_pct,24.58
+fec_decoder,bench_iteration3_flip_writes,290
+fec_decoder,bench_iteration3_macro_busy_max_pct,24.77
+fec_decoder,bench_iteration3_macro_busy_mean_pct,24.7
+fec_decoder,bench_iteration3_macro_busy_min_pct,24.6
 fec_decoder,bench_iteration3_ring_beats_per_cycle,0.8182
 fec_decoder,bench_latency_excess_cycles,33
 fec_decoder,bench_line_rate_gbps,115.21
 fec_decoder,bench_lost_beats,0
-fec_decoder,cell_area_um2,2707.39
-fec_decoder,core_area_um2,243039
-fec_decoder,die_area_um2,247640
+fec_decoder,cell_area_um2,2926.77
+fec_decoder,core_area_um2,246602
+fec_decoder,die_area_um2,251236
 fec_decoder,excepted_endpoints,70
 fec_decoder,exceptions,14
-fec_decoder,hold_slack_ns,0.003121
+fec_decoder,hold_slack_ns,0.002925
 fec_decoder,max_delays_ns,0.9
 fec_decoder,period_ns,0.909
-fec_decoder,power_mw,844.275
-fec_decoder,setup_slack_ns,-0.047236
+fec_decoder,power_mw,849.057
+fec_decoder,setup_slack_ns,0.0113
 fec_decoder,synth_cells,12390
 fec_decoder,timed_endpoints,13841
-fec_decoder,wire_length_um,215215
+fec_decoder,wire_length_um,219344
 fec_iteration,bench_cycles,9381
 fec_iteration,bench_flip_rmw_max_cycles,2
 fec_iteration,bench_flip_writes,1255

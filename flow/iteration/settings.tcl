@@ -212,12 +212,19 @@ set detail_route_passes     8
 # from -11.2 to -22.6 ps before the hold pass. The tool's setup repair
 # then changed nothing over its 1,280 endpoints in 20 minutes.
 # Run 46 (run 43 built again) took no round: see eco_reroute_all below.
-# Run 50's sign-off missed setup by 22.6 ps (clock skew into the bank),
-# hold by 5.4 ps at FF (scan_in[3]) and slew on the scan enable's
-# buffer chain, which one round takes up. Hold is repaired 10 ps past
-# zero, since hold inside a partition reads a few ps worse in flat
-# timing than alone.
-set eco_rounds              1
+# Run 53 took one round on run 50, whose sign-off missed setup by
+# 22.6 ps, hold by 5.4 ps at FF (scan_in[3]) and slew on the scan
+# enable's buffer chain: 24 clock pads, 33 cells moved to a faster
+# threshold voltage by the setup repair (worst +10.4 ps on the old
+# wiring's parasitics), 936 hold buffers at a 10 ps margin and 14 slew
+# cells. With every net routed
+# again it met hold (-0.7 ps in the flow's report) but read setup
+# -68.0 ps (TNS -1.16 ns, stream/accumulate_high_select[35] into the
+# holding copy of lane 59) and 74 slew pins up to 0.454 ns once
+# extracted, since the repairs were sized for wires that the new route
+# replaced and its global route takes no repair after it. The round is
+# off, and run 50 stands.
+set eco_rounds              0
 set eco_setup_margin        10
 set eco_hold_margin         10
 set eco_route_passes        8
@@ -233,9 +240,8 @@ set eco_repair_design       1
 set eco_slew_buffer         BUFx12f_ASAP7_75t_L
 # The tool's setup repair follows the pads, on every endpoint under the
 # margin. On run 50, after 24 pads, 172 endpoints stood under it (worst
-# -9.1 ps, the bank's holding copy of lane 36), and a trial of the
-# repair on them resized 20 gates in two minutes and left the worst at
-# +9.7 ps
+# -9.1 ps, the bank's holding copy of lane 36), and the repair took
+# them to +10.4 ps in two minutes with 33 threshold-voltage swaps
 set eco_setup_repair        1
 set eco_repair_tns          100
 # The round's detailed route starts from the global router's guides for
