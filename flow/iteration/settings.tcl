@@ -217,13 +217,12 @@ set detail_route_passes     8
 # enable's buffer chain: 24 clock pads, 33 cells moved to a faster
 # threshold voltage by the setup repair (worst +10.4 ps on the old
 # wiring's parasitics), 936 hold buffers at a 10 ps margin and 14 slew
-# cells. With every net routed
-# again it met hold (-0.7 ps in the flow's report) but read setup
-# -68.0 ps (TNS -1.16 ns, stream/accumulate_high_select[35] into the
-# holding copy of lane 59) and 74 slew pins up to 0.454 ns once
-# extracted, since the repairs were sized for wires that the new route
-# replaced and its global route takes no repair after it. The round is
-# off, and run 50 stands.
+# cells. With every net routed again it took hold to -0.7 ps (the
+# flow's report) but setup to -68.0 ps (TNS -1.16 ns,
+# stream/accumulate_high_select[35] into the holding copy of lane 59)
+# and slew to 74 pins up to 0.454 ns once extracted, since the repairs
+# were sized for wires that the new route replaced and its global route
+# takes no repair after it. The round is off, and run 50 stands.
 set eco_rounds              0
 set eco_setup_margin        10
 set eco_hold_margin         10
