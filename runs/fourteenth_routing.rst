@@ -102,7 +102,9 @@ Slew pins over 0.32 ns   81                   0
 Design area              197,821 um2          197,867 um2
 ======================== ==================== ====================
 
-The flow's final electrical report lists no violator. The global
+The detailed route reached no violation in its seventh pass; the stage's
+line prints its limit of ten passes. The flow's final electrical
+report lists no violator. The global
 route's slew pass found nothing to buffer: with the stage spread, the
 last repair's nets read under the limit on the router's parasitics.
 
@@ -153,3 +155,54 @@ Run 53 is worse on setup and slew than run 50, so it was not signed off
 and run 50 stands as the partition's layout; the round is off again in
 the settings, with this outcome noted there. This was the layout's
 first attempt on its partition misses, and they stay open.
+
+5. Top sign-off on run 54, recorded
+===================================
+
+``signoff run signoff/fec_decoder.toml --record`` on run 54's final
+database and GDS, with run 50's views and GDS for the partitions (the
+partition's own sign-off run 12 on run 50 stands, recorded):
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 1805 s
+         fail pending/shorts: nothing fails under the pending row fec_decoder:lvs:shorts: remove the row
+   FAIL  electrical   13 of 19 items passed, 2163 s
+         fail pending/slew/func/SS: nothing fails under the pending row fec_decoder:electrical:slew/func/SS: remove the row
+   PASS  slack        45 of 45 items passed, 2165 s
+   PASS  clocks       16 of 16 items passed, 2687 s
+   FAIL  drc          3 of 6 items passed, 3048 s
+         fail pending/rule/M4.AUX.3: nothing fails under the pending row fec_decoder:drc:rule/M4.AUX.3: remove the row
+   PASS  ir           2 of 2 items passed, 3141 s
+   FAIL  routing      6 of 15 items passed, 3407 s
+         fail pending/shorts: nothing fails under the pending row fec_decoder:routing:shorts: remove the row
+   OPEN  levels       0 of 1 items passed, 0 s
+   N/A   record       41 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL fec_decoder (not signed off): 24 passed; failed: routing, drc, lvs, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every failing item is one of run 52's pending rows for routing, DRC, LVS
+and slew, under which nothing fails any more; those rows are removed.
+The levels check is open because the partition's own run is ``FAIL``.
+
+========================== ====================== ======================
+Figure                     Run 52                 Run 54
+========================== ====================== ======================
+Setup, worst (SS)          +32.8 ps               +11.3 ps
+Hold, worst (FF)           +3.1 ps                +2.9 ps
+Slew pins over 0.32 ns     81                     0 (worst 0.234 ns, SS)
+Routing markers            13 (3 shorts)          0
+DRC errors judged          5                      0
+LVS shorts                 1                      0
+Drop, VDD and VSS          0.79% and 1.04%        0.79% and 1.04%
+Power                      848.48 mW              849.06 mW
+Die area                   251,236 um2            251,236 um2
+Checks passed              23                     24
+========================== ====================== ======================
+
+The worst setup path is ``scan_in[2]`` into ``u_iteration0/scan_in[2]``
+(+11.3 ps at SS), the worst hold path a counter's scan input
+(``u_counters/held_corrected[13]`` into ``held_corrected[28]``, +2.9 ps
+at FF). ``make decoder-bumps`` on run 54's grid writes the same 5,254
+VDD and 4,608 VSS feed points as on run 52's. ``make own-band-free`` on
+run 54's DEF: ``band_free: PASS, 1625 of 1625 M6 tracks free in 13
+bands across the die``.

@@ -17,7 +17,7 @@ the review findings in `doc/design_review.rst`.
 
 ![Routed top](runs/fec_decoder_routed.png)
 
-The routed top above (run 52, macros in blue, M6 bands in yellow):
+The routed top above (run 54, macros in blue, M6 bands in yellow):
 the four partitions from west to east, the ingress and receive FIFO at
 the west edge, the output stage at the east edge, the counters, the
 response stage and the clock trunk along the south edge; signal and
@@ -26,20 +26,24 @@ clock wiring only.
 ## Status
 
 The design is not signed off. The current layout is partition run 50
-and top run 52 (`runs/thirteenth_routing.rst`). The partition's
-sign-off run on run 50 (partition sign-off run 12) ended in
+and top run 54 (`runs/fourteenth_routing.rst`). The partition's
+sign-off run on run 50 (partition sign-off run 12, recorded) ended in
 `SIGNOFF FAIL` with 25 checks passed, DRC, LVS, equivalence, gate
 simulation, clocks, the drop and the outline goal among them. It fails
 on setup (-22.6 ps), on hold at one scan input (-3.3 to -5.4 ps) and on
 slew along the scan enable's buffer chain (up to 0.360 ns against
-0.32 ns), each failing item on its own pending row, and on the two
-clock-slew pending rows of run 48 under which nothing fails any more
-(removed since). The top's sign-off run on run 52 ended in `SIGNOFF FAIL` with 23 checks passed, slack (setup +32.8 ps, hold +3.1 ps in both modes at every corner), clocks, crossings, the drop and the outline goal among them. It fails on the detailed route's 13 markers (3 of them shorts of VDD in the output stage, which LVS and DRC find too), on slew at five output-queue data nets (81 pins, up to 0.440 ns), each on its pending row, on the setup row of run 49 under which nothing fails any more (removed since), and on the record check, since run 52's figures were not recorded (no `--record` run was made). The partition's level is open.
-Flat timing of run 52 with run 50 fails in the functional mode on the
-partition's own misses (setup -22.6 ps, hold -3.2 ps slow and -1.0 ps
-fast); the partitions' outputs into the spine, which missed by 22.5 ps
-on runs 49 and 48, no longer show. The scan shift simulation passes at
-the partition on run 50's final netlist and at the top on run 52's, through all six chains.
+0.32 ns), each failing item on its own pending row. One ECO round on
+run 50 (run 53) took hold to -0.7 ps but setup to -68.0 ps and slew to
+74 pins, and was not kept.
+
+The top's recorded sign-off run on run 54 ended in `SIGNOFF FAIL` with
+24 checks passed: slack (setup +11.3 ps, hold +2.9 ps in both modes at
+every corner), electrical (no pin over the slew limit), clocks,
+crossings, the drop (VDD 0.79%, VSS 1.04%) and the outline goal among
+them. Its routing, DRC and LVS checks find no marker, error or short.
+Those checks and electrical failed only on the pending rows of run 52
+under which nothing failed any more (removed since), and its levels
+check is open, since the partition's own run is `FAIL`.
 
 The RTL is that of commit c891197. It decodes the CI-BCH thesis's
 interleave with the upper half in source-row order and each of its bits
@@ -53,13 +57,18 @@ response queue. The model tests, both benches (the partition's new
 both levels on commit ead20f8, and the partition bench passes with two
 and with three root engines (`make bench-engines`).
 
-Run 50 was built from commit c891197. Run 52 was built from commit
-cb8b002 on run 50's views; the partition's stages were taken as built
-(`make -o`), since later flow commits change `flow/global_route.tcl`
-and `flow/views.tcl`, which the partition's stamps read, in ways that
-do nothing at the partition, so `make` at a later commit builds the
-partition again from global route. Earlier runs and their records are
-listed in `runs/README.rst`.
+Run 50 was built from commit c891197. Run 54 was built from commit
+01fc1e0 on run 50's views, with its detailed route on five threads
+(`STAGE_THREADS_fec_decoder_5_2_route=5` on make's command line, beside
+the partition's ECO round) where the Makefile gives ten. The
+partition's stages were taken as built (`make -o`), since later flow
+commits change `flow/global_route.tcl`, `flow/views.tcl` and the ECO
+section of the partition's settings, which the partition's stamps read,
+in ways that do nothing at the partition (the new steps are switched
+on only at the top, and the ECO round is off again), so `make` at a
+later commit
+builds the partition again from global route and the top after it.
+Earlier runs and their records are listed in `runs/README.rst`.
 
 The table below gives the targets against the measured results. Each
 figure names the run that made it.
@@ -78,7 +87,7 @@ figure names the run that made it.
 | Partition setup and hold after the tree | 0 | setup -41.7 ps (repair stopped, RSZ-0062), hold +8.7 ps; mean insertion 415.3 ps | run 50, `4_cts` |
 | Partition setup and hold at global route | 0 | setup +16.2 ps, hold +5.6 ps, no overflow | run 50, `5_1_route` |
 | Partition detailed-route markers | 0 | 0 after 8 passes | run 50, `5_2_route` |
-| Partition setup and hold, routed and extracted | 0 | setup -22.6 ps (TNS -0.62 ns, 86 endpoints, clock skew into the syndrome bank), hold -5.4 ps at FF (scan_in[3] into a scan input), no ECO round | partition sign-off run 12 on run 50 |
+| Partition setup and hold, routed and extracted | 0 | setup -22.6 ps (TNS -0.62 ns, 86 endpoints, clock skew into the syndrome bank), hold -5.4 ps at FF (scan_in[3] into a scan input); an ECO round (run 53, not kept) read setup -68.0 ps | partition sign-off run 12 on run 50; run 53 |
 | Partition slew and clock slew | 0.32 ns, 60 ps | 13 to 25 pins on the scan enable's buffer chain up to 0.341 ns (SS) and 0.360 ns (FF); clock slew passes | partition sign-off run 12 |
 | Partition IR drop | at most 0.5% | passes | partition sign-off run 12 |
 | Partition power | report | 204.48 mW | partition sign-off run 12 |
@@ -86,15 +95,15 @@ figure names the run that made it.
 | Partition outline | at most 49,000 um2 | 48,490 um2 | partition sign-off run 12 (goal passes) |
 | Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off run 12 |
 | Scan shift through every chain | pass | partition: 4 chains, 8,954 flops, pass on `6_final`, planted faults fail; top: 6 chains (four through the partitions, 8,952 to 8,956 long), pass on run 52's `6_final` (5,495 s) | `make scan-shift`, runs 50 and 52 |
-| Top setup and hold after the tree, placement parasitics | 0 | setup -0.8 ps, hold +9.7 ps | run 52, `4_cts` |
-| Top setup and hold at global route | 0 | setup +15.2 ps (TNS 0), hold +9.4 ps (input-port paths 35 ps, partition-output paths 30 ps plus each output's gap, other partition and macro paths 80 ps), no overflow | run 52, `5_1_route` |
-| Top detailed-route markers | 0 | 13 after 10 passes (12 in the output stage by its clock gates, 1 at the south edge) | run 52, `5_2_route` |
-| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +47.9 ps, hold +3.1 ps (flow report); sign-off reads setup +32.8 ps, hold +3.1 ps | run 52, `6_final`; top sign-off on run 52 |
-| Top slew | 0.32 ns | 81 pins over, up to 0.440 ns, at the output queue's data inputs of bits 18 to 22 | run 52, `6_final` report |
-| Top outline | at most 254,000 um2 | 251,236 um2 (734.994 by 341.820 um) | top sign-off on run 52 |
-| Top static IR drop | at most 1.5% (the top's share of 2%) | passes: VDD 0.79%, VSS 1.04%, at the 5,254 and 4,608 feed points written from run 52's grid | top sign-off on run 52 |
-| Top power | report | 848.48 mW with the four partitions | top sign-off on run 52 |
-| Top DRC, LVS, sign-off timing | sign-off | `SIGNOFF FAIL`, 23 checks passed (slack, clocks, crossings, ir, goals among them); routing (13 markers), DRC (5 errors at the same markers), LVS (1 short of VDD) and electrical (81 slew pins) fail, each on a pending row; the partition's level open | top sign-off on run 52 |
+| Top setup and hold after the tree, placement parasitics | 0 | setup +11.7 ps, hold +9.6 ps | run 54, `4_cts` |
+| Top setup and hold at global route | 0 | setup +9.3 ps (TNS 0), hold +9.8 ps (input-port paths 35 ps, partition-output paths 30 ps plus each output's gap, other partition and macro paths 80 ps), no overflow | run 54, `5_1_route` |
+| Top detailed-route markers | 0 | 0 after 7 passes | run 54, `5_2_route` |
+| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +14.9 ps, hold +2.9 ps (flow report); sign-off reads setup +11.3 ps, hold +2.9 ps, both modes, every corner | run 54, `6_final`; top sign-off on run 54 |
+| Top slew | 0.32 ns | no pin over; worst 0.234 ns (SS) | top sign-off on run 54 |
+| Top outline | at most 254,000 um2 | 251,236 um2 (734.994 by 341.820 um) | top sign-off on run 54 |
+| Top static IR drop | at most 1.5% (the top's share of 2%) | passes: VDD 0.79%, VSS 1.04%, at the 5,254 and 4,608 feed points, which `make decoder-bumps` writes unchanged from run 54's grid | top sign-off on run 54 |
+| Top power | report | 849.06 mW with the four partitions | top sign-off on run 54 |
+| Top DRC, LVS, sign-off timing | sign-off | `SIGNOFF FAIL`, 24 checks passed (slack, electrical items, clocks, crossings, ir, goals among them); no routing marker, DRC error or LVS short; routing, DRC, LVS and electrical failed only on run 52's pending rows, under which nothing failed (removed since); the partition's level open | top sign-off on run 54 (recorded) |
 | Flat timing, top with four routed partitions | 0 | func: setup -22.6 ps (SS, partition 1's own miss), +187.5 ps (FF); hold -3.2 ps (SS, scan_in[0] into partition 0) and -1.0 ps (FF, inside partition 0); shift not run on these runs | `scripts/flat_timing.py`, run 52 with run 50 |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 
@@ -110,7 +119,7 @@ the locked 52,000). Nothing was padded or cut.
 Known misses and weaknesses, each with its figure:
 
 * Partition setup: -22.6 ps extracted (TNS -0.62 ns, 86 endpoints, run
-  50, no ECO round). `ring/read_data[19][5]` launches at 424.5 ps and
+  50). `ring/read_data[19][5]` launches at 424.5 ps and
   `bank/gen_lane[36].accumulator/sum[12]` captures at 342.8 ps, through
   the assembly's rotation: clock skew, as in earlier runs. Hold: -3.3 ps
   (SS) to -5.4 ps (FF) at the scan input path from `scan_in[3]`, in both
@@ -118,16 +127,14 @@ Known misses and weaknesses, each with its figure:
 * Partition slew: the scan enable's buffer chain (`load_slew3199` to
   `load_slew3232`, each driving 11 to 37 pins) leaves 13 to 25 pins
   over 0.32 ns (up to 0.360 ns at FF), in both modes. The flow repairs
-  slew up to global route, whose estimates left these under its margin;
-  an ECO round on the routed database reroutes every net (about the
-  detailed route's 1 h 50 min) and was not run.
-* Top markers: run 52's detailed route left 13 markers after 10 passes,
-  12 of them in the output stage beside its clock gates. No marker ECO
-  was run.
-* Top slew: five output-queue data nets (bits 18 to 22, 16 D pins each)
-  read up to 0.440 ns extracted. They run from the response stage round
-  partition 3 and are among the nets that span a partition and skip the
-  first slew repair at global route.
+  slew up to global route, whose estimates left these under its margin.
+* The ECO round on the partition (run 53) sized its clock pads, setup
+  repair and hold buffers on run 50's wiring and then routed every net
+  again: hold came to -0.7 ps, but setup fell to -68.0 ps and 74 pins
+  went over the slew limit, and the round is not kept. A round that
+  reroutes only the nets it touches has not been tried on this layout,
+  and an earlier one on run 46 was stopped in its first routing pass
+  (1,378,056 violations).
 * Flips of errors at random positions land by the deadline at the
   rated rate, up to 192 a row, with one, two and three root engines
   (`make bench-engines`, density run). Flips crowded into the words of
