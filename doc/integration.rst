@@ -21,24 +21,25 @@ registers in the Spurrite-FEC interface. This document gives what the
 framer around the block must provide, and what it can rely on. Each
 measured figure names the run that made it. The runs are those of
 ``runs/README.rst``. The layout on record is partition run 50 (commit
-c891197) and top run 52, which was built on run 50's views. Partition
-sign-off run 12 is the partition's sign-off run on run 50.
+c891197) and top run 54 (commit 01fc1e0), which was built on run 50's
+views. Partition sign-off run 12 is the partition's sign-off run on run
+50.
 
 The block is not signed off. Partition sign-off run 12 ended in
 ``SIGNOFF FAIL`` on the partition's setup (-22.6 ps), its hold (-5.4 ps,
 on one path from the scan input ``scan_in[3]``) and the slew of its scan
 enable's nets (up to 0.360 ns against 0.32 ns). The top's sign-off run
-on run 52 ended in ``SIGNOFF FAIL`` with 23 checks passed. Its timing
-passes in both modes (setup +32.8 ps, hold +3.1 ps), and crossings,
-clocks, the drop and the outline goal pass. It failed on 13 routing
-markers, 11 of them at the output stage near (710, 125) um and 2 at
-``scan_in[0]``, with 3 shorts to VDD that LVS also finds, on 5 DRC
-markers at the output stage, on 81 pins over the slew limit (worst 0.440
-ns at bits 18 to 22 of the output stage's response queue), and on the
-partition's level. Flat timing of run 52 with run 50 in the functional
-mode reads the partitions' own misses (setup -22.6 ps, hold -3.2 ps slow
-and -1.0 ps fast); the shift mode was not run on these runs. The release
-notes list each open item with its figure.
+on run 54 ended in ``SIGNOFF FAIL`` with 24 checks passed. Its timing
+passes in both modes at every corner (setup +11.3 ps, hold +2.9 ps), and
+crossings, clocks, the drop and the outline goal pass. It finds no
+routing marker, no DRC error, no LVS short and no pin over the slew
+limit. The routing, DRC, LVS and electrical checks failed only on
+pending rows of run 52 under which nothing fails any more, and these
+rows have been removed. The check of the levels stays open while the
+partition's own sign-off run fails. Flat timing of run 52 with run 50 in
+the functional mode reads the partitions' own misses (setup -22.6 ps,
+hold -3.2 ps slow and -1.0 ps fast); the shift mode was not run on these
+runs. The release notes list each open item with its figure.
 
 2. Clocks
 =========
@@ -63,17 +64,17 @@ at 100 MHz (``constraints/fec_decoder.shift.sdc``).
 The port budgets of section 4 are referred to the clock at the block's
 port registers, at the register nearest their mean arrival. The
 framer's registers on these ports must be clocked in step with that
-arrival, which the top's sign-off run on run 52 read as below.
+arrival, which the top's sign-off run on run 54 read as below.
 
 ========= ============ ============ ============
 Clock     SS (ns)      TT (ns)      FF (ns)
 ========= ============ ============ ============
-core_clk  1.104        0.823        0.666
-rx_clk    0.261        0.195        0.157
+core_clk  1.090        0.813        0.659
+rx_clk    0.262        0.195        0.157
 ========= ============ ============ ============
 
-The port registers of each clock stand within 16.5 ps (``core_clk``) and
-16.4 ps (``rx_clk``) of that mean at the slow corner, against the
+The port registers of each clock stand within 25.2 ps (``core_clk``) and
+8.2 ps (``rx_clk``) of that mean at the slow corner, against the
 sign-off limit of 5% of the period (same run).
 
 3. Resets
@@ -123,25 +124,25 @@ not change while the clocks run.
 The budgets come from ``constraints/fec_decoder.func.sdc``. Every input
 is taken as driven by a ``BUFx4_ASAP7_75t_L`` and every output as loaded
 with 5 fF. The table below gives the budget of each interface and the
-worst slack that it met in the top's sign-off run on run 52, extracted,
+worst slack that it met in the top's sign-off run on run 54, extracted,
 in functional mode (setup at SS, hold at FF).
 
 =================== ============== ============================= ============ ============
 Interface           Clock          Budget (outside the block)    Setup slack  Hold slack
 =================== ============== ============================= ============ ============
-``rx_valid``,       ``rx_clk``     input delay 500 ps max, 0 min 353.0 ps     28.1 ps
+``rx_valid``,       ``rx_clk``     input delay 500 ps max, 0 min 358.2 ps     26.2 ps
 ``rx_sor``,
 ``rx_type``,
 ``rx_data``
-``out_valid``,      ``core_clk``   output delay 365 ps max,      319.7 ps     39.8 ps
+``out_valid``,      ``core_clk``   output delay 365 ps max,      310.8 ps     39.2 ps
 ``out_sor``,                       0 min
 ``out_type``,
 ``out_data``
-``alarm_``          ``core_clk``   output delay 455 ps max,      121.3 ps     142.3 ps
+``alarm_``          ``core_clk``   output delay 455 ps max,      172.2 ps     112.9 ps
 ``uncorrectable``                  0 min
-``core_rst_n``,     none           at most 900 ps to the         375.0 ps     not timed
+``core_rst_n``,     none           at most 900 ps to the         359.8 ps     not timed
 ``rx_rst_n``                       synchronizers, no hold
-``scan_*``          clock of its   half the period each way      32.8 ps      14.8 ps
+``scan_*``          clock of its   half the period each way      11.3 ps      26.6 ps
                     chain
 =================== ============== ============================= ============ ============
 
@@ -207,7 +208,7 @@ stream. A row leaves only as later rows arrive, so a stream that stops
 holds its last 40 rows inside. The framer must keep sending rows to push
 them out. The figures measured by the top-level bench's ``workload`` run
 (60 rows at an input bit error ratio of 4e-3, one beat in every receive
-cycle, RTL of commit c891197) in the top's sign-off run on run 52 are
+cycle, RTL of commit c891197) in the top's sign-off run on run 54 are
 listed below.
 
 ========================================== ============ ============
@@ -224,7 +225,7 @@ lost beats                                 0            0
 8.1 Outline and pins
 --------------------
 
-The top on record (run 52) is 734.994 um by 341.820 um. The four
+The top on record (run 54) is 734.994 um by 341.820 um. The four
 partitions, each 156.168 um by 310.500 um (run 50's LEF), stand in a row
 at y = 23.808 um, from x = 42.144 um in steps of 168.144 um, so the
 channels between them are 11.976 um wide. The stream input pins are on
@@ -243,7 +244,7 @@ tall, one in every 24.0 um, starting 1.08 um above each partition's
 south edge (``flow/iteration/settings.tcl``). The top blocks the same
 heights on M6 across the whole die for its own signals and supplies
 (``flow/decoder/settings.tcl`` and ``flow/decoder/macros.tcl``). The
-table below gives the bands of run 52 in die coordinates. Each runs
+table below gives the bands of run 54 in die coordinates. Each runs
 from x = 0 to x = 734.994 um.
 
 ===== ==================== ===== ====================
@@ -269,13 +270,13 @@ Count                                     Free tracks      Run
 ========================================= ================ =====================
 over one partition, its LEF alone         1,638 of 4,851   run 50
                                           (33.8%)
-across the full width, the top's routed   1,625 of 1,625   run 52, with run 50's
+across the full width, the top's routed   1,625 of 1,625   run 54, with run 50's
 layout with the partitions' LEF                            LEF
 ========================================= ================ =====================
 
 The first count is that of ``scripts/m6_free.py`` on the partition's
 LEF, in 13 bands. The second is that of ``scripts/band_free.py`` on the
-routed DEF of run 52, with the M6 wires and vias of every top-level net
+routed DEF of run 54, with the M6 wires and vias of every top-level net
 and of the supply grid, and each partition's M6 shapes from run 50's
 LEF. The abstract alone is counted on tracks from half a pitch above
 its south edge, on which 126 fit in each band, which is why the LEF
@@ -324,8 +325,9 @@ to the top's signals that cross them (specification, section 7.2). In
 every other M7 column a stub stays from each via onto a partition's M6
 supply pin to the nearest via up to an M8 strap of the same net, and
 the other vias of the strap over the partition are removed. The columns
-in between keep no M7 supply metal over a partition. Run 52's grid
-stage cut 114 straps and kept 2,128 stubs:
+in between keep no M7 supply metal over a partition. The grid stage of
+run 52, on the same die, grid settings and partition LEF as run 54, cut
+114 straps and kept 2,128 stubs:
 
 .. code-block:: text
 
@@ -338,9 +340,10 @@ The drop figures assume one bump of each rail every 40 um in both
 directions, each with a 16 um pad that joins every M9 strap of its net
 under it. ``signoff/fec_decoder.bumps.toml`` holds the feed points,
 which ``flow/decoder/bumps.tcl`` writes from the grid. Written from run
-52's grid, it holds 5,254 points on VDD and 4,608 on VSS. The chip's
-bump plan must feed the block at least this densely, or the drop below
-does not hold.
+52's grid, which run 54 keeps, it holds 5,254 points on VDD and 4,608 on
+VSS, and the top's sign-off run on run 54 feeds the rails there. The
+chip's bump plan must feed the block at least this densely, or the drop
+below does not hold.
 
 The limit of 2% per rail is shared out between the levels, since their
 drops add: 0.5% to the partition and 1.5% to the top (specification,
@@ -350,17 +353,18 @@ sign-off.
 ======= ======================= ======================= ============ ========================
 Rail    Partition (0.5%)        Top (1.5%)              Sum (2%)     Runs
 ======= ======================= ======================= ============ ========================
-VDD     0.36% (2.54 mV)         0.79% (5.54 mV)         1.15%        partition sign-off run
+VDD     0.36% (2.54 mV)         0.79% (5.55 mV)         1.15%        partition sign-off run
                                                                      12 on run 50, top's
-                                                                     sign-off run on run 52
-VSS     0.35% (2.48 mV)         1.04% (7.25 mV)         1.39%        the same
+                                                                     sign-off run on run 54
+VSS     0.35% (2.48 mV)         1.04% (7.26 mV)         1.39%        the same
 ======= ======================= ======================= ============ ========================
 
 The top's worst point is at the high register file,
-``u_rx_fifo/u_regfile_high`` at (6.34, 187.8) um, on both rails. The
-partition's worst points are both at macro ``ring/gen_macro[11]``, near
-(146.7, 288.6) um on VDD and (146.7, 288.2) um on VSS. The sum is an
-upper bound, since the two levels' worst points lie in different places.
+``u_rx_fifo/u_regfile_high``, at (6.34, 187.8) um on VDD and at
+(6.34, 187.4) um on VSS. The partition's worst points are both at macro
+``ring/gen_macro[11]``, near (146.7, 288.6) um on VDD and (146.7, 288.2)
+um on VSS. The sum is an upper bound, since the two levels' worst points
+lie in different places.
 Both rest on the SRAMs' abstract, typical-only views, so they are
 estimates.
 
@@ -380,10 +384,10 @@ Macro                  Count  Size (um)     Stated power  Place
 ``scripts/no_256x128.py`` found the withdrawn ``fakeram_256x128`` in no
 netlist or DEF of run 50 (``1_synth.v``, ``6_final.v`` and
 ``6_final.def``), nor in run 52's (``1_synth.v``, ``6_final.v`` and
-``6_final.def``). The power measured at sign-off is broken down below.
-The top's figure is for the ``workload`` run's activity at the typical
-corner, with each partition at its own run's figure, which is for the
-partition bench's ``latency`` run.
+``6_final.def``). It has not been run on run 54. The power measured at
+sign-off is broken down below. The top's figure is for the ``workload``
+run's activity at the typical corner, with each partition at its own
+run's figure, which is for the partition bench's ``latency`` run.
 
 ======================================== ============ ==============================
 Part                                     Power (mW)   Run
@@ -393,11 +397,11 @@ one partition                            204.5        partition sign-off run 12 
   20 macros, stated                      100.0
   20 macros, Liberty                     63.2
   standard cells                         41.2
-four partitions                          818.0        top's sign-off run on run
-                                                      52
+four partitions                          817.9        top's sign-off run on run
+                                                      54
 two register files, stated and Liberty   19.1         the same
-top's own standard cells                 11.4         the same
-whole block                              848.5        the same
+top's own standard cells                 12.0         the same
+whole block                              849.1        the same
 ======================================== ============ ==============================
 
 The macro figures rest on abstract, typical-only views, so the power
