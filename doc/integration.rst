@@ -36,10 +36,10 @@ routing marker, no DRC error, no LVS short and no pin over the slew
 limit. The routing, DRC, LVS and electrical checks failed only on
 pending rows of run 52 under which nothing fails any more, and these
 rows have been removed. The check of the levels stays open while the
-partition's own sign-off run fails. Flat timing of run 52 with run 50 in
-the functional mode reads the partitions' own misses (setup -22.6 ps,
-hold -3.2 ps slow and -1.0 ps fast); the shift mode was not run on these
-runs. The release notes list each open item with its figure.
+partition's own sign-off run fails. Flat timing of run 54 with run 50
+reads the partitions' own misses in the functional mode (setup -22.6 ps
+slow, hold -1.0 ps fast) and meets both in the shift mode (setup
++539.9 ps, hold +0.1 ps). The release notes list each open item with its figure.
 
 2. Clocks
 =========
@@ -382,9 +382,7 @@ Macro                  Count  Size (um)     Stated power  Place
 ====================== ====== ============= ============= ==========================
 
 ``scripts/no_256x128.py`` found the withdrawn ``fakeram_256x128`` in no
-netlist or DEF of run 50 (``1_synth.v``, ``6_final.v`` and
-``6_final.def``), nor in run 52's (``1_synth.v``, ``6_final.v`` and
-``6_final.def``). It has not been run on run 54. The power measured at
+stage database, netlist or DEF of run 50 or run 54 (36 files). The power measured at
 sign-off is broken down below. The top's figure is for the ``workload``
 run's activity at the typical corner, with each partition at its own
 run's figure, which is for the partition bench's ``latency`` run.

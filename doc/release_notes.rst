@@ -85,19 +85,20 @@ M6 tracks free across the top             one third over each       1,625 of 1,6
                                           partition                 33.5% of the 4,851 over a        (``scripts/band_free.py``)
                                                                     partition's height
 SLVT cells                                at most 25%               partition 3.1% (2,350 of         ``scripts/slvt_share.py`` on the
-                                                                    76,797), top 1.6% (356 of        ``6_final.v`` of runs 50 and 52
-                                                                    22,002), not run on run 54
+                                                                    76,797), top 1.7% (376 of        ``6_final.v`` of runs 50 and 54
+                                                                    22,577)
 static IR drop per rail                   2%, 0.5% partition and    VDD 0.36% + 0.79% = 1.15%,       partition sign-off run 12 on run
                                           1.5% top                  VSS 0.35% + 1.04% = 1.39%        50, top's sign-off run on run 54
-withdrawn macro in netlists and DEF       none                      none on runs 50 and 52, not run  ``scripts/no_256x128.py``
-                                                                    on run 54
+withdrawn macro in netlists and DEF       none                      none on runs 50 and 54 (36       ``scripts/no_256x128.py``
+                                                                    files)
 partition routing                         no marker                 0 markers, DRC clean             run 50, partition sign-off run 12
 top routing                               no marker                 0 markers, no DRC error, no LVS  top's sign-off run on run 54
                                                                     short
 top signal slew                           0.32 ns                   no pin over, worst 0.234 ns (SS) top's sign-off run on run 54
-flat timing across the hierarchy          0 ps                      func: setup -22.6 ps, hold       ``scripts/flat_timing.py``, run 52
-                                                                    -3.2 ps (slow), -1.0 ps (fast),  with run 50, functional mode
-                                                                    open
+flat timing across the hierarchy          0 ps                      func: setup -22.6 ps (slow),     ``scripts/flat_timing.py``, run 54
+                                                                    hold -1.0 ps (fast), open;       with run 50, both modes, both
+                                                                    shift: setup +539.9 ps, hold     corners
+                                                                    +0.1 ps (fast), met
 ========================================= ========================= ================================ ===================================
 
 The top's timing, drop and power figures rest on run 50's partition
@@ -131,9 +132,10 @@ partition signal slew                13 pins (SS), 14 (TT) and 25 (FF) over 0.32
                                      nets under its margin on the router's estimates (the same run).
 levels                               the top's sign-off reads the partition's level, whose own run ended
                                      in FAIL
-flat timing                          functional mode, run 52 with run 50: setup -22.6 ps (slow) and hold
-                                     -3.2 ps (slow) and -1.0 ps (fast), each a partition's own miss; the
-                                     shift mode was not run on these runs
+flat timing                          run 54 with run 50: in the functional mode setup -22.6 ps (slow,
+                                     the partitions' own miss into the syndrome bank) and hold -1.0 ps
+                                     (fast, inside partition 2, ``ring/gen_macro[3].flip_select`` into
+                                     ``ring/gen_macro[3].address[2]``); the shift mode meets both
 ==================================== ===================================================================
 
 4. What was run
@@ -171,10 +173,10 @@ early sign-off                       both levels, in CI
 access table checker                 good and bad tables, in CI
 ring protocol model                  ``make model``, outside CI
 own checks                           ``scripts/m6_free.py`` on run 50's LEF, ``scripts/slvt_share.py``
-                                     on the ``6_final.v`` of runs 50 and 52, ``scripts/no_256x128.py``
-                                     on run 50's ``1_synth.v``, ``6_final.v`` and ``6_final.def`` and on
-                                     run 52's, ``scripts/band_free.py`` on run 54's ``6_final.def`` with
-                                     run 50's LEF, each passing
+                                     and ``scripts/utilization.py`` on the final results of runs 50 and
+                                     54, ``scripts/no_256x128.py`` on every stage's database, netlist and
+                                     DEF of runs 50 and 54 (36 files), ``scripts/band_free.py`` on run
+                                     54's ``6_final.def`` with run 50's LEF, each passing
 scan shift simulation                every chain of the partition on run 50's ``6_final.odb`` (4 chains,
                                      8,954 scan flops, pass, ``runs/thirteenth_routing.rst``, section 4)
                                      and of the top on run 52's (6 chains, pass, section 10)
@@ -188,12 +190,10 @@ all.
 
 * CI does not run the scan shift simulation: the top's on run 52 took
   5,495 s on one thread.
-* Flat timing across the hierarchy (``scripts/flat_timing.py``) was run
-  on run 52 with run 50 in the functional mode only, not in shift.
-* ``make own-checks`` was not run as a whole on runs 50, 52 and 54. Only
-  the checks listed in section 4 were. On run 54 only
-  ``scripts/band_free.py`` was run, so the top's SLVT share and
-  withdrawn-macro check rest on run 52.
+* ``make own-checks`` was not run as a whole on runs 50 and 54. Each of
+  its checks was run on its own as section 4 lists, ``scripts/m6_free.py``
+  on run 50's LEF and the four-state simulation on the RTL before this
+  layout.
 * The four-state simulation in which no control output is unknown after
   reset runs on the RTL only, not on the netlists.
 * No ECO round was run at the top, and the partition's round of run 53

@@ -206,3 +206,26 @@ at FF). ``make decoder-bumps`` on run 54's grid writes the same 5,254
 VDD and 4,608 VSS feed points as on run 52's. ``make own-band-free`` on
 run 54's DEF: ``band_free: PASS, 1625 of 1625 M6 tracks free in 13
 bands across the die``.
+
+6. Flat timing of run 54 with run 50
+====================================
+
+``scripts/flat_timing.py`` on run 54's top netlist and parasitics with
+run 50's partition netlist and parasitics, one mode and corner at a
+time (20 GB each, run one after another beside the scan shift):
+
+.. code-block:: text
+
+   func   slow          -22.6          9.6
+   func   fast          179.9         -1.0
+   shift  slow          539.9         20.9
+   shift  fast          712.4          0.1
+
+The functional misses are the partition's own: the skew into
+``bank/gen_lane[36].accumulator/sum[12]`` (-22.6 ps in partitions 0,
+1 and 2 alike) and ``ring/gen_macro[3].flip_select`` into
+``ring/gen_macro[3].address[2]`` inside partition 2 (-1.0 ps), the
+worst paths of their corners (setup TNS -2.49 ns over the four
+partitions, hold TNS -3.9 ps); the report lists only the worst few
+endpoints of each clock, so the other failing endpoints were not read
+one by one. The shift mode, not run on run 52, meets both corners.

@@ -38,12 +38,15 @@ run 50 (run 53) took hold to -0.7 ps but setup to -68.0 ps and slew to
 
 The top's recorded sign-off run on run 54 ended in `SIGNOFF FAIL` with
 24 checks passed: slack (setup +11.3 ps, hold +2.9 ps in both modes at
-every corner), electrical (no pin over the slew limit), clocks,
-crossings, the drop (VDD 0.79%, VSS 1.04%) and the outline goal among
-them. Its routing, DRC and LVS checks find no marker, error or short.
-Those checks and electrical failed only on the pending rows of run 52
+every corner), clocks, crossings, the drop (VDD 0.79%, VSS 1.04%) and
+the outline goal among them. No pin is over the slew limit, and its
+routing, DRC and LVS checks find no marker, error or short. Those four
+checks failed only on the pending rows of run 52
 under which nothing failed any more (removed since), and its levels
-check is open, since the partition's own run is `FAIL`.
+check is open, since the partition's own run is `FAIL`. Flat timing of
+run 54 with run 50 meets the shift mode at both corners and fails the
+functional mode only on the partition's own misses (setup -22.6 ps
+slow, hold -1.0 ps fast).
 
 The RTL is that of commit c891197. It decodes the CI-BCH thesis's
 interleave with the upper half in source-row order and each of its bits
@@ -103,8 +106,8 @@ figure names the run that made it.
 | Top outline | at most 254,000 um2 | 251,236 um2 (734.994 by 341.820 um) | top sign-off on run 54 |
 | Top static IR drop | at most 1.5% (the top's share of 2%) | passes: VDD 0.79%, VSS 1.04%, at the 5,254 and 4,608 feed points, which `make decoder-bumps` writes unchanged from run 54's grid | top sign-off on run 54 |
 | Top power | report | 849.06 mW with the four partitions | top sign-off on run 54 |
-| Top DRC, LVS, sign-off timing | sign-off | `SIGNOFF FAIL`, 24 checks passed (slack, electrical items, clocks, crossings, ir, goals among them); no routing marker, DRC error or LVS short; routing, DRC, LVS and electrical failed only on run 52's pending rows, under which nothing failed (removed since); the partition's level open | top sign-off on run 54 (recorded) |
-| Flat timing, top with four routed partitions | 0 | func: setup -22.6 ps (SS, partition 1's own miss), +187.5 ps (FF); hold -3.2 ps (SS, scan_in[0] into partition 0) and -1.0 ps (FF, inside partition 0); shift not run on these runs | `scripts/flat_timing.py`, run 52 with run 50 |
+| Top DRC, LVS, sign-off timing | sign-off | `SIGNOFF FAIL`, 24 checks passed (slack, clocks, crossings, ir, goals among them); no routing marker, DRC error, LVS short or slew pin over; routing, DRC, LVS and electrical failed only on run 52's pending rows, under which nothing failed (removed since); the partition's level open | top sign-off on run 54 (recorded) |
+| Flat timing, top with four routed partitions | 0 | func: setup -22.6 ps (SS, the partitions' own miss into the syndrome bank), +179.9 ps (FF); hold +9.6 ps (SS) and -1.0 ps (FF, inside partition 2); shift: setup +539.9 ps (SS), +712.4 ps (FF); hold +20.9 ps (SS), +0.1 ps (FF) | `scripts/flat_timing.py`, run 54 with run 50 |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 
 The partition is well over its estimate of 26,000 cells with
