@@ -189,7 +189,8 @@ The checks below were not run on the databases on record, or not at
 all.
 
 * CI does not run the scan shift simulation: the top's on run 52 took
-  5,495 s on one thread.
+  5,495 s on one thread. It had not finished on run 54 when these notes
+  were written, so the top's chains are known to shift on run 52 only.
 * ``make own-checks`` was not run as a whole on runs 50 and 54. Each of
   its checks was run on its own as section 4 lists, ``scripts/m6_free.py``
   on run 50's LEF and the four-state simulation on the RTL before this

@@ -97,7 +97,7 @@ figure names the run that made it.
 | Partition cells | about 26,000 | 65,451 at synthesis, 76,797 placed | partition sign-off run 12 |
 | Partition outline | at most 49,000 um2 | 48,490 um2 | partition sign-off run 12 (goal passes) |
 | Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off run 12 |
-| Scan shift through every chain | pass | partition: 4 chains, 8,954 flops, pass on `6_final`, planted faults fail; top: 6 chains (four through the partitions, 8,952 to 8,956 long), pass on run 52's `6_final` (5,495 s) | `make scan-shift`, runs 50 and 52 |
+| Scan shift through every chain | pass | partition: 4 chains, 8,954 flops, pass on `6_final`, planted faults fail; top: 6 chains (four through the partitions, 8,952 to 8,956 long), pass on run 52's `6_final` (5,495 s), not finished on run 54 | `make scan-shift`, runs 50 and 52 |
 | Top setup and hold after the tree, placement parasitics | 0 | setup +11.7 ps, hold +9.6 ps | run 54, `4_cts` |
 | Top setup and hold at global route | 0 | setup +9.3 ps (TNS 0), hold +9.8 ps (input-port paths 35 ps, partition-output paths 30 ps plus each output's gap, other partition and macro paths 80 ps), no overflow | run 54, `5_1_route` |
 | Top detailed-route markers | 0 | 0 after 7 passes | run 54, `5_2_route` |
