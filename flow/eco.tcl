@@ -51,15 +51,27 @@ proc instance_places {block} {
   return $places
 }
 
+# A cell's name without its threshold-voltage suffix: the kit's L, R and
+# SL twins of a cell share one layout, pins included, so a swap between
+# them leaves the wiring valid
+proc vt_stem {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} stem
+  return $stem
+}
+
 # Signal nets of the instances that are new or whose master or place
-# changed since BEFORE
+# changed since BEFORE; a swap to a threshold-voltage twin in place
+# touches no net
 proc touched_nets {block before} {
   set nets [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now  [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location orient
+      if {[lrange $now 1 2] eq [list $location $orient] && [vt_stem [lindex $now 0]] eq [vt_stem $master]} {
+        continue
+      }
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -69,6 +81,42 @@ proc touched_nets {block before} {
     }
   }
   return $nets
+}
+
+# The detailed placer moves only the cells that a round added: every
+# cell that stood before is LOCKED around it and gets its status back
+# after
+proc placer_lock {names} {
+  set block  [ord::get_db_block]
+  set status [dict create]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    dict set status $name [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  return $status
+}
+
+proc placer_unlock {status} {
+  set block [ord::get_db_block]
+  dict for {name value} $status {
+    [$block findInst $name] setPlacementStatus $value
+  }
+}
+
+proc round_placement {before} {
+  if {[info exists ::eco_lock_placement] && $::eco_lock_placement} {
+    set status [placer_lock [dict keys $before]]
+    detailed_placement
+    placer_unlock $status
+  } else {
+    detailed_placement
+  }
 }
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -83,7 +131,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set count  [llength [$block getInsts]]
   # The detailed placer must have run in the session before a buffer is
   # inserted (SIGFPE in insert_buffer otherwise, seen at global route)
-  detailed_placement
+  round_placement $before
   global_route -start_incremental
   # Where the settings ask for it, the register leaves that capture setup
   # misses get clock pads first (skew_pass.tcl), from the extracted slack
@@ -101,8 +149,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # partition, after the clock pads, the tool's first pass over 1,280
   # endpoints had changed nothing in 20 minutes
   set tns [expr {[info exists eco_repair_tns] ? [list -repair_tns $eco_repair_tns] : {}}]
+  # Where the settings name the moves, the repair makes those alone
+  # (vt_swap: threshold-voltage twins, which keep the wiring)
+  set moves [expr {[info exists eco_setup_moves] ? [list -sequence $eco_setup_moves] : {}}]
   if {[sta::worst_slack_cmd max] < 0 && (![info exists eco_setup_repair] || $eco_setup_repair)} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap {*}$tns
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap {*}$tns {*}$moves
+    timing_line "ECO: round $round, after the setup repair"
   }
   if {[info exists eco_hold_pass] && $eco_hold_pass} {
     # Hold is read after the clock pads and the setup repair, which both
@@ -112,7 +164,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
                    -slack_max $eco_hold_margin] {
       lappend hold_pins [get_property $end endpoint]
     }
-    lassign [hold_pass $hold_pins $eco_hold_margin $scan_hold_buffer $scan_hold_step eco${round}_hold] \
+    # The round's own hold buffer and step where the settings give them
+    set hold_buffer [expr {[info exists eco_hold_buffer] ? $eco_hold_buffer : $scan_hold_buffer}]
+    set hold_step   [expr {[info exists eco_hold_step] ? $eco_hold_step : $scan_hold_step}]
+    lassign [hold_pass $hold_pins $eco_hold_margin $hold_buffer $hold_step eco${round}_hold] \
       misses buffers
     puts [format "ECO: round %d, %d hold buffers on %d endpoints in one pass" $round $buffers $misses]
   } else {
@@ -130,6 +185,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[info exists eco_slew_buffer]} {
     slew_pass $eco_slew_buffer eco${round}_slew
   }
+  # Or, where the settings name a split buffer, one buffer for the sinks
+  # of each such net that stand beyond the reach (slew_pass.tcl)
+  if {[info exists eco_slew_split_buffer]} {
+    slew_split_pass $eco_slew_split_buffer $eco_slew_split_reach eco${round}_slew
+  }
+  timing_line "ECO: round $round, after the hold and slew passes"
   if {[info exists eco_repair_design] && $eco_repair_design} {
     estimate_parasitics -placement
     set before_design [llength [$block getInsts]]
@@ -137,7 +198,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts [format "ECO: round %d, %d cells added by slew repair" $round \
       [expr {[llength [$block getInsts]] - $before_design}]]
   }
-  detailed_placement
+  round_placement $before
 
   set nets  [touched_nets $block $before]
   set wires 0
@@ -205,7 +266,25 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # of wire over 70 um of half perimeter). The round is judged on the
   # router's parasitics before the detailed route, and stops where the
   # settings bound the setup slack there.
-  if {[info exists eco_reroute_all] && $eco_reroute_all} {
+  # Where the settings keep the guides, the nets that the round did not
+  # touch are routed again on their own guides from the stage's global
+  # route, and only the touched ones on new guides from the incremental
+  # route. The router then lays nearly the wires that the extracted
+  # slack was read on.
+  set keep_guides [expr {[info exists eco_keep_guides] && $eco_keep_guides}]
+  if {$keep_guides} {
+    set guided 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [llength [$net getGuides]] > 0} {
+        incr guided
+      }
+    }
+    puts [format "ECO: round %d, %d signal nets with guides" $round $guided]
+    if {$guided < [llength [$block getNets]] / 2} {
+      error "ECO: round $round, only $guided nets kept their guides"
+    }
+  }
+  if {[info exists eco_reroute_all] && $eco_reroute_all && !$keep_guides} {
     global_route -congestion_iterations $global_route_iterations -allow_congestion \
       -congestion_report_file $reports/5_4_eco_congestion_full.rpt -resistance_aware -verbose
     estimate_parasitics -global_routing
@@ -215,6 +294,30 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       error "ECO: round $round, setup below [set eco_route_setup_floor] ps after global route; the detailed route is not started"
     }
   }
+  # The detailed router routes every net that has guides, and the global
+  # router keeps those of the last stage's route in the database: with
+  # them, the round's router laid tracks for all 77,550 nets over their
+  # standing wiring and read 1,483,439 violations a third of the way
+  # through its first pass. Where the round keeps the wiring, only the
+  # nets that lost theirs keep guides. Kept so, the router still read
+  # 1,480,822 violations a third of the way through its first pass, all
+  # on the standing wiring (markers of a few nm on M3, one net each):
+  # the settings do not keep the wiring now.
+  if {!([info exists eco_reroute_all] && $eco_reroute_all)} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
+        continue
+      }
+      if {[llength [$net getGuides]] > 0} {
+        $net clearGuides
+        incr cleared
+      }
+    }
+    puts [format "ECO: round %d, guides cleared from %d nets whose wiring stands" $round $cleared]
+  }
+  # The database before the detailed route, for a route run again alone
+  write_db $stem.round$round.unrouted.odb
   detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
   puts "ECO: round $round, [count_violations $reports/5_4_eco_drc.rpt] routing violations"
   # The routed database is kept before fill, so that a later stop does

@@ -197,66 +197,48 @@ set detail_route_passes     8
 # margins in ps, and the detailed router's passes in each round. With
 # no rounds the stage passes the database on.
 #
-# Run 27, extracted, missed setup by 70.1 ps at 2,009 endpoints: the
-# register leaves that captured them read 436 to 486 ps, and with 5% of
-# on-chip variation on clock paths that part at the root, a tenth of
-# the insertion delay stands against each path. One round pads those
-# leaves from their extracted slack first (skew_pass.tcl, a BUFx8 about
-# 25 ps at the slow corner and under 14 ps at the fast), no further than
-# their own launch paths and their data pins' hold allow, and the clock
-# gates whose enables miss alike; then hold buffers in one pass at the
-# scan inputs and data pins that miss the margin, and slew repair (run
-# 27 had 14 pins over the limit). A first try of the round on run 27
-# (stopped) padded 169 leaves with 234 pads: setup went from -70.1 to
-# -48.4 ps (TNS -40.0 to -7.3 ns, worst at clock-gate enables) and hold
-# from -11.2 to -22.6 ps before the hold pass. The tool's setup repair
-# then changed nothing over its 1,280 endpoints in 20 minutes.
-# Run 46 (run 43 built again) took no round: see eco_reroute_all below.
-# Run 53 took one round on run 50, whose sign-off missed setup by
-# 22.6 ps, hold by 5.4 ps at FF (scan_in[3]) and slew on the scan
-# enable's buffer chain: 24 clock pads, 33 cells moved to a faster
-# threshold voltage by the setup repair (worst +10.4 ps on the old
-# wiring's parasitics), 936 hold buffers at a 10 ps margin and 14 slew
-# cells. With every net routed again it took hold to -0.7 ps (the
-# flow's report) but setup to -68.0 ps (TNS -1.16 ns,
-# stream/accumulate_high_select[35] into the holding copy of lane 59)
-# and slew to 74 pins up to 0.454 ns once extracted, since the repairs
-# were sized for wires that the new route replaced and its global route
-# takes no repair after it. The round is off, and run 50 stands.
-set eco_rounds              0
+# A round reads the extracted parasitics of the routed database: the
+# setup repair makes threshold-voltage swaps alone (vt_swap), whose
+# twins share one layout; hold buffers go in one pass at the pins under
+# the hold margin; the sinks of a net over the slew limit that stand
+# beyond a reach of its driver get a buffer of their own
+# (slew_pass.tcl). Only the new cells move (eco_lock_placement). Every
+# net loses its wiring (eco_reroute_all) and is routed again on its own
+# guides from the global-route stage, the new and touched nets on guides
+# from the round's incremental global route (eco_keep_guides), so that
+# the wires come back nearly where the slack was read. The detailed
+# router, run on the standing wiring of the untouched nets, read over a
+# million violations on that wiring in its first pass. A new global
+# route of every net lays wires for which the repairs were not sized.
+#
+# On run 50 the extracted setup slack is -22.6 ps at 86 endpoints
+# (ring/read_data[19][5] through the assembly into the bank's lane 36,
+# about 600 ps of LVT cells on the path), hold -6.5 ps at one scan input
+# (scan_in[3]) and -1.0 ps at another, and the scan enable's two
+# BUFx24 nets (35 and 36 SE pins, up to 40 um from the driver) read up
+# to 0.360 ns at the pins beyond 30 um. The hold buffer is the SLVT BUFx2, about 8 ps at the fast
+# corner: a port's buffer costs the top the same delay at the slow
+# corner on its setup to that port.
+set eco_rounds              1
 set eco_setup_margin        10
-set eco_hold_margin         10
-set eco_route_passes        8
-set eco_skew_pass           1
-set eco_skew_buffer         BUFx8_ASAP7_75t_L
-set eco_skew_step           25.0
-set eco_skew_fast_step      14.0
-set eco_skew_limit          3
-set eco_hold_pass           1
-set eco_repair_design       1
-# On run 27's extracted parasitics 5 nets drove the 14 pins over the
-# slew limit, which the resizer's estimates did not see (slew_pass.tcl)
-set eco_slew_buffer         BUFx12f_ASAP7_75t_L
-# The tool's setup repair follows the pads, on every endpoint under the
-# margin. On run 50, after 24 pads, 172 endpoints stood under it (worst
-# -9.1 ps, the bank's holding copy of lane 36), and the repair took
-# them to +10.4 ps in two minutes with 33 threshold-voltage swaps
 set eco_setup_repair        1
 set eco_repair_tns          100
-# The round's detailed route starts from the global router's guides for
-# every net, all wiring removed, which takes as long as the stage's own
-# (1 h 43 min on run 43). With only the touched nets' wiring removed
-# (1,160 nets, 277 cells added), run 46's round read 1,378,056
-# violations a third of the way through the router's first pass and was
-# stopped, as the top's round on run 28 had read 488,669.
+set eco_setup_moves         vt_swap
+set eco_skew_pass           0
+set eco_hold_pass           1
+set eco_hold_margin         3
+set eco_hold_buffer         BUFx2_ASAP7_75t_SL
+set eco_hold_step           8.0
+set eco_repair_design       0
+set eco_slew_split_buffer   BUFx8_ASAP7_75t_L
+set eco_slew_split_reach    20
+set eco_lock_placement      1
+set eco_route_passes        8
 set eco_reroute_all         1
+set eco_keep_guides         1
 # Nets that the stage's detailed route left a marker on lose their
 # wiring too
 set eco_marker_report       5_2_route_drc.rpt
-# The round stops before its detailed route where setup on the global
-# router's parasitics reads below this (ps): after the pads it read
-# -46.2 ps on the extracted ones
-set eco_route_setup_floor   -80
 
 # ==================================================================
 # Repair
