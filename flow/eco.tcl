@@ -170,7 +170,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     lassign [hold_pass $hold_pins $eco_hold_margin $hold_buffer $hold_step eco${round}_hold] \
       misses buffers
     puts [format "ECO: round %d, %d hold buffers on %d endpoints in one pass" $round $buffers $misses]
-  } else {
+  } elseif {![info exists eco_hold_repair] || $eco_hold_repair} {
     repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
       -max_buffer_percent $hold_buffer_percent -skip_pin_swap
   }
@@ -316,10 +316,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     puts [format "ECO: round %d, guides cleared from %d nets whose wiring stands" $round $cleared]
   }
-  # The database before the detailed route, for a route run again alone
-  write_db $stem.round$round.unrouted.odb
-  detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
-  puts "ECO: round $round, [count_violations $reports/5_4_eco_drc.rpt] routing violations"
+  # A round that only swapped threshold voltages left every wire valid
+  # and routes nothing
+  if {[dict size $nets] == 0 && !([info exists eco_reroute_all] && $eco_reroute_all)} {
+    puts "ECO: round $round, no net lost its wiring, no detailed route"
+  } else {
+    # The database before the detailed route, for a route run again alone
+    write_db $stem.round$round.unrouted.odb
+    detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+    puts "ECO: round $round, [count_violations $reports/5_4_eco_drc.rpt] routing violations"
+  }
   # The routed database is kept before fill, so that a later stop does
   # not lose the detailed route
   write_db $stem.round$round.routed.odb

@@ -263,33 +263,27 @@ set detail_route_passes     10
 
 # Timing repair on the routed and filled database (eco.tcl): rounds,
 # margins in ps, and the detailed router's passes in each round. With
-# no rounds the stage passes the database on. Run 26's top, routed
-# without one, kept setup +64.1 ps but missed hold by 28.2 ps (TNS
-# -117.4 ps) once extracted, and the router left 7 markers after 10
-# passes: one round puts hold buffers in one pass (hold_pass.tcl) on the
-# extracted parasitics and routes the touched nets, and its detailed
-# route takes up the markers.
+# no rounds the stage passes the database on.
 #
-# Run 28's round (242 hold buffers on 227 endpoints, 27 slew cells, 1,504
-# nets rerouted) was stopped: the detailed router's first pass read
-# 488,669 violations at 90% after 12 minutes, against 6,971 in the
-# whole first pass of the stage's own route. Its track assignment laid
-# 82,997 vertical wires, about as many as the stage's own (81,161): the
-# router routed every net that had a guide again, over the wiring that
-# the untouched nets kept. The round now removes every net's wiring and
-# routes all nets again on the guides (eco_reroute_all). It is off at
-# the top, whose hold is taken to the margin at global route instead
-# (Repair), since the round would route the whole top a second time.
-set eco_rounds              0
-set eco_hold_pass           1
-set eco_reroute_all         1
-
-# Slew is repaired in the round too, with the global-route stage's
-# margin: the top's first sign-off run (run 12) found 234 pins over the
-# 0.32 ns limit at the output queue's data inputs
-set eco_repair_design       1
+# The top's round makes threshold-voltage swaps alone (vt_swap), whose
+# twins share one layout, so that every wire stands and nothing is
+# routed again. It takes up setup that the routed partition's views
+# move after the top was routed on the partition's earlier views, such
+# as the delay of a hold buffer that the partition's own round puts
+# behind a scan input. It adds no hold buffer and no slew cell: the
+# top's hold and slew are repaired to their margins at global route
+# (Repair), since a round that adds cells must route every net of the
+# top again (the detailed router, run over the standing wiring of the
+# untouched nets, reads hundreds of thousands of violations on it).
+set eco_rounds              1
+set eco_setup_moves         vt_swap
 set eco_setup_margin        10
+set eco_hold_pass           0
+set eco_hold_repair         0
 set eco_hold_margin         10
+set eco_repair_design       0
+set eco_reroute_all         0
+set eco_lock_placement      1
 set eco_route_passes        8
 
 # ==================================================================
