@@ -173,6 +173,11 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 54   01fc1e0  fec_decoder    groute    +9.3     0          +9.8      0        n/m   n/m        fourteenth_routing.rst
 54   01fc1e0  fec_decoder    droute    n/m      n/m        n/m       n/m      0     n/m        fourteenth_routing.rst
 54   01fc1e0  fec_decoder    final     +14.9    0          +2.9      n/m      0     197,867    fourteenth_routing.rst
+55   8d10298  fec_iteration  eco       +10.5    0          -2.4      n/m      n/m   n/m        fifteenth_routing.rst
+55   8d10298  fec_iteration  droute    n/m      n/m        n/m       n/m      0     n/m        fifteenth_routing.rst
+55   8d10298  fec_iteration  final     +6.2     0          -0.8      n/m      0     24,867     fifteenth_routing.rst
+56   ba1f5bb  fec_decoder    eco       +10.5    0          +2.9      n/m      n/m   n/m        fifteenth_routing.rst
+56   ba1f5bb  fec_decoder    final     +13.8    0          +2.9      n/m      0     197,867    fifteenth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
@@ -220,6 +225,12 @@ round left out. Run 44 is run 43's placement with the chains stitched
 again by leaf after the tree; its global route was stopped after an
 hour in the setup repair. Run 45 is the top from run 36's tree with
 the band guides, on run 27's views, in a folder of its own.
+Run 55 is one ECO round on run 50's routed database (its eco row is
+after the swaps, hold buffers and slew buffers, the new cells
+unrouted), and run 56 one round of threshold-voltage swaps on run 54's
+routed database with run 55's views, which routed nothing; both were
+built with the stages before the round taken as they stood
+(``make -o``).
 
 2. Checks
 =========

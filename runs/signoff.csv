@@ -47,15 +47,15 @@ fec_iteration,bench_macro_busy_max_pct,26.39
 fec_iteration,bench_macro_busy_mean_pct,25.89
 fec_iteration,bench_macro_busy_min_pct,25.44
 fec_iteration,bench_ring_beats_per_cycle,0.8182
-fec_iteration,cell_area_um2,10606.5
+fec_iteration,cell_area_um2,10609.5
 fec_iteration,core_area_um2,47486.8
 fec_iteration,die_area_um2,48490.2
 fec_iteration,excepted_endpoints,0
 fec_iteration,exceptions,4
-fec_iteration,hold_slack_ns,-0.005351
+fec_iteration,hold_slack_ns,-0.000833
 fec_iteration,period_ns,0.909
-fec_iteration,power_mw,204.485
-fec_iteration,setup_slack_ns,-0.022635
+fec_iteration,power_mw,204.496
+fec_iteration,setup_slack_ns,0.006247
 fec_iteration,synth_cells,65451
 fec_iteration,timed_endpoints,39376
-fec_iteration,wire_length_um,807987
+fec_iteration,wire_length_um,808088
