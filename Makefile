@@ -180,7 +180,7 @@ EXTRA_fec_decoder_5_2_route := flow/route_util.tcl
 EXTRA_fec_iteration_5_3_fill := flow/route_util.tcl
 EXTRA_fec_decoder_5_3_fill := flow/route_util.tcl
 EXTRA_fec_iteration_5_4_eco := flow/extract.tcl flow/route_util.tcl flow/hold_pass.tcl flow/skew_pass.tcl flow/slew_pass.tcl
-EXTRA_fec_decoder_5_4_eco := flow/extract.tcl flow/route_util.tcl flow/hold_pass.tcl flow/skew_pass.tcl flow/slew_pass.tcl
+EXTRA_fec_decoder_5_4_eco := flow/extract.tcl flow/route_util.tcl flow/hold_pass.tcl flow/skew_pass.tcl flow/slew_pass.tcl flow/vt_apply.tcl
 EXTRA_fec_iteration_6_final := flow/extract.tcl
 EXTRA_fec_decoder_6_final := flow/extract.tcl
 

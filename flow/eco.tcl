@@ -320,7 +320,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # and routes nothing
   if {[dict size $nets] == 0 && !([info exists eco_reroute_all] && $eco_reroute_all)} {
     puts "ECO: round $round, no net lost its wiring, no detailed route"
+    set swaps_only 1
   } else {
+    set swaps_only 0
     # The database before the detailed route, for a route run again alone
     write_db $stem.round$round.unrouted.odb
     detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
@@ -333,5 +335,35 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_connect
   check_placement -verbose
 }
-
-write_db $::env(OUTPUT)
+# The incremental global route removes the wiring of every net whose
+# cell changed master, twins included: run 56's top, swapped so, lost
+# the wiring of the 14 nets of its ten swapped cells (the sign-off's
+# LVS found them open). A round that only swapped threshold voltages is
+# therefore applied again in a session of its own on the stage's input,
+# whose wiring stands, by the swap alone (vt_apply.tcl).
+if {[info exists swaps_only] && $swaps_only} {
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne [lindex [dict get $before $name] 0]} {
+      lappend swaps $name $master
+    }
+  }
+  set list_file $stem.vt_swaps.txt
+  set handle [open $list_file w]
+  foreach {name master} $swaps {
+    puts $handle "$name $master"
+  }
+  close $handle
+  puts [format "ECO: %d threshold-voltage swaps written to %s" [expr {[llength $swaps] / 2}] $list_file]
+  set ::env(VT_INPUT) $::env(INPUT)
+  set ::env(VT_SWAPS) $list_file
+  set ::env(VT_OUTPUT) $::env(OUTPUT)
+  puts [exec [info nameofexecutable] -no_init -no_splash -exit -threads 1 $::env(FLOW_DIR)/vt_apply.tcl 2>@1]
+} else {
+  write_db $::env(OUTPUT)
+}
