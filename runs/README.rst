@@ -178,6 +178,8 @@ Run  Commit   Level          Stage     WNS ps   TNS ps     Hold ps   Overflow DR
 55   8d10298  fec_iteration  final     +6.2     0          -0.8      n/m      0     24,867     fifteenth_routing.rst
 56   ba1f5bb  fec_decoder    eco       +10.5    0          +2.9      n/m      n/m   n/m        fifteenth_routing.rst
 56   ba1f5bb  fec_decoder    final     +13.8    0          +2.9      n/m      0     197,867    fifteenth_routing.rst
+57   bbf19f0  fec_decoder    eco       +10.5    0          +2.9      n/m      n/m   n/m        fifteenth_routing.rst
+57   bbf19f0  fec_decoder    final     +10.5    0          +2.9      n/m      0     197,867    fifteenth_routing.rst
 ==== ======== ============== ========= ======== ========== ========= ======== ===== ========== =============================
 
 Area is cells, taps and macros. The partition's 20 macros take
@@ -228,9 +230,10 @@ the band guides, on run 27's views, in a folder of its own.
 Run 55 is one ECO round on run 50's routed database (its eco row is
 after the swaps, hold buffers and slew buffers, the new cells
 unrouted), and run 56 one round of threshold-voltage swaps on run 54's
-routed database with run 55's views, which routed nothing; both were
-built with the stages before the round taken as they stood
-(``make -o``).
+routed database with run 55's views, which routed nothing but lost the
+wiring of the swapped cells' 14 nets; run 57 is the same round at
+commit bbf19f0, whose swaps keep the wiring. All three were built with
+the stages before the round taken as they stood (``make -o``).
 
 2. Checks
 =========

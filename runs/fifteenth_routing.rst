@@ -210,3 +210,71 @@ The two failing corners read the partition's own SRAM-input hold miss
 (``u_iteration0`` to ``u_iteration2``,
 ``ring/gen_macro[12].memory/macro/wd_in[21]``, -0.83 ps); setup meets
 in both modes at both corners.
+
+Partition sign-off run 14, the same command on the same layout with
+the pending file brought up to date:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed, 31 s
+         error run: the bench did not start: prlimit: failed to execute /var/cache/spurrite-fec/build/signoff/fec_iteration/mutants/bench0/test=groups.sh: Text file busy
+   OPEN  electrical   7 of 13 items passed, 804 s
+   OPEN  slack        34 of 36 items passed, 804 s
+   PASS  routing      5 of 5 items passed, 2331 s
+   SIGNOFF FAIL fec_iteration (not signed off): 25 passed; failed: mutants; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slack and electrical checks are open only on the two pending misses.
+The mutant check did not run: the operating system refused to start
+the bench script it had just written (``Text file busy``), in run 14
+and not in run 13 on the same commit and RTL, where it passed (2 of 2
+items). A check that cannot run fails, and run 14 stands as recorded.
+Partition sign-off run 15, the same command again:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 257 s
+   OPEN  electrical   7 of 13 items passed, 957 s
+   OPEN  slack        34 of 36 items passed, 958 s
+   PASS  routing      5 of 5 items passed, 2477 s
+   SIGNOFF OPEN fec_iteration (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check passes but slack and electrical, which are open on the two
+pending misses alone (hold -0.8 ps at FF, one slew pin).
+
+7. Run 56's swapped nets lost their wiring; top run 57
+=====================================================
+
+The top's sign-off run on run 56 (started with ``--record``) failed its
+LVS check after 1,338 s and was stopped, so that it wrote no record:
+
+.. code-block:: text
+
+   FAIL  lvs          5 of 7 items passed, 1338 s
+         fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS: on M2 at 717.054 111.897 um, on M2 at 721.056 151.083 um
+         fail opens: 14 of 23282 nets open: scan_in[0] (hold7025/A on M1 at 137.952 2.358 um does not reach port scan_in[0]), scan_in[3] (hold7021/A on M1 at 145.081 2.358 um does not reach port scan_in[3]), net7022 (hold7025/Y on M1 at 138.114 2.394 um does not reach hold5400/A), ... and 9 more
+
+The 14 open nets are those of the ten swapped cells. In run 56's final
+DEF ``net7022`` has no wiring, where run 54's routes it on M1 to M3:
+the incremental global route of the round's session removes the wiring
+of every net whose cell changed master, twins included. A plain
+OpenROAD session, which runs no global router, swapped a BUFx2 of the
+partition to its SLVT twin and kept both nets' wires. From commit
+bbf19f0 the top's round writes its swaps to a list and applies them
+in a session of its own to the stage's input, whose wiring stands
+(``flow/vt_apply.tcl``); run 57 is that round on run 54.
+
+Run 57, the top's ECO stage at commit bbf19f0 on run 54 with run 55's
+views:
+
+.. code-block:: text
+
+   ECO: round 1, before: setup WNS -17.5 ps, TNS -17.7 ps (slow), hold WNS 2.9 ps, TNS 0.0 ps (fast)
+   ECO: round 1, after the setup repair: setup WNS 10.5 ps, TNS 0.0 ps (slow), hold WNS 2.9 ps, TNS 0.0 ps (fast)
+   ECO: 10 threshold-voltage swaps written to build/fec_decoder/5_4_eco.vt_swaps.txt
+   ECO: 10 threshold-voltage swaps applied to build/fec_decoder/5_3_fill.odb, its wiring kept
+   Final: setup WNS 10.5 ps, TNS 0.0 ps (slow), hold WNS 2.9 ps, TNS 0.0 ps (fast)
+
+The NETS section of run 57's final DEF is the same as run 54's, line
+for line, and its COMPONENTS section differs in the ten swapped masters
+alone. The flow's final electrical report lists no violator. Run 56's
+final read setup +13.8 ps on the nets that had lost their wires.

@@ -17,7 +17,7 @@ the review findings in `doc/design_review.rst`.
 
 ![Routed top](runs/fec_decoder_routed.png)
 
-The routed top above (run 54, macros in blue, M6 bands in yellow):
+The routed top above (run 54, whose wiring run 56 keeps; macros in blue, M6 bands in yellow):
 the four partitions from west to east, the ingress and receive FIFO at
 the west edge, the output stage at the east edge, the counters, the
 response stage and the clock trunk along the south edge; signal and
@@ -25,28 +25,31 @@ clock wiring only.
 
 ## Status
 
-The design is not signed off. The current layout is partition run 50
-and top run 54 (`runs/fourteenth_routing.rst`). The partition's
-sign-off run on run 50 (partition sign-off run 12, recorded) ended in
-`SIGNOFF FAIL` with 25 checks passed, DRC, LVS, equivalence, gate
-simulation, clocks, the drop and the outline goal among them. It fails
-on setup (-22.6 ps), on hold at one scan input (-3.3 to -5.4 ps) and on
-slew along the scan enable's buffer chain (up to 0.360 ns against
-0.32 ns), each failing item on its own pending row. One ECO round on
-run 50 (run 53) took hold to -0.7 ps but setup to -68.0 ps and slew to
-74 pins, and was not kept.
+The design is not signed off. The current layout is partition run 55
+and top run 57 (`runs/fifteenth_routing.rst`), each one ECO round on
+the routed database of partition run 50 and top run 54. The
+partition's sign-off run on run 55 (partition sign-off run 15,
+recorded) ended in `SIGNOFF OPEN` with 26 checks passed, DRC, LVS,
+routing, equivalence, gate simulation, mutants, clocks, the drop and
+the outline goal among them; only its slack and electrical checks are
+open. Setup passes (+6.2 ps at SS); the
+partition misses hold by 0.8 ps at FF at two data inputs of one SRAM
+and slew at one scan-enable pin (0.322 ns at SS to 0.335 ns at FF
+against 0.32 ns), each on its own pending row. Three attempts were made
+on run 50's layout: a round with a new global route of every net
+(run 53, not kept), a round that kept the standing wiring (stopped in
+the router's first pass), and run 55.
 
-The top's recorded sign-off run on run 54 ended in `SIGNOFF FAIL` with
-24 checks passed: slack (setup +11.3 ps, hold +2.9 ps in both modes at
-every corner), clocks, crossings, the drop (VDD 0.79%, VSS 1.04%) and
-the outline goal among them. No pin is over the slew limit, and its
-routing, DRC and LVS checks find no marker, error or short. Those four
-checks failed only on the pending rows of run 52
-under which nothing failed any more (removed since), and its levels
-check is open, since the partition's own run is `FAIL`. Flat timing of
-run 54 with run 50 meets the shift mode at both corners and fails the
-functional mode only on the partition's own misses (setup -22.6 ps
-slow, hold -1.0 ps fast).
+Top run 57 keeps run 54's wiring and gives ten BUFx2 cells on the
+`scan_in[0]` and `scan_in[3]` input paths their SLVT twins, which take
+up the delay of the partition's new hold buffers behind those ports
+(flow's final report: setup +10.5 ps, hold +2.9 ps, no slew violator).
+TOPSIGNOFF The top's last complete sign-off run is the one on run 54
+(24 checks passed, `runs/fourteenth_routing.rst`). A first round on
+run 54 (run 56) lost the wiring of the swapped cells' 14 nets, which
+the sign-off's LVS check found open; that run was stopped and wrote no
+record. FLATLINE The top's six scan chains shift through the four
+partitions (run 56's netlist, which run 57 shares, with run 55's).
 
 The RTL is that of commit c891197. It decodes the CI-BCH thesis's
 interleave with the upper half in source-row order and each of its bits
@@ -60,17 +63,17 @@ response queue. The model tests, both benches (the partition's new
 both levels on commit ead20f8, and the partition bench passes with two
 and with three root engines (`make bench-engines`).
 
-Run 50 was built from commit c891197. Run 54 was built from commit
-01fc1e0 on run 50's views, with its detailed route on five threads
-(`STAGE_THREADS_fec_decoder_5_2_route=5` on make's command line, beside
-the partition's ECO round) where the Makefile gives ten. The
-partition's stages were taken as built (`make -o`), since later flow
-commits change `flow/global_route.tcl`, `flow/views.tcl` and the ECO
-section of the partition's settings, which the partition's stamps read,
-in ways that do nothing at the partition (the new steps are switched
-on only at the top, and the ECO round is off again), so `make` at a
-later commit
-builds the partition again from global route and the top after it.
+Run 50 was built from commit c891197 and run 54 from commit 01fc1e0 on
+run 50's views (its detailed route on five threads,
+`STAGE_THREADS_fec_decoder_5_2_route=5` on make's command line, where
+the Makefile gives ten). Run 55 is the partition's ECO stage at commit
+8d10298 on run 50's routed database, and run 56 the top's ECO stage at
+commit ba1f5bb on run 54's routed database with run 55's views; each
+took the stages before it as they stood (`make -o`). Later commits
+change `flow/eco.tcl` only in steps that the partition's round does
+not take, and the top's stamps read the partition's views, so `make`
+at a later commit builds the partition's ECO stage again and the top
+from its floorplan on run 55's views.
 Earlier runs and their records are listed in `runs/README.rst`.
 
 The table below gives the targets against the measured results. Each
@@ -90,24 +93,24 @@ figure names the run that made it.
 | Partition setup and hold after the tree | 0 | setup -41.7 ps (repair stopped, RSZ-0062), hold +8.7 ps; mean insertion 415.3 ps | run 50, `4_cts` |
 | Partition setup and hold at global route | 0 | setup +16.2 ps, hold +5.6 ps, no overflow | run 50, `5_1_route` |
 | Partition detailed-route markers | 0 | 0 after 8 passes | run 50, `5_2_route` |
-| Partition setup and hold, routed and extracted | 0 | setup -22.6 ps (TNS -0.62 ns, 86 endpoints, clock skew into the syndrome bank), hold -5.4 ps at FF (scan_in[3] into a scan input); an ECO round (run 53, not kept) read setup -68.0 ps | partition sign-off run 12 on run 50; run 53 |
-| Partition slew and clock slew | 0.32 ns, 60 ps | 13 to 25 pins on the scan enable's buffer chain up to 0.341 ns (SS) and 0.360 ns (FF); clock slew passes | partition sign-off run 12 |
-| Partition IR drop | at most 0.5% | passes | partition sign-off run 12 |
-| Partition power | report | 204.48 mW | partition sign-off run 12 |
-| Partition cells | about 26,000 | 65,451 at synthesis, 76,797 placed | partition sign-off run 12 |
-| Partition outline | at most 49,000 um2 | 48,490 um2 | partition sign-off run 12 (goal passes) |
-| Partition DRC and LVS | sign-off | both pass (LVS traces metal only, the kit has no deck) | partition sign-off run 12 |
-| Scan shift through every chain | pass | partition: 4 chains, 8,954 flops, pass on `6_final`, planted faults fail; top: 6 chains (four through the partitions, 8,952 to 8,956 long), pass on run 52's `6_final` (5,495 s), not finished on run 54 | `make scan-shift`, runs 50 and 52 |
+| Partition setup and hold, routed and extracted | 0 | setup +6.2 ps (SS); hold -0.8 ps at FF at two data inputs of `ring/gen_macro[12].memory` (2 of 19,534 endpoints); run 50 read setup -22.6 ps and hold -5.4 ps | partition sign-off run 14 on run 55 |
+| Partition slew and clock slew | 0.32 ns, 60 ps | 1 pin, `ring/gen_macro[16].enable`'s SE, 0.322 ns (SS) to 0.335 ns (FF), 60 um from its scan-enable net's driver; clock slew passes; run 50 had 13 to 25 pins up to 0.360 ns | partition sign-off run 14 on run 55 |
+| Partition IR drop | at most 0.5% | passes | partition sign-off run 14 |
+| Partition power | report | 204.50 mW | partition sign-off run 14 |
+| Partition cells | about 26,000 | 65,451 at synthesis, 76,835 placed | partition sign-off run 14 |
+| Partition outline | at most 49,000 um2 | 48,490 um2 | partition sign-off run 14 (goal passes) |
+| Partition DRC and LVS | sign-off | both pass, routing check passes (LVS traces metal only, the kit has no deck) | partition sign-off run 14 |
+| Scan shift through every chain | pass | partition: 4 chains, 8,954 flops, pass on run 55's `6_final` (263 s); the planted faults of `make scan-shift-fault` fail as they should (an earlier partition database, `runs/scan_shift.rst`); top: 6 chains (four through the partitions, 8,952 to 8,956 long, and 2,612 and 409 at the top), pass (5,301 s) | `make scan-shift`, run 55; run 56's top netlist (which run 57 shares) with run 55's |
 | Top setup and hold after the tree, placement parasitics | 0 | setup +11.7 ps, hold +9.6 ps | run 54, `4_cts` |
 | Top setup and hold at global route | 0 | setup +9.3 ps (TNS 0), hold +9.8 ps (input-port paths 35 ps, partition-output paths 30 ps plus each output's gap, other partition and macro paths 80 ps), no overflow | run 54, `5_1_route` |
 | Top detailed-route markers | 0 | 0 after 7 passes | run 54, `5_2_route` |
-| Top setup and hold, routed and extracted, on the routed partition's views | 0 | setup +14.9 ps, hold +2.9 ps (flow report); sign-off reads setup +11.3 ps, hold +2.9 ps, both modes, every corner | run 54, `6_final`; top sign-off on run 54 |
+| Top setup and hold, routed and extracted, on the routed partition's views | 0 | run 57 on run 55's views: setup +10.5 ps, hold +2.9 ps (flow report; -17.5 ps before its ten swaps); run 54 on run 50's views: +14.9 ps and +2.9 ps (flow), +11.3 ps and +2.9 ps at sign-off, both modes, every corner | run 57, `6_final`; run 54, `6_final` and top sign-off on run 54 |
 | Top slew | 0.32 ns | no pin over; worst 0.234 ns (SS) | top sign-off on run 54 |
 | Top outline | at most 254,000 um2 | 251,236 um2 (734.994 by 341.820 um) | top sign-off on run 54 |
 | Top static IR drop | at most 1.5% (the top's share of 2%) | passes: VDD 0.79%, VSS 1.04%, at the 5,254 and 4,608 feed points, which `make decoder-bumps` writes unchanged from run 54's grid | top sign-off on run 54 |
 | Top power | report | 849.06 mW with the four partitions | top sign-off on run 54 |
 | Top DRC, LVS, sign-off timing | sign-off | `SIGNOFF FAIL`, 24 checks passed (slack, clocks, crossings, ir, goals among them); no routing marker, DRC error, LVS short or slew pin over; routing, DRC, LVS and electrical failed only on run 52's pending rows, under which nothing failed (removed since); the partition's level open | top sign-off on run 54 (recorded) |
-| Flat timing, top with four routed partitions | 0 | func: setup -22.6 ps (SS, the partitions' own miss into the syndrome bank), +179.9 ps (FF); hold +9.6 ps (SS) and -1.0 ps (FF, inside partition 2); shift: setup +539.9 ps (SS), +712.4 ps (FF); hold +20.9 ps (SS), +0.1 ps (FF) | `scripts/flat_timing.py`, run 54 with run 50 |
+| Flat timing, top with four routed partitions | 0 | func: setup +6.2 ps (SS), +165.6 ps (FF); hold +10.4 ps (SS) and -0.8 ps (FF, the partition's own miss at one SRAM's inputs in partitions 0 to 2); shift: setup +539.9 ps (SS), +712.4 ps (FF); hold +21.3 ps (SS) and -0.8 ps (FF, the same miss) | `scripts/flat_timing.py`, run 56 with run 55 |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 
 The partition is well over its estimate of 26,000 cells with
@@ -121,23 +124,25 @@ the locked 52,000). Nothing was padded or cut.
 
 Known misses and weaknesses, each with its figure:
 
-* Partition setup: -22.6 ps extracted (TNS -0.62 ns, 86 endpoints, run
-  50). `ring/read_data[19][5]` launches at 424.5 ps and
-  `bank/gen_lane[36].accumulator/sum[12]` captures at 342.8 ps, through
-  the assembly's rotation: clock skew, as in earlier runs. Hold: -3.3 ps
-  (SS) to -5.4 ps (FF) at the scan input path from `scan_in[3]`, in both
-  modes.
-* Partition slew: the scan enable's buffer chain (`load_slew3199` to
-  `load_slew3232`, each driving 11 to 37 pins) leaves 13 to 25 pins
-  over 0.32 ns (up to 0.360 ns at FF), in both modes. The flow repairs
-  slew up to global route, whose estimates left these under its margin.
-* The ECO round on the partition (run 53) sized its clock pads, setup
-  repair and hold buffers on run 50's wiring and then routed every net
-  again: hold came to -0.7 ps, but setup fell to -68.0 ps and 74 pins
-  went over the slew limit, and the round is not kept. A round that
-  reroutes only the nets it touches has not been tried on this layout,
-  and an earlier one on run 46 was stopped in its first routing pass
-  (1,378,056 violations).
+* Partition hold: -0.8 ps at FF at two data inputs of
+  `ring/gen_macro[12].memory` (run 55). The launching flop drives them
+  through a BUFx6f with 83 loads, and the SRAM's clock comes 33 ps later
+  through a BUFx4 on a long wire; its typical-only view, derated, asks
+  50 ps of hold. In run 50 the SRAMs' worst data inputs met hold by
+  0.1 to 1.4 ps in the flow's reading, with no room for new wires.
+* Partition slew: one scan-enable pin, `ring/gen_macro[16].enable`'s SE,
+  reads 0.322 ns (SS) to 0.335 ns (FF) against 0.32 ns, 60 um from the
+  BUFx24 that drives its net (run 55). It read under the limit in run
+  50; run 55's route laid the net anew.
+* Both need a cell and a route, and on this partition an ECO round
+  routes every net again (about 1 h 15 min of detailed routing): the
+  router, run over the standing wiring of untouched nets, read about
+  1.48 million violations on it in its first pass. The three attempts
+  on run 50's layout (run 53 with a new global route, the round keeping
+  the wiring, and run 55 on the kept guides) are in
+  `runs/fourteenth_routing.rst` and `runs/fifteenth_routing.rst`; the
+  next would add a hold buffer at the SRAM's inputs and a buffer at the
+  far pin in a round like run 55's.
 * Flips of errors at random positions land by the deadline at the
   rated rate, up to 192 a row, with one, two and three root engines
   (`make bench-engines`, density run). Flips crowded into the words of
