@@ -20,26 +20,40 @@ Spurrite-FEC receive decoder specification, and the ports, packets and
 registers in the Spurrite-FEC interface. This document gives what the
 framer around the block must provide, and what it can rely on. Each
 measured figure names the run that made it. The runs are those of
-``runs/README.rst``. The layout on record is partition run 50 (commit
-c891197) and top run 54 (commit 01fc1e0), which was built on run 50's
-views. Partition sign-off run 12 is the partition's sign-off run on run
-50.
+``runs/README.rst``. The layout on record is partition run 55 and top
+run 56. Run 55 is one ECO round (commit 8d10298) on the routed database
+of partition run 50, which was built from synthesis on commit c891197.
+Run 56 is one ECO round (commit ba1f5bb) on the routed database of top
+run 54, with run 55's views. Partition sign-off runs 13 and 14 are the
+partition's sign-off runs on run 55.
 
-The block is not signed off. Partition sign-off run 12 ended in
-``SIGNOFF FAIL`` on the partition's setup (-22.6 ps), its hold (-5.4 ps,
-on one path from the scan input ``scan_in[3]``) and the slew of its scan
-enable's nets (up to 0.360 ns against 0.32 ns). The top's sign-off run
-on run 54 ended in ``SIGNOFF FAIL`` with 24 checks passed. Its timing
-passes in both modes at every corner (setup +11.3 ps, hold +2.9 ps), and
-crossings, clocks, the drop and the outline goal pass. It finds no
-routing marker, no DRC error, no LVS short and no pin over the slew
-limit. The routing, DRC, LVS and electrical checks failed only on
-pending rows of run 52 under which nothing fails any more, and these
-rows have been removed. The check of the levels stays open while the
-partition's own sign-off run fails. Flat timing of run 54 with run 50
-reads the partitions' own misses in the functional mode (setup -22.6 ps
-slow, hold -1.0 ps fast) and meets both in the shift mode (setup
-+539.9 ps, hold +0.1 ps). The release notes list each open item with its figure.
+The block is not signed off. Partition sign-off run 13 ended in
+``SIGNOFF FAIL`` with 26 checks passed. The partition meets setup
+(+6.2 ps), and two misses are left: hold by 0.8 ps at the fast corner at
+two data inputs of one SRAM, and the slew at one scan enable pin
+(0.335 ns against 0.32 ns at the fast corner). Partition sign-off run
+14, on the same layout with the pending file brought up to date, holds
+both misses open on their pending rows with 25 checks passed. It ended
+in ``SIGNOFF FAIL`` because its mutants check could not start the mutant
+bench (``Text file busy``), a check that passed in run 13 on the same
+RTL.
+
+The top's sign-off run on run 56 had not finished when this document was
+written, so the top's figures below are those of the top's sign-off run
+on run 54, on run 50's views. Run 56 differs from run 54 only by ten
+threshold-voltage swaps on the input paths of ``scan_in[0]`` and
+``scan_in[3]``, and no net was routed again. The run on run 54 ended in
+``SIGNOFF FAIL`` with 24 checks passed. Its timing passes in both modes
+at every corner (setup +11.3 ps, hold +2.9 ps), and crossings, clocks,
+the drop and the outline goal pass. It finds no routing marker, no DRC
+error, no LVS short and no pin over the slew limit. Its routing, DRC,
+LVS and electrical checks failed only on stale pending rows, which have
+been removed. The check of the levels stays open while the partition's
+own sign-off run fails. Flat timing of run 56 with run 55 meets setup in
+the functional mode (+6.2 ps at the slow corner) and reads the
+partition's hold miss at the fast corner (-0.8 ps). In the shift mode it
+meets setup and reads the same -0.8 ps of hold at the fast corner. The
+release notes list each open item with its figure.
 
 2. Clocks
 =========
@@ -153,6 +167,14 @@ The reset figure is the worst slack under the 900 ps bound from the
 reset ports, whose hold is not timed. The framer keeps the full budget
 above, and the slack is margin inside the block.
 
+The hold buffers that run 55 placed behind the partition's
+``scan_in[0]`` and ``scan_in[3]`` moved the arcs of those two ports in
+the partition's views. At SS the setup arcs (rise and fall) of
+``scan_in[3]`` went from -270.7 and -281.0 ps to -240.0 and -245.2 ps,
+and those of ``scan_in[0]`` from -245.3 and -258.7 ps to -221.3 and
+-222.3 ps. No other arc moved by more than 3 ps. Run 56 swapped ten
+buffers on the top's paths to these two inputs from LVT to SLVT.
+
 5. Configuration packets and read responses
 ===========================================
 
@@ -225,15 +247,15 @@ lost beats                                 0            0
 8.1 Outline and pins
 --------------------
 
-The top on record (run 54) is 734.994 um by 341.820 um. The four
-partitions, each 156.168 um by 310.500 um (run 50's LEF), stand in a row
-at y = 23.808 um, from x = 42.144 um in steps of 168.144 um, so the
-channels between them are 11.976 um wide. The stream input pins are on
-the west edge and the stream output and alarm pins on the east edge, all
-on M4 and spread over the height of the row of partitions. The clock and
-reset pins are on the west edge, and the scan pins on the south edge on
-M5. The block uses M1 to M7 for signals, M8 and M9 for its supply grid,
-and has its supply pins on M9.
+The top on record (run 56, placed as run 54) is 734.994 um by
+341.820 um. The four partitions, each 156.168 um by 310.500 um (run 55's
+LEF), stand in a row at y = 23.808 um, from x = 42.144 um in steps of
+168.144 um, so the channels between them are 11.976 um wide. The stream
+input pins are on the west edge and the stream output and alarm pins on
+the east edge, all on M4 and spread over the height of the row of
+partitions. The clock and reset pins are on the west edge, and the scan
+pins on the south edge on M5. The block uses M1 to M7 for signals, M8
+and M9 for its supply grid, and has its supply pins on M9.
 
 8.2 Bands
 ---------
@@ -244,8 +266,8 @@ tall, one in every 24.0 um, starting 1.08 um above each partition's
 south edge (``flow/iteration/settings.tcl``). The top blocks the same
 heights on M6 across the whole die for its own signals and supplies
 (``flow/decoder/settings.tcl`` and ``flow/decoder/macros.tcl``). The
-table below gives the bands of run 54 in die coordinates. Each runs
-from x = 0 to x = 734.994 um.
+table below gives the bands of runs 54 and 56 in die coordinates. Each
+runs from x = 0 to x = 734.994 um.
 
 ===== ==================== ===== ====================
 Band  y (um)               Band  y (um)
@@ -281,6 +303,7 @@ and of the supply grid, and each partition's M6 shapes from run 50's
 LEF. The abstract alone is counted on tracks from half a pitch above
 its south edge, on which 126 fit in each band, which is why the LEF
 count is higher. No track of the bands is lost across the full width.
+Neither count was repeated on runs 55 and 56.
 
 8.3 What a framer bus may use
 -----------------------------
@@ -326,8 +349,8 @@ every other M7 column a stub stays from each via onto a partition's M6
 supply pin to the nearest via up to an M8 strap of the same net, and
 the other vias of the strap over the partition are removed. The columns
 in between keep no M7 supply metal over a partition. The grid stage of
-run 52, on the same die, grid settings and partition LEF as run 54, cut
-114 straps and kept 2,128 stubs:
+run 52, whose grid runs 54 and 56 keep, cut 114 straps and kept 2,128
+stubs:
 
 .. code-block:: text
 
@@ -340,10 +363,10 @@ The drop figures assume one bump of each rail every 40 um in both
 directions, each with a 16 um pad that joins every M9 strap of its net
 under it. ``signoff/fec_decoder.bumps.toml`` holds the feed points,
 which ``flow/decoder/bumps.tcl`` writes from the grid. Written from run
-52's grid, which run 54 keeps, it holds 5,254 points on VDD and 4,608 on
-VSS, and the top's sign-off run on run 54 feeds the rails there. The
-chip's bump plan must feed the block at least this densely, or the drop
-below does not hold.
+52's grid, which runs 54 and 56 keep, it holds 5,254 points on VDD and
+4,608 on VSS, and the top's sign-off run on run 54 feeds the rails
+there. The chip's bump plan must feed the block at least this densely,
+or the drop below does not hold.
 
 The limit of 2% per rail is shared out between the levels, since their
 drops add: 0.5% to the partition and 1.5% to the top (specification,
@@ -354,7 +377,7 @@ sign-off.
 Rail    Partition (0.5%)        Top (1.5%)              Sum (2%)     Runs
 ======= ======================= ======================= ============ ========================
 VDD     0.36% (2.54 mV)         0.79% (5.55 mV)         1.15%        partition sign-off run
-                                                                     12 on run 50, top's
+                                                                     13 on run 55, top's
                                                                      sign-off run on run 54
 VSS     0.35% (2.48 mV)         1.04% (7.26 mV)         1.39%        the same
 ======= ======================= ======================= ============ ========================
@@ -382,16 +405,17 @@ Macro                  Count  Size (um)     Stated power  Place
 ====================== ====== ============= ============= ==========================
 
 ``scripts/no_256x128.py`` found the withdrawn ``fakeram_256x128`` in no
-stage database, netlist or DEF of run 50 or run 54 (36 files). The power measured at
-sign-off is broken down below. The top's figure is for the ``workload``
-run's activity at the typical corner, with each partition at its own
-run's figure, which is for the partition bench's ``latency`` run.
+stage database, netlist or DEF of run 50 or run 54 (36 files), and was
+not run on runs 55 and 56. The power measured at sign-off is broken down
+below. The top's figure is for the ``workload`` run's activity at the
+typical corner, with each partition at its own run's figure, which is
+for the partition bench's ``latency`` run.
 
 ======================================== ============ ==============================
 Part                                     Power (mW)   Run
 ======================================== ============ ==============================
-one partition                            204.5        partition sign-off run 12 on
-                                                      run 50
+one partition                            204.5        partition sign-off run 13 on
+                                                      run 55
   20 macros, stated                      100.0
   20 macros, Liberty                     63.2
   standard cells                         41.2
