@@ -220,8 +220,7 @@ flat timing                          ``scripts/flat_timing.py`` on run 56 with r
                                      corners (section 3)
 scan shift simulation                every chain of the partition on run 55's ``6_final.odb`` (4 chains,
                                      8,954 scan flops, pass, ``runs/fifteenth_routing.rst``, section 4)
-                                     and of the top on run 52's (6 chains, pass,
-                                     ``runs/thirteenth_routing.rst``, section 10)
+                                     and of the top on run 56's with run 55's (6 chains, pass)
 ==================================== ===================================================================
 
 5. What was not run
@@ -230,14 +229,13 @@ scan shift simulation                every chain of the partition on run 55's ``
 The checks below were not run on the databases on record, or not at
 all.
 
-* CI does not run the scan shift simulation: the top's on run 52 took
-  5,495 s on one thread. It had not finished on run 56 when these notes
-  were written, so the top's chains are known to shift on run 52 only.
+* CI does not run the scan shift simulation, because the top's took
+  5,301 s on run 56.
 * ``make own-checks`` was not run as a whole. Its checks were run on
   their own on runs 50 and 54 as section 4 lists, ``scripts/m6_free.py``
   on run 50's LEF and the four-state simulation on the RTL before this
-  layout. Only the flat timing and the partition's scan shift were run
-  again on runs 55 and 56.
+  layout. Only the flat timing and the scan shift were run again on
+  runs 55 and 56.
 * The four-state simulation in which no control output is unknown after
   reset runs on the RTL only, not on the netlists.
 * No bench run holds the OTU4 rate of one row per 321 cycles. The
