@@ -38,22 +38,27 @@ in ``SIGNOFF FAIL`` because its mutants check could not start the mutant
 bench (``Text file busy``), a check that passed in run 13 on the same
 RTL.
 
-The top's sign-off run on run 56 had not finished when this document was
-written, so the top's figures below are those of the top's sign-off run
-on run 54, on run 50's views. Run 56 differs from run 54 only by ten
-threshold-voltage swaps on the input paths of ``scan_in[0]`` and
-``scan_in[3]``, and no net was routed again. The run on run 54 ended in
-``SIGNOFF FAIL`` with 24 checks passed. Its timing passes in both modes
-at every corner (setup +11.3 ps, hold +2.9 ps), and crossings, clocks,
-the drop and the outline goal pass. It finds no routing marker, no DRC
-error, no LVS short and no pin over the slew limit. Its routing, DRC,
-LVS and electrical checks failed only on stale pending rows, which have
-been removed. The check of the levels stays open while the partition's
-own sign-off run fails. Flat timing of run 56 with run 55 meets setup in
-the functional mode (+6.2 ps at the slow corner) and reads the
-partition's hold miss at the fast corner (-0.8 ps). In the shift mode it
-meets setup and reads the same -0.8 ps of hold at the fast corner. The
-release notes list each open item with its figure.
+The top's sign-off run on run 56 was stopped before it ended, after its
+LVS check had found 14 of 23,282 nets open at the buffers that run 56
+swapped to SLVT (``hold7025/A`` on M1 does not reach port
+``scan_in[0]``, and ``hold7021/A`` does not reach port ``scan_in[3]``)
+and two M2 wires of the database missing from the GDS. No sign-off run
+on run 56 had finished when this document was written, so the top's
+figures below are those of the top's sign-off run on run 54, on run 50's
+views. Run 56 is run 54 with ten threshold-voltage swaps on the input
+paths of ``scan_in[0]`` and ``scan_in[3]``, and no net was routed again.
+The run on run 54 ended in ``SIGNOFF FAIL`` with 24 checks passed. Its
+timing passes in both modes at every corner (setup +11.3 ps, hold
++2.9 ps), and crossings, clocks, the drop and the outline goal pass. It
+finds no routing marker, no DRC error, no LVS short and no pin over the
+slew limit. Its routing, DRC, LVS and electrical checks failed only on
+stale pending rows, which have been removed. The check of the levels
+stays open while the partition's own sign-off run fails. Flat timing of
+run 56 with run 55 meets setup in the functional mode (+6.2 ps at the
+slow corner) and reads the partition's hold miss at the fast corner
+(-0.8 ps). In the shift mode it meets setup and reads the same -0.8 ps
+of hold at the fast corner. The release notes list each open item with
+its figure.
 
 2. Clocks
 =========

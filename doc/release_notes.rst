@@ -34,9 +34,12 @@ rows with 25 checks passed. It ended in ``SIGNOFF FAIL`` because its
 mutants check could not start the mutant bench (``Text file busy``), a
 check that passed in run 13 on the same RTL.
 
-The top's sign-off run on run 56 had not finished when these notes were
-written, so the top's figures below are those of the top's sign-off run
-on run 54, on run 50's views. Run 56 differs from run 54 only by ten
+The top's sign-off run on run 56 was stopped before it ended, after its
+LVS check had found 14 of 23,282 nets open at the buffers that run 56
+swapped to SLVT and two M2 wires of the database missing from the GDS
+(section 3). No sign-off run on run 56 had finished when these notes
+were written, so the top's figures below are those of the top's sign-off
+run on run 54, on run 50's views. Run 56 is run 54 with ten
 threshold-voltage swaps on the input paths of ``scan_in[0]`` and
 ``scan_in[3]``, with no net routed again, and the flow's final timing of
 run 56 reads setup +13.8 ps and hold +2.9 ps. The run on run 54 ended in
@@ -146,6 +149,13 @@ partition signal slew                one pin over 0.32 ns in both modes, 0.322 n
                                      The pin read under the limit in run 50, and run 55's route laid the
                                      net anew. A stronger driver does not help a pin behind 60 um of
                                      wire.
+top LVS on run 56                    14 of 23,282 nets open at the buffers that run 56 swapped to SLVT
+                                     (``hold7025/A`` on M1 does not reach port ``scan_in[0]``,
+                                     ``hold7021/A`` on M1 does not reach port ``scan_in[3]``, and 12
+                                     more), and two M2 wires of the database, at (717.054, 111.897) and
+                                     (721.056, 151.083) um, missing from the GDS. The top's sign-off run
+                                     on run 56 was stopped after this check, before its DRC, routing,
+                                     timing and drop checks had ended.
 levels                               the top's sign-off reads the partition's level, whose own run ended
                                      in FAIL
 flat timing                          run 56 with run 55: hold -0.8 ps at the fast corner in both modes,
@@ -191,7 +201,8 @@ full sign-off, top                   top's sign-off run on run 54: ``SIGNOFF FAI
                                      among them timing, crossings, clocks, drop, power, gate simulation
                                      and the goals. Routing, DRC, LVS and electrical failed only on
                                      stale pending rows, since removed, and levels open. The top's
-                                     sign-off run on run 56 had not finished when these notes were
+                                     sign-off run on run 56 was stopped after its LVS check (section 3),
+                                     and no sign-off run on run 56 had finished when these notes were
                                      written.
 partition ECO round                  one round on run 50 (run 55, commit 8d10298): 51 threshold-voltage
                                      swaps from LVT to SLVT, chosen by the tool's setup repair
