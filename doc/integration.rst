@@ -21,44 +21,36 @@ registers in the Spurrite-FEC interface. This document gives what the
 framer around the block must provide, and what it can rely on. Each
 measured figure names the run that made it. The runs are those of
 ``runs/README.rst``. The layout on record is partition run 55 and top
-run 56. Run 55 is one ECO round (commit 8d10298) on the routed database
+run 57. Run 55 is one ECO round (commit 8d10298) on the routed database
 of partition run 50, which was built from synthesis on commit c891197.
-Run 56 is one ECO round (commit ba1f5bb) on the routed database of top
-run 54, with run 55's views. Partition sign-off runs 13 and 14 are the
-partition's sign-off runs on run 55.
+Run 57 is one ECO round (commit bbf19f0) on the routed database of top
+run 54, with run 55's views: ten BUFx2 cells on the top's input paths
+of ``scan_in[0]`` and ``scan_in[3]`` take their SLVT twins, and every
+wire of run 54 stands. Partition sign-off run 15 is the partition's
+sign-off run on run 55.
 
-The block is not signed off. Partition sign-off run 13 ended in
-``SIGNOFF FAIL`` with 26 checks passed. The partition meets setup
-(+6.2 ps), and two misses are left: hold by 0.8 ps at the fast corner at
-two data inputs of one SRAM, and the slew at one scan enable pin
-(0.335 ns against 0.32 ns at the fast corner). Partition sign-off run
-14, on the same layout with the pending file brought up to date, holds
-both misses open on their pending rows with 25 checks passed. It ended
-in ``SIGNOFF FAIL`` because its mutants check could not start the mutant
-bench (``Text file busy``), a check that passed in run 13 on the same
-RTL.
+The block is not signed off. Partition sign-off run 15 ended in
+``SIGNOFF OPEN`` with 26 checks passed. The partition meets setup
+(+6.2 ps), and two misses are left, each on a pending row: hold by
+0.8 ps at the fast corner at two data inputs of one SRAM, and the slew
+at one scan enable pin (0.335 ns against 0.32 ns at the fast corner).
 
-The top's sign-off run on run 56 was stopped before it ended, after its
-LVS check had found 14 of 23,282 nets open at the buffers that run 56
-swapped to SLVT (``hold7025/A`` on M1 does not reach port
-``scan_in[0]``, and ``hold7021/A`` does not reach port ``scan_in[3]``)
-and two M2 wires of the database missing from the GDS. No sign-off run
-on run 56 had finished when this document was written, so the top's
-figures below are those of the top's sign-off run on run 54, on run 50's
-views. Run 56 is run 54 with ten threshold-voltage swaps on the input
-paths of ``scan_in[0]`` and ``scan_in[3]``, and no net was routed again.
-The run on run 54 ended in ``SIGNOFF FAIL`` with 24 checks passed. Its
-timing passes in both modes at every corner (setup +11.3 ps, hold
+The top's sign-off run on run 57 was under way when this document was
+written (its LVS check passed), so the top's figures below are those
+of the top's sign-off run on run 54, on run 50's views, whose wiring
+run 57 keeps. That run ended in ``SIGNOFF FAIL`` with 24 checks passed.
+Its timing passes in both modes at every corner (setup +11.3 ps, hold
 +2.9 ps), and crossings, clocks, the drop and the outline goal pass. It
 finds no routing marker, no DRC error, no LVS short and no pin over the
 slew limit. Its routing, DRC, LVS and electrical checks failed only on
 stale pending rows, which have been removed. The check of the levels
-stays open while the partition's own sign-off run fails. Flat timing of
-run 56 with run 55 meets setup in the functional mode (+6.2 ps at the
-slow corner) and reads the partition's hold miss at the fast corner
-(-0.8 ps). In the shift mode it meets setup and reads the same -0.8 ps
-of hold at the fast corner. The release notes list each open item with
-its figure.
+stays open while the partition's own sign-off run is not a pass. Flat
+timing of run 57 with run 55 meets the functional mode's slow corner
+(setup +1.5 ps at ``scan_in[0]``, hold +10.4 ps); run 56 with run 55,
+the same netlists with the wiring of the ten swapped cells' nets lost,
+met setup in both modes at both corners and read the partition's hold
+miss (-0.8 ps) at the fast corner of both. The release notes list each
+open item with its figure.
 
 2. Clocks
 =========
@@ -177,7 +169,7 @@ The hold buffers that run 55 placed behind the partition's
 the partition's views. At SS the setup arcs (rise and fall) of
 ``scan_in[3]`` went from -270.7 and -281.0 ps to -240.0 and -245.2 ps,
 and those of ``scan_in[0]`` from -245.3 and -258.7 ps to -221.3 and
--222.3 ps. No other arc moved by more than 3 ps. Run 56 swapped ten
+-222.3 ps. No other arc moved by more than 3 ps. Run 57 swapped ten
 buffers on the top's paths to these two inputs from LVT to SLVT.
 
 5. Configuration packets and read responses
@@ -252,7 +244,7 @@ lost beats                                 0            0
 8.1 Outline and pins
 --------------------
 
-The top on record (run 56, placed as run 54) is 734.994 um by
+The top on record (run 57, placed and routed as run 54) is 734.994 um by
 341.820 um. The four partitions, each 156.168 um by 310.500 um (run 55's
 LEF), stand in a row at y = 23.808 um, from x = 42.144 um in steps of
 168.144 um, so the channels between them are 11.976 um wide. The stream
@@ -271,7 +263,7 @@ tall, one in every 24.0 um, starting 1.08 um above each partition's
 south edge (``flow/iteration/settings.tcl``). The top blocks the same
 heights on M6 across the whole die for its own signals and supplies
 (``flow/decoder/settings.tcl`` and ``flow/decoder/macros.tcl``). The
-table below gives the bands of runs 54 and 56 in die coordinates. Each
+table below gives the bands of runs 54 and 57 in die coordinates. Each
 runs from x = 0 to x = 734.994 um.
 
 ===== ==================== ===== ====================
@@ -354,7 +346,7 @@ every other M7 column a stub stays from each via onto a partition's M6
 supply pin to the nearest via up to an M8 strap of the same net, and
 the other vias of the strap over the partition are removed. The columns
 in between keep no M7 supply metal over a partition. The grid stage of
-run 52, whose grid runs 54 and 56 keep, cut 114 straps and kept 2,128
+run 52, whose grid runs 54 and 57 keep, cut 114 straps and kept 2,128
 stubs:
 
 .. code-block:: text
@@ -368,7 +360,7 @@ The drop figures assume one bump of each rail every 40 um in both
 directions, each with a 16 um pad that joins every M9 strap of its net
 under it. ``signoff/fec_decoder.bumps.toml`` holds the feed points,
 which ``flow/decoder/bumps.tcl`` writes from the grid. Written from run
-52's grid, which runs 54 and 56 keep, it holds 5,254 points on VDD and
+52's grid, which runs 54 and 57 keep, it holds 5,254 points on VDD and
 4,608 on VSS, and the top's sign-off run on run 54 feeds the rails
 there. The chip's bump plan must feed the block at least this densely,
 or the drop below does not hold.

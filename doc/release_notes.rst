@@ -20,36 +20,31 @@ and the hand-off views that ``make handoff`` writes (GDS, LEF and
 Liberty of the partition, both levels' netlists, SPEF and SDC).
 
 The block is not signed off. The layout of the release is partition run
-55 and top run 56. Run 55 is one ECO round (commit 8d10298) on the
+55 and top run 57. Run 55 is one ECO round (commit 8d10298) on the
 routed database of partition run 50, which was built from synthesis on
-commit c891197. Run 56 is one ECO round (commit ba1f5bb) on the routed
-database of top run 54, with run 55's views. Partition sign-off run 13,
-the partition's sign-off run on run 55, ended in ``SIGNOFF FAIL`` with
-26 checks passed, DRC, LVS, routing, equivalence, gate simulation, the
-drop, power and the outline goal among them. The partition meets setup
-(+6.2 ps), and its hold at the fast corner and the slew at one pin are
-open. Partition sign-off run 14, on the same layout with the pending
-file brought up to date, holds these two misses open on their pending
-rows with 25 checks passed. It ended in ``SIGNOFF FAIL`` because its
-mutants check could not start the mutant bench (``Text file busy``), a
-check that passed in run 13 on the same RTL.
+commit c891197. Run 57 is one ECO round (commit bbf19f0) on the routed
+database of top run 54, with run 55's views: ten BUFx2 cells on the
+top's input paths of ``scan_in[0]`` and ``scan_in[3]`` take their SLVT
+twins, and every wire of run 54 stands. Partition sign-off run 15, the
+partition's sign-off run on run 55, ended in ``SIGNOFF OPEN`` with 26
+checks passed, DRC, LVS, routing, equivalence, gate simulation,
+mutants, the drop, power and the outline goal among them. The partition
+meets setup (+6.2 ps); its hold at the fast corner (-0.8 ps) and the
+slew at one pin are open on their pending rows.
 
-The top's sign-off run on run 56 was stopped before it ended, after its
-LVS check had found 14 of 23,282 nets open at the buffers that run 56
-swapped to SLVT and two M2 wires of the database missing from the GDS
-(section 3). No sign-off run on run 56 had finished when these notes
-were written, so the top's figures below are those of the top's sign-off
-run on run 54, on run 50's views. Run 56 is run 54 with ten
-threshold-voltage swaps on the input paths of ``scan_in[0]`` and
-``scan_in[3]``, with no net routed again, and the flow's final timing of
-run 56 reads setup +13.8 ps and hold +2.9 ps. The run on run 54 ended in
+The top's sign-off run on run 57 was under way when these notes were
+written (its LVS check passed), so the top's figures below are those of
+the top's sign-off run on run 54, on run 50's views, whose wiring run
+57 keeps. A first round on run 54 (run 56) lost the wiring of the
+swapped cells' 14 nets, and its sign-off run, stopped after its LVS
+check found them open, wrote no record. The run on run 54 ended in
 ``SIGNOFF FAIL`` with 24 checks passed. Its timing passes in both modes
 at every corner (setup +11.3 ps, hold +2.9 ps), and crossings, clocks,
 the drop and the outline goal pass. It finds no routing marker, no DRC
 error, no LVS short and no pin over the slew limit. Its routing, DRC,
 LVS and electrical checks failed only on stale pending rows, which have
 been removed. The check of the levels stays open while the partition's
-own sign-off run fails. Each figure below names the run that it comes
+own sign-off run is not a pass. Each figure below names the run that it comes
 from. A figure that was not measured again on the layout of the release
 names the earlier run that made it.
 
@@ -93,7 +88,7 @@ partition outline                                  near 2:1, 48% start       156
                                                                              48,490 um2 (at most 49,000)      13 on run 55
 partition routing layers                           M1 to M6, one third of M6 no net above M6, 33.8% of M6     partition sign-off run 13; run 50
                                                    kept                      tracks free (1,638 of 4,851)     LEF (``scripts/m6_free.py``)
-top outline and layers                             rectangle, signals to M7, 734.994 x 341.820 um             run 54 and run 56, outline goal in
+top outline and layers                             rectangle, signals to M7, 734.994 x 341.820 um             run 54 and run 57, outline goal in
                                                    power on M8 and M9        (251,236 um2), signals M1 to M7, the top's sign-off run on run 54
                                                                              grid on M8 and M9
 channels between partitions                        at most 12 um             11.976 um                        run 54 (``6_final.def``)
@@ -112,10 +107,10 @@ partition routing                                  no marker                 0 m
 top routing                                        no marker                 0 markers, no DRC error, no LVS  top's sign-off run on run 54
                                                                              short
 top signal slew                                    0.32 ns                   no pin over, worst 0.234 ns (SS) top's sign-off run on run 54
-flat timing across the hierarchy                   0 ps                      func: setup +6.2 ps (slow), hold ``scripts/flat_timing.py``, run 56
-                                                                             -0.8 ps (fast); shift: setup     with run 55
-                                                                             +539.9 ps (slow), hold -0.8 ps
-                                                                             (fast); open
+flat timing across the hierarchy                   0 ps                      func slow: setup +1.5 ps, hold   ``scripts/flat_timing.py``, run 57
+                                                                             +10.4 ps; func fast and shift:   with run 55; run 56 with run 55
+                                                                             hold -0.8 ps (fast), setup met
+                                                                             (run 56); open
 ================================================== ========================= ================================ ===================================
 
 The top's figures from its sign-off run on run 54 rest on run 50's
@@ -149,20 +144,13 @@ partition signal slew                one pin over 0.32 ns in both modes, 0.322 n
                                      The pin read under the limit in run 50, and run 55's route laid the
                                      net anew. A stronger driver does not help a pin behind 60 um of
                                      wire.
-top LVS on run 56                    14 of 23,282 nets open at the buffers that run 56 swapped to SLVT
-                                     (``hold7025/A`` on M1 does not reach port ``scan_in[0]``,
-                                     ``hold7021/A`` on M1 does not reach port ``scan_in[3]``, and 12
-                                     more), and two M2 wires of the database, at (717.054, 111.897) and
-                                     (721.056, 151.083) um, missing from the GDS. The top's sign-off run
-                                     on run 56 was stopped after this check, before its DRC, routing,
-                                     timing and drop checks had ended.
 levels                               the top's sign-off reads the partition's level, whose own run ended
-                                     in FAIL
-flat timing                          run 56 with run 55: hold -0.8 ps at the fast corner in both modes,
-                                     the figure of the partition's own miss at the SRAM inputs above.
-                                     Setup is met in both modes (functional +6.2 ps slow and +165.6 ps
-                                     fast, shift +539.9 ps slow and +712.4 ps fast), and so is hold at
-                                     the slow corner (+10.4 and +21.3 ps).
+                                     in OPEN (partition sign-off run 15)
+flat timing                          run 57 with run 55: the functional mode's slow corner meets (setup
+                                     +1.5 ps at ``scan_in[0]``, hold +10.4 ps); run 56 with run 55 (the
+                                     same netlists, with the swapped cells' nets unwired) read hold
+                                     -0.8 ps at the fast corner in both modes, the partition's own miss
+                                     at the SRAM inputs above, and met setup in both modes.
 ==================================== ===================================================================
 
 Three attempts were made on run 50's layout: run 53 with a new global
@@ -188,22 +176,18 @@ benches, coverage and mutants        both levels, in CI on every landing. On the
                                      7 runs on the same RTL, with 99.79% of lines and 99.78% of branches
                                      covered and 96.7% of mutants killed (control 85.0%), in the top's
                                      sign-off run on run 54.
-full sign-off, partition             partition sign-off run 13 on run 55: ``SIGNOFF FAIL``, 26 checks
+full sign-off, partition             partition sign-off run 15 on run 55: ``SIGNOFF OPEN``, 26 checks
                                      passed, among them DRC, LVS, routing, equivalence, gate simulation,
-                                     drop, power and the outline goal. Slack failed on hold at FF, and
-                                     on five pending rows of run 50 under which nothing failed, which
-                                     have been removed. Electrical open on one pin's slew. Partition
-                                     sign-off run 14, on the same layout with the pending file brought
-                                     up to date: ``SIGNOFF FAIL``, 25 checks passed, slack and
-                                     electrical open on the pending rows of the two misses, mutants in
-                                     error, as the mutant bench did not start (``Text file busy``).
+                                     mutants, drop, power and the outline goal; slack and electrical
+                                     open on the pending rows of the two misses. Runs 13 (stale pending
+                                     rows of run 50) and 14 (mutant bench not started, ``Text file
+                                     busy``) on the same layout ended in ``SIGNOFF FAIL``
+                                     (``runs/fifteenth_routing.rst``, section 4).
 full sign-off, top                   top's sign-off run on run 54: ``SIGNOFF FAIL``, 24 checks passed,
                                      among them timing, crossings, clocks, drop, power, gate simulation
                                      and the goals. Routing, DRC, LVS and electrical failed only on
                                      stale pending rows, since removed, and levels open. The top's
-                                     sign-off run on run 56 was stopped after its LVS check (section 3),
-                                     and no sign-off run on run 56 had finished when these notes were
-                                     written.
+                                     sign-off run on run 57 was under way when these notes were written.
 partition ECO round                  one round on run 50 (run 55, commit 8d10298): 51 threshold-voltage
                                      swaps from LVT to SLVT, chosen by the tool's setup repair
                                      restricted to swaps, 36 SLVT hold buffers on 35 endpoints at a 3 ps
@@ -213,11 +197,14 @@ partition ECO round                  one round on run 50 (run 55, commit 8d10298
                                      on incremental guides. The detailed route ended with 0 violations
                                      after 9 passes, at a design area of 24,867 um2
                                      (``runs/fifteenth_routing.rst``, section 3).
-top ECO round                        one round on run 54 with run 55's views (run 56, commit ba1f5bb):
+top ECO round                        one round on run 54 with run 55's views (run 57, commit bbf19f0):
                                      10 threshold-voltage swaps of BUFx2 cells from LVT to SLVT on the
-                                     top's input paths of ``scan_in[0]`` and ``scan_in[3]``, no net
-                                     routed again. The flow's final reports read setup +13.8 ps and hold
-                                     +2.9 ps, at a design area of 197,867 um2 on the same die.
+                                     top's input paths of ``scan_in[0]`` and ``scan_in[3]``, applied to
+                                     run 54's routed database with every wire kept (its final DEF's nets
+                                     are run 54's, line for line). The flow's final reports read setup
+                                     +10.5 ps and hold +2.9 ps, at a design area of 197,867 um2 on the
+                                     same die. Run 56, the same round at commit ba1f5bb, lost the
+                                     swapped cells' wiring (``runs/fifteenth_routing.rst``, section 7).
 flow through global placement        partition, in CI, with the floorplan, scan and constraint checks
 early sign-off                       both levels, in CI
 access table checker                 good and bad tables, in CI
@@ -228,10 +215,12 @@ own checks                           ``scripts/m6_free.py`` on run 50's LEF, ``s
                                      and DEF of runs 50 and 54 (36 files), ``scripts/band_free.py`` on
                                      run 54's ``6_final.def`` with run 50's LEF, each passing
 flat timing                          ``scripts/flat_timing.py`` on run 56 with run 55, both modes, both
-                                     corners (section 3)
+                                     corners, and on run 57 with run 55 at the functional mode's slow
+                                     corner (section 3)
 scan shift simulation                every chain of the partition on run 55's ``6_final.odb`` (4 chains,
                                      8,954 scan flops, pass, ``runs/fifteenth_routing.rst``, section 4)
-                                     and of the top on run 56's with run 55's (6 chains, pass)
+                                     and of the top on run 56's netlist, which run 57 shares, with run
+                                     55's (6 chains, pass)
 ==================================== ===================================================================
 
 5. What was not run
@@ -241,12 +230,12 @@ The checks below were not run on the databases on record, or not at
 all.
 
 * CI does not run the scan shift simulation, because the top's took
-  5,301 s on run 56.
+  5,301 s on run 56's netlist.
 * ``make own-checks`` was not run as a whole. Its checks were run on
   their own on runs 50 and 54 as section 4 lists, ``scripts/m6_free.py``
   on run 50's LEF and the four-state simulation on the RTL before this
   layout. Only the flat timing and the scan shift were run again on
-  runs 55 and 56.
+  runs 55, 56 and 57.
 * The four-state simulation in which no control output is unknown after
   reset runs on the RTL only, not on the netlists.
 * No bench run holds the OTU4 rate of one row per 321 cycles. The
