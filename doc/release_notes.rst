@@ -107,10 +107,10 @@ partition routing                                  no marker                 0 m
 top routing                                        no marker                 0 markers, no DRC error, no LVS  top's sign-off run on run 54
                                                                              short
 top signal slew                                    0.32 ns                   no pin over, worst 0.234 ns (SS) top's sign-off run on run 54
-flat timing across the hierarchy                   0 ps                      func slow: setup +1.5 ps, hold   ``scripts/flat_timing.py``, run 57
-                                                                             +10.4 ps; func fast and shift:   with run 55; run 56 with run 55
-                                                                             hold -0.8 ps (fast), setup met
-                                                                             (run 56); open
+flat timing across the hierarchy                   0 ps                      func: setup +1.5 ps (slow), hold ``scripts/flat_timing.py``, run 57
+                                                                             -0.8 ps (fast); shift: setup     with run 55
+                                                                             +539.9 ps (slow), hold -0.8 ps
+                                                                             (fast); open
 ================================================== ========================= ================================ ===================================
 
 The top's figures from its sign-off run on run 54 rest on run 50's
@@ -146,11 +146,11 @@ partition signal slew                one pin over 0.32 ns in both modes, 0.322 n
                                      wire.
 levels                               the top's sign-off reads the partition's level, whose own run ended
                                      in OPEN (partition sign-off run 15)
-flat timing                          run 57 with run 55: the functional mode's slow corner meets (setup
-                                     +1.5 ps at ``scan_in[0]``, hold +10.4 ps); run 56 with run 55 (the
-                                     same netlists, with the swapped cells' nets unwired) read hold
-                                     -0.8 ps at the fast corner in both modes, the partition's own miss
-                                     at the SRAM inputs above, and met setup in both modes.
+flat timing                          run 57 with run 55: hold -0.8 ps at the fast corner in both modes,
+                                     the partition's own miss at the SRAM inputs above. Setup is met in
+                                     both modes (functional +1.5 ps slow and +160.7 ps fast, shift
+                                     +539.9 ps slow and +712.4 ps fast), and so is hold at the slow
+                                     corner (+10.4 and +21.3 ps).
 ==================================== ===================================================================
 
 Three attempts were made on run 50's layout: run 53 with a new global
@@ -214,9 +214,8 @@ own checks                           ``scripts/m6_free.py`` on run 50's LEF, ``s
                                      54, ``scripts/no_256x128.py`` on every stage's database, netlist
                                      and DEF of runs 50 and 54 (36 files), ``scripts/band_free.py`` on
                                      run 54's ``6_final.def`` with run 50's LEF, each passing
-flat timing                          ``scripts/flat_timing.py`` on run 56 with run 55, both modes, both
-                                     corners, and on run 57 with run 55 at the functional mode's slow
-                                     corner (section 3)
+flat timing                          ``scripts/flat_timing.py`` on run 57 with run 55, both modes, both
+                                     corners (section 3)
 scan shift simulation                every chain of the partition on run 55's ``6_final.odb`` (4 chains,
                                      8,954 scan flops, pass, ``runs/fifteenth_routing.rst``, section 4)
                                      and of the top on run 56's netlist, which run 57 shares, with run

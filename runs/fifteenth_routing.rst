@@ -278,3 +278,19 @@ The NETS section of run 57's final DEF is the same as run 54's, line
 for line, and its COMPONENTS section differs in the ten swapped masters
 alone. The flow's final electrical report lists no violator. Run 56's
 final read setup +13.8 ps on the nets that had lost their wires.
+
+Flat timing of run 57 with run 55 (four threads, one mode and corner at
+a time):
+
+.. code-block:: text
+
+   func   slow            1.5         10.4
+   func   fast          160.7         -0.8
+   shift  slow          539.9         21.3
+   shift  fast          712.4         -0.8
+
+With the swapped cells' nets wired again, the worst setup path is the
+top's ``scan_in[0]`` into ``u_iteration0/bank/hold[31][24]``'s scan
+input (+1.5 ps), then ``scan_in[3]`` into
+``u_iteration0/bank/gen_lane[47].accumulator/sum[3]`` (+2.7 ps). The
+fast-corner misses are the partition's own SRAM-input hold.

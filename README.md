@@ -48,7 +48,10 @@ Its recorded sign-off run was under way when this was written; its LVS check pas
 (24 checks passed, `runs/fourteenth_routing.rst`). A first round on
 run 54 (run 56) lost the wiring of the swapped cells' 14 nets, which
 the sign-off's LVS check found open; that run was stopped and wrote no
-record. Flat timing of run 57 with run 55 at the slow corner of the functional mode meets setup (+1.5 ps, the top's `scan_in[0]` into partition 0's first scan flop) and hold (+10.4 ps); run 56 with run 55 met setup in both modes at both corners and read the partition's SRAM-input hold miss (-0.8 ps) at the fast corner of both. The top's six scan chains shift through the four
+record. Flat timing of run 57 with run 55 meets setup in both modes at both
+corners (+1.5 ps at the functional mode's slow corner, the top's
+`scan_in[0]` into partition 0's first scan flop) and reads only the
+partition's SRAM-input hold miss (-0.8 ps) at the fast corner of both. The top's six scan chains shift through the four
 partitions (run 56's netlist, which run 57 shares, with run 55's).
 
 The RTL is that of commit c891197. It decodes the CI-BCH thesis's
@@ -110,7 +113,7 @@ figure names the run that made it.
 | Top static IR drop | at most 1.5% (the top's share of 2%) | passes: VDD 0.79%, VSS 1.04%, at the 5,254 and 4,608 feed points, which `make decoder-bumps` writes unchanged from run 54's grid | top sign-off on run 54 |
 | Top power | report | 849.06 mW with the four partitions | top sign-off on run 54 |
 | Top DRC, LVS, sign-off timing | sign-off | `SIGNOFF FAIL`, 24 checks passed (slack, clocks, crossings, ir, goals among them); no routing marker, DRC error, LVS short or slew pin over; routing, DRC, LVS and electrical failed only on run 52's pending rows, under which nothing failed (removed since); the partition's level open; the sign-off run on run 57 was under way at the time of writing (its LVS check passed) | top sign-off on run 54 (recorded) |
-| Flat timing, top with four routed partitions | 0 | run 57 with run 55, func slow: setup +1.5 ps (`scan_in[0]` into partition 0's first scan flop), hold +10.4 ps; run 56 with run 55 (the same netlists, the swapped cells' nets unwired): func setup +6.2 ps (SS), +165.6 ps (FF), hold +10.4 ps (SS), -0.8 ps (FF, the partition's own SRAM-input miss); shift setup +539.9 and +712.4 ps, hold +21.3 and -0.8 ps | `scripts/flat_timing.py` |
+| Flat timing, top with four routed partitions | 0 | func: setup +1.5 ps (SS, `scan_in[0]` into partition 0's first scan flop), +160.7 ps (FF); hold +10.4 ps (SS) and -0.8 ps (FF, the partition's own SRAM-input miss in partitions 0 to 2); shift: setup +539.9 ps (SS), +712.4 ps (FF); hold +21.3 ps (SS) and -0.8 ps (FF, the same miss) | `scripts/flat_timing.py`, run 57 with run 55 |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 
 The partition is well over its estimate of 26,000 cells with
@@ -127,8 +130,6 @@ Known misses and weaknesses, each with its figure:
 * The top's recorded sign-off run on run 57 was under way at the time
   of writing; its LVS check passed. The top's sign-off figures in this
   README are those of its run on run 54, whose wiring run 57 keeps.
-  Flat timing of run 57 was run at the functional mode's slow corner
-  only, the other three on run 56 (the same netlists).
 * Partition hold: -0.8 ps at FF at two data inputs of
   `ring/gen_macro[12].memory` (run 55). The launching flop drives them
   through a BUFx6f with 83 loads, and the SRAM's clock comes 33 ps later
