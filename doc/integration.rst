@@ -35,9 +35,13 @@ The block is not signed off. Partition sign-off run 15 ended in
 0.8 ps at the fast corner at two data inputs of one SRAM, and the slew
 at one scan enable pin (0.335 ns against 0.32 ns at the fast corner).
 
-The top's sign-off run on run 57 was under way when this document was
-written (its LVS check passed), so the top's figures below are those
-of the top's sign-off run on run 54, on run 50's views, whose wiring
+The top's sign-off run on run 57 (recorded) ended in ``SIGNOFF FAIL``
+with 27 checks passed, slack (setup +6.9 ps, hold +2.9 ps), electrical,
+LVS, DRC, routing and the drop among them. It fails the macro check:
+the top was laid out on run 50's partition LEF, and run 55's LEF has
+other M6 obstructions, so the top must be built again on run 55's views.
+The top's other figures below are those of the top's sign-off run on
+run 54, on run 50's views, whose wiring
 run 57 keeps. That run ended in ``SIGNOFF FAIL`` with 24 checks passed.
 Its timing passes in both modes at every corner (setup +11.3 ps, hold
 +2.9 ps), and crossings, clocks, the drop and the outline goal pass. It

@@ -32,9 +32,13 @@ mutants, the drop, power and the outline goal among them. The partition
 meets setup (+6.2 ps); its hold at the fast corner (-0.8 ps) and the
 slew at one pin are open on their pending rows.
 
-The top's sign-off run on run 57 was under way when these notes were
-written (its LVS check passed), so the top's figures below are those of
-the top's sign-off run on run 54, on run 50's views, whose wiring run
+The top's sign-off run on run 57 (recorded) ended in ``SIGNOFF FAIL``
+with 27 checks passed, slack (setup +6.9 ps, hold +2.9 ps), electrical,
+LVS, DRC, routing and the drop among them. It fails the macro check:
+the top was laid out on run 50's partition LEF, and run 55's LEF has
+other M6 obstructions, so the top must be built again on run 55's views.
+The top's other figures below are those of the top's sign-off run on
+run 54, on run 50's views, whose wiring run
 57 keeps. A first round on run 54 (run 56) lost the wiring of the
 swapped cells' 14 nets, and its sign-off run, stopped after its LVS
 check found them open, wrote no record. The run on run 54 ended in
@@ -187,7 +191,8 @@ full sign-off, top                   top's sign-off run on run 54: ``SIGNOFF FAI
                                      among them timing, crossings, clocks, drop, power, gate simulation
                                      and the goals. Routing, DRC, LVS and electrical failed only on
                                      stale pending rows, since removed, and levels open. The top's
-                                     sign-off run on run 57 was under way when these notes were written.
+                                     sign-off run on run 57: ``SIGNOFF FAIL``, 27 checks passed, macros
+                                     failed (run 55's LEF against run 50's), levels open.
 partition ECO round                  one round on run 50 (run 55, commit 8d10298): 51 threshold-voltage
                                      swaps from LVT to SLVT, chosen by the tool's setup repair
                                      restricted to swaps, 36 SLVT hold buffers on 35 endpoints at a 3 ps

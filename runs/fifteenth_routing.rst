@@ -294,3 +294,33 @@ top's ``scan_in[0]`` into ``u_iteration0/bank/hold[31][24]``'s scan
 input (+1.5 ps), then ``scan_in[3]`` into
 ``u_iteration0/bank/gen_lane[47].accumulator/sum[3]`` (+2.7 ps). The
 fast-corner misses are the partition's own SRAM-input hold.
+
+8. Top sign-off on run 57, recorded
+===================================
+
+``signoff run signoff/fec_decoder.toml --record`` on run 57's final
+database and GDS, with run 55's views and GDS for the partitions:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 1246 s
+   PASS  electrical   13 of 13 items passed, 1810 s
+   PASS  slack        45 of 45 items passed, 1810 s
+   FAIL  macros       10 of 11 items passed, 1974 s
+         fail lef/fec_iteration: 1 differences from the LEF that the layout was made with: the obstructions on M6
+   PASS  ir           2 of 2 items passed, 2307 s
+   PASS  drc          3 of 3 items passed, 2365 s
+   PASS  routing      6 of 6 items passed, 2700 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL fec_decoder (not signed off): 27 passed; failed: macros; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Timing (setup +6.9 ps, hold +2.9 ps, both modes, every corner), slew,
+LVS, DRC,
+routing and the drop pass; power 849.10 mW. The macro check fails
+because the top was placed and routed on run 50's partition LEF, and
+run 55, which routed every net of the partition again, has other M6
+wires and so other M6 obstructions in its LEF. The merged GDS passes
+DRC and LVS, but the top's layout must be made on the LEF it is
+signed off with: the next step is the top built again on run 55's
+views (``make`` at this commit does so from the top's floorplan). The
+levels check is open while the partition's own run is ``OPEN``.

@@ -35,8 +35,8 @@ fec_decoder,exceptions,14
 fec_decoder,hold_slack_ns,0.002925
 fec_decoder,max_delays_ns,0.9
 fec_decoder,period_ns,0.909
-fec_decoder,power_mw,849.057
-fec_decoder,setup_slack_ns,0.0113
+fec_decoder,power_mw,849.104
+fec_decoder,setup_slack_ns,0.006883
 fec_decoder,synth_cells,12390
 fec_decoder,timed_endpoints,13841
 fec_decoder,wire_length_um,219344

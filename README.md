@@ -44,8 +44,13 @@ Top run 57 keeps run 54's wiring and gives ten BUFx2 cells on the
 `scan_in[0]` and `scan_in[3]` input paths their SLVT twins, which take
 up the delay of the partition's new hold buffers behind those ports
 (flow's final report: setup +10.5 ps, hold +2.9 ps, no slew violator).
-Its recorded sign-off run was under way when this was written; its LVS check passed (7 of 7 items, no open net). The top's last complete sign-off run is the one on run 54
-(24 checks passed, `runs/fourteenth_routing.rst`). A first round on
+Its recorded sign-off run ended in `SIGNOFF FAIL` with 27 checks
+passed: slack (setup +6.9 ps, hold +2.9 ps, both modes, every corner),
+electrical, LVS, DRC, routing and the drop (power 849.10 mW) pass. It
+fails the macro check, since the top was placed and routed on run 50's
+partition LEF and run 55's LEF has other M6 obstructions, and its levels
+check is open while the partition's run is `OPEN`. The next step is
+the top built again on run 55's views. A first round on
 run 54 (run 56) lost the wiring of the swapped cells' 14 nets, which
 the sign-off's LVS check found open; that run was stopped and wrote no
 record. Flat timing of run 57 with run 55 meets setup in both modes at both
@@ -112,7 +117,7 @@ figure names the run that made it.
 | Top outline | at most 254,000 um2 | 251,236 um2 (734.994 by 341.820 um) | top sign-off on run 54 |
 | Top static IR drop | at most 1.5% (the top's share of 2%) | passes: VDD 0.79%, VSS 1.04%, at the 5,254 and 4,608 feed points, which `make decoder-bumps` writes unchanged from run 54's grid | top sign-off on run 54 |
 | Top power | report | 849.06 mW with the four partitions | top sign-off on run 54 |
-| Top DRC, LVS, sign-off timing | sign-off | `SIGNOFF FAIL`, 24 checks passed (slack, clocks, crossings, ir, goals among them); no routing marker, DRC error, LVS short or slew pin over; routing, DRC, LVS and electrical failed only on run 52's pending rows, under which nothing failed (removed since); the partition's level open; the sign-off run on run 57 was under way at the time of writing (its LVS check passed) | top sign-off on run 54 (recorded) |
+| Top DRC, LVS, sign-off timing | sign-off | `SIGNOFF FAIL`, 27 checks passed: slack (setup +6.9 ps, hold +2.9 ps, both modes, every corner), electrical, LVS, DRC, routing, ir; macros fail (run 55's LEF has other M6 obstructions than run 50's, on which the top was routed); the partition's level open | top sign-off on run 57 (recorded) |
 | Flat timing, top with four routed partitions | 0 | func: setup +1.5 ps (SS, `scan_in[0]` into partition 0's first scan flop), +160.7 ps (FF); hold +10.4 ps (SS) and -0.8 ps (FF, the partition's own SRAM-input miss in partitions 0 to 2); shift: setup +539.9 ps (SS), +712.4 ps (FF); hold +21.3 ps (SS) and -0.8 ps (FF, the same miss) | `scripts/flat_timing.py`, run 57 with run 55 |
 | Macros | 82 | 20 per partition, 2 at the top | RTL |
 
@@ -127,9 +132,11 @@ the locked 52,000). Nothing was padded or cut.
 
 Known misses and weaknesses, each with its figure:
 
-* The top's recorded sign-off run on run 57 was under way at the time
-  of writing; its LVS check passed. The top's sign-off figures in this
-  README are those of its run on run 54, whose wiring run 57 keeps.
+* The top (run 57) was laid out on run 50's partition LEF; run 55's LEF
+  has other M6 obstructions, and the top's sign-off fails its macro
+  check on that (the merged GDS passes DRC and LVS). The top must be
+  built again on run 55's views. Other top figures in the table below
+  are from its sign-off run on run 54 unless they name run 57.
 * Partition hold: -0.8 ps at FF at two data inputs of
   `ring/gen_macro[12].memory` (run 55). The launching flop drives them
   through a BUFx6f with 83 loads, and the SRAM's clock comes 33 ps later
